@@ -1,0 +1,19 @@
+module dirty_ram (
+  input  logic        clk,
+  input  logic        ce,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_macro (
+    .addr_in (addr),
+    .ce_in   (ce),
+    .we_in   (we),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,3 @@
+rtl/bistre_sc_pkg.sv
+rtl/egress_arbiter.sv
+tests/unit/egress_arbiter_tb.sv
