@@ -1,0 +1,3 @@
+rtl/reset_sync.sv
+rtl/reset_ctrl.sv
+tests/unit/reset_ctrl_tb.sv
