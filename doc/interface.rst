@@ -244,8 +244,9 @@ Summary word (kind 1):
    * - 255:56
      - zero
 
-Read response word (kind 2): address in bits 15:8, tag in bits 31:16 and the
-register value in bits 63:32. All other bits are zero.
+Read response word (kind 2): the address as sent (bits 1:0 included) in bits
+15:8, the tag in bits 31:16 and the register value in bits 63:32. All other
+bits are zero.
 
 Merge rules
 -----------
@@ -320,7 +321,8 @@ summary without a line leaves each ``clk_core`` cycle, given credits.
 Registers
 ---------
 
-Registers are 32 bits wide, at byte addresses with bits 1:0 ignored. Counters
+Registers are 32 bits wide, at byte addresses with bits 1:0 ignored. Bits
+that a register does not define read as zero. Counters
 wrap, count at most once a cycle per event source, are read-only and are
 cleared by a core reset. Unmapped addresses read as zero and ignore writes.
 

@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+and again later on a second reading of the plan and the requirements. Each
+finding below was shown with a failing case and fixed in the plan, in the
+interface or in both. The last column names the test or run that covers it.
+Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - A record completes with its line pointer and line valid set. The
+       egress sends and frees the line, the pointer goes to another snoop,
+       and a newer epoch reopens the record and frees the pointer again, so
+       the other snoop's line is overwritten.
+     - serious
+     - The pointer leaves with the summary and the record is written with
+       line valid clear. Reopening frees only an open record's line.
+     - messages model (line ownership); ``retries``
+   * - DR-2
+     - A four-entry completion queue that admits only into an empty queue
+       gives 0.8 partials a cycle for a stream of completing partials to one
+       bank.
+     - serious
+     - Eight entries. Admission counts the partials ahead of the queue write
+       and credits an entry that leaves in the same cycle.
+     - ``workload`` figures; ``banks``
+   * - DR-3
+     - A last partial with a line waits at the port head for its beats and
+       reaches the egress FIFO on edge 11, past the nine-cycle budget.
+     - serious
+     - The header leaves with its pointer at once. Beat 3 sets a line-whole
+       bit, and the egress takes the summary only once it is set.
+     - latency assertion in ``latency``
+   * - DR-4
+     - A line header held at the port head until its beats arrive blocks
+       them behind it, the skid buffer fills and beat 3 never arrives.
+     - serious
+     - Removed by the DR-3 fix. The header leaves when granted and its beats
+       drain in order behind it.
+     - ``lanes``
+   * - DR-5
+     - During a rate switch ``clk_core`` has no edges while ``dieN_ready``
+       stays high, so flits sent in the gap are lost.
+     - serious
+     - The rate sequencer lowers every ready, waits for the flits in flight
+       and only then changes the select.
+     - ``rateswitch``; rate mux unit bench (no pulse under 500 ps)
+   * - DR-6
+     - All 128 lines are held by open records while a stale line header at a
+       port head waits for a pointer, and nothing completes.
+     - serious
+     - The home keeps at most 108 line-capable snoops outstanding on a slice
+       (128 lines less 20 held by unjudged headers).
+     - messages model (no deadlock at the scaled bound); ``pointers``
+   * - DR-7
+     - In four-state simulation ``clk_core`` never starts, because the
+       request register gets no edge while the mux is held off.
+     - serious
+     - The mux enable flops reset to ``clk_a`` running, so ``clk_core`` runs
+       through a core reset.
+     - four-state reset simulation with the request at rate B
+   * - DR-8
+     - With ``clk_core`` stopped in reset the FIFO write pointer is not
+       cleared, and after a ``clk_xs`` reset the arbiter sends half 1 of a
+       line as the first word.
+     - serious
+     - Both FIFO sides are reset by both resets. The arbiter drops the record
+       in hand at a record boundary and frees its pointer. Credits restart at
+       zero.
+     - ``resets``
+   * - DR-9
+     - Banks 2 and 3 and the dirty buffer did not fit the first floorplan
+       table with their pins facing sideways.
+     - serious
+     - Banks in two columns against the notch, FIFO and dirty buffer as
+       back-to-back pairs in the south-east quarter.
+     - floorplan check and the placement run's congestion map
+   * - DR-10
+     - Insertion delay of about 400 ps with RVT clock cells, over the 350 ps
+       limit.
+     - serious
+     - LVT clock cells, ``clk_scan`` as a third gated input of the OR so no
+       test mux stage remains, and an insertion target of 320 ps.
+     - insertion and skew script, both rates
+   * - DR-11
+     - In scan shift the core tree and the ``clk_xs`` tree differ by about
+       120 ps of insertion, over the 80 ps skew limit.
+     - minor
+     - The ``clk_xs`` tree is built to the core tree's insertion.
+     - skew script in scan shift
+   * - DR-12
+     - After a rate switch the block raised its readies together with
+       ``ccu_rate_ack``. The fabric, which has its own clock selection, may
+       still run on the old clock until it sees the ack, and four transfers
+       on one side meet three samples on the other.
+     - serious
+     - New input ``ccu_fabric_rate``. The readies stay low after the ack and
+       rise only when request, ack and fabric rate agree.
+     - ``rateswitch`` with the bench's own fabric clock mux
+   * - DR-13
+     - A core reset between beats 1 and 2 of a line clears the ingress beat
+       count, and the remaining beats are decoded as headers.
+     - serious
+     - New output ``die_reset``. A die restarts its port when it is high and
+       sends a header first after ready rises.
+     - ``resets`` (core reset in mid-line)
+   * - DR-14
+     - The home cannot see a core reset, which clears the egress credit
+       counter and the FIFO, so credits are never returned and a half record
+       is taken as the next one.
+     - serious
+     - New output ``egr_reset``. The home discards a partial record when it
+       rises and returns its credits after it falls.
+     - ``resets``; ``credits``
+   * - DR-15
+     - A retry reopens a record and frees the line of a dirty owner that has
+       already invalidated its copy, so the summary reports no dirty data.
+     - serious
+     - Sender rule: a dirty owner keeps its line and state and sends both
+       again in every newer epoch until the home has the summary.
+     - messages model; ``retries``
+   * - DR-16
+     - The assertion of ``rst_xs_n`` reached running ``clk_core`` logic
+       through an asynchronously asserted synchronizer, so the arbiter and
+       the free list could see it in different cycles.
+     - serious
+     - The assertion is also taken through two plain ``clk_core`` flops, and
+       the read side is held in reset until the write side has been reset.
+     - reset control unit bench (short pulse); ``resets``
+   * - DR-17
+     - A snoop ID left unanswered for seven epochs reaches epoch 8 past its
+       stored record, which the modulo-16 compare classes as older, so nine
+       answered retries are dropped as stale.
+     - minor
+     - Home rule: an ID never moves more than 7 epochs past the last epoch
+       whose summary the home received. Beyond that the snoop is repeated in
+       the same epoch.
+     - messages model; ``retries`` at the edge of the rule

@@ -1,0 +1,330 @@
+Bistre-SC specification
+=======================
+
+Bistre-SC is the socket snoop combiner of a chiplet server's I/O die. The
+I/O die carries four of them, one for each address-interleaved home slice.
+For every snoop that the global home sends to the compute dies, each die
+answers with a partial response, and the owner of a dirty line adds the
+line. Bistre-SC merges the partials of a snoop into one record and, when all
+expected dies have answered, sends one summary and any line to the home.
+
+The block is built in ASAP7 as one flat hardened level, ``bistre_sc``, with
+a core clock of 1.0 GHz (rate A) or 750 MHz (rate B) and an egress link
+clock of 1.125 GHz. Its ports, formats, registers and protocol rules are
+given in *Bistre-SC interface*. This document gives the design behind them.
+
+Function
+--------
+
+Eight die ports bring 128-bit flits. Each port registers its flit at the
+pin and holds it in a short skid buffer. The head of each port is decoded:
+a partial is offered to the allocator, a configuration packet on port 0
+goes to the register block, and other headers are dropped and counted. A
+partial with a line first takes a line pointer from the dirty-buffer free
+list, and its four data beats follow it out of the port into the dirty
+buffer.
+
+The allocator gives each of the four record banks one partial a cycle,
+round-robin among the ports whose head targets that bank. Bank b serves the
+snoop IDs whose bits 1:0 equal b, and bits 8:2 index its 128 records, so
+four partials to four banks pass in one cycle. Each bank merges partials
+into its record SRAM in a read-merge-write pipeline and queues a summary
+when a record is complete.
+
+The egress arbiter takes one summary a cycle from the heads of the four
+completion queues and the register block's read responses, reads the line
+of a summary that has one from the dirty buffer, and writes the words into
+a two-clock FIFO. The FIFO's read side sends one word for each credit that
+the home returns.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - module
+     - instances
+   * - die port ingress and skid buffer
+     - ``die_ingress``
+     - 8
+   * - allocator and partial crossbar
+     - ``partial_xbar``
+     - 1
+   * - record bank with completion queue
+     - ``record_bank``
+     - 4
+   * - dirty buffer lanes and free list
+     - ``dirty_buffer``
+     - 1
+   * - egress arbiter
+     - ``egress_arbiter``
+     - 1
+   * - egress FIFO and credit counter
+     - ``egress_fifo``
+     - 1
+   * - registers and counters
+     - ``config_regs``
+     - 1
+   * - rate switch sequencer
+     - ``rate_sequencer``
+     - 1
+   * - rate mux and clock gates
+     - ``clock_rate_mux``
+     - 1
+   * - reset synchronizers
+     - ``reset_ctrl``
+     - 1
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - count
+     - organisation
+   * - records
+     - ``fakeregfile_128x64``
+     - 4
+     - one bank each, 128 records of 64 bits, one read and one write port
+   * - dirty lines
+     - ``fakeram_256x64``
+     - 4
+     - two 128-bit lanes of two macros, single port
+   * - egress FIFO
+     - ``fakeregfile_64x64``
+     - 4
+     - 64 words of 256 bits, written on ``clk_core``, read on ``clk_xs``
+
+The sizes follow from the protocol. 512 records cover the 9-bit snoop ID.
+128 lines of 64 bytes are 8 KiB, which four 256x64 macros hold at 2 KiB
+each. Lane 0 (macros 0 and 1) holds beats 0 and 2 of every line and lane 1
+(macros 2 and 3) beats 1 and 3, at row {pointer, beat bit 1}. A beat write
+uses one lane, so two beats of different lines can be written in one cycle,
+and an egress read of both lanes at one row gives a 256-bit half line. The
+egress FIFO holds 64 words, the depth of the home's buffer, so credits and
+not FIFO space limit the egress. The SRAM views are the platform's abstract
+models with typical timing only, so every figure that depends on them is an
+estimate.
+
+Record layout
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+   * - status (idle, open, done)
+     - 2
+   * - epoch
+     - 4
+   * - requester
+     - 16
+   * - expected mask, received mask
+     - 8 + 8
+   * - merged state
+     - 3
+   * - line pointer, line valid
+     - 7 + 1
+   * - unused, written as zero
+     - 15
+
+Bank pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - edge (no contention)
+     - work
+   * - I0
+     - 1
+     - the header is registered at the pin
+   * - B0
+     - 2
+     - allocator grant, bank input register, SRAM read address
+   * - R
+     - 3
+     - the SRAM captures the read address
+   * - B1
+     - 4
+     - the record is captured, with forwarding from the B2 and W registers
+   * - B2
+     - 5
+     - merge into the B2 register, with forwarding from itself; completion
+       queue write
+   * - W
+     - 6
+     - the B2 register is written to the SRAM; the W register keeps it
+
+The merge is a one-cycle loop. The B2 register, the index compare with the
+partial in B1, the select between the forwarded and the captured record,
+the mask update, the state merge and the completion detect lie between the
+B2 register's output and its input. Back-to-back partials to one record
+find the newest record as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - spacing (cycles)
+     - newest copy taken from
+   * - 1
+     - the B2 register, forwarded into the merge
+   * - 2
+     - the B2 register, captured into B1 (written to the SRAM at the next
+       edge)
+   * - 3
+     - the W register, captured into B1 (the SRAM read of that address at
+       the write edge is undefined)
+   * - 4 or more
+     - the SRAM
+
+Nothing stalls inside the pipeline, so a partial that enters B0 leaves W
+four cycles later. A bank takes a partial only when its completion queue has
+room for that partial and for every partial in B0, R and B1, crediting an
+entry that leaves in the same cycle. After a core reset every bank writes
+idle records to its 128 addresses before the die ports open, which takes
+128 cycles.
+
+Line pointers
+-------------
+
+A pointer is allocated at the port head, carried with the header, and ends
+in one of three ways: the record keeps it and it leaves with the summary,
+which frees it after the second half is written to the FIFO; the bank
+releases it (repeat, stale, protocol error, second line, or a reopened open
+record); or an egress reset drops the summary that carries it. A released
+pointer returns to the free list only once its line-whole bit is set,
+which the write of beat 3 does, so no line is read or reused half written.
+
+At most 20 pointers are held by headers that no bank has judged yet: one at
+each port head or draining its beats (8), and three in each bank's pipeline
+(B0, R and B1, 12). Every other held pointer belongs to an open record of
+the current epoch or to a summary not yet sent. With the home's limit of
+108 line-capable snoops outstanding, 108 + 20 = 128, so the free list is
+never empty while a partial that is needed for progress waits. The bound
+is part of the interface.
+
+Latency and throughput
+----------------------
+
+Without contention the last partial's header is registered at I0 on edge 1,
+reaches B0 on edge 2 and B2 on edge 5, which also writes the completion
+queue. The arbiter's summary register takes it on edge 6, and the summary
+is written into the egress FIFO on edge 7, two cycles inside the budget of
+nine. A line header waits one cycle at the port head for its pointer. The
+line's beat 3 is registered at I0 on edge 5 at the earliest, sets the
+line-whole bit on edge 6 or 7, and the summary and the two halves follow on
+the next three edges. The interface states the bound from the last beat.
+
+Each bank takes one partial a cycle, so four banks give 4,000 partials per
+thousand cycles when the traffic spreads across banks. The egress arbiter
+writes one summary word a cycle, 1,000 dataless summaries per thousand
+cycles. The read side runs at 1.125 GHz and sends one word a cycle when
+credits allow, which is 1.125 words per core cycle at rate A and 1.5 at
+rate B, so the FIFO does not limit a stream of dataless summaries.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - setup uncertainty (ps)
+     - source
+   * - ``clk_a``
+     - 1.000
+     - 30
+     - port, PLL output A
+   * - ``clk_b``
+     - 1.3333
+     - 40
+     - port, PLL output B, asynchronous to ``clk_a``
+   * - ``clk_core``
+     - that of ``clk_a`` or ``clk_b``
+     -
+     - rate mux output
+   * - ``clk_xs``
+     - 0.8889
+     - 26.7
+     - port, asynchronous to both
+   * - ``clk_scan``
+     - 10.0
+     - 300
+     - port, test controller
+
+Hold uncertainty is 8 ps on every clock. The rate mux is three LVT clock
+gates (``clk_a``, ``clk_b``, ``clk_scan``) into one LVT OR gate. Each rate
+gate's enable passes two flops of its own clock, and a side enables only
+after the other side's enable has fallen, as seen through its own two
+flops. The output therefore stays low between the last pulse of one clock
+and the first of the other, and every pulse is a whole high phase of its
+source, at least 500 ps. The scan gate passes ``clk_scan`` when
+``scan_mode`` is high, while both rate gates are held off. ``clk_xs`` has
+the same structure with two gates (``clk_xs`` and ``clk_scan``) into an OR
+gate. Every clock-gate enable comes from a flop, so no case analysis holds
+an enable constant.
+
+One clock tree is built below each OR gate. Both rates share every buffer of
+the core tree, so its skew is the same in both rates, and only the path from
+the clock pin to the OR gate differs. Every SRAM clock pin hangs on the
+register tree. The insertion target is 320 ps from the clock pin, 30 ps
+inside the 350 ps limit, and the ``clk_xs`` tree is built to the core tree's
+insertion so that skew also holds in scan shift, where ``clk_scan`` drives
+both trees.
+
+The rate sequencer follows the four-phase exchange of the interface. While
+``clk_core`` is stopped for a switch (about two cycles of each clock), no
+die port can transfer, because the readies fell before the select changed.
+
+Resets
+------
+
+``rst_core_n`` and ``rst_xs_n`` assert asynchronously and release through
+two-flop reset synchronizers in each clock that they serve: ``clk_a`` and
+``clk_b`` for the rate mux flops, ``clk_core`` and ``clk_xs``. Functional
+flops take a synchronous reset from their domain's synchronizer, because
+ASAP7's scan flops have no asynchronous reset. Every ready and valid output
+is forced low by the asynchronously asserted reset after its register.
+
+The rate mux's enable flops reset to ``clk_a`` running, so ``clk_core``
+runs during a core reset and every synchronous reset takes effect. ``clk_a``
+must run while ``rst_core_n`` is asserted.
+
+The egress write side (``clk_core``) is reset by either reset. The
+assertion of ``rst_xs_n`` reaches it through a reset synchronizer followed
+by two plain flops, so the arbiter, the free list and the write pointer see
+the assertion in the same cycle, and a pulse shorter than a cycle is still
+caught. The read side (``clk_xs``) is reset by either reset and held until
+the write side has been reset and released. A reset of either domain
+therefore empties the FIFO on both sides, and neither side moves until both
+are out of reset.
+
+Scan
+----
+
+Functional flops are muxed-D scan flops (SDFH) on 16 chains, each within one
+clock tree, so no chain needs a lockup latch: 15 on the core tree and one on
+the ``clk_xs`` tree. Clock gates take ``scan_en`` on their test enable. The
+rate mux flops, the reset synchronizers and the data synchronizers are left
+off the chains, and no chain ends on a synchronizer's first stage. Flops are
+swapped after the floorplan and stitched by location after global
+placement. The scan ports are in the RTL, with ``scan_out`` tied low until
+stitching.
+
+Power grid
+----------
+
+The rails on M1 and M2 and the straps on M5 and M6 follow the platform. M8
+and M9 carry the block's mesh, with its pins on M9, and M7 is crossed only
+by via stacks, so signals route on M1 to M7. The static drop is at most 2%
+on each rail. The SRAMs are taken at 3 mW for each 256x64, 2 mW for each
+128x64 and 1.5 mW for each 64x64 macro, 26 mW together. The grid is judged
+with feed points 40 um apart on each rail's M9 straps, which stand for the
+I/O die's bumps above the block. The floorplan, grid pitches and the
+placement of each unit are given in *Bistre-SC floorplan*.
