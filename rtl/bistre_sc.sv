@@ -83,7 +83,6 @@ module bistre_sc
     .clk_scan    (clk_scan),
     .clk_xs      (clk_xs),
     .scan_mode   (scan_mode),
-    .scan_en     (scan_en),
     .a_rst_n     (a_rst_n),
     .b_rst_n     (b_rst_n),
     .sel_b       (sel_b),

@@ -4,7 +4,6 @@ module clock_rate_mux (
   input  logic clk_scan,
   input  logic clk_xs,
   input  logic scan_mode,
-  input  logic scan_en,
   input  logic a_rst_n,
   input  logic b_rst_n,
   input  logic sel_b,
@@ -92,7 +91,7 @@ module clock_rate_mux (
   ICGx1_ASAP7_75t_L u_gate_scan (
     .CLK  (clk_scan),
     .ENA  (scan_on),
-    .SE   (scan_en),
+    .SE   (1'b0),
     .GCLK (gclk_scan)
   );
 
@@ -114,7 +113,7 @@ module clock_rate_mux (
   ICGx1_ASAP7_75t_L u_gate_xs_scan (
     .CLK  (clk_scan),
     .ENA  (scan_on),
-    .SE   (scan_en),
+    .SE   (1'b0),
     .GCLK (gclk_xs_scan)
   );
 

@@ -14,6 +14,7 @@ module reset_ctrl (
 
   logic xs_at_core_rst_n;
   logic any_rst_n;
+  logic any_core_rst_n;
   logic wr_hold_n;
   logic wr_entered;
   logic rd_release_n;
@@ -57,8 +58,14 @@ module reset_ctrl (
   // also holds for a reset pulse shorter than a clk_core cycle.
   assign any_rst_n = rst_core_n & rst_xs_n;
 
-  always_ff @(posedge clk_core or negedge any_rst_n) begin
-    if (!any_rst_n) begin
+  reset_sync u_sync_any_core (
+    .clk    (clk_core),
+    .arst_n (any_rst_n),
+    .rst_n  (any_core_rst_n)
+  );
+
+  always_ff @(posedge clk_core or negedge any_core_rst_n) begin
+    if (!any_core_rst_n) begin
       wr_entered <= 1'b0;
       rd_release_n <= 1'b0;
     end else begin

@@ -79,7 +79,6 @@ module clock_rate_mux_tb;
     .clk_scan    (clk_scan),
     .clk_xs      (clk_xs),
     .scan_mode   (scan_mode),
-    .scan_en     (scan_en),
     .a_rst_n     (a_rst_n),
     .b_rst_n     (b_rst_n),
     .sel_b       (sel_b),
