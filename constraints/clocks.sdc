@@ -1,0 +1,10 @@
+create_clock -name clk_a -period 1000.0 [get_ports clk_a]
+create_clock -name clk_b -period 1333.3 [get_ports clk_b]
+create_clock -name clk_xs -period 888.9 [get_ports clk_xs]
+create_clock -name clk_scan -period 10000.0 [get_ports clk_scan]
+
+set_clock_uncertainty -setup 30.0 [get_clocks clk_a]
+set_clock_uncertainty -setup 40.0 [get_clocks clk_b]
+set_clock_uncertainty -setup 26.7 [get_clocks clk_xs]
+set_clock_uncertainty -setup 300.0 [get_clocks clk_scan]
+set_clock_uncertainty -hold 8.0 [get_clocks {clk_a clk_b clk_xs clk_scan}]
