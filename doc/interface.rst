@@ -283,12 +283,15 @@ record epoch) mod 16 lies in 1 to 7, and older when it lies in 8 to 15.
      - protocol error: dropped, counted in ``PROTOCOL``
 
 The mask checked is the partial's own when it opens or reopens the record,
-and the record's otherwise. A partial that merges (opening, reopening or same
+and the record's otherwise. The epoch is compared first, so an older partial
+is stale whatever its die. A partial is counted once in ``PROTOCOL``, however
+many of these faults it has. A partial that merges (opening, reopening or same
 epoch) and carries a line
 while the record already holds one, or whose expected mask differs from the
 record's, is counted in ``PROTOCOL``. It still merges, and the record keeps
 its first line and mask. Every line that a partial brings and the record does
-not keep is freed and counted in ``FREED``.
+not keep is freed and counted in ``FREED``. A line that the egress drops at an
+egress reset is freed but not counted.
 
 The record becomes done when its received mask equals its expected mask, and
 its summary is queued for the egress. A done record's line leaves with the

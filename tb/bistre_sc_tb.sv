@@ -1,0 +1,977 @@
+`timescale 1ns/1ps
+
+module bistre_sc_tb;
+
+  import bistre_sc_tb_pkg::*;
+  import bistre_sc_scoreboard_pkg::*;
+
+  // clocks, asynchronous to each other
+  logic clk_a = 1'b0;
+  logic clk_b = 1'b0;
+  logic clk_xs = 1'b0;
+  logic clk_scan = 1'b0;
+  realtime half_a = 0.5;
+
+  initial begin
+    #0.1;
+    forever #(half_a) clk_a = ~clk_a;
+  end
+
+  initial begin
+    #0.37;
+    forever #0.66665 clk_b = ~clk_b;
+  end
+
+  initial begin
+    #0.23;
+    forever #0.44445 clk_xs = ~clk_xs;
+  end
+
+  initial begin
+    #1.1;
+    forever #5.0 clk_scan = ~clk_scan;
+  end
+
+  // design
+  logic rst_core_n = 1'b0;
+  logic rst_xs_n = 1'b0;
+  logic die_valid[NUM_DIES];
+  logic [127:0] die_data[NUM_DIES];
+  logic die_ready[NUM_DIES];
+  logic die_reset;
+  logic egr_valid;
+  logic [255:0] egr_data;
+  logic egr_credit;
+  logic egr_reset;
+  logic ccu_rate_req;
+  logic ccu_rate_ack;
+  logic ccu_fabric_rate;
+  logic [15:0] scan_out;
+  logic fabric_clk;
+  logic target_rate = 1'b0;
+
+  bistre_sc dut (
+    .clk_a           (clk_a),
+    .clk_b           (clk_b),
+    .clk_xs          (clk_xs),
+    .clk_scan        (clk_scan),
+    .rst_core_n      (rst_core_n),
+    .rst_xs_n        (rst_xs_n),
+    .die0_valid      (die_valid[0]),
+    .die0_data       (die_data[0]),
+    .die0_ready      (die_ready[0]),
+    .die1_valid      (die_valid[1]),
+    .die1_data       (die_data[1]),
+    .die1_ready      (die_ready[1]),
+    .die2_valid      (die_valid[2]),
+    .die2_data       (die_data[2]),
+    .die2_ready      (die_ready[2]),
+    .die3_valid      (die_valid[3]),
+    .die3_data       (die_data[3]),
+    .die3_ready      (die_ready[3]),
+    .die4_valid      (die_valid[4]),
+    .die4_data       (die_data[4]),
+    .die4_ready      (die_ready[4]),
+    .die5_valid      (die_valid[5]),
+    .die5_data       (die_data[5]),
+    .die5_ready      (die_ready[5]),
+    .die6_valid      (die_valid[6]),
+    .die6_data       (die_data[6]),
+    .die6_ready      (die_ready[6]),
+    .die7_valid      (die_valid[7]),
+    .die7_data       (die_data[7]),
+    .die7_ready      (die_ready[7]),
+    .die_reset       (die_reset),
+    .egr_valid       (egr_valid),
+    .egr_data        (egr_data),
+    .egr_credit      (egr_credit),
+    .egr_reset       (egr_reset),
+    .ccu_rate_req    (ccu_rate_req),
+    .ccu_rate_ack    (ccu_rate_ack),
+    .ccu_fabric_rate (ccu_fabric_rate),
+    .scan_mode       (1'b0),
+    .scan_en         (1'b0),
+    .scan_in         (16'h0000),
+    .scan_out        (scan_out)
+  );
+
+  // dies, home and clock controller
+  for (genvar die = 0; die < NUM_DIES; die++) begin : gen_die
+    die_driver #(.PORT(die)) u_die (
+      .fabric_clk (fabric_clk),
+      .die_reset  (die_reset),
+      .ready      (die_ready[die]),
+      .valid      (die_valid[die]),
+      .data       (die_data[die])
+    );
+  end
+
+  home_agent u_home (
+    .clk_xs     (clk_xs),
+    .egr_valid  (egr_valid),
+    .egr_data   (egr_data),
+    .egr_reset  (egr_reset),
+    .egr_credit (egr_credit)
+  );
+
+  clock_controller u_ccu (
+    .clk_a           (clk_a),
+    .clk_b           (clk_b),
+    .rst_core_n      (rst_core_n),
+    .target_rate     (target_rate),
+    .ccu_rate_ack    (ccu_rate_ack),
+    .fabric_clk      (fabric_clk),
+    .ccu_rate_req    (ccu_rate_req),
+    .ccu_fabric_rate (ccu_fabric_rate)
+  );
+
+  // port rules
+  longint cycle;
+  bit any_ready;
+
+  always @(negedge fabric_clk) begin
+    cycle++;
+    any_ready = 0;
+    for (int die = 0; die < NUM_DIES; die++) begin
+      if (bench_started && die_ready[die] !== 1'b0 && die_ready[die] !== 1'b1) begin
+        bench_error($sformatf("die%0d_ready is unknown", die));
+      end
+      any_ready |= die_ready[die] === 1'b1;
+    end
+    if (bench_started) begin
+      if (die_reset !== 1'b0 && die_reset !== 1'b1) begin
+        bench_error("die_reset is unknown");
+      end
+      if (ccu_rate_ack !== 1'b0 && ccu_rate_ack !== 1'b1) begin
+        bench_error("ccu_rate_ack is unknown");
+      end
+      if (egr_reset !== 1'b0 && egr_reset !== 1'b1) begin
+        bench_error("egr_reset is unknown");
+      end
+      if (any_ready && (die_reset === 1'b1 || rst_core_n === 1'b0)) begin
+        bench_error("a die port is ready during a core reset or while die_reset is high");
+      end
+      // flits sent just after a request are in flight and still taken
+      if (any_ready && (ccu_rate_ack !== ccu_fabric_rate ||
+                        (ccu_rate_req !== ccu_rate_ack && u_ccu.cycles_since_request > 3))) begin
+        bench_error("a die port is ready while the block and the fabric have not agreed on the rate");
+      end
+    end
+  end
+
+  // Ready, die_reset and ccu_rate_ack are clk_core registers, so each edge of theirs shows which
+  // clock the block runs on. Readies must rise on the fabric clock and the acknowledgment on the
+  // clock of the rate that it reports.
+  realtime rise_a;
+  realtime rise_b;
+  realtime rise_fabric;
+
+  always @(posedge clk_a) rise_a = $realtime;
+  always @(posedge clk_b) rise_b = $realtime;
+  always @(posedge fabric_clk) rise_fabric = $realtime;
+
+  function automatic bit on_edge(realtime rise);
+    return $realtime - rise < 0.0005;
+  endfunction
+
+  for (genvar die = 0; die < NUM_DIES; die++) begin : gen_ready_edge
+    always @(posedge die_ready[die]) begin
+      if (bench_started && rst_core_n === 1'b1 && !on_edge(rise_fabric)) begin
+        bench_error($sformatf("die%0d_ready rose away from an edge of the fabric clock", die));
+      end
+    end
+  end
+
+  always @(negedge die_reset) begin
+    if (bench_started && rst_core_n === 1'b1 && !on_edge(rise_fabric)) begin
+      bench_error("die_reset fell away from an edge of the fabric clock");
+    end
+  end
+
+  always @(ccu_rate_ack) begin
+    if (bench_started && rst_core_n === 1'b1 && ccu_rate_ack === 1'b1 && !on_edge(rise_b)) begin
+      bench_error("ccu_rate_ack rose before clk_core ran on clk_b");
+    end
+    if (bench_started && rst_core_n === 1'b1 && ccu_rate_ack === 1'b0 && !on_edge(rise_a)) begin
+      bench_error("ccu_rate_ack fell before clk_core ran on clk_a");
+    end
+  end
+
+  // run control
+  string test;
+  int seed;
+  int tag_counter;
+  int xs_resets;
+
+  task automatic setup();
+    home = new();
+    scoreboard = new();
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if ($value$plusargs("period_ns=%f", half_a)) half_a = half_a / 2.0;
+    core_period = 2.0 * half_a;
+    home.seed_random(seed + test.len() * 1000 + int'(test[0]) * 77);
+    scoreboard.reset_model();
+    home.reset_home(seed);
+    for (int die = 0; die < NUM_DIES; die++) begin
+      die_queue[die].delete();
+    end
+    bench_started = 0;
+    error_count = 0;
+    gap_percent = 0;
+    stalled_cycles = 0;
+    core_reset_pending = 0;
+    cycle = 0;
+    tag_counter = 1;
+    xs_resets = 0;
+    if (test == "rate_b") begin
+      target_rate = 1'b1;
+    end
+  endtask
+
+  initial begin
+    #200000.0;
+    bench_error("watchdog: the run did not finish");
+    finish_run();
+  end
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge fabric_clk);
+  endtask
+
+  task automatic wait_until_ready(int limit);
+    int waited = 0;
+    while (die_reset !== 1'b0 && waited < limit) begin
+      @(negedge fabric_clk);
+      waited++;
+    end
+    if (die_reset !== 1'b0) begin
+      bench_error("die_reset did not fall after the reset");
+    end
+  endtask
+
+  // nothing is judged before both resets have acted
+  task automatic power_on();
+    rst_core_n = 1'b0;
+    rst_xs_n = 1'b0;
+    #30.0;
+    @(negedge clk_a);
+    rst_core_n = 1'b1;
+    @(negedge clk_xs);
+    rst_xs_n = 1'b1;
+    wait_cycles(4);
+    if (die_reset !== 1'b1) begin
+      bench_error("die_reset is not high while the records are initialized");
+    end
+    bench_started = 1;
+    wait_until_ready(400);
+    if (target_rate) begin
+      wait_rate(1);
+    end
+  endtask
+
+  task automatic wait_rate(bit rate);
+    int waited = 0;
+    while ((ccu_rate_ack !== rate || ccu_fabric_rate !== rate) && waited < 400) begin
+      @(negedge fabric_clk);
+      waited++;
+    end
+    if (ccu_rate_ack !== rate || ccu_fabric_rate !== rate) begin
+      bench_error($sformatf("rate switch to %0d did not complete", rate));
+    end
+    scoreboard.rate_in_effect = rate;
+  endtask
+
+  function automatic int next_tag();
+    tag_counter = (tag_counter % 65535) + 1;
+    return tag_counter;
+  endfunction
+
+  function automatic void read_register(int address);
+    home.push_flit(0, home.config_read_header(address, next_tag()));
+  endfunction
+
+  function automatic void write_register(int address, int value);
+    home.push_flit(0, home.config_write_header(address, value));
+  endfunction
+
+  function automatic void send_one(int id, int die, int epoch, bit line);
+    home.push_partial(die, epoch, id, home.home_snoop[id].requester, home.home_snoop[id].mask,
+                      home.state_of(id, die), line, home.home_snoop[id].line);
+  endfunction
+
+  // traffic generators
+  task automatic random_traffic(int cycles, int line_percent, int max_dies, int bank, int depth);
+    repeat (cycles) begin
+      @(negedge fabric_clk);
+      if (die_reset === 1'b0) begin
+        for (int attempt = 0; attempt < 2; attempt++) begin
+          if (queued_flits() < depth * NUM_DIES) begin
+            void'(home.issue_random_snoop(line_percent, max_dies, bank));
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic wait_queues_empty(int limit);
+    int waited = 0;
+    while (queued_flits() > 0 && waited < limit) begin
+      @(negedge fabric_clk);
+      waited++;
+    end
+    if (queued_flits() > 0) begin
+      bench_error($sformatf("%0d flits could not be sent", queued_flits()));
+    end
+  endtask
+
+  // queues empty, then time for the last partials to be judged
+  task automatic barrier();
+    wait_queues_empty(20000);
+    wait_cycles(120);
+  endtask
+
+  task automatic drain(int limit);
+    int waited = 0;
+    wait_queues_empty(limit);
+    while (scoreboard.outstanding_required() > 0 && waited < limit) begin
+      @(negedge fabric_clk);
+      waited++;
+    end
+    if (scoreboard.outstanding_required() > 0) begin
+      scoreboard.report_missing();
+    end
+  endtask
+
+  task automatic wait_snoop(int id, int limit);
+    int waited = 0;
+    while (home.home_snoop[id].busy && waited < limit) begin
+      @(negedge fabric_clk);
+      waited++;
+    end
+    if (home.home_snoop[id].busy) begin
+      bench_error($sformatf("snoop %0d epoch %0d did not complete", id, home.home_snoop[id].epoch));
+    end
+  endtask
+
+  task automatic check_registers();
+    barrier();
+    for (int address = 'h00; address < 'h50; address += 4) begin
+      read_register(address);
+    end
+    read_register('h50);
+    read_register('hfc);
+    drain(5000);
+  endtask
+
+  // figures over a window of steady traffic, in fabric cycles
+  task automatic measure(int cycles, output int partials_per_kcycle, output int summaries_per_kcycle);
+    int partials_before = scoreboard.partials_sent;
+    int summaries_before = scoreboard.summaries_seen;
+    realtime start = $realtime;
+    real kcycles;
+    wait_cycles(cycles);
+    kcycles = ($realtime - start) / core_period / 1000.0;
+    partials_per_kcycle = int'(real'(scoreboard.partials_sent - partials_before) / kcycles);
+    summaries_per_kcycle = int'(real'(scoreboard.summaries_seen - summaries_before) / kcycles);
+  endtask
+
+  // Port p sends its k-th partial to bank (p + k) mod 4. Every bank then always holds the heads
+  // of two ports, and the pair moves on together, so all four banks take a partial every cycle.
+  task automatic workload_traffic(int cycles, int depth);
+    repeat (cycles) begin
+      @(negedge fabric_clk);
+      while (die_queue[0].size() < depth && die_queue[4].size() < depth) begin
+        int ids[NUM_BANKS][2];
+        bit exhausted = 0;
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          for (int group = 0; group < 2; group++) begin
+            ids[bank][group] = home.pick_free_id(bank);
+            if (ids[bank][group] < 0) begin
+              exhausted = 1;
+            end else begin
+              home.open_snoop(ids[bank][group], group ? 'hf0 : 'h0f, home.random_states('hff, -1), -1);
+            end
+          end
+        end
+        if (exhausted) begin
+          bench_error("workload: no free snoop ID");
+          return;
+        end
+        for (int port = 0; port < NUM_DIES; port++) begin
+          for (int step = 0; step < NUM_BANKS; step++) begin
+            int id = ids[(port + step) % NUM_BANKS][port / 4];
+            home.push_partial(port, home.home_snoop[id].epoch, id, home.home_snoop[id].requester,
+                              home.home_snoop[id].mask, home.state_of(id, port), 0, '0);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    int partials_per_kcycle;
+    int summaries_per_kcycle;
+    fork
+      workload_traffic(2600, 12);
+      begin
+        wait_cycles(400);
+        measure(2000, partials_per_kcycle, summaries_per_kcycle);
+      end
+    join
+    $display("FIGURE partials_per_kcycle %0d", partials_per_kcycle);
+    $display("FIGURE summaries_per_kcycle %0d", summaries_per_kcycle);
+    drain(5000);
+  endtask
+
+  // without contention, every summary within the bound of the latency specification
+  task automatic run_latency();
+    scoreboard.check_latency = 1;
+    for (int i = 0; i < 60; i++) begin
+      int id = home.pick_free_id(i % NUM_BANKS);
+      int mask = (i < 8) ? (1 << i) : home.random_mask(8);
+      int line_die = (i % 3 == 2) ? home.random_die_in(mask) : -1;
+      int rank = 0;
+      home.open_snoop(id, mask, home.random_states(mask, line_die), line_die);
+      // one partial a cycle, so that no two meet at the bank
+      for (int die = 0; die < NUM_DIES; die++) begin
+        if ((mask >> die) & 1) begin
+          home.push_idle(die, rank++);
+          send_one(id, die, home.home_snoop[id].epoch, die == line_die);
+        end
+      end
+      wait_snoop(id, 200);
+      wait_cycles(10);
+    end
+    scoreboard.check_latency = 0;
+    $display("latency: worst dataless %0.3f ns, worst with a line %0.3f ns, bound %0.3f ns", scoreboard.worst_dataless,
+             scoreboard.worst_line, 9.0 * core_period + 5.0 * xs_period);
+  endtask
+
+  // lines on many ports at once, beats split by idle cycles, egress reads meanwhile
+  task automatic run_lanes();
+    gap_percent = 20;
+    random_traffic(1500, 70, 3, -1, 10);
+    gap_percent = 0;
+    // two owners start their beats in the same cycle, so both want lane 0
+    for (int round = 0; round < 30; round++) begin
+      for (int pair = 0; pair < 4; pair++) begin
+        int id = home.pick_free_id(pair);
+        int mask = (3 << (2 * pair));
+        home.open_snoop(id, mask, home.random_states(mask, 2 * pair), 2 * pair);
+        home.send_partials(id, mask);
+        id = home.pick_free_id((pair + 1) % NUM_BANKS);
+        home.open_snoop(id, mask, home.random_states(mask, 2 * pair + 1), 2 * pair + 1);
+        home.send_partials(id, mask);
+      end
+      wait_cycles(6);
+    end
+    drain(20000);
+  endtask
+
+  task automatic run_banks();
+    int partials_per_kcycle;
+    int summaries_per_kcycle;
+    // every port on one bank, lines included
+    random_traffic(1200, 30, 8, 2, 8);
+    drain(20000);
+    // single-die snoops to one bank, which must still complete one a cycle
+    fork
+      begin
+        repeat (1800) begin
+          @(negedge fabric_clk);
+          for (int die = 0; die < NUM_DIES; die++) begin
+            if (die_queue[die].size() < 3) begin
+              int id = home.pick_free_id(1);
+              if (id >= 0) begin
+                home.open_snoop(id, 1 << die, home.random_states(1 << die, -1), -1);
+                home.send_partials(id, 1 << die);
+              end
+            end
+          end
+        end
+      end
+      begin
+        wait_cycles(400);
+        measure(1000, partials_per_kcycle, summaries_per_kcycle);
+      end
+    join
+    $display("banks: single-die snoops to one bank, %0d partials and %0d summaries per kcycle", partials_per_kcycle,
+             summaries_per_kcycle);
+    if (summaries_per_kcycle < 990) begin
+      bench_error("one bank does not complete a single-die snoop every cycle");
+    end
+    drain(20000);
+  endtask
+
+  // directed cases, separated by barriers where the order of judgement matters
+  function automatic bit listed(int ids[$], int id);
+    foreach (ids[i]) begin
+      if (ids[i] == id) return 1;
+    end
+    return 0;
+  endfunction
+
+  task automatic run_retries();
+    int id;
+    int ids[$];
+    int epoch;
+
+    // repeats on open and done records
+    id = home.pick_free_id(0);
+    home.open_snoop(id, 'b1110, home.random_states('b1110, 3), 3);
+    home.send_partials(id, 'b0010);
+    send_one(id, 1, home.home_snoop[id].epoch, 0);
+    barrier();
+    home.send_partials(id, 'b1100);
+    wait_snoop(id, 500);
+    send_one(id, 2, home.home_snoop[id].epoch, 0);
+    send_one(id, 3, home.home_snoop[id].epoch, 1);
+    barrier();
+
+    // snoop repeated in its own epoch
+    id = home.pick_free_id(1);
+    home.open_snoop(id, 'b0111_0000, home.random_states('hff, -1), -1);
+    home.send_partials(id, 'b0011_0000);
+    barrier();
+    home.send_partials(id, 'b0111_0000);
+    wait_snoop(id, 500);
+
+    // stale after reuse, and eight epochs ahead
+    id = home.pick_free_id(2);
+    home.open_snoop(id, 'b1_0001, home.random_states('hff, 4), 4);
+    home.send_partials(id, 'b1_0001);
+    wait_snoop(id, 500);
+    epoch = home.home_snoop[id].epoch;
+    home.open_snoop(id, 'b1_0001, home.random_states('hff, -1), -1);
+    home.send_partials(id, 'b0_0001);
+    barrier();
+    send_one(id, 4, epoch, 1);
+    barrier();
+    home.send_partials(id, 'b1_0000);
+    wait_snoop(id, 500);
+    send_one(id, 0, (home.home_snoop[id].epoch + 8) % 16, 0);
+    barrier();
+
+    // retry with a partial missing
+    // The dirty owner resends its line in the new epoch, and the late partial is stale.
+    id = home.pick_free_id(3);
+    home.open_snoop(id, 'b0110_0001, home.random_states('hff, 5), 5);
+    home.send_partials(id, 'b0010_0001);
+    barrier();
+    epoch = home.home_snoop[id].epoch;
+    home.retry_snoop(id);
+    wait_snoop(id, 500);
+    send_one(id, 6, epoch, 0);
+    barrier();
+
+    // reuse seven epochs on, stale seven behind
+    id = home.pick_free_id(0);
+    home.open_snoop(id, 'b1000_0010, home.random_states('hff, -1), -1);
+    home.send_partials(id, 'b1000_0010);
+    wait_snoop(id, 500);
+    epoch = home.home_snoop[id].epoch;
+    home.home_snoop[id].epoch = (home.home_snoop[id].epoch + 6) % 16;
+    home.open_snoop(id, 'b1000_0010, home.random_states('hff, 7), 7);
+    home.send_partials(id, 'b1000_0010);
+    wait_snoop(id, 500);
+    send_one(id, 1, epoch, 0);
+    barrier();
+
+    // epoch wrap on one ID
+    id = home.pick_free_id(1);
+    for (int round = 0; round < 20; round++) begin
+      int mask = home.random_mask(4);
+      int line_die = (round % 4 == 1) ? home.random_die_in(mask) : -1;
+      home.open_snoop(id, mask, home.random_states(mask, line_die), line_die);
+      home.send_partials(id, mask);
+      wait_snoop(id, 500);
+    end
+
+    // protocol errors
+    id = home.pick_free_id(2);
+    home.open_snoop(id, 'b0000_1110, home.random_states('hff, 1), 1);
+    send_one(id, 0, home.home_snoop[id].epoch, 1);
+    home.send_partials(id, 'b0000_0010);
+    barrier();
+    send_one(id, 5, home.home_snoop[id].epoch, 0);
+    send_one(id, 2, home.home_snoop[id].epoch, 1);
+    barrier();
+    home.push_partial(3, home.home_snoop[id].epoch, id, home.home_snoop[id].requester, 'b0000_1111, STATE_S, 0, '0);
+    wait_snoop(id, 500);
+
+    // reuse of IDs whose last line pointers now serve other snoops
+    for (int i = 0; i < 40; i++) begin
+      id = home.pick_free_id(i % NUM_BANKS);
+      ids.push_back(id);
+      home.open_snoop(id, 'b0000_0011 << (i % 7), home.random_states('hff, i % 7), i % 7);
+      home.send_partials(id, 'b0000_0011 << (i % 7));
+    end
+    drain(5000);
+    for (int i = 0; i < 40; i++) begin
+      // new IDs only, so that the first forty can be reused below
+      do begin
+        id = home.pick_free_id(i % NUM_BANKS);
+      end while (listed(ids, id));
+      ids.push_back(id);
+      home.open_snoop(id, 'b0000_0011 << (i % 7), home.random_states('hff, (i % 7) + 1), (i % 7) + 1);
+      home.send_partials(id, 'b0000_0010 << (i % 7));
+    end
+    barrier();
+    for (int i = 0; i < 40; i++) begin
+      home.open_snoop(ids[i], 'b0000_0101 << (i % 6), home.random_states('hff, -1), -1);
+      home.send_partials(ids[i], 'b0000_0101 << (i % 6));
+    end
+    for (int i = 0; i < 60; i++) begin
+      if (home.line_snoops_outstanding < LINE_BOUND) begin
+        void'(home.issue_random_snoop(100, 3, i % NUM_BANKS));
+      end
+    end
+    drain(10000);
+    for (int i = 40; i < 80; i++) begin
+      home.send_partials(ids[i], 'b0000_0001 << ((i - 40) % 7));
+    end
+    drain(10000);
+  endtask
+
+  // 108 line snoops open, with stale and repeated line headers in flight
+  task automatic run_pointers();
+    int ids[$];
+    int outstanding = home.line_snoops_outstanding;
+    for (int i = 0; i < LINE_BOUND; i++) begin
+      int owner = i % NUM_DIES;
+      int other = (owner + 1 + i / NUM_DIES % 7) % NUM_DIES;
+      int id = home.pick_free_id(i % NUM_BANKS);
+      ids.push_back(id);
+      home.open_snoop(id, (1 << owner) | (1 << other), home.random_states('hff, owner), owner);
+      home.send_partials(id, 1 << owner);
+    end
+    if (home.line_snoops_outstanding != LINE_BOUND) begin
+      bench_error("pointers: the home does not hold 108 line snoops");
+    end
+    barrier();
+    // repeats on the first third, stale headers on the second, retries on the last
+    for (int i = 0; i < 36; i++) begin
+      send_one(ids[i], home.home_snoop[ids[i]].line_die, home.home_snoop[ids[i]].epoch, 1);
+    end
+    for (int i = 36; i < 72; i++) begin
+      send_one(ids[i], home.home_snoop[ids[i]].line_die, (home.home_snoop[ids[i]].epoch + 15) % 16, 1);
+      send_one(ids[i], home.home_snoop[ids[i]].line_die, (home.home_snoop[ids[i]].epoch + 12) % 16, 1);
+    end
+    for (int i = 72; i < LINE_BOUND; i++) begin
+      home.retry_snoop(ids[i]);
+    end
+    barrier();
+    for (int i = 0; i < 72; i++) begin
+      home.send_partials(ids[i], home.home_snoop[ids[i]].mask & ~(1 << home.home_snoop[ids[i]].line_die));
+    end
+    drain(20000);
+    if (home.line_snoops_outstanding != outstanding) begin
+      bench_error("pointers: line snoops still outstanding");
+    end
+  endtask
+
+  task automatic run_config();
+    int summaries_before;
+    // register access on port 0, one write with address bits 1:0 set
+    write_register('h05, 'h5a5a_1234);
+    read_register('h04);
+    read_register('h00);
+    read_register('h08);
+    read_register('h60);
+    write_register('h0c, 'h1111);
+    write_register('h14, 'h2222);
+    write_register('h70, 'h3333);
+    read_register('h0c);
+    read_register('h14);
+    read_register('h70);
+    drain(2000);
+    // drops at the ports, all eight in one cycle
+    for (int die = 0; die < NUM_DIES; die++) begin
+      logic [127:0] header = home.partial_header(3, die, 0, 1 << die, 5 + die % 3, 1);
+      if (die > 0) begin
+        home.push_flit(die, home.config_write_header('h04, 'hdead_0000 + die));
+        home.push_flit(die, home.config_read_header('h04, 100 + die));
+      end
+      home.push_flit(die, header);
+      header[3:0] = 4'(die == 0 ? 0 : die + 3);
+      home.push_flit(die, header);
+      header[3:0] = 4'(die + 8);
+      home.push_flit(die, header);
+    end
+    random_traffic(300, 20, 8, -1, 4);
+    for (int i = 0; i < 10; i++) begin
+      write_register('h04, int'(home.rand32()));
+      read_register('h04);
+      void'(home.issue_random_snoop(20, 8, -1));
+    end
+    drain(5000);
+    check_registers();
+    // CTRL enable cleared and set again
+    write_register('h00, 0);
+    read_register('h00);
+    drain(2000);
+    summaries_before = scoreboard.summaries_seen;
+    for (int i = 0; i < 24; i++) begin
+      int id = home.pick_free_id(i % NUM_BANKS);
+      int mask = home.random_mask(7) << 1;
+      home.open_snoop(id, mask, home.random_states(mask, -1), -1);
+      home.send_partials(id, mask);
+    end
+    wait_cycles(400);
+    if (scoreboard.summaries_seen != summaries_before) begin
+      bench_error("summaries left while CTRL enable was clear");
+    end
+    write_register('h00, 1);
+    read_register('h00);
+    drain(5000);
+    random_traffic(200, 20, 8, -1, 4);
+    drain(5000);
+  endtask
+
+  task automatic run_credits();
+    int stalls_before;
+    int words_before;
+    fork
+      random_traffic(4500, 20, 8, -1, 8);
+      begin
+        wait_cycles(300);
+        u_home.hold = 1;
+        stalls_before = stalled_cycles;
+        wait_cycles(2000);
+        words_before = u_home.words_seen;
+        wait_cycles(200);
+        if (u_home.words_seen != words_before) begin
+          bench_error("egress words without credits");
+        end
+        if (stalled_cycles - stalls_before < 4000) begin
+          bench_error("credit starvation did not reach the die ports");
+        end
+        u_home.trickle = 16;
+        u_home.hold = 0;
+        wait_cycles(1500);
+        u_home.trickle = 1;
+      end
+    join
+    drain(20000);
+  endtask
+
+  // Resets assert just after a rising edge, so that no transfer is cut in half.
+  task automatic core_reset(realtime width, bit aligned);
+    int waited;
+    int resets_before = u_home.resets_seen;
+    if (!aligned) begin
+      @(posedge fabric_clk);
+      #0.1;
+    end
+    rst_core_n = 1'b0;
+    core_reset_pending = 1;
+    scoreboard.reset_model();
+    xs_resets = 0;
+    #(width);
+    @(negedge clk_a);
+    rst_core_n = 1'b1;
+    wait_cycles(3);
+    if (die_reset !== 1'b1) begin
+      bench_error("die_reset is not high after a core reset");
+    end
+    // pushed as die_reset falls, so that the first ready cycle carries a flit
+    waited = 0;
+    while (die_reset !== 1'b0 && waited < 1000) begin
+      @(die_reset or posedge fabric_clk);
+      waited++;
+    end
+    if (die_reset !== 1'b0) begin
+      bench_error("die_reset did not fall after the core reset");
+    end
+    if (u_home.resets_seen == resets_before || core_reset_pending) begin
+      bench_error("egr_reset did not rise and fall with the core reset");
+    end
+  endtask
+
+  task automatic xs_reset(realtime width);
+    @(posedge clk_xs);
+    #0.1;
+    rst_xs_n = 1'b0;
+    #(width);
+    rst_xs_n = 1'b1;
+    xs_resets++;
+    for (int bank = 0; bank < NUM_BANKS; bank++) scoreboard.freed_slack[bank] = xs_resets;
+  endtask
+
+  // after the egress restarts, retry the snoops whose summaries may have been lost
+  task automatic retry_lost();
+    int retried = 0;
+    while (egr_reset !== 1'b0) @(negedge fabric_clk);
+    wait_cycles(150);
+    for (int id = 0; id < NUM_IDS; id++) begin
+      int key = id * 16 + home.home_snoop[id].epoch;
+      if (home.home_snoop[id].busy && scoreboard.may_be_lost(key)) begin
+        home.retry_snoop(id);
+        retried++;
+      end
+    end
+    $display("resets: %0d snoops retried after an egress reset", retried);
+  endtask
+
+  task automatic run_resets();
+    int transfers_before;
+    int words_before;
+    int resets_before;
+    write_register('h04, 'h600d_cafe);
+    fork
+      random_traffic(700, 40, 8, -1, 8);
+      begin
+        // core reset while port 3 is inside a line
+        wait_cycles(300);
+        do begin
+          @(posedge fabric_clk);
+          #0.05;
+        end while (scoreboard.beats_left[3] == 0 || scoreboard.beats_left[3] == 4);
+        core_reset(12.0, 1);
+        // the first cycle after die_reset falls carries a read on port 0
+        transfers_before = gen_die[0].u_die.transfers;
+        read_register('h04);
+        read_register('h00);
+        home.retry_all_outstanding();
+        while (die_ready[0] !== 1'b1) @(negedge fabric_clk);
+        @(posedge fabric_clk);
+        #0.01;
+        if (gen_die[0].u_die.transfers != transfers_before + 1) begin
+          bench_error("port 0 did not take a flit in the first cycle after the core reset");
+        end
+      end
+    join
+    drain(20000);
+    // egress reset alone in mid-traffic, with a single credit returned at first
+    fork
+      random_traffic(1500, 40, 8, -1, 8);
+      begin
+        wait_cycles(300);
+        u_home.hold = 0;
+        // cut a record with a line between its header and its second half
+        while (u_home.halves_left != 2) @(negedge clk_xs);
+        xs_reset(6.0);
+        while (egr_reset !== 1'b1) @(negedge clk_xs);
+        while (egr_reset !== 1'b0) @(negedge clk_xs);
+        words_before = u_home.words_seen;
+        #0.01;
+        u_home.hold = 1;
+        if (egr_credit !== 1'b1) begin
+          bench_error("no credit in the first cycle after the egress reset");
+        end
+        wait_cycles(100);
+        if (u_home.words_seen - words_before != 1) begin
+          bench_error($sformatf("one credit returned in the first cycle gave %0d words",
+                                u_home.words_seen - words_before));
+        end
+        u_home.hold = 0;
+        retry_lost();
+        wait_cycles(400);
+        // a pulse shorter than a clk_xs cycle
+        resets_before = u_home.resets_seen;
+        xs_reset(0.3);
+        retry_lost();
+        if (u_home.resets_seen != resets_before + 1) begin
+          bench_error("a short rst_xs_n pulse did not raise egr_reset");
+        end
+        if (u_home.records_cut == 0) begin
+          bench_error("no egress record was cut by an egress reset");
+        end
+      end
+    join
+    drain(20000);
+    // a core reset pulse shorter than a cycle, with words waiting in the egress FIFO
+    fork
+      random_traffic(700, 40, 8, -1, 8);
+      begin
+        wait_cycles(100);
+        u_home.hold = 1;
+        wait_cycles(200);
+        core_reset(0.3, 0);
+        u_home.hold = 0;
+        home.retry_all_outstanding();
+      end
+    join
+    drain(20000);
+  endtask
+
+  task automatic run_rateswitch();
+    fork
+      random_traffic(2200, 25, 8, -1, 8);
+      begin
+        wait_cycles(400);
+        target_rate = 1'b1;
+        wait_rate(1);
+        read_register('h08);
+        wait_cycles(700);
+        target_rate = 1'b0;
+        wait_rate(0);
+        read_register('h08);
+      end
+    join
+    drain(20000);
+    if (u_ccu.switches != 2) begin
+      bench_error("the fabric did not switch twice");
+    end
+  endtask
+
+  task automatic run_rate_b();
+    read_register('h08);
+    random_traffic(1500, 25, 8, -1, 8);
+    drain(20000);
+    // core reset in rate B with a full egress FIFO
+    fork
+      random_traffic(1200, 25, 8, -1, 8);
+      begin
+        wait_cycles(100);
+        u_home.hold = 1;
+        wait_cycles(300);
+        core_reset(4.0, 0);
+        u_home.hold = 0;
+        home.retry_all_outstanding();
+        wait_rate(1);
+      end
+    join
+    drain(20000);
+  endtask
+
+  // end of run
+  task automatic finish_run();
+    scoreboard.report(test);
+    $display("RUN %s: %0d cycles, %0d ns, snoops %0d retried %0d, errors %0d", test, cycle, longint'($realtime),
+             home.snoops_issued, home.snoops_retried, error_count);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $fatal(1, "%0d errors", error_count);
+    end
+  endtask
+
+  initial begin
+    setup();
+    power_on();
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "lanes": run_lanes();
+      "banks": run_banks();
+      "retries": run_retries();
+      "pointers": run_pointers();
+      "config": run_config();
+      "credits": run_credits();
+      "resets": run_resets();
+      "rateswitch": run_rateswitch();
+      "rate_b": run_rate_b();
+      default: bench_error($sformatf("no run named %s", test));
+    endcase
+    check_registers();
+    if (home.outstanding_snoops() != 0) begin
+      bench_error($sformatf("%0d snoops never completed", home.outstanding_snoops()));
+    end
+    finish_run();
+  end
+
+endmodule
