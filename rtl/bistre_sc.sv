@@ -1,7 +1,7 @@
 module bistre_sc
   import bistre_sc_pkg::*;
 #(
-  parameter int SKID_DEPTH = 3
+  parameter int SKID_DEPTH = 4
 ) (
   input  logic         clk_a,
   input  logic         clk_b,
