@@ -1,0 +1,444 @@
+Bistre-SC floorplan
+===================
+
+Bistre-SC is laid out as one flat block in an L-shaped outline. The
+northeast quarter of the bounding box belongs to the inter-socket link
+controller and is blocked for placement and for routing on every layer.
+The die ports enter on the west edge, the dirty buffer and the egress FIFO
+sit in the southeast quarter, and the egress port leaves on the inner edges
+of the notch toward the link controller.
+
+.. image:: images/placement.png
+   :width: 300
+
+The picture is the placement density of run P3, drawn from its placed DEF
+by ``flow/image.tcl``. Three runs are named in this document. S1 is the
+first synthesis of the full RTL, with a skid depth of 3. S2 is the
+synthesis of the RTL with the skid depth set to 4, which this floorplan is
+sized from, and P3 is the placement of S2 with the flow as it stands here
+(``make place``). An earlier placement left the synchronizers of
+``sync_2ff`` on the scan chains, which the floorplan check reported and
+which was corrected.
+
+Outline
+-------
+
+The outline is sized from synthesis run S2, so that standard cells and
+SRAMs fill 52% of the L. Scan flops are counted at their
+SDFH size, because the swap comes after the floorplan.
+
+.. list-table:: Outline from synthesis run S2
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after synthesis
+     - 31,507 cells, 5,120 um2
+   * - DFFHQN flops to be swapped to SDFH
+     - 10,385, adding 757 um2
+   * - twelve SRAMs
+     - 4,869 um2
+   * - area to place
+     - 10,746 um2
+   * - L at 52%
+     - 20,666 um2
+   * - bounding box
+     - 168.048 x 168.480 um
+   * - notch
+     - x 84.024 to 168.048, y 84.240 to 168.480
+   * - core L (1.08 um margin)
+     - 20,693 um2, utilization 51.9%
+
+The bounding box is square to within half a micron. Its side is the root of
+four thirds of the L area, raised until the L inside the 1.08 um core
+margin holds the area at 52% or less, and rounded to two sites in x and two
+rows in y so that the notch corner lies on the site and row grid. The
+generator is ``flow/floorplan.py``. It reads the netlist and the LEF sizes,
+and writes the die and core boxes for the flow and the macro slots for the
+floorplan hooks. The SRAM areas come from their abstract LEF views. Until
+the outline is frozen by ``make OUTLINE="168.048 168.480"``, every new
+synthesis sizes it again. S1 gave a box of 164.808 x 165.240 um.
+
+Regions
+-------
+
+Coordinates are in um from the southwest corner of the bounding box. Each
+unit sits on the path of its data, in shares of the box. The rate mux cells
+are held in an 8 um square region around (71.4, 71.6), 0.425 of the box on
+each axis, near the centroid of the L and above their clock pins. Other
+regions are not fenced. The floorplan check reports the local utilization
+of each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+   * - ingress
+     - x 0 to 35.3
+     - eight die port slices, die0 at the north
+   * - allocator and crossbar
+     - x 35.3 to 80.7, y 55.6 to 101.1
+     - equally far from all eight ports
+   * - record banks
+     - x 57.3 to 84.0, y 99.9 to 167.3
+     - two SRAM columns against the notch's west edge
+   * - merge logic
+     - x 35.3 to 57.1, y 96.9 to 168.5
+     - west of the bank columns
+   * - egress arbiter
+     - x 60.5 to 84.0, y 55.6 to 84.2
+     - beside the inner corner
+   * - egress FIFO
+     - x 84.0 to 137.5, y 56.2 to 84.2
+     - four 64x64 SRAMs under the notch's south edge
+   * - dirty buffer
+     - x 78.0 to 166.9, y 1.1 to 43.1
+     - four 256x64 SRAMs along the south edge
+   * - dirty lanes and free list
+     - x 35.3 to 79.0, y 0 to 55.6
+     - between the ingress and the dirty buffer
+   * - egress read side
+     - x 136.1 to 168.0, y 42.1 to 84.2
+     - ``clk_xs`` logic and the output registers
+
+Macros
+------
+
+Each SRAM has all its signal pins on M4 along one side edge, the west edge
+in R0. Macros are therefore placed R0 or MY, never turned a quarter, and
+each pin edge faces a channel free of other macros. ``flow/macros.tcl``
+finds the instances of each SRAM by master name, sorts them by name and
+places them in the generator's slots, so bank 0 takes the first slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - size (um)
+     - slots, lower left (um) and orientation
+     - pin channel
+   * - ``fakeregfile_128x64``, banks 0 to 3
+     - 8.36 x 33.6
+     - (62.262, 133.650) R0, (62.262, 99.900) R0, (75.654, 133.650) R0,
+       (75.654, 99.900) R0
+     - 5.0 um west of each column
+   * - ``fakeregfile_64x64``, egress FIFO
+     - 8.36 x 28.0
+     - (89.046, 56.160) R0, (97.406, 56.160) MY, (115.776, 56.160) R0,
+       (124.136, 56.160) MY
+     - 5.0 um outside each back-to-back pair
+   * - ``fakeram_256x64``, dirty buffer lanes 0 and 1
+     - 16.72 x 42.0
+     - (83.538, 1.080) R0, (100.258, 1.080) MY, (127.980, 1.080) R0,
+       (144.700, 1.080) MY
+     - 5.5 um outside each back-to-back pair
+
+The bank columns stand against the notch's west edge, the east column at
+x = 84.024 - 8.36 and the west column one macro and one 5 um channel
+further west. The two banks of a column are stacked from the top of the
+core. The dirty-buffer pairs end one channel short of the core's east edge,
+so their span is 4 x 16.72 + 4 x 5.5 = 88.88 um. The FIFO's bottom edge
+lies 13.1 um above the dirty buffer's top edge, which leaves the 256-bit
+read path room to run north. Each dirty-buffer pair holds one lane, so the
+two SRAMs that share an address are back to back.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers
+     - placement
+   * - ``dieN_valid``, ``dieN_data``, ``dieN_ready``
+     - west
+     - M4 and M6 in turn
+     - eight bands of 130 pins, 20.6 um each, die0 at the north
+   * - ``die_reset``
+     - west
+     - M4
+     - at the north end
+   * - ``egr_valid``, ``egr_reset``, ``egr_data``
+     - notch's south edge
+     - M5
+     - 258 pins from x 86.0 to 166.0, drawn inside the L
+   * - ``clk_xs``, ``egr_credit``
+     - notch's west edge
+     - M4
+     - at y 85.3 and 86.7, next to the corner and below the bank columns
+   * - ``clk_a``, ``clk_b``, ``clk_scan``
+     - south
+     - M5
+     - at x 70.4, 71.4 and 72.4, below the rate mux
+   * - resets, ``ccu_*``, ``scan_*``
+     - south
+     - M5
+     - 39 pins from x 36 to 68.9
+
+The egress pins lie on the notch's south edge inside the die, not on its
+boundary. Four rows under that edge end at the notch's west edge, because
+the pins above them leave no room for the rails' vias, and the grid
+builder could not join those rails to the straps until the rows were cut.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails on the cell rows
+     - 0.018
+     - 0.27 (rows)
+   * - M5
+     - straps, VDD and VSS
+     - 0.12
+     - 5.4
+   * - M6
+     - straps, VDD and VSS
+     - 0.288
+     - 5.4
+   * - M7
+     - via stacks from M6 to M8 only
+     -
+     -
+   * - M8
+     - mesh, horizontal
+     - 1.6
+     - 20 for each net, VSS 10 um from VDD
+   * - M9
+     - mesh, vertical, block pins
+     - 1.6
+     - 20 for each net, VSS 10 um from VDD
+
+The SRAM supply bars on M4 join the M5 straps through a macro grid with a
+2 um halo. The vias from M6 to M8 and from M8 to M9 use a cut pitch of
+0.114 um, because the default cut arrays break the spacing rules of V6 and
+V8. The grid stops at the notch, whose routing blockages cover M1 to M9. The
+sign-off command feeds each rail at points on its M9 straps 40 um apart, so
+every feed point lands on a strap of its net.
+
+Clocks
+------
+
+``clk_a``, ``clk_b`` and ``clk_scan`` enter on the south edge directly below
+the rate mux, which sits near the centroid of the L so that one tree below
+its OR cell reaches the ingress column, the bank columns and the dirty
+buffer at about equal distance. The SRAM clock pins are to hang on that
+tree, not on a separate macro tree.
+``clk_xs`` enters at the notch's inner corner and runs about 25 um to the
+rate mux region, where its gate and OR cell are, and the ``clk_xs`` tree
+then serves the FIFO read ports and the egress read side. Clock tree
+synthesis has not been run on this floorplan yet, so insertion delay and
+skew are not measured.
+
+Scan
+----
+
+The floorplan stage swaps every DFFHQN flop for the SDFH of the same drive
+and threshold, and ties its scan enable to ``scan_en``. Flops of the rate
+mux, of the reset controller and of every synchronizer stay plain. A
+synchronizer is found by its first stage, a register named ``meta``, and
+all flops of its instance are left out. After the first global placement
+the flops are sorted into a serpentine over 6 um bands, the ``clk_core``
+flops are cut into 15 chains of equal length, and the ``clk_xs`` flops form
+chain 15. The clock of each flop is found by tracing its clock pin back
+through clock gates to the OR cell of its tree. ``build/flow/scan_chains.txt``
+lists every chain in order.
+
+.. list-table:: Chains of run P3
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 14
+     - ``clk_core``
+     - 672 (chain 14: 662)
+   * - 15
+     - ``clk_xs``
+     - 279
+
+Cell count by unit
+------------------
+
+The count comes from a synthesis with every module kept, so that each cell
+carries the path of its unit. Its totals differ from the flat builds of the
+same RTL by up to 3% (30,467 against 30,592 for S1, 32,485 against 31,507
+for S2).
+
+.. list-table:: Cells at synthesis against the estimate
+   :header-rows: 1
+
+   * - unit
+     - S1 cells
+     - S2 cells
+     - S2 registers
+     - estimate
+   * - ``die_ingress`` (8)
+     - 8,444
+     - 10,398
+     - 5,360
+     - 12,000
+   * - ``partial_xbar``
+     - 1,147
+     - 1,118
+     - 32
+     - 2,500
+   * - ``dirty_buffer``
+     - 4,290
+     - 4,387
+     - 690
+     - 3,500
+   * - ``record_bank`` (4)
+     - 10,417
+     - 10,521
+     - 3,108
+     - 9,500
+   * - ``egress_arbiter``, ``egress_fifo``
+     - 2,272
+     - 2,229
+     - 409
+     - 3,500
+   * - ``config_regs``
+     - 3,720
+     - 3,687
+     - 770
+     - 2,000
+   * - ``clock_rate_mux``
+     - 26
+     - 26
+     - 8
+     - 100
+   * - top, resets, rate sequencer
+     - 151
+     - 119
+     - 28
+     -
+   * - total
+     - 30,467
+     - 32,485
+     - 10,405
+     - 33,100
+
+At a skid depth of 3 (S1) the total is 8% under the estimate of 33,100
+cells. The fourth skid entry adds about 1,950 cells over the eight ports,
+close to the 2,000 estimated, and brings the total to 2% under. The
+ingress stays 13% under its estimate, and the record banks are 11% and the
+register block 84% over theirs.
+
+Placement
+---------
+
+.. list-table:: Run P3, after placement, placement parasitics, ss corner
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - setup WNS (ps)
+     - target (ps)
+   * - rate_a
+     - ``clk_core`` (``clk_a``)
+     - +55.2
+     - -50 or better
+   * - rate_a
+     - ``clk_xs``
+     - +162.2
+     - -44 or better
+   * - rate_b
+     - ``clk_core`` (``clk_b``)
+     - +58.7
+     - -67 or better
+   * - rate_b
+     - ``clk_xs``
+     - +106.2
+     - -44 or better
+   * - scan_shift
+     - ``clk_scan``
+     - +598.6
+     -
+
+These slacks are estimates: they rest on the abstract SRAM timing views and
+on placement parasitics with ideal clocks, before clock tree synthesis. They
+include the constraints' OCV derates and setup uncertainty. No path misses
+at this stage (TNS 0 in every mode).
+
+.. list-table:: Run P3, utilization and congestion
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - utilization over the L after repair
+     - 53.4%
+   * - SLVT share of standard cells
+     - 5.8%
+   * - local utilization, ingress
+     - 46.3%
+   * - local utilization, allocator and crossbar
+     - 56.9%
+   * - local utilization, merge logic
+     - 31.7%
+   * - local utilization, egress arbiter
+     - 55.1%
+   * - local utilization, dirty lanes and free list
+     - 43.2%
+   * - local utilization, egress read side
+     - 6.2%
+   * - global route usage, M2 to M7
+     - 23.1%, one track of overflow on each of M5 and M6
+   * - tightest area
+     - (50.2, 76.4) to (52.4, 78.7), 102% of capacity
+
+The egress read side holds few cells. The placer draws the ``clk_xs``
+registers toward the FIFO's read ports rather than into this region, which
+has no fence.
+
+Checks
+------
+
+``scripts/check_floorplan.py`` holds the layout after global placement and
+the flow's settings to these rules: utilization over the L within 3 points
+of 52%, SLVT at most 25% of the standard cells, no cell in the notch and the
+notch blocked for placement and on M1 to M9, every SRAM fixed, R0 or MY and
+with its pin channel clear, every port on its edge and layer with the die
+ports in order, the grid on its layers with nothing drawn on M7 and its pins
+on M9, the flow's signal layers set to M2 to M7, and 16 chains stitched as listed, with
+no excluded flop on them and none ending on a synchronizer's first stage.
+Buffers and inverter pairs that repair puts on a chain are followed. A
+movable cell is judged in the notch by its centre, because global
+placement does not legalize. ``make check-floorplan-fails`` runs the check
+on a layout written to break it and passes only if the check fails for the
+expected reasons.
+
+``flow/ci_checks.tcl`` runs in CI after global placement. It fails on a
+constraint that names nothing, on an unconstrained endpoint in the flow's
+constraints or any mode's, on a macro that is not fixed, is turned, leaves
+the core, enters the notch or overlaps another, on a supply pin without its
+net, and on a supply grid that is not whole (judged on the floorplan, before
+cells leave their rows). ``make ci-checks-fail`` shows it rejecting a
+constraint on a port that does not exist.
+
+Open items
+----------
+
+- Clock tree synthesis, routing and the grid's static drop have not been
+  run on this floorplan.
+- The outline is sized again by every synthesis until it is frozen with
+  ``OUTLINE``, so a later RTL change moves every macro slot and pin.
+- The floorplan check reads the signal layers from the flow's settings
+  only. Wires above M7 are first judged by the sign-off routing check.
+- The egress read side's region is nearly empty, and whether to fence the
+  ``clk_xs`` logic there is left to the clock tree run, where the read
+  path's timing shows whether it matters.
+- The synchronizers are recognized by the name of their first register,
+  ``meta``, in ``sync_2ff`` and ``reset_sync``. A synchronizer written
+  another way would be put on a chain, and the floorplan check would not
+  see it.

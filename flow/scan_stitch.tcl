@@ -1,0 +1,124 @@
+set block [ord::get_db_block]
+set core_chains 15
+set row_band 6.0
+
+# clock tree of a register
+proc clock_root {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {$name eq "u_rate_mux.u_or"} {
+      return core
+    }
+    if {$name eq "u_rate_mux.u_or_xs"} {
+      return xs
+    }
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL"} {
+      return ""
+    }
+    set iterm $next
+  }
+  return ""
+}
+
+# serpentine order over bands of rows
+proc serpentine {insts band} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set keyed {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set row [expr {int($y / ($band * $dbu))}]
+    set key [expr {$row % 2 == 0 ? $x : -$x}]
+    lappend keyed [list $row $key $inst]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
+    lappend ordered [lindex $item 2]
+  }
+  return $ordered
+}
+
+set domains [dict create core {} xs {}]
+set unknown {}
+foreach inst [$block getInsts] {
+  if {![string match "SDFH*" [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    lappend unknown [$inst getName]
+    continue
+  }
+  dict lappend domains $root $inst
+}
+if {[llength $unknown] > 0} {
+  error "scan stitch: no clk_core or clk_xs root for [llength $unknown] scan flops, such as [lindex $unknown 0]"
+}
+
+# chains
+set core_flops [serpentine [dict get $domains core] $row_band]
+set per_chain [expr {int(ceil([llength $core_flops] / double($core_chains)))}]
+set chains {}
+for {set chain 0} {$chain < $core_chains} {incr chain} {
+  lappend chains [lrange $core_flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
+}
+lappend chains [serpentine [dict get $domains xs] $row_band]
+
+proc release_port {block bterm} {
+  set net [$bterm getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "TIE*" [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  $bterm disconnect
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
+set record [open $::env(SCAN_CHAINS_FILE) w]
+set index 0
+foreach flops $chains {
+  if {[llength $flops] == 0} {
+    error "scan stitch: chain $index is empty"
+  }
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set previous [$scan_in getNet]
+  foreach inst $flops {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_q_[$inst getId]"]
+      [$inst findITerm QN] connect $previous
+    }
+  }
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  release_port $block $scan_out
+  $scan_out connect $previous
+  puts $record "chain $index [expr {$index < $core_chains ? "clk_core" : "clk_xs"}] [llength $flops]"
+  foreach inst $flops {
+    puts $record "  [$inst getName]"
+  }
+  incr index
+}
+close $record
+puts "scan stitch: [llength $core_flops] flops on $core_chains clk_core chains, [llength [lindex $chains end]] on clk_xs"
