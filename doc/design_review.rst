@@ -141,7 +141,10 @@ Bench runs are named by their ``+test`` argument.
        stored record, which the modulo-16 compare classes as older, so nine
        answered retries are dropped as stale.
      - minor
-     - Home rule: an ID never moves more than 7 epochs past the last epoch
-       whose summary the home received. Beyond that the snoop is repeated in
-       the same epoch.
+     - Home rule: an ID never moves more than 7 epochs past the newest
+       epoch that has completed in the block. Beyond that the snoop is
+       repeated in the same epoch. The message model showed that counting
+       only received summaries strands a snoop after seven summaries lost
+       in egress resets, so an epoch whose summary such a reset may have
+       lost also counts.
      - messages model; ``retries`` at the edge of the rule

@@ -41,15 +41,18 @@ Protocol limits
 ---------------
 
 The home must keep at most 108 snoops outstanding on a slice whose responses
-may carry a line, counting a retried snoop once until its summary arrives.
+may carry a line. A retried snoop counts once, and twice while a summary
+of an older epoch may still be queued in the block, because that summary
+holds a line of its own.
 128 lines are shared by the outstanding snoops and by at most 20 line
 headers that no bank has judged yet, so with more outstanding snoops the
 line free list can run empty while a needed partial waits, and the slice
 deadlocks.
 
 The home must not move a snoop ID more than seven epochs ahead of a partial
-still in flight, nor more than seven epochs past the last epoch whose
-summary it received for that ID. Epochs compare modulo 16, and a larger step
+still in flight, nor more than seven epochs past the newest epoch of that ID
+that has completed in the block (its summary received, or lost in an egress
+reset after all its partials had arrived). Epochs compare modulo 16, and a larger step
 makes current partials look stale. A die that owns a dirty line keeps the
 line and its state, and sends both again in every newer epoch of the snoop,
 until the home has received the summary, because a retry discards the

@@ -444,11 +444,17 @@ that breaks them gets undefined results for the snoops concerned.
   original state, and sends both again in every newer epoch of that snoop,
   until the home has received the snoop's summary.
 * The home keeps at most 108 snoops outstanding whose responses may carry a
-  line, counting a retried snoop once until its summary arrives.
+  line. A retried snoop counts once, and twice while a summary of an older
+  epoch may still be queued in the block.
 * The home never reuses a snoop ID more than 7 epochs ahead of a partial
-  still in flight, nor more than 7 epochs past the last epoch whose summary
-  it received for that ID. Beyond that it repeats the snoop in the same epoch.
+  still in flight, nor more than 7 epochs past the newest epoch of that ID
+  that has completed in the block. An epoch has completed in the block when
+  the home has received its summary, or when all its partials had reached
+  the block before an egress reset that may have lost the summary. Beyond
+  that the home repeats the snoop in the same epoch.
+* The home completes a snoop only on the summary of its newest epoch, and
+  discards a summary of an older epoch.
 * The home discards a record that it has received in part when ``egr_reset``
   rises. After ``egr_reset`` falls it returns one credit for each free entry
-  of its buffer, and it retries the snoops whose summaries were lost with a
-  newer epoch.
+  of its buffer, and it retries every outstanding snoop with a newer epoch,
+  because it cannot tell a lost summary from one still queued in the block.

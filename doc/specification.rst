@@ -215,10 +215,15 @@ Without contention the last partial's header is registered at I0 on edge 1,
 reaches B0 on edge 2 and B2 on edge 5, which also writes the completion
 queue. The arbiter's summary register takes it on edge 6, and the summary
 is written into the egress FIFO on edge 7, two cycles inside the budget of
-nine. A line header waits one cycle at the port head for its pointer. The
-line's beat 3 is registered at I0 on edge 5 at the earliest, sets the
-line-whole bit on edge 6 or 7, and the summary and the two halves follow on
-the next three edges. The interface states the bound from the last beat.
+nine. A line header waits one cycle at the port head for its pointer, and
+each beat passes a lane register before its SRAM write, because the lanes
+lie about 100 um from the ports. The line-whole bit is therefore set two
+cycles after beat 3 leaves the port, and the summary and the two halves
+follow on the next three edges. The interface states the bound for a line
+record from its last beat. The testbench's latency run measured at most
+9.55 ns from a dataless record's last header to its summary at the egress
+port, and 10.38 ns from a line's last beat, against a bound of 13.44 ns
+(nine core cycles and five ``clk_xs`` cycles, rate A).
 
 Each bank takes one partial a cycle, so four banks give 4,000 partials per
 thousand cycles when the traffic spreads across banks. The egress arbiter
