@@ -54,7 +54,8 @@
       "+test=credits",
       "+test=resets",
       "+test=rateswitch",
-      "+test=rate_b"
+      "+test=rate_b",
+      "+test=counterexamples"
     ]
   },
   "spec": "doc/specification.rst",

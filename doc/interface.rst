@@ -408,7 +408,8 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_xs_n`` assert asynchronously and release
-synchronously. While a domain is in reset, every ready and valid output that
+synchronously. Each must be held low for at least 1 ns, so that every flop it
+clears asynchronously sees a full pulse. While a domain is in reset, every ready and valid output that
 it drives is low, so no port accepts a transfer.
 
 .. list-table::

@@ -67,7 +67,6 @@ package bistre_sc_scoreboard_pkg;
     int stale[NUM_BANKS];
     int freed[NUM_BANKS];
     int protocol[NUM_BANKS];
-    int freed_slack[NUM_BANKS];
     int dropped;
     int ctrl;
     int scratch;
@@ -87,7 +86,6 @@ package bistre_sc_scoreboard_pkg;
     expect_t expected[int][$];
     logic [255:0] expected_read[int];
     bit read_optional[int];
-    int read_slack[int];
 
     // statistics
     int partials_sent = 0;
@@ -101,6 +99,11 @@ package bistre_sc_scoreboard_pkg;
     realtime worst_dataless = 0.0;
     realtime worst_line = 0.0;
 
+    // summary headers seen for each snoop and epoch, and the order of matched ones
+    int arrivals[int];
+    bit log_order = 0;
+    int arrival_order[$];
+
     function void reset_model();
       for (int id = 0; id < NUM_IDS; id++) begin
         records[id] = '{REC_IDLE, 0, 0, 0, 0, 0, 0};
@@ -111,7 +114,6 @@ package bistre_sc_scoreboard_pkg;
         stale[bank] = 0;
         freed[bank] = 0;
         protocol[bank] = 0;
-        freed_slack[bank] = 0;
       end
       for (int port = 0; port < NUM_DIES; port++) begin
         beats_left[port] = 0;
@@ -391,11 +393,6 @@ package bistre_sc_scoreboard_pkg;
         end
         expected_read[tag] = word;
         read_optional[tag] = 0;
-        // a line dropped with the arbiter's record at an egress reset may or may not count as freed
-        read_slack[tag] = 0;
-        if ((address & 'hfc) >= 'h10 && (address & 'hfc) < 'h50 && (address & 'hc) == 'h8) begin
-          read_slack[tag] = freed_slack[((address & 'hfc) - 'h10) >> 4];
-        end
       end else begin
         dropped++;
       end
@@ -424,16 +421,12 @@ package bistre_sc_scoreboard_pkg;
         if (!expected_read.exists(tag)) begin
           bench_error($sformatf("unexpected read response %h", header[63:0]));
         end else begin
-          logic [255:0] low = expected_read[tag];
-          int excess = int'(header[63:32]) - int'(low[63:32]);
-          low[63:32] = header[63:32];
-          if (header !== low || excess < 0 || excess > read_slack[tag]) begin
+          if (header !== expected_read[tag]) begin
             bench_error($sformatf("read of 0x%02h (tag %0d) returned %h, expected %h", expected_read[tag][15:8], tag,
                                   header[63:32], expected_read[tag][63:32]));
           end
           expected_read.delete(tag);
           read_optional.delete(tag);
-          read_slack.delete(tag);
         end
       end else if (kind == 1) begin
         int id = int'(header[16:8]);
@@ -441,6 +434,11 @@ package bistre_sc_scoreboard_pkg;
         int key = id * 16 + epoch;
         int match = -1;
         summaries_seen++;
+        if (arrivals.exists(key)) begin
+          arrivals[key]++;
+        end else begin
+          arrivals[key] = 1;
+        end
         if (expected.exists(key)) begin
           for (int i = 0; i < expected[key].size(); i++) begin
             if (match < 0 && summary_word(expected[key][i].summary) === header) begin
@@ -462,6 +460,9 @@ package bistre_sc_scoreboard_pkg;
           realtime reference = item.header_time;
           int line = item.summary.line;
           expected[key].delete(match);
+          if (log_order) begin
+            arrival_order.push_back(key);
+          end
           if (line != 0) begin
             line_summaries_seen++;
             if (line_beats[line] != 4) begin
@@ -537,6 +538,14 @@ package bistre_sc_scoreboard_pkg;
         expected_read.delete(lost_tags[i]);
         read_optional.delete(lost_tags[i]);
       end
+    endfunction
+
+    function int arrived(int key);
+      return arrivals.exists(key) ? arrivals[key] : 0;
+    endfunction
+
+    function int expected_count(int key);
+      return expected.exists(key) ? expected[key].size() : 0;
     endfunction
 
     function bit may_be_lost(int key);

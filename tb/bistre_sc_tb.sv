@@ -159,6 +159,20 @@ module bistre_sc_tb;
     end
   end
 
+  // egr_reset from the assertion of either reset
+  int reset_low_edges;
+
+  always @(negedge clk_xs) begin
+    if (rst_core_n === 1'b0 || rst_xs_n === 1'b0) begin
+      reset_low_edges++;
+    end else begin
+      reset_low_edges = 0;
+    end
+    if (bench_started && reset_low_edges >= 2 && egr_reset !== 1'b1) begin
+      bench_error("egr_reset is low while a reset is asserted");
+    end
+  end
+
   // Ready, die_reset and ccu_rate_ack are clk_core registers, so each edge of theirs shows which
   // clock the block runs on. Readies must rise on the fabric clock and the acknowledgment on the
   // clock of the rate that it reports.
@@ -188,7 +202,10 @@ module bistre_sc_tb;
     end
   end
 
+  realtime rate_changed;
+
   always @(ccu_rate_ack) begin
+    rate_changed = $realtime;
     if (bench_started && rst_core_n === 1'b1 && ccu_rate_ack === 1'b1 && !on_edge(rise_b)) begin
       bench_error("ccu_rate_ack rose before clk_core ran on clk_b");
     end
@@ -201,7 +218,6 @@ module bistre_sc_tb;
   string test;
   int seed;
   int tag_counter;
-  int xs_resets;
 
   task automatic setup();
     home = new();
@@ -223,7 +239,6 @@ module bistre_sc_tb;
     core_reset_pending = 0;
     cycle = 0;
     tag_counter = 1;
-    xs_resets = 0;
     if (test == "rate_b") begin
       target_rate = 1'b1;
     end
@@ -767,7 +782,6 @@ module bistre_sc_tb;
     rst_core_n = 1'b0;
     core_reset_pending = 1;
     scoreboard.reset_model();
-    xs_resets = 0;
     #(width);
     @(negedge clk_a);
     rst_core_n = 1'b1;
@@ -795,8 +809,6 @@ module bistre_sc_tb;
     rst_xs_n = 1'b0;
     #(width);
     rst_xs_n = 1'b1;
-    xs_resets++;
-    for (int bank = 0; bank < NUM_BANKS; bank++) scoreboard.freed_slack[bank] = xs_resets;
   endtask
 
   // after the egress restarts, retry the snoops whose summaries may have been lost
@@ -894,6 +906,7 @@ module bistre_sc_tb;
       end
     join
     drain(20000);
+    egress_pulse_sweep();
   endtask
 
   task automatic run_rateswitch();
@@ -914,6 +927,7 @@ module bistre_sc_tb;
     if (u_ccu.switches != 2) begin
       bench_error("the fabric did not switch twice");
     end
+    egress_pulse_in_switch();
   endtask
 
   task automatic run_rate_b();
@@ -934,6 +948,445 @@ module bistre_sc_tb;
       end
     join
     drain(20000);
+    egress_pulse_sweep();
+  endtask
+
+  // counterexamples of the protocol models
+  int words_before_hold;
+
+  // The egress reset leaves the credit counter at zero, so every later word waits in the egress FIFO.
+  task automatic withhold_credits();
+    u_home.hold = 1;
+    xs_reset(6.0);
+    settle_egress_reset();
+    words_before_hold = u_home.words_seen;
+  endtask
+
+  task automatic settle_egress_reset();
+    int waited = 0;
+    while (egr_reset !== 1'b1 && waited < 20) begin
+      @(negedge clk_xs);
+      waited++;
+    end
+    if (egr_reset !== 1'b1) begin
+      bench_error("egr_reset did not rise after rst_xs_n");
+    end
+    while (egr_reset !== 1'b0) @(negedge clk_xs);
+    wait_cycles(10);
+  endtask
+
+  function automatic int snoop_key(int id, int epoch);
+    return id * 16 + epoch % 16;
+  endfunction
+
+  function automatic void expect_arrivals(int key, int count, string what);
+    if (scoreboard.arrived(key) != count) begin
+      bench_error($sformatf("%s: snoop %0d epoch %0d arrived %0d times, expected %0d", what, key / 16, key % 16,
+                            scoreboard.arrived(key), count));
+    end
+  endfunction
+
+  // CE-1, summary lost in the egress FIFO at the edge of the epoch window
+  task automatic lost_summary_case(int bank, int epoch, int line_die);
+    int id = home.pick_free_id(bank);
+    int mask = 'b1101 << bank;
+    int lost_key = snoop_key(id, epoch);
+    int repeats_before;
+    int summaries_before;
+    withhold_credits();
+    scoreboard.arrivals.delete();
+    home.home_snoop[id].epoch = (epoch + 15) % 16;
+    home.open_snoop(id, mask, home.random_states(mask, line_die), line_die);
+    home.send_partials(id, mask);
+    barrier();
+    if (scoreboard.expected_count(lost_key) != 1 || scoreboard.arrived(lost_key) != 0) begin
+      bench_error($sformatf("CE-1: snoop %0d epoch %0d is not waiting in the egress FIFO", id, epoch));
+    end
+    xs_reset(6.0);
+    settle_egress_reset();
+    u_home.hold = 0;
+    wait_cycles(100);
+
+    // repeated in its own epoch, every partial a repeat
+    repeats_before = scoreboard.repeats[bank];
+    summaries_before = scoreboard.summaries_seen;
+    home.send_partials(id, mask);
+    barrier();
+    if (scoreboard.repeats[bank] - repeats_before != popcount8(mask)) begin
+      bench_error("CE-1: the model does not count each repeated partial");
+    end
+    if (scoreboard.summaries_seen != summaries_before) begin
+      bench_error($sformatf("CE-1: %0d summaries after the repeat of snoop %0d", scoreboard.summaries_seen -
+                            summaries_before, id));
+    end
+    check_registers();
+
+    // retried in the next epoch
+    home.retry_snoop(id);
+    wait_snoop(id, 500);
+    barrier();
+    expect_arrivals(lost_key, 0, "CE-1 lost summary");
+    expect_arrivals(snoop_key(id, epoch + 1), 1, "CE-1 retry");
+  endtask
+
+  // CE-2, completion queue at its limit while four partials enter on consecutive cycles
+  task automatic full_queue_case();
+    int ports[4] = '{1, 3, 5, 6};
+    int phase[int];
+    int port_of[int];
+    int last_phase = 0;
+    int last_rank[NUM_DIES];
+    int rank[int];
+    int count = 0;
+    withhold_credits();
+
+    // egress FIFO full and the arbiter holding a record, all from the other banks
+    for (int i = 0; i < 67; i++) begin
+      int id = home.pick_free_id(1 + i % 3);
+      int die = i % NUM_DIES;
+      home.open_snoop(id, 1 << die, home.random_states(1 << die, -1), -1);
+      home.send_partials(id, 1 << die);
+    end
+    barrier();
+
+    // five summaries queued in bank 0, then the bank idle
+    for (int i = 0; i < 5; i++) begin
+      int id = home.pick_free_id(0);
+      home.open_snoop(id, 1 << 4, home.random_states(1 << 4, -1), -1);
+      home.send_partials(id, 1 << 4);
+      phase[id] = 0;
+      port_of[id] = 4;
+      rank[id] = count++;
+    end
+    wait_queues_empty(200);
+    wait_cycles(12);
+
+    // four single-die snoops on consecutive cycles, then enough behind them to fill the skid buffers
+    for (int i = 0; i < 4; i++) begin
+      int id = home.pick_free_id(0);
+      home.open_snoop(id, 1 << ports[i], home.random_states(1 << ports[i], -1), -1);
+      home.push_idle(ports[i], i);
+      home.send_partials(id, 1 << ports[i]);
+      phase[id] = i < 3 ? 1 : 2;
+      port_of[id] = ports[i];
+      rank[id] = count++;
+    end
+    wait_cycles(8);
+    for (int round = 0; round < 5; round++) begin
+      for (int i = 0; i < 4; i++) begin
+        int id = home.pick_free_id(0);
+        home.open_snoop(id, 1 << ports[i], home.random_states(1 << ports[i], -1), -1);
+        home.send_partials(id, 1 << ports[i]);
+        phase[id] = 2;
+        port_of[id] = ports[i];
+        rank[id] = count++;
+      end
+    end
+    wait_cycles(60);
+    for (int i = 0; i < 4; i++) begin
+      if (die_ready[ports[i]] !== 1'b0 || die_queue[ports[i]].size() == 0) begin
+        bench_error($sformatf("CE-2: port %0d is not held while the completion queue of bank 0 is full", ports[i]));
+      end
+    end
+    if (u_home.words_seen != words_before_hold) begin
+      bench_error("CE-2: egress words without credits");
+    end
+
+    // credits returned, bank 0 in completion order
+    scoreboard.arrival_order.delete();
+    scoreboard.log_order = 1;
+    u_home.hold = 0;
+    drain(5000);
+    scoreboard.log_order = 0;
+    foreach (last_rank[port]) last_rank[port] = -1;
+    foreach (scoreboard.arrival_order[i]) begin
+      int id = scoreboard.arrival_order[i] / 16;
+      if (phase.exists(id)) begin
+        if (phase[id] < last_phase || rank[id] < last_rank[port_of[id]]) begin
+          bench_error($sformatf("CE-2: summary of snoop %0d left bank 0 out of completion order", id));
+        end
+        last_phase = phase[id];
+        last_rank[port_of[id]] = rank[id];
+        phase.delete(id);
+      end
+    end
+    if (phase.size() != 0) begin
+      bench_error($sformatf("CE-2: %0d summaries of bank 0 missing", phase.size()));
+    end
+    check_registers();
+  endtask
+
+  // line pointers of finished snoops taken by open ones, then the finished IDs reused
+  task automatic pointer_reuse_case();
+    int finished[$];
+    int holders[$];
+    int freed_before[NUM_BANKS];
+    for (int i = 0; i < 40; i++) begin
+      int owner = i % NUM_DIES;
+      int id = home.pick_free_id(i % NUM_BANKS);
+      int mask = (1 << owner) | (1 << ((owner + 3) % NUM_DIES));
+      finished.push_back(id);
+      home.open_snoop(id, mask, home.random_states(mask, owner), owner);
+      home.send_partials(id, mask);
+    end
+    drain(5000);
+
+    // 100 of the 128 pointers held, so at least 12 of the 40 just freed
+    for (int i = 0; i < 100; i++) begin
+      int owner = (i + 1) % NUM_DIES;
+      int other = (owner + 1 + i % 7) % NUM_DIES;
+      int id;
+      do begin
+        id = home.pick_free_id(i % NUM_BANKS);
+      end while (listed(finished, id));
+      holders.push_back(id);
+      home.open_snoop(id, (1 << owner) | (1 << other), home.random_states('hff, owner), owner);
+      home.send_partials(id, 1 << owner);
+    end
+    barrier();
+
+    // reuse, half completing at once and half left open for a while
+    foreach (freed_before[bank]) freed_before[bank] = scoreboard.freed[bank];
+    foreach (finished[i]) begin
+      int die = (i + 2) % NUM_DIES;
+      int mask = (i % 2 == 0) ? (1 << die) : (1 << die) | (1 << ((die + 5) % NUM_DIES));
+      home.open_snoop(finished[i], mask, home.random_states(mask, -1), -1);
+      home.send_partials(finished[i], 1 << die);
+    end
+    barrier();
+    foreach (finished[i]) begin
+      if (home.home_snoop[finished[i]].busy) begin
+        home.send_partials(finished[i], home.home_snoop[finished[i]].mask & ~(1 << ((i + 2) % NUM_DIES)));
+      end
+    end
+    foreach (holders[i]) begin
+      home.send_partials(holders[i], home.home_snoop[holders[i]].mask & ~(1 << home.home_snoop[holders[i]].line_die));
+    end
+    drain(10000);
+    foreach (freed_before[bank]) begin
+      if (scoreboard.freed[bank] != freed_before[bank]) begin
+        bench_error("DR-1: the model frees a line on reuse");
+      end
+    end
+    check_registers();
+  endtask
+
+  // repeated header with a second line while the record holds the first
+  task automatic second_line_case();
+    for (int i = 0; i < 4; i++) begin
+      int id = home.pick_free_id(i);
+      int owner = 2 * i;
+      int other = 2 * i + 1;
+      int mask = (1 << owner) | (1 << other);
+      int repeats_before = scoreboard.repeats[i];
+      int freed_before = scoreboard.freed[i];
+      home.open_snoop(id, mask, home.random_states(mask, owner), owner);
+      send_one(id, owner, home.home_snoop[id].epoch, 1);
+      if (i >= 2) begin
+        barrier();
+      end
+      home.push_partial(owner, home.home_snoop[id].epoch, id, home.home_snoop[id].requester, mask,
+                        home.state_of(id, owner), 1, {home.rand128(), home.rand128(), home.rand128(), home.rand128()});
+      barrier();
+      home.send_partials(id, 1 << other);
+      wait_snoop(id, 500);
+      if (scoreboard.repeats[i] - repeats_before != 1 || scoreboard.freed[i] - freed_before != 1) begin
+        bench_error("second line: the model does not count one repeat and one freed line");
+      end
+    end
+    check_registers();
+  endtask
+
+  // the last partial brings the line, with beat 3 held back
+  task automatic last_line_case();
+    int gaps[4] = '{0, 2, 9, 40};
+    foreach (gaps[i]) begin
+      int id = home.pick_free_id(i);
+      int owner = 7 - i;
+      int other = i;
+      int mask = (1 << owner) | (1 << other);
+      logic [511:0] line;
+      home.open_snoop(id, mask, home.random_states(mask, owner), owner);
+      line = home.home_snoop[id].line;
+      home.send_partials(id, 1 << other);
+      barrier();
+      home.push_flit(owner, home.partial_header(home.home_snoop[id].epoch, id, home.home_snoop[id].requester, mask,
+                                                home.state_of(id, owner), 1));
+      for (int beat = 0; beat < 3; beat++) begin
+        home.push_flit(owner, line[128*beat +: 128]);
+      end
+      home.push_idle(owner, gaps[i]);
+      home.push_flit(owner, line[511:384]);
+      wait_snoop(id, 500);
+    end
+  endtask
+
+  // one port, one record, partials 1 to 4 cycles apart with reopening epochs between them
+  task automatic spacing_case();
+    for (int gap = 1; gap <= 4; gap++) begin
+      int bank = gap - 1;
+      int id = home.pick_free_id(bank);
+      int port = 2 * gap - 1;
+      int other = (port + 1) % NUM_DIES;
+      int requester = int'(home.rand32() & 'hffff);
+      int epoch = home.home_snoop[id].epoch + 1;
+      int pair = (1 << port) | (1 << other);
+      int alone = 1 << port;
+      logic [511:0] line = {home.rand128(), home.rand128(), home.rand128(), home.rand128()};
+      home.push_partial(port, epoch, id, requester, pair, STATE_S, 0, '0);
+      home.push_idle(port, gap - 1);
+      home.push_partial(port, epoch, id, requester, pair, STATE_M, 0, '0);
+      home.push_idle(port, gap - 1);
+      home.push_partial(port, epoch + 1, id, requester, alone, STATE_E, 0, '0);
+      home.push_idle(port, gap - 1);
+      home.push_partial(port, epoch + 1, id, requester, alone, STATE_S, 0, '0);
+      home.push_idle(port, gap - 1);
+      home.push_partial(port, epoch + 2, id, requester, pair, STATE_O, 1, line);
+      home.push_idle(port, gap - 1);
+      home.push_partial(port, epoch + 3, id, requester, alone, STATE_S, 0, '0);
+      home.push_idle(port, gap - 1);
+      home.push_partial(port, epoch + 2, id, requester, pair, STATE_M, 0, '0);
+      home.push_idle(port, gap - 1);
+      home.push_partial(port, epoch + 4, id, requester, pair, STATE_M, 1, ~line);
+      home.push_idle(port, gap - 1);
+      home.push_partial(port, epoch + 5, id, requester, alone, STATE_I, 0, '0);
+      home.home_snoop[id].epoch = (epoch + 5) % 16;
+    end
+    drain(5000);
+    check_registers();
+  endtask
+
+  // egress resets with line records in the egress FIFO and in the arbiter
+  task automatic dropped_line_case();
+    int written[$];
+    withhold_credits();
+    scoreboard.arrivals.delete();
+    for (int i = 0; i < 8; i++) begin
+      int id = home.pick_free_id(i % NUM_BANKS);
+      int mask = 'b0000_0011 << (i % 7);
+      home.open_snoop(id, mask, home.random_states(mask, i % 7), i % 7);
+      home.send_partials(id, mask);
+      written.push_back(snoop_key(id, home.home_snoop[id].epoch));
+    end
+    barrier();
+    if (u_home.words_seen != words_before_hold) begin
+      bench_error("egress reset case: egress words without credits");
+    end
+
+    // The reset is swept across the cycles in which the arbiter reads a line and writes its record.
+    for (int offset = 0; offset < 10; offset++) begin
+      int id = home.pick_free_id(offset % NUM_BANKS);
+      int mask = 'b0000_0110 << (offset % 6);
+      int owner = 2 + offset % 6;
+      int key;
+      string outcome;
+      if (offset > 0) begin
+        withhold_credits();
+      end
+      home.open_snoop(id, mask, home.random_states(mask, owner), owner);
+      key = snoop_key(id, home.home_snoop[id].epoch);
+      home.send_partials(id, mask & ~(1 << owner));
+      barrier();
+      send_one(id, owner, home.home_snoop[id].epoch, 1);
+      wait_queues_empty(100);
+      wait_cycles(offset);
+      xs_reset(0.6);
+      settle_egress_reset();
+      u_home.hold = 0;
+      wait_cycles(40);
+      outcome = scoreboard.arrived(key) ? "sent after the release" : "lost";
+      $display("egress reset %0d cycles after the last beat: summary %s", offset, outcome);
+    end
+    wait_cycles(110);
+    home.retry_all_outstanding();
+    drain(10000);
+    foreach (written[i]) expect_arrivals(written[i], 0, "record in the egress FIFO at an egress reset");
+    check_registers();
+
+    // full load of line snoops on the pointers that the resets returned
+    run_pointers();
+  endtask
+
+  // Short rst_xs_n pulses at every phase of clk_core while summaries wait in the egress FIFO. Credits
+  // return in the first cycle after egr_reset falls, so a read side that leaves reset ahead of the
+  // write side would send old words.
+  task automatic egress_pulse_sweep();
+    realtime period = ccu_rate_ack === 1'b1 ? 1.3333 : core_period;
+    for (int step = 0; step < 20; step++) begin
+      int waiting[$];
+      withhold_credits();
+      scoreboard.arrivals.delete();
+      for (int i = 0; i < 6; i++) begin
+        int id = home.pick_free_id((step + i) % NUM_BANKS);
+        int die = (step + i) % NUM_DIES;
+        home.open_snoop(id, 1 << die, home.random_states(1 << die, -1), -1);
+        home.send_partials(id, 1 << die);
+        waiting.push_back(snoop_key(id, home.home_snoop[id].epoch));
+      end
+      barrier();
+      @(posedge fabric_clk);
+      // An edge in the same time step as the clock is ordered differently by the two simulators, so
+      // the sweep starts 1 ps after the edge and ends 1 ps before the next.
+      #(step == 0 ? 0.001 : step == 19 ? period - 0.001 : 0.05 * step * period);
+      rst_xs_n = 1'b0;
+      #(0.1 + 0.1 * (step % 3));
+      rst_xs_n = 1'b1;
+      u_home.hold = 0;
+      settle_egress_reset();
+      wait_cycles(60);
+      foreach (waiting[i]) expect_arrivals(waiting[i], 0, "summary in the egress FIFO at a short egress reset");
+      home.retry_all_outstanding();
+      drain(2000);
+    end
+  endtask
+
+  // The same pulse while clk_core stops for a rate switch, when the write side can enter its reset only
+  // after the clock restarts.
+  task automatic egress_pulse_in_switch();
+    for (int step = 0; step < 16; step++) begin
+      int waiting[$];
+      realtime requested;
+      realtime pulse;
+      withhold_credits();
+      scoreboard.arrivals.delete();
+      for (int i = 0; i < 6; i++) begin
+        int id = home.pick_free_id((step + i) % NUM_BANKS);
+        int die = (step + i) % NUM_DIES;
+        home.open_snoop(id, 1 << die, home.random_states(1 << die, -1), -1);
+        home.send_partials(id, 1 << die);
+        waiting.push_back(snoop_key(id, home.home_snoop[id].epoch));
+      end
+      barrier();
+      target_rate = ~target_rate;
+      while (ccu_rate_req !== target_rate) @(negedge fabric_clk);
+      requested = $realtime;
+      #(0.013 + 0.6 * step);
+      pulse = $realtime;
+      rst_xs_n = 1'b0;
+      #0.2;
+      rst_xs_n = 1'b1;
+      u_home.hold = 0;
+      settle_egress_reset();
+      wait_rate(target_rate);
+      $display("rate switch: rst_xs_n pulse %0.3f ns after the request, acknowledged at %0.3f ns", pulse - requested,
+               rate_changed - requested);
+      wait_cycles(60);
+      foreach (waiting[i]) expect_arrivals(waiting[i], 0, "summary in the egress FIFO at an egress reset in a rate switch");
+      home.retry_all_outstanding();
+      drain(2000);
+    end
+  endtask
+
+  task automatic run_counterexamples();
+    lost_summary_case(0, 3, -1);
+    lost_summary_case(1, 7, -1);
+    lost_summary_case(2, 15, 4);
+    full_queue_case();
+    pointer_reuse_case();
+    second_line_case();
+    last_line_case();
+    spacing_case();
+    dropped_line_case();
   endtask
 
   // end of run
@@ -965,6 +1418,7 @@ module bistre_sc_tb;
       "resets": run_resets();
       "rateswitch": run_rateswitch();
       "rate_b": run_rate_b();
+      "counterexamples": run_counterexamples();
       default: bench_error($sformatf("no run named %s", test));
     endcase
     check_registers();
