@@ -38,7 +38,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(PNR_VARS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-fails ci-checks-fail equivalence clean-flow
+.PHONY: synth floorplan place cts grt route final ci-flow check-floorplan check-floorplan-fails ci-checks-fail equivalence clean-flow
 
 # synthesis and the cell count by unit
 synth: $(BUILD)/synth/bistre_sc.v $(BUILD)/synth/unit_cells.txt
@@ -48,8 +48,9 @@ $(BUILD)/synth/unit_cells.txt: $(BUILD)/synth/count/bistre_sc.v flow/unit_cells.
 	cat $@
 
 # floorplan
-# OUTLINE (width and height in um) freezes the bounding box, else it is sized from each synthesis
-OUTLINE ?=
+# The bounding box is frozen at the size of the first full build, so RTL changes move no macro or pin.
+# OUTLINE= sizes it from the netlist again.
+OUTLINE ?= 168.048 168.480
 
 $(BUILD)/floorplan/floorplan.mk: $(BUILD)/synth/bistre_sc.v flow/floorplan.py
 	@mkdir -p $(BUILD)/floorplan
@@ -83,7 +84,150 @@ $(BUILD)/placed.def: $(BUILD)/placed_gp.def
 	$(ORFS) place
 	DB=$(RESULTS)/3_place.odb OUT=$@ $(PNR_RUN) flow/write_def.tcl
 
+# clock tree
+cts: $(BUILD)/cts.def
+
+$(BUILD)/cts.def: $(BUILD)/placed.def flow/late_stages.mk tools/flow.mk flow/pre_cts.tcl flow/post_cts.tcl
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-cts
+	DB=$(RESULTS)/4_cts.odb OUT=$@ $(PNR_RUN) flow/write_def.tcl
+
+# routing
+grt: $(BUILD)/grt.def
+
+$(BUILD)/grt.def: $(BUILD)/cts.def
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	$(ORFS) do-5_1_grt
+	DB=$(RESULTS)/5_1_grt.odb OUT=$@ $(PNR_RUN) flow/write_def.tcl
+
+route: $(BUILD)/route.def
+
+$(BUILD)/route.def: $(BUILD)/grt.def
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	DB=$(RESULTS)/5_route.odb OUT=$@ $(PNR_RUN) flow/write_def.tcl
+
+# extracted database before the ECO
+$(BUILD)/routed_final.def: $(BUILD)/route.def flow/final_report.tcl
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-finish
+	cp $(RESULTS)/6_final.def $@
+
+# timing ECO on the routed database
+# One round times every mode at ss and ff on the extracted parasitics, repairs
+# hold, routes the touched nets again, and hands the result to the flow's
+# final report as the fill stage of the variant eco.
+ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
+ECO_HOLD_MARGIN := 5
+ECO_VARS = SLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FF_LIBS) $(MACRO_LIBS)" MODES="$(MODES)" \
+  SDC_DIR=constraints DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  FILL_CELLS="$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+  DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))"
+
+$(ECO_RESULTS)/6_1_fill.odb: $(BUILD)/routed_final.def flow/eco.tcl
+	@rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(BUILD)/reports
+	$(ECO_VARS) OUT_DB=$@ $(PNR_RUN) flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 || { tail -20 $(BUILD)/reports/eco.log; exit 1; }
+	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	grep "^eco:\|^worst slack" $(BUILD)/reports/eco.log
+
+# final database, GDS and netlist
+final: $(BUILD)/final.def $(BUILD)/final.gds $(BUILD)/final.v
+
+$(BUILD)/final.def: $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_report
+	cp $(ECO_RESULTS)/6_final.def $@
+	cp $(ECO_RESULTS)/6_final.v $(BUILD)/final.v
+
+$(BUILD)/final.v: $(BUILD)/final.def
+
+$(BUILD)/final.gds: $(BUILD)/final.def
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	cp $(ECO_RESULTS)/6_final.gds $@
+
 MODES := rate_a rate_b scan_shift
+
+# clock tree as built, rate A at ss and tt, with the routed parasitics
+TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
+FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
+
+clock-tree-report: $(BUILD)/reports/clock_tree_ss.txt $(BUILD)/reports/clock_tree_tt.txt
+
+$(BUILD)/reports/clock_tree_%.txt: $(BUILD)/final.def flow/report_clock_tree.tcl
+	@mkdir -p $(BUILD)/reports
+	LIBS="$(if $(filter tt,$*),$(TT_LIBS),$(SS_LIBS)) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
+	  SDC=constraints/rate_a.sdc MODE=rate_a CORNER=$* REPORT=$@ $(PNR_RUN) flow/report_clock_tree.tcl \
+	  > $(BUILD)/reports/clock_tree_$*.log 2>&1 || { tail -20 $(BUILD)/reports/clock_tree_$*.log; exit 1; }
+	cat $@
+
+# hand-off views
+# Timing models are written one corner a session, from constraints without
+# set_driving_cell, because the driver's delay would be counted into every arc.
+VIEWS := $(BUILD)/views
+VIEW_SDC := $(VIEWS)/constraints
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
+  $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc $(VIEWS)/$(DESIGN)_$(mode)_slow.lib $(VIEWS)/$(DESIGN)_$(mode)_fast.lib)
+
+.PHONY: views clock-tree-report
+
+views: $(VIEW_FILES)
+
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.def
+	@mkdir -p $(VIEWS)
+	cp $(ECO_RESULTS)/6_final.spef $@
+
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def flow/write_views.tcl
+	@mkdir -p $(VIEWS)
+	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb LEF=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/lef.log 2>&1 \
+	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
+
+$(VIEW_SDC)/environment.sdc: $(wildcard constraints/*.sdc)
+	@mkdir -p $(VIEW_SDC)
+	cp constraints/*.sdc $(VIEW_SDC)/
+	sed -i '/^set_driving_cell /d' $@
+	! grep -q set_driving_cell $(VIEW_SDC)/*.sdc
+
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.def flow/write_views.tcl
+	@mkdir -p $(VIEWS)
+	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/$*.sdc \
+	  MODE=$* OUT_SDC=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_sdc.log 2>&1 || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%_slow.lib: $(BUILD)/final.def flow/write_views.tcl $(VIEW_SDC)/environment.sdc
+	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=$(VIEW_SDC)/$*.sdc \
+	  MODE=$* CORNER=slow LIB=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_slow.log 2>&1 || { tail -20 $(VIEWS)/$*_slow.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_%_fast.lib: $(BUILD)/final.def flow/write_views.tcl $(VIEW_SDC)/environment.sdc
+	LIBS="$(FF_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=$(VIEW_SDC)/$*.sdc \
+	  MODE=$* CORNER=fast LIB=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_fast.log 2>&1 || { tail -20 $(VIEWS)/$*_fast.log; exit 1; }
+
+# sign-off of the routed block and the project's own checks
+# The whole run takes most of an hour and much memory, so it is not part of CI.
+SIGNOFF_FULL := build/signoff_full
+
+.PHONY: signoff power-sources routed-image
+
+power-sources: $(BUILD)/final.def
+	$(PYTHON) scripts/power_sources.py $< --config $(SIGNOFF_CONFIG)
+
+signoff: $(BUILD)/final.def $(BUILD)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory checks SLVT_INPUT=$(BUILD)/final.def CTS_DEF=$(BUILD)/final.def \
+	  CTS_SPEF_SS=$(abspath $(ECO_RESULTS)/6_final.spef) CTS_SPEF_FF=$(abspath $(ECO_RESULTS)/6_final.spef) \
+	  SCAN_DEF=$(BUILD)/final.def || status=1; \
+	exit $$status
+
+routed-image: $(BUILD)/final.def
+	@mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=doc/images/routed.png ROUTED=1 openroad -no_init -exit flow/image.tcl
+
 REPORT_VARS = LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(RESULTS)/3_place.odb \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
@@ -163,3 +307,10 @@ check-own: $(CI_DEF)
 
 check:
 	@bash scripts/run_checks.sh check-function check-flow check-own
+
+# protocol models, outside CI (the model checker comes from the distribution)
+.PHONY: model
+model:
+	command -v rumur > /dev/null || { apt-get update && apt-get install -y rumur; }
+	$(MAKE) -C model/murphi all
+	python3 -m pytest -q tests/model

@@ -11,8 +11,15 @@ of the notch toward the link controller.
 .. image:: images/placement.png
    :width: 300
 
-The picture is the placement density of run P3, drawn from its placed DEF
-by ``flow/image.tcl``. Three runs are named in this document. S1 is the
+.. image:: images/routed.png
+   :width: 300
+
+The first picture is the placement density of run P3, drawn from its placed
+DEF by ``flow/image.tcl``. The second is the routed layout of run L11
+(*Bistre-SC runs*), wires on M4 to M7 without the supply grid, drawn by the
+same script from the final DEF (``make routed-image``).
+
+Three runs are named in this document. S1 is the
 first synthesis of the full RTL, with a skid depth of 3. S2 is the
 synthesis of the RTL with the skid depth set to 4, which this floorplan is
 sized from, and P3 is the placement of S2 with the flow as it stands here
@@ -55,9 +62,13 @@ margin holds the area at 52% or less, and rounded to two sites in x and two
 rows in y so that the notch corner lies on the site and row grid. The
 generator is ``flow/floorplan.py``. It reads the netlist and the LEF sizes,
 and writes the die and core boxes for the flow and the macro slots for the
-floorplan hooks. The SRAM areas come from their abstract LEF views. Until
-the outline is frozen by ``make OUTLINE="168.048 168.480"``, every new
-synthesis sizes it again. S1 gave a box of 164.808 x 165.240 um.
+floorplan hooks. The SRAM areas come from their abstract LEF views. S1 gave
+a box of 164.808 x 165.240 um.
+
+The outline is frozen at 168.048 x 168.480 um, the default of ``OUTLINE`` in
+the Makefile, so that a later RTL change moves no macro and no pin. The
+generator then only checks that the box lies on the grid of two sites and
+two rows. ``make OUTLINE=`` sizes the box from the netlist again.
 
 Regions
 -------
@@ -121,24 +132,35 @@ places them in the generator's slots, so bank 0 takes the first slot.
      - pin channel
    * - ``fakeregfile_128x64``, banks 0 to 3
      - 8.36 x 33.6
-     - (62.262, 133.650) R0, (62.262, 99.900) R0, (75.654, 133.650) R0,
-       (75.654, 99.900) R0
+     - (62.241, 133.776) R0, (62.241, 100.176) R0, (75.633, 133.776) R0,
+       (75.633, 100.176) R0
      - 5.0 um west of each column
    * - ``fakeregfile_64x64``, egress FIFO
      - 8.36 x 28.0
-     - (89.046, 56.160) R0, (97.406, 56.160) MY, (115.776, 56.160) R0,
-       (124.136, 56.160) MY
+     - (89.046, 56.208) R0, (97.406, 56.208) MY, (115.776, 56.208) R0,
+       (124.136, 56.208) MY
      - 5.0 um outside each back-to-back pair
    * - ``fakeram_256x64``, dirty buffer lanes 0 and 1
      - 16.72 x 42.0
-     - (83.538, 1.080) R0, (100.258, 1.080) MY, (127.980, 1.080) R0,
-       (144.700, 1.080) MY
+     - (83.538, 1.104) R0, (100.258, 1.104) MY, (127.980, 1.104) R0,
+       (144.700, 1.104) MY
      - 5.5 um outside each back-to-back pair
 
 The bank columns stand against the notch's west edge, the east column at
 x = 84.024 - 8.36 and the west column one macro and one 5 um channel
 further west. The two banks of a column are stacked from the top of the
-core. The dirty-buffer pairs end one channel short of the core's east edge,
+core.
+
+Every SRAM signal pin is a 0.024 um square on M4, so a macro's lower edge
+lies on the 0.048 um pitch of the M4 tracks, and each pin lies on a track
+(the router refuses a pin off its tracks, DRT-0073). The banks' pins end
+0.024 um short of a supply bar of the macro, so the bank columns are also
+moved west, by at most 0.036 um, until an M3 track passes through the pin
+centres. With the pin centre off that grid the router's access point lies
+just outside the pin, and its wire breaks the spacing to the supply bar.
+Run P3 was placed with the earlier slots, whose lower edges lay on the row
+grid (y 133.650, 99.900, 56.160 and 1.080) and whose bank columns stood at
+x 62.262 and 75.654. The dirty-buffer pairs end one channel short of the core's east edge,
 so their span is 4 x 16.72 + 4 x 5.5 = 88.88 um. The FIFO's bottom edge
 lies 13.1 um above the dirty buffer's top edge, which leaves the 256-bit
 read path room to run north. Each dirty-buffer pair holds one lane, so the
@@ -180,7 +202,9 @@ Pins
      - 39 pins from x 36 to 68.9
 
 The egress pins lie on the notch's south edge inside the die, not on its
-boundary. Four rows under that edge end at the notch's west edge, because
+boundary. Their upper ends stand 0.1 um below the notch's routing
+blockage, and ``clk_xs`` and ``egr_credit`` end 0.1 um west of it, because a
+wire that ends on a pin touching the blockage breaks the end-of-line rule. Four rows under that edge end at the notch's west edge, because
 the pins above them leave no room for the rails' vias, and the grid
 builder could not join those rails to the straps until the rows were cut.
 
@@ -207,24 +231,39 @@ Power grid
      - 0.288
      - 5.4
    * - M7
-     - via stacks from M6 to M8 only
-     -
-     -
+     - straps, VDD and VSS, under the M9 straps
+     - 0.544
+     - 10 for each net
    * - M8
      - mesh, horizontal
      - 1.6
-     - 20 for each net, VSS 10 um from VDD
+     - 10 for each net, VSS 5 um from VDD
    * - M9
      - mesh, vertical, block pins
      - 1.6
-     - 20 for each net, VSS 10 um from VDD
+     - 10 for each net, VSS 5 um from VDD
 
 The SRAM supply bars on M4 join the M5 straps through a macro grid with a
-2 um halo. The vias from M6 to M8 and from M8 to M9 use a cut pitch of
-0.114 um, because the default cut arrays break the spacing rules of V6 and
-V8. The grid stops at the notch, whose routing blockages cover M1 to M9. The
-sign-off command feeds each rail at points on its M9 straps 40 um apart, so
-every feed point lands on a strap of its net.
+2 um halo. M6 and M8 both run east to west in this kit, so they cannot meet
+in via stacks alone. A first grid without M7 straps joined them only where an
+M6 strap happened to lie under an M8 strap, five places in all, in via arrays
+across the whole block that broke the M7 width and V6 spacing rules (run L5
+in *Bistre-SC runs*). M7 therefore carries one VDD and one VSS strap every
+10 um, under the M9 straps, and takes 12% of the M7 tracks from the signals.
+The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um, and those from
+M7 to M8 and from M8 to M9 one of 0.114 um, because the default cut arrays
+break the spacing rules of V6, V7 and V8. The grid stops at the notch, whose
+routing blockages cover M1 to M9.
+
+The sign-off command feeds each rail at points on its M9 straps 40 um apart,
+standing for the bumps above the block. ``scripts/power_sources.py`` writes
+them from the routed DEF into the sign-off configuration (``make
+power-sources``): every fourth strap of each rail, a point every 40 um along
+it, the VSS points 20 um north of the VDD points. The M7, M8 and M9 straps
+were first 20 um apart for each rail; at that pitch the static drop was 16.6%
+on VSS, and at 10 um it is 7.7% (runs L10 and L11). Both are far above the
+limit of 2%, and the drop is an estimate, because most of the power is that
+of the abstract SRAM models.
 
 Clocks
 ------
@@ -232,13 +271,12 @@ Clocks
 ``clk_a``, ``clk_b`` and ``clk_scan`` enter on the south edge directly below
 the rate mux, which sits near the centroid of the L so that one tree below
 its OR cell reaches the ingress column, the bank columns and the dirty
-buffer at about equal distance. The SRAM clock pins are to hang on that
-tree, not on a separate macro tree.
+buffer at about equal distance. The SRAM clock pins hang on that tree,
+not on a separate macro tree (*Bistre-SC clock tree*).
 ``clk_xs`` enters at the notch's inner corner and runs about 25 um to the
 rate mux region, where its gate and OR cell are, and the ``clk_xs`` tree
-then serves the FIFO read ports and the egress read side. Clock tree
-synthesis has not been run on this floorplan yet, so insertion delay and
-skew are not measured.
+then serves the FIFO read ports and the egress read side. Insertion delay and skew as built are given in
+*Bistre-SC clock tree*.
 
 Scan
 ----
@@ -409,7 +447,7 @@ the flow's settings to these rules: utilization over the L within 3 points
 of 52%, SLVT at most 25% of the standard cells, no cell in the notch and the
 notch blocked for placement and on M1 to M9, every SRAM fixed, R0 or MY and
 with its pin channel clear, every port on its edge and layer with the die
-ports in order, the grid on its layers with nothing drawn on M7 and its pins
+ports in order, the grid on its layers (M1, M2 and M5 to M9) with its pins
 on M9, the flow's signal layers set to M2 to M7, and 16 chains stitched as listed, with
 no excluded flop on them and none ending on a synchronizer's first stage.
 Buffers and inverter pairs that repair puts on a chain are followed. A
@@ -429,15 +467,15 @@ constraint on a port that does not exist.
 Open items
 ----------
 
-- Clock tree synthesis, routing and the grid's static drop have not been
-  run on this floorplan.
-- The outline is sized again by every synthesis until it is frozen with
-  ``OUTLINE``, so a later RTL change moves every macro slot and pin.
 - The floorplan check reads the signal layers from the flow's settings
   only. Wires above M7 are first judged by the sign-off routing check.
-- The egress read side's region is nearly empty, and whether to fence the
-  ``clk_xs`` logic there is left to the clock tree run, where the read
-  path's timing shows whether it matters.
+- The egress read side's region is nearly empty. The ``clk_xs`` paths meet
+  timing without a fence there (runs L10 and L11), so none was added.
+- The static drop is 7.7% on VSS and 6.3% on VDD (run L11) against the
+  limit of 2%, worst at the record banks, and stands in the sign-off
+  pending list.
+- Global routing leaves one to three tracks of overflow at (46.7, 93.5), in
+  the merge logic west of the banks. Detailed routing clears it.
 - The synchronizers are recognized by the name of their first register,
   ``meta``, in ``sync_2ff`` and ``reset_sync``. A synchronizer written
   another way would be put on a chain, and the floorplan check would not

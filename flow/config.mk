@@ -39,3 +39,6 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(FLOW_BUILD)/scan_chains.txt
 export TNS_END_PERCENT = 100
 export OR_SEED = 1
+
+# clock tree and routing
+include $(FLOW_DIR)/late_stages.mk

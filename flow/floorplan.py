@@ -8,6 +8,13 @@ from pathlib import Path
 
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
+# SRAM pins are 0.024 um wide on M4 and must sit on its tracks, so macros stand on the M4 pitch
+M4_PITCH = 0.048
+# The record banks' pins end 0.024 um short of a supply bar. The router's access point
+# stays within such a pin only where an M3 track passes through its centre.
+M3_PITCH = 0.036
+M3_OFFSET = 0.009
+PIN_CENTRE = 0.012
 TARGET_UTILIZATION = 0.52
 CORE_MARGIN = 1.08
 
@@ -127,18 +134,21 @@ def main():
     dirty_w, dirty_h = sizes[MACROS["dirty"]]
 
     # record bank columns
+    def on_m3_track(x):
+        return round(snap(x + PIN_CENTRE - M3_OFFSET, M3_PITCH, False) + M3_OFFSET - PIN_CENTRE, 4)
+
     record_slots = []
-    east_x = notch_x - record_w
-    west_x = east_x - BANK_CHANNEL - record_w
+    east_x = on_m3_track(notch_x - record_w)
+    west_x = on_m3_track(east_x - BANK_CHANNEL - record_w)
     for column_x in (west_x, east_x):
         y = core[3]
         for row in range(2):
-            y = snap(y - record_h, ROW_HEIGHT, False)
-            record_slots.append((snap(column_x, SITE_WIDTH, False), y, "R0"))
+            y = snap(y - record_h, M4_PITCH, False)
+            record_slots.append((column_x, y, "R0"))
 
     # egress fifo pairs
     fifo_slots = []
-    fifo_y = snap(notch_y - fifo_h, ROW_HEIGHT, False)
+    fifo_y = snap(notch_y - fifo_h, M4_PITCH, False)
     x = notch_x + FIFO_CHANNEL
     for pair in range(2):
         fifo_slots.append((snap(x, SITE_WIDTH), fifo_y, "R0"))
@@ -149,7 +159,7 @@ def main():
     dirty_slots = []
     dirty_span = 4 * dirty_w + 4 * DIRTY_CHANNEL
     x = core[2] - dirty_span + DIRTY_CHANNEL
-    dirty_y = snap(core[1], ROW_HEIGHT)
+    dirty_y = snap(core[1], M4_PITCH)
     for pair in range(2):
         dirty_slots.append((snap(x, SITE_WIDTH, False), dirty_y, "R0"))
         dirty_slots.append((snap(x, SITE_WIDTH, False) + dirty_w, dirty_y, "MY"))

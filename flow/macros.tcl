@@ -23,3 +23,15 @@ foreach kind {record fifo dirty} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
   }
 }
+
+# pin access of the record banks
+# Their supply bars start 0.024 um east of the signal pins on the same M4 tracks.
+# A via to M5 at a pin needs M4 beyond the pin's end and shorts to the bar, so
+# M5 is blocked over the pin column and the pins are reached on M4 from the west.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m5 [[ord::get_db_tech] findLayer M5]
+foreach name [instances_of fakeregfile_128x64] {
+  set box [[$block findInst $name] getBBox]
+  odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + round(0.1 * $dbu)}] [$box yMax]
+}

@@ -62,20 +62,21 @@ foreach name $south {
 }
 
 # egress on the notch's south edge
-# The notch is inside the die, so these pins are drawn just inside the L.
+# The notch is inside the die, so these pins are drawn just inside the L, with
+# their ends 0.1 um clear of the notch's routing blockage for the end-of-line rule.
 set egress [concat egr_valid egr_reset [pin_names egr_data*]]
 set egress_west [expr {$notch_x + 2.0}]
 set egress_east [expr {$width - 2.0}]
 set step [expr {($egress_east - $egress_west) / [llength $egress]}]
 set x [expr {$egress_west + $step / 2.0}]
-set y [expr {$notch_y - 0.1}]
+set y [expr {$notch_y - 0.2}]
 foreach name $egress {
   place_pin -pin_name $name -layer M5 -location [list [on_track $x 0.012 0.048] $y] -pin_size {0.024 0.2}
   set x [expr {$x + $step}]
 }
 
 # credit and clk_xs at the inner corner
-set x [expr {$notch_x - 0.1}]
+set x [expr {$notch_x - 0.2}]
 set y [expr {$notch_y + 1.0}]
 foreach name {clk_xs egr_credit} {
   place_pin -pin_name $name -layer M4 -location [list $x [on_track $y 0.012 0.048]] -pin_size {0.2 0.024}

@@ -12,7 +12,7 @@ CHAINS = 16
 CORE_CHAINS = 15
 MACRO_ORIENTS = ("N", "FN")
 CHANNELS = {"fakeregfile_128x64": 5.0, "fakeregfile_64x64": 5.0, "fakeram_256x64": 5.5}
-SUPPLY_LAYERS = {"M1", "M2", "M5", "M6", "M8", "M9"}
+SUPPLY_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
 SIGNAL_LAYERS = ("M2", "M7")
 SLVT_LIMIT = 0.25
 
@@ -321,8 +321,6 @@ def main():
         layers = design["special"].get(net, set())
         if not layers:
             fail(f"{net} has no grid")
-        if "M7" in layers:
-            fail(f"{net} has wires on M7")
         if not SUPPLY_LAYERS <= layers:
             fail(f"{net} grid lacks {', '.join(sorted(SUPPLY_LAYERS - layers))}")
         layer = pins.get(net, (None,))[0]

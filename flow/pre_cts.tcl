@@ -1,0 +1,34 @@
+# rate mux cells
+# The OR cells drive the roots of both trees. They are taken at their largest
+# LVT size and kept from later sizing, which would take SLVT cells; the clock
+# cells of the tree are LVT.
+set block [ord::get_db_block]
+foreach {name master} {u_rate_mux.u_or OR3x4_ASAP7_75t_L u_rate_mux.u_or_xs OR2x6_ASAP7_75t_L} {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
+}
+set_dont_touch [get_cells {u_rate_mux.u_gate_* u_rate_mux.u_or u_rate_mux.u_or_xs}]
+
+# The platform's clock wire values are those of M2 and M3. The trunks run on M5
+# and above, so the tree is sized for M5.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins off the tree
+# The tree builder would balance the SRAM clock pins apart from the flops. They
+# are taken off the clock nets here, and post_cts.tcl hangs each one on the
+# register tree next to it.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {![get_property $pin is_clock]} {
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    lappend ::sram_clock_pins [list $inst $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "pre_cts: [llength $::sram_clock_pins] SRAM clock pins taken off the clock nets"

@@ -1,0 +1,126 @@
+Bistre-SC runs
+==============
+
+Layout runs from the frozen outline onward. Each starts from the synthesis of
+run S2 in *Bistre-SC floorplan* and the placement flow of run P3, changed as
+its record says. Slacks are in ps. Unless a row names the sign-off run, they
+are the flow's own figures with the flow's constraints (``constraints/flow.sdc``,
+rate A with ``clk_scan`` beside it) at ss, and they rest on the abstract SRAM
+timing views, so they are estimates. Area is that of cells and SRAMs, without
+fill. The layout in ``build/flow`` is that of L11, and L10's is kept in
+``build/flow_l10``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - setup WNS
+     - TNS
+     - hold WNS
+     - global route overflow
+     - router faults
+     - area (um2)
+     - record
+   * - L1
+     - clock tree
+     - +21.6 (placement parasitics)
+     - 0
+     - +15.0 (4,937 buffers)
+     -
+     -
+     -
+     - *L1: first clock trees*
+   * - L2
+     - global route, stopped in pin access
+     -
+     -
+     -
+     -
+     -
+     -
+     - *L2: global route stopped at the SRAM pins*
+   * - L3
+     - detailed route, extraction refused
+     - +17.1 (global route)
+     - 0
+     - +15.0 (global route)
+     - 0
+     - 1,677
+     - 11,787
+     - *L3 and L4*
+   * - L4
+     - detailed route, extraction refused
+     - not read
+     - not read
+     - not read
+     - 1 (M6)
+     - 366
+     - 11,732
+     - *L3 and L4*
+   * - L5
+     - GDS, whole sign-off run
+     - +52.6; sign-off -268 (``scan_in[15]``)
+     - 0; sign-off -400 (rate B, ss)
+     - sign-off -22.8 (scan shift, ss)
+     - 1 (M4)
+     - 0; sign-off drc: 2 rules
+     - 11,734
+     - *L5 and L6*
+   * - L6
+     - GDS
+     - +76.9
+     - 0
+     - not read
+     - 0
+     - 0
+     - 11,732
+     - *L5 and L6*
+   * - L7
+     - clock tree, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - *L7 to L10*
+   * - L8
+     - GDS after the ECO
+     - +54.5
+     - 0
+     - +3.6 before the ECO, all modes
+     - not read
+     - 0
+     - not read
+     - *L7 to L10*
+   * - L9
+     - GDS after the ECO
+     - +62.9
+     - 0
+     - not read
+     - 2 (M4, M6)
+     - 0
+     - 11,697
+     - *L7 to L10*
+   * - L10
+     - GDS after the ECO, whole sign-off run
+     - +62.9
+     - 0
+     - +8.2 before the ECO, all modes
+     - 2 (M4, M6)
+     - 0
+     - 11,697
+     - *L7 to L10*, *L10: sign-off run*
+   * - L11
+     - GDS after the ECO; sign-off checks of power, ir, slack, electrical, drc, routing, lvs
+     - +27.5; sign-off +43.1 (rate A, ss)
+     - 0
+     - -1.3 before the ECO, all modes; sign-off +12.6 (ff)
+     - 3 (M4, M6)
+     - 0
+     - 11,734
+     - *L11: denser upper grid*
+
+The sign-off figures of L5 are from a run that was stopped after 47 minutes,
+with its netlist unreadable to the sign-off command (see *L5 and L6*).
