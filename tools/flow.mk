@@ -19,7 +19,13 @@ $(BUILD)/synth/count/bistre_sc.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
 	@echo "synthesis with modules kept, for the count by unit"
 	@SYNTH_COUNT=1 $(SYNTH_VARS) $(SYNTHESIS) tools/synth.tcl > $(BUILD)/synth/count/synth.log 2>&1 || (tail -20 $(BUILD)/synth/count/synth.log; exit 1)
 
-PNR_VARS = OPENROAD_EXE=$(PNR)
+# The tree builder's own options replace the flow's CTS_BUF_LIST, whose LVT
+# cells they repeat. Skew is bounded, so that the builder spends none on slack,
+# and clock gates are not copied, so that the rate mux OR cell stays the one
+# root of clk_core.
+PNR_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+  -max_skew 50 -max_slew 55 -max_sink_slew 70 -no_gate_clones -no_inverters
+PNR_VARS = OPENROAD_EXE=$(PNR) CTS_ARGS="$(PNR_CTS_ARGS)"
 PNR_RUN = $(PNR) -no_init -exit -threads $(THREADS)
 
 # equivalence of the stitched netlist, scan outputs off both sides
