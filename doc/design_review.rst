@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again later on a second reading of the plan and the requirements. Each
+and again later on a second reading of the plan and the requirements. One
+more finding (DR-18) came from a layout run and changed the grid. Each
 finding below was shown with a failing case and fixed in the plan, in the
 interface or in both. The last column names the test or run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -148,3 +149,13 @@ Bench runs are named by their ``+test`` argument.
        in egress resets, so an epoch whose summary such a reset may have
        lost also counts.
      - messages model; ``retries`` at the edge of the rule
+   * - DR-18
+     - The plan crossed M7 with via stacks only, but ASAP7's M6 and M8 both
+       run east to west, so the lower and upper grids met in five places,
+       and the vias there broke the M7 width and V6 spacing rules (layout
+       run L5).
+     - serious
+     - M7 carries one strap for each rail every 10 um under the M9 straps,
+       with widened via cut pitches. Signals keep 88% of the M7 tracks.
+     - sign-off drc and grid on layout runs L10 and L11; the IR drop is
+       still over its limit (pending)

@@ -8,34 +8,52 @@ a dirty-line buffer and a two-clock egress FIFO in twelve SRAMs, running at
 1.0 GHz (rate A) or 750 MHz (rate B), with the egress on a 1.125 GHz link
 clock and a scan shift mode, all on one L-shaped layout.
 
-![placed layout](doc/images/placement.png)
+![routed layout](doc/images/routed.png)
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the constraints
-and the flow through placement are complete, and placement meets setup in
-every mode. Clock trees, routing, GDS and the whole sign-off run are the
-open work. The figures below come from commit `ab78b9c` and the runs named.
+The design is **not signed off**. The layout is routed to GDS. Its current
+version, layout run L11, passes sign-off's slack, electrical, DRC, LVS,
+routing, placement and grid checks, and the whole sign-off run on the
+layout before it (L10) also passed the equivalence, gate-level, crossing,
+constraint and function checks. The static IR drop is over its limit on
+both, and no whole sign-off run has been recorded on L11. The open items
+stand in `signoff/pending`.
+
+The RTL is frozen. The frozen outline is a bounding box of 168.048 x
+168.480 um (28,313 um2) with the north-east notch of 84.024 x 84.240 um
+taken out, which leaves an L of 21,235 um2. Standard cells and SRAMs fill
+51.9% of the core L at the floorplan.
+
+The figures come from commit `1fb428a` and the runs named, which are listed
+in `runs/runs.rst`. Layout and timing figures rest on the abstract SRAM
+models, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
+| setup and hold, three modes, SS/TT/FF with OCV | met | met: setup +43.1 ps, hold +12.6 ps | sign-off slack on L11 |
+| slew, capacitance, fanout | met | met | sign-off electrical on L11 |
+| DRC, LVS, routing | clean | clean | sign-off on L11 |
+| static IR drop per rail | at most 2% | 6.3% VDD, 7.7% VSS (open) | sign-off ir on L11 |
+| skew in every domain and mode | at most 80 ps | 43.5 ps | clock check on L11 |
+| insertion delay through the mux | at most 350 ps | 339.6 ps (plan 320) | clock check on L11 |
+| SLVT share of cells | at most 25% | 3.3% | SLVT check on L11 |
+| placed cells | about 48,000 | 41,338 | sign-off placement on L11 |
+| utilization over the L at the floorplan | 52% | 51.9% | placement run P3 |
 | partials per 1000 cycles (workload) | at least 4000 | 4000 | bench `+test=workload` |
 | summaries per 1000 cycles (workload) | at least 1000 | 1000 | bench `+test=workload` |
-| setup WNS at placement, clk_core rate A (SS, OCV) | -50 ps | +55 ps (estimate) | placement run P3 |
-| setup WNS at placement, clk_core rate B | -67 ps | +59 ps (estimate) | placement run P3 |
-| setup WNS at placement, clk_xs | -44 ps | +106 ps (estimate) | placement run P3 |
-| SLVT share of cells | at most 25% | 5.8% | placement run P3 |
-| utilization over the L at the floorplan | 52% | 51.9% | placement run P3 |
-| line and branch coverage | 90% | 98.7% and 99.0% | sign-off function checks |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off function checks |
-| skew in every domain and mode | at most 80 ps | not measured (no clock tree yet) | |
-| insertion delay through the mux | at most 350 ps | not measured | |
 | rate switch, shortest clk_core phase | at least 500 ps | 500 ps | rate switch bench |
-| static IR drop per rail | at most 2% | not measured | |
-| setup and hold, all modes, signed off | met | not run | |
+| line and branch coverage | 90% | 98.7% and 99.0% | sign-off coverage |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
+| scan shift through all 16 chains | pass | pass | scan shift check on L11 |
+| no unknown control output after reset, rate B | pass | pass | four-state reset check |
 
-Placement and timing figures rest on the abstract SRAM models, so they are
-estimates.
+The skid depth is 4, the value of the accepted range (2 to 4) that comes
+nearest the planned 48,000 placed cells: depth 3 gave 28,889 cells at
+synthesis and depth 4 gives 32,485.
+
+Flat timing across a hierarchy does not apply, because the block is one
+flat level.
 
 ## Building and testing
 
@@ -48,13 +66,18 @@ The test command is
 
     make check
 
-which runs the reference-model tests, sign-off's function checks (lock,
+It runs the reference-model tests, sign-off's function checks (lock,
 design, bench, coverage, mutants), the unit benches, the four-state reset
 check, the flow through global placement with its gate checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 run on the placed layout, the floorplan check, and the project's own checks
-with a bad input for each. `make place` runs the flow through detailed
-placement and writes the reports and the picture above.
+with a bad input for each. It takes about 20 minutes on 8 cores.
+
+Other targets: `make final` builds the routed layout and GDS, `make views`
+the hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF,
+SDC), `make signoff` rebuilds from a clean checkout and runs the whole
+sign-off and the own checks (about 80 minutes for the sign-off run alone),
+and `make model` runs the protocol models, which need the `rumur` package.
 
 ## Documents
 
@@ -63,5 +86,6 @@ placement and writes the reports and the picture above.
 - `doc/interface.rst`: ports, formats, registers and protocol rules
 - `doc/integration.rst`: notes for chip integration
 - `doc/design_review.rst`: the review findings and what covers each
-- `doc/floorplan.rst`, `doc/constraints.rst`, `doc/checks.rst`,
-  `doc/protocol_model.rst`
+- `doc/floorplan.rst`, `doc/clock_tree.rst`, `doc/constraints.rst`,
+  `doc/checks.rst`, `doc/protocol_model.rst`
+- `runs/`: the layout runs and their records
