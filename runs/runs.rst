@@ -124,3 +124,8 @@ fill. The layout in ``build/flow`` is that of L11, and L10's is kept in
 
 The sign-off figures of L5 are from a run that was stopped after 47 minutes,
 with its netlist unreadable to the sign-off command (see *L5 and L6*).
+
+``runs/signoff.csv`` holds the main figures of layout L11 for sign-off's
+record check. It is written by the sign-off command with ``--record``, from a
+run of the placement, routing, slack, electrical, power and ir checks on L11
+(``--only``); that run passed all but ir, which stands in the pending list.
