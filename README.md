@@ -17,8 +17,9 @@ version, layout run L11, passes sign-off's slack, electrical, DRC, LVS,
 routing, placement and grid checks, and the whole sign-off run on the
 layout before it (L10) also passed the equivalence, gate-level, crossing,
 constraint and function checks. The static IR drop is over its limit on
-both, and no whole sign-off run has been recorded on L11. The open items
-stand in `signoff/pending`.
+both. L11 has not had a whole sign-off run; its main figures are recorded in
+`runs/signoff.csv` from a run of the layout, timing and power checks. The
+open items stand in `signoff/pending`.
 
 The RTL is frozen. The frozen outline is a bounding box of 168.048 x
 168.480 um (28,313 um2) with the north-east notch of 84.024 x 84.240 um
