@@ -9,6 +9,18 @@ RTL_FILES = $(RTL_DIR)/bistre_sc_pkg.sv $(filter-out $(RTL_DIR)/bistre_sc_pkg.sv
 FLOW_SDC ?= constraints/flow.sdc
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
+# A stage is redone when the content of a source input changes, not its date:
+# each source file is stood for by a stamp under $(BUILD)/stamps that is
+# written again only when the file's SHA-256 changes.
+STAMPS = $(BUILD)/stamps
+content = $(foreach file,$(1),$(STAMPS)/$(file).sha256)
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -43,7 +55,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 # synthesis and the cell count by unit
 synth: $(BUILD)/synth/bistre_sc.v $(BUILD)/synth/unit_cells.txt
 
-$(BUILD)/synth/unit_cells.txt: $(BUILD)/synth/count/bistre_sc.v flow/unit_cells.py
+$(BUILD)/synth/unit_cells.txt: $(BUILD)/synth/count/bistre_sc.v $(call content,flow/unit_cells.py)
 	$(PYTHON) flow/unit_cells.py $< > $@
 	cat $@
 
@@ -52,7 +64,7 @@ $(BUILD)/synth/unit_cells.txt: $(BUILD)/synth/count/bistre_sc.v flow/unit_cells.
 # OUTLINE= sizes it from the netlist again.
 OUTLINE ?= 168.048 168.480
 
-$(BUILD)/floorplan/floorplan.mk: $(BUILD)/synth/bistre_sc.v flow/floorplan.py
+$(BUILD)/floorplan/floorplan.mk: $(BUILD)/synth/bistre_sc.v $(call content,flow/floorplan.py)
 	@mkdir -p $(BUILD)/floorplan
 	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(MACRO_LEFS) $(if $(OUTLINE),--outline $(OUTLINE)) \
 	  --make $@ --tcl $(BUILD)/floorplan/floorplan.tcl --report $(BUILD)/floorplan/floorplan.txt
@@ -64,14 +76,14 @@ $(RESULTS)/1_2_yosys.v: $(BUILD)/synth/bistre_sc.v
 
 floorplan: $(BUILD)/floorplan.def
 
-$(BUILD)/floorplan.def: $(RESULTS)/1_2_yosys.v $(BUILD)/floorplan/floorplan.mk flow/config.mk \
-  flow/pins.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl
+$(BUILD)/floorplan.def: $(RESULTS)/1_2_yosys.v $(BUILD)/floorplan/floorplan.mk \
+  $(call content,flow/config.mk flow/pins.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/2_*
 	$(ORFS) floorplan
 	DB=$(RESULTS)/2_floorplan.odb OUT=$@ $(PNR_RUN) flow/write_def.tcl
 
 # placement
-$(BUILD)/placed_gp.def: $(BUILD)/floorplan.def flow/scan_stitch.tcl
+$(BUILD)/placed_gp.def: $(BUILD)/floorplan.def $(call content,flow/scan_stitch.tcl)
 	rm -f $(RESULTS)/3_*
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	DB=$(RESULTS)/3_3_place_gp.odb OUT=$@ VERILOG=$(BUILD)/placed_gp.v $(PNR_RUN) flow/write_def.tcl
@@ -87,7 +99,7 @@ $(BUILD)/placed.def: $(BUILD)/placed_gp.def
 # clock tree
 cts: $(BUILD)/cts.def
 
-$(BUILD)/cts.def: $(BUILD)/placed.def flow/late_stages.mk tools/flow.mk flow/pre_cts.tcl flow/post_cts.tcl
+$(BUILD)/cts.def: $(BUILD)/placed.def $(call content,flow/late_stages.mk tools/flow.mk flow/pre_cts.tcl flow/post_cts.tcl)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-cts
 	DB=$(RESULTS)/4_cts.odb OUT=$@ $(PNR_RUN) flow/write_def.tcl
@@ -108,7 +120,7 @@ $(BUILD)/route.def: $(BUILD)/grt.def
 	DB=$(RESULTS)/5_route.odb OUT=$@ $(PNR_RUN) flow/write_def.tcl
 
 # extracted database before the ECO
-$(BUILD)/routed_final.def: $(BUILD)/route.def flow/final_report.tcl
+$(BUILD)/routed_final.def: $(BUILD)/route.def $(call content,flow/final_report.tcl)
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
 	cp $(RESULTS)/6_final.def $@
@@ -124,7 +136,7 @@ ECO_VARS = SLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FF_LIBS) $(MACRO_LI
   FILL_CELLS="$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))"
 
-$(ECO_RESULTS)/6_1_fill.odb: $(BUILD)/routed_final.def flow/eco.tcl
+$(ECO_RESULTS)/6_1_fill.odb: $(BUILD)/routed_final.def $(call content,flow/eco.tcl)
 	@rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(BUILD)/reports
 	$(ECO_VARS) OUT_DB=$@ $(PNR_RUN) flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 || { tail -20 $(BUILD)/reports/eco.log; exit 1; }
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
@@ -152,7 +164,7 @@ FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 
 clock-tree-report: $(BUILD)/reports/clock_tree_ss.txt $(BUILD)/reports/clock_tree_tt.txt
 
-$(BUILD)/reports/clock_tree_%.txt: $(BUILD)/final.def flow/report_clock_tree.tcl
+$(BUILD)/reports/clock_tree_%.txt: $(BUILD)/final.def $(call content,flow/report_clock_tree.tcl)
 	@mkdir -p $(BUILD)/reports
 	LIBS="$(if $(filter tt,$*),$(TT_LIBS),$(SS_LIBS)) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
 	  SDC=constraints/rate_a.sdc MODE=rate_a CORNER=$* REPORT=$@ $(PNR_RUN) flow/report_clock_tree.tcl \
@@ -183,27 +195,27 @@ $(VIEWS)/$(DESIGN).spef: $(BUILD)/final.def
 	@mkdir -p $(VIEWS)
 	cp $(ECO_RESULTS)/6_final.spef $@
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def flow/write_views.tcl
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def $(call content,flow/write_views.tcl)
 	@mkdir -p $(VIEWS)
 	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb LEF=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/lef.log 2>&1 \
 	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
 
-$(VIEW_SDC)/environment.sdc: $(wildcard constraints/*.sdc)
+$(VIEW_SDC)/environment.sdc: $(call content,$(wildcard constraints/*.sdc))
 	@mkdir -p $(VIEW_SDC)
 	cp constraints/*.sdc $(VIEW_SDC)/
 	sed -i '/^set_driving_cell /d' $@
 	! grep -q set_driving_cell $(VIEW_SDC)/*.sdc
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.def flow/write_views.tcl
+$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.def $(call content,flow/write_views.tcl)
 	@mkdir -p $(VIEWS)
 	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/$*.sdc \
 	  MODE=$* OUT_SDC=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_sdc.log 2>&1 || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
 
-$(VIEWS)/$(DESIGN)_%_slow.lib: $(BUILD)/final.def flow/write_views.tcl $(VIEW_SDC)/environment.sdc
+$(VIEWS)/$(DESIGN)_%_slow.lib: $(BUILD)/final.def $(call content,flow/write_views.tcl) $(VIEW_SDC)/environment.sdc
 	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=$(VIEW_SDC)/$*.sdc \
 	  MODE=$* CORNER=slow LIB=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_slow.log 2>&1 || { tail -20 $(VIEWS)/$*_slow.log; exit 1; }
 
-$(VIEWS)/$(DESIGN)_%_fast.lib: $(BUILD)/final.def flow/write_views.tcl $(VIEW_SDC)/environment.sdc
+$(VIEWS)/$(DESIGN)_%_fast.lib: $(BUILD)/final.def $(call content,flow/write_views.tcl) $(VIEW_SDC)/environment.sdc
 	LIBS="$(FF_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=$(VIEW_SDC)/$*.sdc \
 	  MODE=$* CORNER=fast LIB=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_fast.log 2>&1 || { tail -20 $(VIEWS)/$*_fast.log; exit 1; }
 
@@ -211,7 +223,7 @@ $(VIEWS)/$(DESIGN)_%_fast.lib: $(BUILD)/final.def flow/write_views.tcl $(VIEW_SD
 # The whole run takes most of an hour and much memory, so it is not part of CI.
 SIGNOFF_FULL := build/signoff_full
 
-.PHONY: signoff power-sources routed-image
+.PHONY: signoff power-sources routed-image grid-estimate
 
 power-sources: $(BUILD)/final.def
 	$(PYTHON) scripts/power_sources.py $< --config $(SIGNOFF_CONFIG)
@@ -224,6 +236,15 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	  SCAN_DEF=$(BUILD)/final.def || status=1; \
 	exit $$status
 
+# the flow's static drop estimate, with the SRAMs at the specification's power
+# alone; sign-off adds that power to the abstract SRAM views' own
+grid-estimate: $(BUILD)/final.def $(call content,flow/grid_estimate.tcl)
+	@mkdir -p $(BUILD)/reports/grid_estimate
+	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=$(SIGNOFF_CONFIG) \
+	  REPORT=$(BUILD)/reports/grid_estimate.txt WORK=$(BUILD)/reports/grid_estimate $(PNR_RUN) flow/grid_estimate.tcl \
+	  > $(BUILD)/reports/grid_estimate.log 2>&1 || { tail -20 $(BUILD)/reports/grid_estimate.log; exit 1; }
+	cat $(BUILD)/reports/grid_estimate.txt
+
 routed-image: $(BUILD)/final.def
 	@mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=doc/images/routed.png ROUTED=1 openroad -no_init -exit flow/image.tcl
@@ -231,7 +252,7 @@ routed-image: $(BUILD)/final.def
 REPORT_VARS = LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(RESULTS)/3_place.odb \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
-$(BUILD)/reports/placement.txt: $(BUILD)/placed.def flow/report_placement.tcl flow/image.tcl scripts/check_floorplan.py
+$(BUILD)/reports/placement.txt: $(BUILD)/placed.def $(call content,flow/report_placement.tcl flow/image.tcl scripts/check_floorplan.py)
 	@mkdir -p $(BUILD)/reports doc/images
 	for mode in $(MODES); do \
 	  extra=; [ $$mode = rate_a ] && extra=CONGESTION=$(BUILD)/reports/congestion; \

@@ -1,0 +1,90 @@
+# Static IR drop estimate of the flow, for judging grid changes before sign-off
+#
+# The SRAMs draw the specification's figures alone (3 mW for each 256x64,
+# 2 mW for each 128x64, 1.5 mW for each 64x64); the standard cells draw what
+# static timing gives them at the slow corner with the default activity. The
+# rails are fed at the points of the sign-off configuration's [power] table.
+# Layer resistances per square are the platform's wire resistances per um
+# times each layer's minimum width; M8 and M9, for which the platform gives
+# none, take M7's.
+#
+# Inputs (environment): DB, LIBS, SDC, CONFIG (sign-off configuration),
+# REPORT (output text file), WORK (folder for the voltage files).
+
+read_db $::env(DB)
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(SDC)
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+
+# platform wire resistance in kohm per um (setRC.tcl) and via resistance in kohm
+set wire_kohm_per_um {M1 7.04175E-02 M2 4.62311E-02 M3 3.63251E-02 M4 2.03083E-02
+  M5 1.93005E-02 M6 1.18619E-02 M7 1.25311E-02}
+dict set wire_kohm_per_um M8 [dict get $wire_kohm_per_um M7]
+dict set wire_kohm_per_um M9 [dict get $wire_kohm_per_um M7]
+set via_kohm {V1 1.72E-02 V2 1.72E-02 V3 1.72E-02 V4 1.18E-02 V5 1.18E-02 V6 8.20E-03 V7 8.20E-03 V8 6.30E-03}
+dict for {name kohm} $wire_kohm_per_um {
+  set layer [$tech findLayer $name]
+  set width_um [expr {double([$layer getWidth]) / $dbu}]
+  $layer setResistance [expr {$kohm * 1000.0 * $width_um}]
+}
+dict for {name kohm} $via_kohm {
+  [$tech findLayer $name] setResistance [expr {$kohm * 1000.0}]
+}
+
+# SRAM power from the specification
+set sram_mw {fakeram_256x64 3.0 fakeregfile_128x64 2.0 fakeregfile_64x64 1.5}
+set srams 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $sram_mw $master]} {
+    set_pdnsim_inst_power -inst [$inst getName] -power [expr {[dict get $sram_mw $master] / 1000.0}]
+    incr srams
+  }
+}
+if {$srams != 12} {
+  error "grid_estimate: $srams SRAMs found, not 12"
+}
+
+# feed points from the sign-off configuration
+set config [open $::env(CONFIG)]
+set text [read $config]
+close $config
+set report [open $::env(REPORT) w]
+puts $report "static drop estimate of [file tail $::env(DB)], SRAMs at the specification's power"
+foreach net {VDD VSS} {
+  if {![regexp -line "^sources\\.$net = (.*)\$" $text -> list]} {
+    error "grid_estimate: no sources.$net in $::env(CONFIG)"
+  }
+  set points [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list]
+  if {[llength $points] == 0} {
+    error "grid_estimate: no M9 points in sources.$net"
+  }
+  set vsrc [open $::env(WORK)/$net.vsrc w]
+  set volts [expr {$net eq "VDD" ? 0.7 : 0.0}]
+  foreach {all x y} $points {
+    puts $vsrc "$x, $y, 1.92, $volts"
+  }
+  close $vsrc
+  set_pdnsim_net_voltage -net $net -voltage $volts
+  analyze_power_grid -net $net -vsrc $::env(WORK)/$net.vsrc -voltage_file $::env(WORK)/$net.voltage.csv
+  set worst 0.0
+  set csv [open $::env(WORK)/$net.voltage.csv]
+  gets $csv
+  while {[gets $csv line] >= 0} {
+    set voltage [lindex [split $line ,] end]
+    set drop [expr {$net eq "VDD" ? 0.7 - $voltage : $voltage}]
+    if {$drop > $worst} {
+      set worst $drop
+      set where [lrange [split $line ,] 0 0]
+    }
+  }
+  close $csv
+  puts $report [format "%s: %d feed points, worst drop %.1f mV (%.2f%% of 0.7 V) at %s" \
+    $net [expr {[llength $points] / 3}] [expr {$worst * 1000}] [expr {$worst / 0.7 * 100}] $where]
+}
+close $report
