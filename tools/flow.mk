@@ -7,14 +7,14 @@ SYNTH_VARS = SYNTH_OUT=$(abspath $(BUILD)/synth) SYNTH_THREADS=$(THREADS) \
   SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
   SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC)
 
-$(BUILD)/synth/bistre_sc.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(BUILD)/synth/bistre_sc.v: $(call content,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
 	@mkdir -p $(BUILD)/synth
 	rm -rf $(BUILD)/synth/stages
 	@echo "synthesis of $(words $(RTL_FILES)) files, log in $(BUILD)/synth/synth.log"
 	@$(SYNTH_VARS) $(SYNTHESIS) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	@grep -E "FLOW-040" $(BUILD)/synth/synth.log
 
-$(BUILD)/synth/count/bistre_sc.v: $(RTL_FILES) $(FLOW_SDC) tools/synth.tcl
+$(BUILD)/synth/count/bistre_sc.v: $(call content,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
 	@mkdir -p $(BUILD)/synth/count
 	@echo "synthesis with modules kept, for the count by unit"
 	@SYNTH_COUNT=1 $(SYNTH_VARS) $(SYNTHESIS) tools/synth.tcl > $(BUILD)/synth/count/synth.log 2>&1 || (tail -20 $(BUILD)/synth/count/synth.log; exit 1)
@@ -29,12 +29,12 @@ PNR_VARS = OPENROAD_EXE=$(PNR) CTS_ARGS="$(PNR_CTS_ARGS)"
 PNR_RUN = $(PNR) -no_init -exit -threads $(THREADS)
 
 # equivalence of the stitched netlist, scan outputs off both sides
-$(BUILD)/equivalence/reference.v: $(RTL_FILES)
+$(BUILD)/equivalence/reference.v: $(call content,$(RTL_FILES))
 	@mkdir -p $(BUILD)/equivalence
 	$(SYNTHESIS) ref --top bistre_sc $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
 	  --remove-port scan_out --findings $(BUILD)/equivalence/findings.txt -o $@ $(RTL_FILES)
 
-$(BUILD)/equivalence/job.yaml: $(BUILD)/equivalence/reference.v $(BUILD)/placed_gp.v tools/flow.mk
+$(BUILD)/equivalence/job.yaml: $(BUILD)/equivalence/reference.v $(BUILD)/placed_gp.v $(call content,tools/flow.mk)
 	@rm -rf $(BUILD)/equivalence/inputs
 	mkdir -p $(BUILD)/equivalence/inputs
 	cp $(BUILD)/equivalence/reference.v $(BUILD)/equivalence/reference.v.boxes $(BUILD)/placed_gp.v $(BUILD)/equivalence/inputs/
