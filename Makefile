@@ -221,7 +221,9 @@ $(VIEWS)/$(DESIGN)_%_fast.lib: $(BUILD)/final.def $(call content,flow/write_view
 
 # sign-off of the routed block and the project's own checks
 # The whole run takes most of an hour and much memory, so it is not part of CI.
+# SIGNOFF_FLAGS=--record writes the run's main figures to runs/signoff.csv.
 SIGNOFF_FULL := build/signoff_full
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff power-sources routed-image grid-estimate
 
@@ -230,7 +232,7 @@ power-sources: $(BUILD)/final.def
 
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks SLVT_INPUT=$(BUILD)/final.def CTS_DEF=$(BUILD)/final.def \
 	  CTS_SPEF_SS=$(abspath $(ECO_RESULTS)/6_final.spef) CTS_SPEF_FF=$(abspath $(ECO_RESULTS)/6_final.spef) \
 	  SCAN_DEF=$(BUILD)/final.def || status=1; \
