@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and again later on a second reading of the plan and the requirements. One
-more finding (DR-18) came from a layout run and changed the grid. Each
+more findings (DR-18 and DR-19) came from layout runs and changed the grid. Each
 finding below was shown with a failing case and fixed in the plan, in the
 interface or in both. The last column names the test or run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -155,7 +155,18 @@ Bench runs are named by their ``+test`` argument.
        and the vias there broke the M7 width and V6 spacing rules (layout
        run L5).
      - serious
-     - M7 carries one strap for each rail every 10 um under the M9 straps,
+     - M7 carries one strap for each rail every 10 um,
        with widened via cut pitches. Signals keep 88% of the M7 tracks.
      - sign-off drc and grid on layout runs L10 and L11; the IR drop is
        still over its limit (pending)
+   * - DR-19
+     - The plan left the SRAMs on the platform's M5 straps, 0.12 um wide
+       every 5.4 um, which met each SRAM's supply bars at one or two places
+       a rail; with about 10 mA an SRAM at sign-off's power, the record
+       banks dropped 6.3% on VDD and 7.7% on VSS (layout run L11).
+     - serious
+     - A macro grid over each SRAM (M5 every 1.44 um, M6 every 3.84 um, M7
+       every 4.176 um for each rail) joins the bars to the M8 mesh, and M8
+       and M9 are as wide and close as the rules allow.
+     - sign-off ir and drc on layout run L12; the drop is still over its
+       limit at sign-off's SRAM power (pending)

@@ -231,39 +231,100 @@ Power grid
      - 0.288
      - 5.4
    * - M7
-     - straps, VDD and VSS, under the M9 straps
+     - straps, VDD and VSS
      - 0.544
      - 10 for each net
    * - M8
      - mesh, horizontal
-     - 1.6
-     - 10 for each net, VSS 5 um from VDD
+     - 1.92
+     - 6 for each net, VSS 3 um from VDD
    * - M9
      - mesh, vertical, block pins
-     - 1.6
-     - 10 for each net, VSS 5 um from VDD
+     - 1.92
+     - 6 for each net, VSS 3 um from VDD
+   * - M5, over each SRAM
+     - straps, VDD and VSS
+     - 0.312
+     - 1.44 for each net
+   * - M6, over each SRAM
+     - straps, VDD and VSS
+     - 0.416
+     - 3.84 for each net
+   * - M7, over each SRAM
+     - straps, VDD and VSS
+     - 0.544
+     - 4.176 for each net
 
-The SRAM supply bars on M4 join the M5 straps through a macro grid with a
-2 um halo. M6 and M8 both run east to west in this kit, so they cannot meet
-in via stacks alone. A first grid without M7 straps joined them only where an
-M6 strap happened to lie under an M8 strap, five places in all, in via arrays
+M6 and M8 both run east to west in this kit, so they cannot meet in via
+stacks alone. A first grid without M7 straps joined them only where an M6
+strap happened to lie under an M8 strap, five places in all, in via arrays
 across the whole block that broke the M7 width and V6 spacing rules (run L5
 in *Bistre-SC runs*). M7 therefore carries one VDD and one VSS strap every
-10 um, under the M9 straps, and takes 12% of the M7 tracks from the signals.
+10 um, and takes 12% of the M7 tracks outside the SRAMs from the signals.
 The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um, and those from
 M7 to M8 and from M8 to M9 one of 0.114 um, because the default cut arrays
 break the spacing rules of V6, V7 and V8. The grid stops at the notch, whose
 routing blockages cover M1 to M9.
 
+M8 and M9 carry no signals, so their straps are as wide and as close as the
+rules allow: 1.92 um, under the maximum width of 2 um, with 1.08 um between
+straps, over the wide-metal spacing of 1 um.
+
+Each SRAM draws about 10 mA at sign-off's power (see below). Its supply bars
+on M4 join the grid through a macro grid with a 2 um halo, which over each
+SRAM puts M5 straps 0.312 um wide every 1.44 um, M6 straps every 3.84 um and
+M7 straps every 4.176 um for each rail, joined down to the bars and up to
+the M8 mesh. The platform's M5 straps, 0.12 um wide every 5.4 um, had taken
+each SRAM's current at one or two places a rail. The M5 straps start 0.5 um
+inside the macro, so that they stay at least 0.22 um off the signal pins on
+either edge, however the macro is mirrored. M6 straps every 1.92 um were
+tried first (run L12a): global routing then overflowed on M6 along the
+FIFO row under the notch, and the straps took only 0.3 points off the drop.
+
 The sign-off command feeds each rail at points on its M9 straps 40 um apart,
 standing for the bumps above the block. ``scripts/power_sources.py`` writes
 them from the routed DEF into the sign-off configuration (``make
-power-sources``): every fourth strap of each rail, a point every 40 um along
-it, the VSS points 20 um north of the VDD points. The M7, M8 and M9 straps
-were first 20 um apart for each rail; at that pitch the static drop was 16.6%
-on VSS, and at 10 um it is 7.7% (runs L10 and L11). Both are far above the
-limit of 2%, and the drop is an estimate, because most of the power is that
-of the abstract SRAM models.
+power-sources``). The bumps lie on a checkerboard of 20 um tiles centred on
+the outline: each rail has a bump every 40 um in x and y, the VSS bumps
+20 um east and 20 um north of the VDD bumps, and each bump feeds the nearest
+strap of its rail. Bumps over the notch are left out, which leaves 12 on
+each rail.
+
+How the grid came to this (runs L10 to L12 in *Bistre-SC runs*); the last
+column is the flow's own estimate (``make grid-estimate``) with the SRAMs at
+the specification's figures alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - grid
+     - sign-off drop, VDD
+     - sign-off drop, VSS
+     - flow estimate, VDD and VSS
+   * - L10
+     - M7 to M9 straps 20 um apart for each rail, M8 and M9 1.6 um wide
+     - 10.6%
+     - 16.6%
+     - not run
+   * - L11
+     - M7 to M9 straps 10 um apart
+     - 6.3%
+     - 7.7%
+     - 2.30%, 2.15%
+   * - L12
+     - M8 and M9 1.92 um wide, 6 um apart; SRAM macro grids; feed points
+       centred on the outline
+     - 3.0%
+     - 1.7%
+     - 1.26%, 0.78%
+
+All are estimates, because most of the power is that of the abstract SRAM
+models. Sign-off adds the specification's 26 mW for the SRAMs to the 57 mW
+that their abstract Liberty views already state, so the SRAMs draw 83 of
+the block's 101 mW there; the flow's estimate counts 42 mW in all. VDD
+stays over the limit of 2% at sign-off: the four record banks draw 30 mW
+beside the notch, where the nearest VDD feed point stands 30 um away.
 
 Clocks
 ------

@@ -331,8 +331,11 @@ The rails on M1 and M2 and the straps on M5 and M6 follow the platform. M8
 and M9 carry the block's mesh, with its pins on M9. In ASAP7 both M6 and M8
 run east to west, so via stacks alone join the lower and upper grids only
 where their straps happen to cross. M7 therefore carries one strap for each
-rail every 10 um, under the M9 straps, and signals route on M1 to M7 in the
-remaining 88% of the M7 tracks. The static drop is at most 2%
+rail every 10 um, and signals route on M1 to M7 in the
+remaining 88% of the M7 tracks outside the SRAMs. Over each SRAM a macro
+grid of close M5, M6 and M7 straps joins the SRAM's supply bars to the M8
+mesh, since the platform's M5 straps meet the bars at only one or two places
+a rail. The static drop is at most 2%
 on each rail. The SRAMs are taken at 3 mW for each 256x64, 2 mW for each
 128x64 and 1.5 mW for each 64x64 macro, 26 mW together. The grid is judged
 with feed points 40 um apart on each rail's M9 straps, which stand for the

@@ -14,8 +14,9 @@ proc is_buffer {inst} {
   return [string match "BUF*" [[$inst getMaster] getName]]
 }
 
-# Buffers of a tree that drive flop clock pins, reached from the root net
-# through buffers only, so gated branches are never chosen.
+# Buffers of a tree that drive flop clock pins (plain and scan flops),
+# reached from the root net through buffers only, so gated branches are
+# never chosen.
 proc leaf_buffers {root} {
   set leaves {}
   set nets [list $root]
@@ -32,7 +33,7 @@ proc leaf_buffers {root} {
           if {$output ne "NULL"} {
             lappend next $output
           }
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match "*DFF*" [[$inst getMaster] getName]]} {
+        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {DFF|^SDF} [[$inst getMaster] getName]]} {
           lappend leaves [[driver_of $net] getInst]
         }
       }

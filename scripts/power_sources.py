@@ -1,4 +1,6 @@
 #!/usr/bin/env python3
+"""Writes the sign-off feed points, standing for the bumps above the block,
+into the [power] table of the sign-off configuration."""
 import argparse
 import re
 import sys
@@ -35,22 +37,41 @@ def read_straps(def_path):
     return straps
 
 
-def feed_points(straps, first_y):
-    points = []
+def die_box(def_path):
+    text = Path(def_path).read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    area = re.search(r"^DIEAREA (.*?);", text, re.M)
+    if not area:
+        sys.exit("power_sources: no DIEAREA")
+    points = [(int(x), int(y)) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", area.group(1))]
+    xs = [x / units for x, _ in points]
+    ys = [y / units for _, y in points]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def feed_points(straps, box, index):
+    """Bumps on a checkerboard of 20 um tiles centred on the outline.
+
+    Each rail has a bump every 40 um in x and y; the VSS bumps sit 20 um east
+    and 20 um north of the VDD bumps. A bump feeds the nearest M9 strap of its
+    rail, at the strap's centre line, if the strap runs under it."""
+    tile = BUMP_PITCH / 2
+    x_low, y_low, x_high, y_high = box
+    x0 = x_low + ((x_high - x_low) % tile) / 2 + tile / 2 + index * tile
+    y0 = y_low + ((y_high - y_low) % tile) / 2 + tile / 2 + index * tile
     columns = sorted({x for x, _, _ in straps})
-    chosen = []
-    for x in columns:
-        if not chosen or x - chosen[-1] >= BUMP_PITCH - 1e-6:
-            chosen.append(x)
-    for x in chosen:
-        for strap_x, bottom, top in straps:
-            if strap_x != x:
-                continue
-            y = first_y
-            while y <= top:
-                if y >= bottom:
-                    points.append((x, y))
+    pitch = min((b - a for a, b in zip(columns, columns[1:])), default=BUMP_PITCH)
+    points = []
+    x = x0
+    while x < x_high:
+        strap_x = min(columns, key=lambda column: abs(column - x))
+        if abs(strap_x - x) <= pitch / 2:
+            y = y0
+            while y < y_high:
+                if any(sx == strap_x and bottom <= y <= top for sx, bottom, top in straps):
+                    points.append((strap_x, round(y, 3)))
                 y += BUMP_PITCH
+        x += BUMP_PITCH
     return points
 
 
@@ -61,12 +82,12 @@ def main():
     args = parser.parse_args()
 
     straps = read_straps(args.def_file)
+    box = die_box(args.def_file)
     lines = [MARKER, "[power]"]
     for index, net in enumerate(NETS):
         if not straps[net]:
             sys.exit(f"power_sources: no {LAYER} straps on {net}")
-        # The rails' bumps are staggered by half a pitch, as on a checkerboard.
-        points = feed_points(straps[net], 10.0 + index * BUMP_PITCH / 2)
+        points = feed_points(straps[net], box, index)
         if not points:
             sys.exit(f"power_sources: no feed point lands on {net}")
         items = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
