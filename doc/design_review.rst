@@ -157,8 +157,7 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - M7 carries one strap for each rail every 10 um,
        with widened via cut pitches. Signals keep 88% of the M7 tracks.
-     - sign-off drc and grid on layout runs L10 and L11; the IR drop is
-       still over its limit (pending)
+     - sign-off drc and grid on layout runs L10 to L12
    * - DR-19
      - The plan left the SRAMs on the platform's M5 straps, 0.12 um wide
        every 5.4 um, which met each SRAM's supply bars at one or two places

@@ -15,7 +15,7 @@ of the notch toward the link controller.
    :width: 300
 
 The first picture is the placement density of run P3, drawn from its placed
-DEF by ``flow/image.tcl``. The second is the routed layout of run L11
+DEF by ``flow/image.tcl``. The second is the routed layout of run L12
 (*Bistre-SC runs*), wires on M4 to M7 without the supply grid, drawn by the
 same script from the final DEF (``make routed-image``).
 
@@ -531,10 +531,10 @@ Open items
 - The floorplan check reads the signal layers from the flow's settings
   only. Wires above M7 are first judged by the sign-off routing check.
 - The egress read side's region is nearly empty. The ``clk_xs`` paths meet
-  timing without a fence there (runs L10 and L11), so none was added.
-- The static drop is 7.7% on VSS and 6.3% on VDD (run L11) against the
-  limit of 2%, worst at the record banks, and stands in the sign-off
-  pending list.
+  timing without a fence there (runs L10 to L12), so none was added.
+- The static drop on VDD is 3.0% (run L12) against the limit of 2%, worst
+  at the record banks, and stands in the sign-off pending list; VSS meets
+  the limit (1.7%).
 - Global routing leaves one to three tracks of overflow at (46.7, 93.5), in
   the merge logic west of the banks. Detailed routing clears it.
 - The synchronizers are recognized by the name of their first register,

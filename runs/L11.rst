@@ -68,3 +68,29 @@ L10 only, whose netlist differs from L11's in placement, buffering and the
 grid. The project's clock check, SLVT share and scan shift pass on L11
 (43.5 ps of skew and 339.6 ps of insertion at ss, 3.3% SLVT, every chain
 shifts). The rate switch check runs on the RTL and was not run here.
+
+Whole sign-off run
+------------------
+
+A whole run of the sign-off command on L11 (``signoff run
+signoff/bistre_sc.toml``, logs in ``build/signoff_whole_l11``) took 60
+minutes while layout run L12 shared the machine. Excerpt::
+
+    PASS  equiv        6 of 6 items passed, 269 s
+    PASS  lvs          7 of 7 items passed, 270 s
+    PASS  rtl          6 of 6 items passed, 609 s
+    PASS  crossings    9 of 9 items passed, 832 s
+    PASS  slack        72 of 72 items passed, 904 s
+    OPEN  ir           0 of 2 items passed, 1122 s
+    PASS  drc          3 of 3 items passed, 1899 s
+    PASS  mutants      2 of 2 items passed, 2062 s
+    PASS  clocks       21 of 21 items passed, 3589 s
+    PASS  sdc          35 of 35 items passed, 3596 s
+    FAIL  record       9 of 10 items passed, 0 s
+            fail listed: 7 figures are not in runs/signoff.csv (--record writes them): bench_partials_per_kcycle, bench_summaries_per_kcycle, excepted_endpoints, exceptions, max_delays_ns and 2 more
+    SIGNOFF FAIL bistre_sc (not signed off): 27 passed; failed: record; open: ir; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every check but ir and record passed. The record check failed because
+``runs/signoff.csv`` had been written by a run of some checks only
+(``--only``), which leaves out the figures of the others; a whole run with
+``--record`` writes them all.

@@ -7,8 +7,9 @@ its record says. Slacks are in ps. Unless a row names the sign-off run, they
 are the flow's own figures with the flow's constraints (``constraints/flow.sdc``,
 rate A with ``clk_scan`` beside it) at ss, and they rest on the abstract SRAM
 timing views, so they are estimates. Area is that of cells and SRAMs, without
-fill. The layout in ``build/flow`` is that of L11, and L10's is kept in
-``build/flow_l10``.
+fill. The layout in ``build/flow`` of a checkout is L12 once ``make final``
+has run; L10's and L11's databases are kept in ``build/flow_l10`` and
+``build/flow_l11`` of the working copy where they ran.
 
 .. list-table::
    :header-rows: 1
@@ -121,11 +122,29 @@ fill. The layout in ``build/flow`` is that of L11, and L10's is kept in
      - 0
      - 11,734
      - *L11: denser upper grid*
+   * - L12a
+     - global route, stopped
+     - +20.3 (global route)
+     - 0
+     -
+     - 21 (M6: 20)
+     -
+     -
+     - *L12: SRAM macro grids and the widest upper mesh*
+   * - L12
+     - GDS after the ECO; whole sign-off run from a clean checkout
+     - +48.8; sign-off +65.4 (rate A, ss)
+     - 0
+     - +7.6 before the ECO, all modes; sign-off +14.0 (ff)
+     - 1 (M6)
+     - 0
+     - 11,658
+     - *L12: SRAM macro grids and the widest upper mesh*
 
 The sign-off figures of L5 are from a run that was stopped after 47 minutes,
 with its netlist unreadable to the sign-off command (see *L5 and L6*).
 
-``runs/signoff.csv`` holds the main figures of layout L11 for sign-off's
-record check. It is written by the sign-off command with ``--record``, from a
-run of the placement, routing, slack, electrical, power and ir checks on L11
-(``--only``); that run passed all but ir, which stands in the pending list.
+``runs/signoff.csv`` holds the main figures of layout L12 for sign-off's
+record check. The sign-off command wrote it with ``--record`` in the whole
+run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout (see
+*L12*).

@@ -12,41 +12,45 @@ clock and a scan shift mode, all on one L-shaped layout.
 
 ## Status
 
-The design is **not signed off**. The layout is routed to GDS. Its current
-version, layout run L11, passes sign-off's slack, electrical, DRC, LVS,
-routing, placement and grid checks, and the whole sign-off run on the
-layout before it (L10) also passed the equivalence, gate-level, crossing,
-constraint and function checks. The static IR drop is over its limit on
-both. L11 has not had a whole sign-off run; its main figures are recorded in
-`runs/signoff.csv` from a run of the layout, timing and power checks. The
-open items stand in `signoff/pending`.
+The design is **not signed off**: one item is open. The layout is routed to
+GDS. Its current version, layout run L12, was rebuilt from a clean checkout
+by `make signoff`, whose whole sign-off run passed every check in all three
+modes (rate_a, rate_b, scan_shift) but the static IR drop on VDD, which
+stands in `signoff/pending`: 3.0% against 2%, after three grid changes
+(VSS meets the limit at 1.7%). Sign-off counts the specification's SRAM
+power on top of the power that the abstract SRAM views state, 83 of the
+block's 101 mW; the flow's own estimate with the SRAMs at the specification's
+figures alone is 1.3% (`make grid-estimate`). Both are estimates. The
+project's own checks (SLVT share, clock skew and insertion, scan shift, rate
+switch) pass on L12.
 
 The RTL is frozen. The frozen outline is a bounding box of 168.048 x
 168.480 um (28,313 um2) with the north-east notch of 84.024 x 84.240 um
 taken out, which leaves an L of 21,235 um2. Standard cells and SRAMs fill
 51.9% of the core L at the floorplan.
 
-The figures come from commit `1fb428a` and the runs named, which are listed
-in `runs/runs.rst`. Layout and timing figures rest on the abstract SRAM
-models, so they are estimates.
+The figures come from commit `c5dc222` and the runs named, which are listed
+in `runs/runs.rst`; `runs/L12.rst` holds excerpts of the sign-off report.
+Layout, timing and power figures rest on the abstract SRAM models, so they
+are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup and hold, three modes, SS/TT/FF with OCV | met | met: setup +43.1 ps, hold +12.6 ps | sign-off slack on L11 |
-| slew, capacitance, fanout | met | met | sign-off electrical on L11 |
-| DRC, LVS, routing | clean | clean | sign-off on L11 |
-| static IR drop per rail | at most 2% | 6.3% VDD, 7.7% VSS (open) | sign-off ir on L11 |
-| skew in every domain and mode | at most 80 ps | 43.5 ps | clock check on L11 |
-| insertion delay through the mux | at most 350 ps | 339.6 ps (plan 320) | clock check on L11 |
-| SLVT share of cells | at most 25% | 3.3% | SLVT check on L11 |
-| placed cells | about 48,000 | 41,338 | sign-off placement on L11 |
+| setup and hold, three modes, SS/TT/FF with OCV | met | met: setup +65.4 ps, hold +14.0 ps | sign-off slack on L12 |
+| slew, capacitance, fanout | met | met | sign-off electrical on L12 |
+| DRC, LVS, routing | clean | clean | sign-off on L12 |
+| static IR drop per rail | at most 2% | 3.0% VDD (open), 1.7% VSS | sign-off ir on L12 |
+| skew in every domain and mode | at most 80 ps | 23.5 ps | clock check on L12 |
+| insertion delay through the mux | at most 350 ps | 324.2 ps (plan 320) | clock check on L12 |
+| SLVT share of cells | at most 25% | 3.9% | SLVT check on L12 |
+| placed cells | about 48,000 | 40,181 | sign-off placement on L12 |
 | utilization over the L at the floorplan | 52% | 51.9% | placement run P3 |
 | partials per 1000 cycles (workload) | at least 4000 | 4000 | bench `+test=workload` |
 | summaries per 1000 cycles (workload) | at least 1000 | 1000 | bench `+test=workload` |
 | rate switch, shortest clk_core phase | at least 500 ps | 500 ps | rate switch bench |
 | line and branch coverage | 90% | 98.7% and 99.0% | sign-off coverage |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
-| scan shift through all 16 chains | pass | pass | scan shift check on L11 |
+| scan shift through all 16 chains | pass | pass | scan shift check on L12 |
 | no unknown control output after reset, rate B | pass | pass | four-state reset check |
 
 The skid depth is 4, the value of the accepted range (2 to 4) that comes
@@ -74,11 +78,14 @@ equivalence check of the placed netlist against the RTL, the early sign-off
 run on the placed layout, the floorplan check, and the project's own checks
 with a bad input for each. It takes about 20 minutes on 8 cores.
 
-Other targets: `make final` builds the routed layout and GDS, `make views`
-the hand-off views (GDS, LEF, Liberty per mode and corner, netlist, SPEF,
-SDC), `make signoff` rebuilds from a clean checkout and runs the whole
-sign-off and the own checks (about 80 minutes for the sign-off run alone),
-and `make model` runs the protocol models, which need the `rumur` package.
+Other targets: `make final` builds the routed layout and GDS (about 16
+minutes on 8 cores), `make views` the hand-off views (GDS, LEF, Liberty per
+mode and corner, netlist, SPEF, SDC), `make signoff` rebuilds from a clean
+checkout and runs the whole sign-off and the own checks (about an hour for
+the sign-off run; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`),
+`make grid-estimate` the flow's static drop estimate, and `make model` the
+protocol models, which need the `rumur` package. A stage is redone when the
+content of one of its inputs changes, not its date.
 
 ## Documents
 
