@@ -131,5 +131,10 @@ bank queue. The sign-off clock check passed with port-register skew of at
 most 13.2 ps against 50 ps, and clock-pin slew of at most 39.0 ps at tt.
 The placement check counts 40,181 placed cells (L11: 41,338).
 
+The project's own checks then passed in the same ``make signoff``: SLVT
+share 3.9%, clock skew at most 23.5 ps and insertion at most 324.2 ps in
+every mode and corner, every one of the 16 chains shifting its pattern, and
+the rate switch bench; ``make signoff`` exited 0.
+
 The drc check ran on 58 of the die's 289 windows of 10 um, as the sign-off
 command does for a die of this size; the other windows were not checked.
