@@ -65,3 +65,15 @@ The SRAM views are the platform's abstract models with typical timing only,
 so the timing, power and IR-drop figures that depend on them are estimates.
 The SRAM power taken for the grid is 3 mW for each 256x64, 2 mW for each
 128x64 and 1.5 mW for each 64x64 macro.
+
+Supply
+------
+
+VDD and VSS are pins on the M9 straps, 1.92 um wide, one of each rail every
+6 um, running north to south over the whole L (*Bistre-SC floorplan*). The
+block's static drop was judged with each rail fed at 12 points 40 um apart,
+on a checkerboard of 20 um tiles centred on the outline, the VSS points
+20 um east and north of the VDD points; bumps placed otherwise change the
+drop. On VDD the drop at the record banks beside the notch is 3.0% at the
+sign-off command's power, over the limit of 2%, and open; VSS has 1.7%.
+The chip's own drop comes on top of the block's.
