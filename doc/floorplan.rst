@@ -279,7 +279,8 @@ each SRAM's current at one or two places a rail. The M5 straps start 0.5 um
 inside the macro, so that they stay at least 0.22 um off the signal pins on
 either edge, however the macro is mirrored. M6 straps every 1.92 um were
 tried first (run L12a): global routing then overflowed on M6 along the
-FIFO row under the notch, and the straps took only 0.3 points off the drop.
+FIFO row under the notch, and in the flow's drop analysis on L11's placement
+the extra straps took only 0.3 points off the drop.
 
 The sign-off command feeds each rail at points on its M9 straps 40 um apart,
 standing for the bumps above the block. ``scripts/power_sources.py`` writes
