@@ -137,4 +137,8 @@ every mode and corner, every one of the 16 chains shifting its pattern, and
 the rate switch bench; ``make signoff`` exited 0.
 
 The drc check ran on 58 of the die's 289 windows of 10 um, as the sign-off
-command does for a die of this size; the other windows were not checked.
+command does for a die of this size. Four more runs of the drc check alone
+on the same GDS, with ``--seed`` 2, 3, 4 and 5 (logs in
+``build/signoff_drc_seed*``), drew other windows and passed too; how far the
+five draws overlap was not computed, so windows may remain that no run
+checked.

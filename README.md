@@ -38,7 +38,7 @@ are estimates.
 |---|---|---|---|
 | setup and hold, three modes, SS/TT/FF with OCV | met | met: setup +65.4 ps, hold +14.0 ps | sign-off slack on L12 |
 | slew, capacitance, fanout | met | met | sign-off electrical on L12 |
-| DRC, LVS, routing | clean | clean | sign-off on L12 |
+| DRC, LVS, routing | clean | clean (drc on five draws of 58 of the 289 windows) | sign-off on L12 |
 | static IR drop per rail | at most 2% | 3.0% VDD (open), 1.7% VSS | sign-off ir on L12 |
 | skew in every domain and mode | at most 80 ps | 23.5 ps | clock check on L12 |
 | insertion delay through the mux | at most 350 ps | 324.2 ps (plan 320) | clock check on L12 |
