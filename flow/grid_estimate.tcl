@@ -1,16 +1,3 @@
-# Static IR drop estimate of the flow, for judging grid changes before sign-off
-#
-# The SRAMs draw the specification's figures alone (3 mW for each 256x64,
-# 2 mW for each 128x64, 1.5 mW for each 64x64); the standard cells draw what
-# static timing gives them at the slow corner with the default activity. The
-# rails are fed at the points of the sign-off configuration's [power] table.
-# Layer resistances per square are the platform's wire resistances per um
-# times each layer's minimum width; M8 and M9, for which the platform gives
-# none, take M7's.
-#
-# Inputs (environment): DB, LIBS, SDC, CONFIG (sign-off configuration),
-# REPORT (output text file), WORK (folder for the voltage files).
-
 read_db $::env(DB)
 foreach lib $::env(LIBS) {
   read_liberty $lib
@@ -21,7 +8,9 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
-# platform wire resistance in kohm per um (setRC.tcl) and via resistance in kohm
+# layer resistance per square
+# The platform gives wire resistance per um (setRC.tcl), so it is scaled by
+# each layer's minimum width. M8 and M9 have none there and take M7's.
 set wire_kohm_per_um {M1 7.04175E-02 M2 4.62311E-02 M3 3.63251E-02 M4 2.03083E-02
   M5 1.93005E-02 M6 1.18619E-02 M7 1.25311E-02}
 dict set wire_kohm_per_um M8 [dict get $wire_kohm_per_um M7]
@@ -36,7 +25,7 @@ dict for {name kohm} $via_kohm {
   [$tech findLayer $name] setResistance [expr {$kohm * 1000.0}]
 }
 
-# SRAM power from the specification
+# SRAMs at the specification's power alone
 set sram_mw {fakeram_256x64 3.0 fakeregfile_128x64 2.0 fakeregfile_64x64 1.5}
 set srams 0
 foreach inst [$block getInsts] {
@@ -50,7 +39,7 @@ if {$srams != 12} {
   error "grid_estimate: $srams SRAMs found, not 12"
 }
 
-# feed points from the sign-off configuration
+# feed points of the sign-off configuration
 set config [open $::env(CONFIG)]
 set text [read $config]
 close $config

@@ -11,8 +11,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 5.528
-# M8 and M9 carry no signals, so their straps stand as close as the rules
-# allow: under the 2 um maximum width, 1.08 um apart (wide-metal spacing 1 um).
+# widest and closest that the rules allow (2 um maximum width, 1 um wide-metal spacing)
 add_pdn_stripe -grid core -layer M8 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 3.0
 add_pdn_stripe -grid core -layer M9 -width 1.92 -spacing 1.08 -pitch 6.0 -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
@@ -26,15 +25,10 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply bars to the upper grid
-# Each SRAM draws about 10 mA from its M4 bars, which the core's M5 straps
-# (0.12 um every 5.4 um) could take only at one or two places a rail. Over
-# each SRAM the macro grid puts wide M5 straps close together, M6 straps
-# every 3.84 um and M7 straps every 4.2 um for each rail, up to the M8 mesh.
-# Denser M6 straps overflowed global routing along the FIFO row under the
-# notch and took only 0.3 points off the drop. The M5 straps start
-# 0.5 um inside the macro, so that they stay at least 0.2 um off the signal
-# pins on either edge, whichever way the macro is mirrored.
+# SRAM grid, supply bars up to the M8 mesh
+# The core's M5 straps met each SRAM's bars at only one or two places a rail,
+# too few for its 10 mA. The M5 straps start 0.5 um inside the macro to stay
+# clear of the signal pins on either edge, however the macro is mirrored.
 define_pdn_grid -name sram -voltage_domains CORE -macro -default -halo {2.0 2.0 2.0 2.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.312 -spacing 0.408 -pitch 1.44 -offset 0.5
 add_pdn_stripe -grid sram -layer M6 -width 0.416 -spacing 1.504 -pitch 3.84 -offset 0.3

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Writes the sign-off feed points, standing for the bumps above the block,
-into the [power] table of the sign-off configuration."""
 import argparse
 import re
 import sys
@@ -50,11 +48,8 @@ def die_box(def_path):
 
 
 def feed_points(straps, box, index):
-    """Bumps on a checkerboard of 20 um tiles centred on the outline.
-
-    Each rail has a bump every 40 um in x and y; the VSS bumps sit 20 um east
-    and 20 um north of the VDD bumps. A bump feeds the nearest M9 strap of its
-    rail, at the strap's centre line, if the strap runs under it."""
+    # bumps at the centres of 20 um tiles, the tiles centred on the outline;
+    # a rail's bumps are 40 um apart, VSS one tile east and north of VDD
     tile = BUMP_PITCH / 2
     x_low, y_low, x_high, y_high = box
     x0 = x_low + ((x_high - x_low) % tile) / 2 + tile / 2 + index * tile

@@ -78,8 +78,8 @@ equivalence check of the placed netlist against the RTL, the early sign-off
 run on the placed layout, the floorplan check, and the project's own checks
 with a bad input for each. It takes about 20 minutes on 8 cores.
 
-Other targets: `make final` builds the routed layout and GDS (about 16
-minutes on 8 cores), `make views` the hand-off views (GDS, LEF, Liberty per
+Other targets: `make final` builds the routed layout and GDS (5 to 16
+minutes on 8 cores, by load), `make views` the hand-off views (GDS, LEF, Liberty per
 mode and corner, netlist, SPEF, SDC), `make signoff` rebuilds from a clean
 checkout and runs the whole sign-off and the own checks (about an hour for
 the sign-off run; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`),
