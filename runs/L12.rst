@@ -1,18 +1,19 @@
 L12: SRAM macro grids and the widest upper mesh
 ===============================================
 
-Run L11's drop (*L11: denser upper grid*) was worst at the record banks, each
-of which draws about 10 mA at sign-off's power. The flow's drop analysis
-(the grid analysis of the layout tool, as in ``flow/grid_estimate.tcl``) was run on L11's placement with the grid rebuilt
-in several forms, with the per-instance power of sign-off's L11 run and
-L11's feed points, to find where the drop arises; those exploratory scripts
-are not kept in the repository. With the resistance of M8 and M9 set
-near zero the worst drop on VDD fell from 7.4% to 3.2%; with that of the M5 and M6
-straps and their vias near zero, to 1.1%. So the SRAM currents crowded into
-the platform's M5 straps, 0.12 um wide every 5.4 um, which meet each SRAM's
-supply bars at one or two places a rail, and then spread through the M8 and
-M9 mesh to feed points up to 40 um away. These figures are exploratory
-estimates, not sign-off's.
+Run L11's drop (*L11: denser upper grid*) was worst at the record banks,
+each of which draws about 10 mA at sign-off's power. The flow's drop
+analysis (the grid analysis of the layout tool, as in
+``flow/grid_estimate.tcl``) was run on L11's placement with the grid
+rebuilt in several forms, with the per-instance power of sign-off's L11 run
+and L11's feed points, to find where the drop arises. Those exploratory
+scripts are not kept in the repository. With the resistance of M8 and M9
+set near zero, the worst drop on VDD fell from 7.4% to 3.2%, and with that
+of the M5 and M6 straps and their vias near zero, to 1.1%. The SRAM
+currents crowded into the platform's M5 straps, 0.12 um wide every 5.4 um,
+which meet each SRAM's supply bars at one or two places a rail, and then
+spread through the M8 and M9 mesh to feed points up to 40 um away. These
+figures are exploratory estimates, not sign-off's.
 
 L12 changes three things, each from that analysis:
 
@@ -34,7 +35,8 @@ global routing overflowed by 21 (20 on M6) in the corner between the FIFO
 row and the notch, and the analysis gave those straps only 0.3 points of
 drop, so L12 halves them; its global routing then overflowed by 1 (L11: 3).
 L12 ran with eight threads, as ``make`` does by default, while a sign-off run
-of L11 shared the machine. Its databases are those of ``build/flow_l12``.
+of L11 shared the machine. Its databases are those of ``build/flow``, and
+L12a's of ``build/flow_l12a``.
 
 .. list-table::
    :header-rows: 1
