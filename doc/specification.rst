@@ -289,6 +289,85 @@ The rate sequencer follows the four-phase exchange of the interface. While
 ``clk_core`` is stopped for a switch (about two cycles of each clock), no
 die port can transfer, because the readies fell before the select changed.
 
+A core reset may arrive at any step of the exchange, and the block then
+abandons it. The reset clears the ``clk_b`` enable flops at once, and the
+``clk_b`` gate closes at the end of the high phase in progress. The ``clk_a``
+side requests its clock whatever the select, and its gate opens at the third
+``clk_a`` edge after it has seen the ``clk_b`` enable low. ``clk_core``
+therefore ends on ``clk_a`` at every step, with whole phases only, and the
+sequencer returns to rate A at its first ``clk_core`` edges in reset.
+
+.. list-table:: Core reset during a rate switch
+   :header-rows: 1
+
+   * - step when ``rst_core_n`` falls
+     - ``clk_core`` at that time
+     - ``clk_core`` in and after the reset
+   * - request seen, readies falling
+     - old rate clock
+     - ``clk_a``, after a stop of two to three ``clk_a`` cycles where
+       ``clk_core`` was on ``clk_b``
+   * - select changed, old gate still open
+     - old rate clock
+     - as in the first row
+   * - both gates closed
+     - stopped
+     - ``clk_a`` from the third ``clk_a`` edge
+   * - new gate open, ``ccu_rate_ack`` unchanged
+     - new rate clock
+     - as in the first row
+   * - ``ccu_rate_ack`` changed, fabric not yet moved
+     - new rate clock
+     - as in the first row
+   * - ``ccu_fabric_rate`` changed, readies still low
+     - new rate clock
+     - as in the first row
+
+The readies are low from the assertion, ``ccu_rate_ack`` is low after the
+first ``clk_core`` edges of the reset, and the block starts as after any core
+reset. The clock controller must treat the exchange as ended: while
+``die_reset`` is high it moves the fabric to ``clk_a`` and sets
+``ccu_fabric_rate`` low, whichever step it had reached. It may set
+``ccu_rate_req`` to either rate. If it names rate B, the block switches after
+the reset by the normal exchange, and the readies rise only once the three
+signals agree. After the reset the readies rise on ``clk_a``, and each port
+takes a flit in the first cycle in which its ready is high.
+
+``scan_mode`` changes only with both resets asserted. When it rises, the
+last pulse of each rate gate starts at the second edge of its own clock, the
+``clk_xs`` gate closes at once, and the scan gates pass ``clk_scan`` only from
+its third rising edge. Both trees therefore stay low between the last rate
+pulse and the first scan pulse, whether ``clk_scan`` runs or not. When
+``scan_mode`` falls, the scan gates' enables clear at once, but each gate's
+latch holds a pulse in progress to its end, up to 5 ns. ``clk_scan`` must
+therefore be held low before ``scan_mode`` falls, or that pulse can meet the
+first ``clk_a`` or ``clk_xs`` pulse and leave a short phase on either tree.
+
+.. list-table:: Changes of ``scan_mode``
+   :header-rows: 1
+
+   * - change
+     - test controller
+     - clocks
+     - state
+   * - ``scan_mode`` rises
+     - asserts ``rst_core_n`` and ``rst_xs_n`` first, so that the readies and
+       ``egr_valid`` are low
+     - the running rate clock (``clk_a`` in a core reset) stops after its
+       second edge and ``clk_xs`` at once, and both trees follow ``clk_scan``
+       from its third rising edge
+     - held, then replaced by shift data
+   * - ``scan_mode`` falls
+     - holds ``clk_scan`` low, keeps both resets asserted and ``clk_a``
+       running, and releases the resets at least 10 ns later
+     - ``clk_core`` runs on ``clk_a`` from the third ``clk_a`` edge and the
+       ``clk_xs`` tree from the third ``clk_xs`` edge
+     - reset, then as after any core reset, on rate A
+
+Without the resets a rise of ``scan_mode`` still stops the rate clock
+cleanly, but the readies and ``egr_valid`` keep their last values while the
+dies and the home go on sampling them, so transfers are lost or repeated.
+
 Resets
 ------
 
@@ -311,6 +390,15 @@ caught. The read side (``clk_xs``) is reset by either reset and held until
 the write side has been reset and released. A reset of either domain
 therefore empties the FIFO on both sides, and neither side moves until both
 are out of reset.
+
+Counted from the release of the later reset, the write side leaves reset at
+the fourth ``clk_core`` edge. The read side's release is registered at the
+fifth, and passes its synchronizer at the second ``clk_xs`` edge after that,
+where ``egr_reset`` falls. A synchronizer that resolves late adds a cycle, so
+these are the earliest edges. From the first cycle after the write side's
+release the egress arbiter starts a record in every cycle in which no line
+is being written, as in normal operation, because the FIFO is empty and has
+room.
 
 Scan
 ----

@@ -180,7 +180,18 @@ module config_regs
   // read already in the request register.
   assign cfg_ready = cfg_req.write | (2'(resp_count) + 2'(read_strobe) < 2'd2);
 
-  response_room: assert property (@(posedge clk) disable iff (!rst_n) !read_strobe || (resp_count < 2'd2) || resp_pop);
-  pop_only_valid: assert property (@(posedge clk) disable iff (!rst_n) !resp_pop || resp_valid);
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random value, so the checks wait until it has been low.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  response_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !read_strobe || (resp_count < 2'd2) || resp_pop);
+  pop_only_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !resp_pop || resp_valid);
+`endif
 
 endmodule

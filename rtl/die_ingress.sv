@@ -245,9 +245,20 @@ module die_ingress
   assign cfg_req.tag = head_flit[31:16];
 
   // checks
-  skid_no_overflow: assert property (@(posedge clk) disable iff (!rst_n) skid_count <= COUNT_W'(SKID_DEPTH));
-  skid_room_for_i0: assert property (@(posedge clk) disable iff (!rst_n) !i0_valid || (skid_count < COUNT_W'(SKID_DEPTH)));
-  ready_leaves_room: assert property (@(posedge clk) disable iff (!rst_n) !ready_q || ((COUNT_W + 1)'(skid_count) + (COUNT_W + 1)'(i0_valid) < DEPTH));
-  grant_only_offered: assert property (@(posedge clk) disable iff (!rst_n) !head_grant || head_valid);
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random value, so the checks wait until it has been low.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  skid_no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) skid_count <= COUNT_W'(SKID_DEPTH));
+  skid_room_for_i0: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !i0_valid || (skid_count < COUNT_W'(SKID_DEPTH)));
+  ready_leaves_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !ready_q || ((COUNT_W + 1)'(skid_count) + (COUNT_W + 1)'(i0_valid) < DEPTH));
+  grant_only_offered: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !head_grant || head_valid);
+`endif
 
 endmodule

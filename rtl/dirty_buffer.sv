@@ -220,20 +220,31 @@ module dirty_buffer
   assign set_whole = (lane_drain[1] & lane_row[1][0]) ? NUM_LINES'(1) << lane_row[1][ROW_W-1:1] : '0;
 
   // pointer ownership
-  a_free_held: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random value, so the checks wait until it has been low.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_free_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (free_bits & free_map) == '0);
-  a_free_not_prefetched: assert property (@(posedge clk) disable iff (!rst_n)
+  a_free_not_prefetched: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(next_valid && free_bits[next_ptr]));
-  a_release_once: assert property (@(posedge clk) disable iff (!rst_n)
+  a_release_once: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (release_hit & (release_wait | free_map)) == '0);
-  a_egress_whole: assert property (@(posedge clk) disable iff (!rst_n)
+  a_egress_whole: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     egress_free_valid |-> line_whole[egress_free_ptr] && !release_wait[egress_free_ptr]);
-  a_read_whole: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_whole: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rd_valid |-> line_whole[rd_ptr]);
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_check
-    a_beat_held: assert property (@(posedge clk) disable iff (!rst_n)
+    a_beat_held: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
       beat_ready[port] |-> !free_map[beat_ptr[port]]);
   end
+`endif
 
 endmodule

@@ -150,9 +150,20 @@ module egress_arbiter
   assign free_valid = line_in_hand & (second_half | ~wr_rst_n);
   assign free_ptr = record_ptr;
 
-  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random value, so the checks wait until it has been low.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_pop_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (cq_pop & ~cq_valid) == '0 && !(resp_pop && !resp_valid));
-  a_read_whole: assert property (@(posedge clk) disable iff (!rst_n)
+  a_read_whole: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     rd_valid |-> line_whole[rd_ptr]);
+`endif
 
 endmodule

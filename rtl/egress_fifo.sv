@@ -145,7 +145,18 @@ module egress_fifo
   end
 
   // checks
-  a_no_overflow: assert property (@(posedge clk_core) disable iff (!wr_rst_n)
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random value, so the checks wait until it has been low.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (!wr_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  a_no_overflow: assert property (@(posedge clk_core) disable iff (!wr_rst_n || !reset_seen)
     wr_valid |-> used < POINTER_W'(DEPTH));
+`endif
 
 endmodule

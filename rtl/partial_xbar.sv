@@ -64,8 +64,19 @@ module partial_xbar
     end
   end
 
-  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_check
-    one_grant_per_bank: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant[bank]));
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random value, so the checks wait until it has been low.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
   end
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_check
+    one_grant_per_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(grant[bank]));
+  end
+`endif
 
 endmodule

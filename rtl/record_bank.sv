@@ -331,8 +331,19 @@ module record_bank
   assign cq_summary = queue[queue_head[2:0]];
 
   // checks
-  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n) cq_pop |-> cq_valid);
-  reserve_bound: assert property (@(posedge clk) disable iff (!rst_n) reserved <= 4'd8);
-  queue_bound: assert property (@(posedge clk) disable iff (!rst_n) 4'(queue_tail - queue_head) <= 4'(QUEUE_DEPTH));
+`ifndef SYNTHESIS
+  // The synchronized reset starts at a random value, so the checks wait until it has been low.
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pop_when_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) cq_pop |-> cq_valid);
+  reserve_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) reserved <= 4'd8);
+  queue_bound: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) 4'(queue_tail - queue_head) <= 4'(QUEUE_DEPTH));
+`endif
 
 endmodule

@@ -98,6 +98,8 @@ package bistre_sc_scoreboard_pkg;
     bit check_latency = 0;
     realtime worst_dataless = 0.0;
     realtime worst_line = 0.0;
+    realtime last_reference = 0.0;
+    bit last_with_line = 0;
 
     // summary headers seen for each snoop and epoch, and the order of matched ones
     int arrivals[int];
@@ -474,6 +476,8 @@ package bistre_sc_scoreboard_pkg;
               reference = line_done[line];
             end
           end
+          last_reference = reference;
+          last_with_line = line != 0;
           if (check_latency && !item.optional) begin
             realtime latency = arrival - reference;
             if (line == 0 && latency > worst_dataless) worst_dataless = latency;

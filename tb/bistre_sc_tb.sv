@@ -173,6 +173,48 @@ module bistre_sc_tb;
     end
   end
 
+  // egr_reset no earlier than the fifth clk_core edge after the release
+  // The write side leaves reset at the fourth edge and the read side follows it, so an earlier fall means
+  // that the read side ran ahead. Edges are counted on the fabric clock, so the rule is skipped while the
+  // block and the fabric disagree on the rate. An edge in the time step of the release counts, since the
+  // simulators order the two differently.
+  int release_edges;
+  bit release_armed;
+  realtime release_time;
+  realtime last_fabric_edge;
+  int egress_releases_checked;
+  int earliest_release_edges = 100;
+
+  function automatic bit rate_stable();
+    return ccu_rate_req === ccu_rate_ack && ccu_rate_ack === ccu_fabric_rate;
+  endfunction
+
+  always @(rst_core_n or rst_xs_n) begin
+    release_armed = rst_core_n === 1'b1 && rst_xs_n === 1'b1 && rate_stable();
+    release_time = $realtime;
+    release_edges = last_fabric_edge == $realtime;
+  end
+
+  always @(posedge fabric_clk) begin
+    last_fabric_edge = $realtime;
+    if (release_armed) begin
+      release_edges = $realtime == release_time ? 1 : release_edges + 1;
+      release_armed = rate_stable() && release_edges < 100;
+    end
+  end
+
+  always @(negedge egr_reset) begin
+    if (release_armed && bench_started) begin
+      egress_releases_checked++;
+      if (release_edges < earliest_release_edges) earliest_release_edges = release_edges;
+      if (release_edges < 5) begin
+        bench_error($sformatf("egr_reset fell %0d clk_core edges after the reset, before the egress write side left it",
+                              release_edges));
+      end
+    end
+    release_armed = 0;
+  end
+
   // Ready, die_reset and ccu_rate_ack are clk_core registers, so each edge of theirs shows which
   // clock the block runs on. Readies must rise on the fabric clock and the acknowledgment on the
   // clock of the rate that it reports.
@@ -441,6 +483,9 @@ module bistre_sc_tb;
 
   // without contention, every summary within the bound of the latency specification
   task automatic run_latency();
+    int worst_cycles[2] = '{0, 0};
+    int bound = 9;
+    void'($value$plusargs("fifo_cycle_bound=%d", bound));
     scoreboard.check_latency = 1;
     for (int i = 0; i < 60; i++) begin
       int id = home.pick_free_id(i % NUM_BANKS);
@@ -448,6 +493,7 @@ module bistre_sc_tb;
       int line_die = (i % 3 == 2) ? home.random_die_in(mask) : -1;
       int rank = 0;
       home.open_snoop(id, mask, home.random_states(mask, line_die), line_die);
+      fifo_write_times.delete();
       // one partial a cycle, so that no two meet at the bank
       for (int die = 0; die < NUM_DIES; die++) begin
         if ((mask >> die) & 1) begin
@@ -456,11 +502,41 @@ module bistre_sc_tb;
         end
       end
       wait_snoop(id, 200);
+      if (fifo_probe_bound) begin
+        fifo_latency(worst_cycles, bound);
+      end
       wait_cycles(10);
     end
     scoreboard.check_latency = 0;
     $display("latency: worst dataless %0.3f ns, worst with a line %0.3f ns, bound %0.3f ns", scoreboard.worst_dataless,
              scoreboard.worst_line, 9.0 * core_period + 5.0 * xs_period);
+    if (fifo_probe_bound) begin
+      $display("FIGURE fifo_write_cycles_dataless %0d", worst_cycles[0]);
+      $display("FIGURE fifo_write_cycles_line %0d", worst_cycles[1]);
+      $display("latency: at most %0d clk_core cycles from the last header and %0d from the last beat to the summary's egress FIFO write, bound %0d",
+               worst_cycles[0], worst_cycles[1], bound);
+    end
+  endtask
+
+  // clk_core cycles from the last header or beat at a die port to the summary's write into the egress FIFO
+  task automatic fifo_latency(ref int worst_cycles[2], input int bound);
+    realtime accepted = scoreboard.last_reference;
+    int kind = scoreboard.last_with_line;
+    int cycles = -1;
+    foreach (fifo_write_times[i]) begin
+      if (cycles < 0 && fifo_write_times[i] > accepted) begin
+        cycles = int'((fifo_write_times[i] - accepted) / core_period);
+      end
+    end
+    if (cycles < 0) begin
+      bench_error("latency: no egress FIFO write after the last partial");
+    end else if (cycles > bound) begin
+      bench_error($sformatf("latency: the summary was written into the egress FIFO %0d clk_core cycles after the last %s",
+                            cycles, kind ? "beat" : "header"));
+    end
+    if (cycles > worst_cycles[kind]) begin
+      worst_cycles[kind] = cycles;
+    end
   endtask
 
   // lines on many ports at once, beats split by idle cycles, egress reads meanwhile
@@ -509,6 +585,7 @@ module bistre_sc_tb;
       begin
         wait_cycles(400);
         measure(1000, partials_per_kcycle, summaries_per_kcycle);
+        egress_restart();
       end
     join
     $display("banks: single-die snoops to one bank, %0d partials and %0d summaries per kcycle", partials_per_kcycle,
@@ -516,7 +593,45 @@ module bistre_sc_tb;
     if (summaries_per_kcycle < 990) begin
       bench_error("one bank does not complete a single-die snoop every cycle");
     end
+    retry_lost();
     drain(20000);
+  endtask
+
+  // The stream of single-die snoops to one bank is limited by the egress, one summary a cycle. An egress
+  // reset stops it, and once the write side is out of reset the completion queue must again be emptied
+  // one summary a cycle, so the ports take one partial in every cycle from the first one after the pause.
+  task automatic egress_restart();
+    int taken;
+    int idle = 0;
+    int paused = 0;
+    int resumed_at = -1;
+    int missed = 0;
+    xs_reset(6.0);
+    taken = scoreboard.partials_sent;
+    for (int step = 0; step < 120; step++) begin
+      @(negedge fabric_clk);
+      if (scoreboard.partials_sent != taken) begin
+        if (resumed_at < 0 && idle >= 2) begin
+          resumed_at = step;
+          paused = idle;
+        end
+        idle = 0;
+      end else begin
+        idle++;
+        if (resumed_at >= 0 && step - resumed_at <= 60) begin
+          missed++;
+          if (missed == 1) begin
+            bench_error($sformatf("no partial taken %0d cycles after the ports resumed from an egress reset",
+                                  step - resumed_at));
+          end
+        end
+      end
+      taken = scoreboard.partials_sent;
+    end
+    $display("banks: egress reset, ports paused %0d cycles, then %0d of 60 cycles without a partial", paused, missed);
+    if (resumed_at < 0) begin
+      bench_error("the egress reset did not pause the die ports, so the restart was not seen");
+    end
   endtask
 
   // directed cases, separated by barriers where the order of judgement matters
@@ -1394,6 +1509,8 @@ module bistre_sc_tb;
     scoreboard.report(test);
     $display("RUN %s: %0d cycles, %0d ns, snoops %0d retried %0d, errors %0d", test, cycle, longint'($realtime),
              home.snoops_issued, home.snoops_retried, error_count);
+    $display("RUN %s: egr_reset fell after %0d resets with the rate settled, at the earliest %0d clk_core edges after the release",
+             test, egress_releases_checked, earliest_release_edges);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;

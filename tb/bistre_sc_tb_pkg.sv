@@ -35,6 +35,10 @@ package bistre_sc_tb_pkg;
   int stalled_cycles;
   bit core_reset_pending;
 
+  // egress FIFO writes, filled only where a build binds the write probe
+  bit fifo_probe_bound;
+  realtime fifo_write_times[$];
+
   function automatic void bench_error(string message);
     error_count++;
     if (error_count <= 30) begin

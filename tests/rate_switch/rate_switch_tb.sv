@@ -20,6 +20,9 @@ module rate_switch_tb;
   logic rst_xs_n;
   logic fabric_on_b;
   wire  fabric_clk = fabric_on_b ? clk_b : clk_a;
+  logic clk_scan;
+  logic scan_mode;
+  bit   scan_clock_on;
 
   initial begin
     clk_a = 1'b0;
@@ -36,6 +39,17 @@ module rate_switch_tb;
     clk_xs = 1'b0;
     #0.29;
     forever #0.4444 clk_xs = ~clk_xs;
+  end
+
+  // clk_scan runs only while the test controller lets it, and then stops low
+  initial begin
+    clk_scan = 1'b0;
+    scan_clock_on = 0;
+    #0.23;
+    forever begin
+      #5.0;
+      clk_scan = scan_clock_on ? ~clk_scan : 1'b0;
+    end
   end
 
   // design
@@ -56,7 +70,7 @@ module rate_switch_tb;
     .clk_a           (clk_a),
     .clk_b           (clk_b),
     .clk_xs          (clk_xs),
-    .clk_scan        (1'b0),
+    .clk_scan        (clk_scan),
     .rst_core_n      (rst_core_n),
     .rst_xs_n        (rst_xs_n),
     .die0_valid      (die_valid[0]),
@@ -91,7 +105,7 @@ module rate_switch_tb;
     .ccu_rate_req    (ccu_rate_req),
     .ccu_rate_ack    (ccu_rate_ack),
     .ccu_fabric_rate (ccu_fabric_rate),
-    .scan_mode       (1'b0),
+    .scan_mode       (scan_mode),
     .scan_en         (1'b0),
     .scan_in         (16'h0),
     .scan_out        (scan_out)
@@ -137,6 +151,35 @@ module rate_switch_tb;
       phase_check_on = 1;
       core_edges = 1;
       last_edge_ps = now_ps;
+    end
+  end
+
+  // The egress tree carries whole phases of clk_xs or clk_scan. The bench's clk_xs phases are 444 ps,
+  // and picosecond rounding takes one off now and then.
+  localparam int MIN_XS_PHASE_PS = 440;
+  longint xs_last_edge_ps;
+  longint xs_shortest_ps;
+  int     xs_edges;
+
+  always @(dut.clk_xs_tree) begin
+    longint now_ps;
+    now_ps = longint'($realtime * 1000.0 + 0.5);
+    if (phase_check_on) begin
+      if (dut.clk_xs_tree !== 1'b0 && dut.clk_xs_tree !== 1'b1) begin
+        short_phases++;
+        fail("clk_xs_tree is unknown");
+      end else if (xs_edges > 0) begin
+        if (now_ps - xs_last_edge_ps < xs_shortest_ps) begin
+          xs_shortest_ps = now_ps - xs_last_edge_ps;
+        end
+        if (now_ps - xs_last_edge_ps < MIN_XS_PHASE_PS) begin
+          short_phases++;
+          fail($sformatf("clk_xs_tree %0s phase of %0d ps", dut.clk_xs_tree === 1'b1 ? "low" : "high",
+                         now_ps - xs_last_edge_ps));
+        end
+      end
+      xs_edges++;
+      xs_last_edge_ps = now_ps;
     end
   end
 
@@ -240,6 +283,7 @@ module rate_switch_tb;
   // Ready is a clk_core register, so at a falling edge of the fabric clock it already holds
   // the value that the next rising edge samples. Valid and data change only there.
   bit accepted [PORTS];
+  bit hold_dies;
 
   always @(negedge fabric_clk) begin
     if (traffic_on) begin
@@ -247,7 +291,7 @@ module rate_switch_tb;
     end
     for (int die = 0; die < PORTS; die++) begin
       accepted[die] = 0;
-      if (die_reset !== 1'b0 || die_queue[die].size() == 0) begin
+      if (die_reset !== 1'b0 || die_queue[die].size() == 0 || hold_dies) begin
         die_valid[die] = 1'b0;
       end else begin
         die_valid[die] = 1'b1;
@@ -309,13 +353,16 @@ module rate_switch_tb;
     summaries_in_rate[rate_now]++;
   endfunction
 
+  // While the test controller holds the home, the egress is ignored as in a reset.
+  bit hold_home;
+
   always @(negedge clk_xs) begin
     egr_credit = 1'b0;
-    if (egr_reset !== 1'b0) begin
+    if (egr_reset !== 1'b0 || hold_home) begin
       credits = 0;
       to_return = HOME_BUFFER;
       halves_left = 0;
-      if (egr_valid === 1'b1) begin
+      if (egr_valid === 1'b1 && !hold_home) begin
         fail("egr_valid is high in reset");
       end
     end else begin
@@ -356,6 +403,7 @@ module rate_switch_tb;
   // clock has no short pulse. With +early_fabric it moves before ccu_rate_ack, which the
   // rate handshake forbids, and the bench must then fail.
   bit early_fabric;
+  bit scan_exit_clocked;
   int flits_before_switch [2];
   int switches;
 
@@ -401,10 +449,264 @@ module rate_switch_tb;
     end
   endtask
 
+  // after a core reset: clk_core on clk_a, and a flit taken in the first cycle that each ready allows
+  bit      expect_clk_a;
+  realtime clk_a_rise;
+  bit      check_first_ready;
+  bit      first_ready_done [PORTS];
+  int      first_cycle_transfers;
+  int      core_resets;
+
+  always @(posedge clk_a) begin
+    clk_a_rise = $realtime;
+  end
+
+  always @(posedge dut.clk_core) begin
+    realtime edge_time;
+    edge_time = $realtime;
+    if (expect_clk_a) begin
+      #0.001;
+      if (edge_time - clk_a_rise > 0.0005 || clk_a_rise > edge_time) begin
+        fail("clk_core rose away from an edge of clk_a after a core reset");
+      end
+    end
+  end
+
+  always @(posedge dut.clk_core) begin
+    if (check_first_ready) begin
+      for (int die = 0; die < PORTS; die++) begin
+        if (!first_ready_done[die] && die_ready[die] === 1'b1) begin
+          first_ready_done[die] = 1;
+          if (die_valid[die] === 1'b1) begin
+            first_cycle_transfers++;
+          end else if (die_queue[die].size() != 0) begin
+            fail($sformatf("die %0d held a flit but sent none in the first ready cycle", die));
+          end
+        end
+      end
+    end
+  end
+
+  // The test controller's part of a core reset: the dies restart their ports, the home forgets the
+  // snoops it waited for, and the clock controller moves the fabric back to clk_a.
+  task automatic core_reset(realtime width);
+    rst_core_n = 1'b0;
+    expect_clk_a = 0;
+    core_reset_bookkeeping();
+    fork
+      begin
+        #(width);
+        rst_core_n = 1'b1;
+      end
+      if (fabric_on_b || ccu_fabric_rate) begin
+        move_fabric(1'b0);
+      end
+    join
+    rate_now = 0;
+    expect_clk_a = 1;
+    restart_after_reset();
+  endtask
+
+  task automatic restart_after_reset();
+    int waited;
+    traffic_on = 1;
+    for (int die = 0; die < PORTS; die++) begin
+      first_ready_done[die] = 0;
+    end
+    check_first_ready = 1;
+    waited = 0;
+    while (die_reset !== 1'b0 && waited < 400) begin
+      @(negedge fabric_clk);
+      waited++;
+    end
+    if (die_reset !== 1'b0) begin
+      fail("die_reset did not fall after the core reset");
+    end
+    if (ccu_rate_ack !== 1'b0) begin
+      fail("the block did not return to rate A");
+    end
+    repeat (20) @(negedge fabric_clk);
+    check_first_ready = 0;
+    for (int die = 0; die < PORTS; die++) begin
+      if (!first_ready_done[die]) begin
+        fail($sformatf("die %0d ready did not rise after the core reset", die));
+      end
+    end
+    repeat (150) @(negedge fabric_clk);
+    expect_clk_a = 0;
+  endtask
+
+  // steps of the exchange, as seen at the ports and in the sequencer and the rate mux
+  task automatic wait_step(bit to_b, int step);
+    case (step)
+      0: wait (ccu_rate_req === to_b);
+      1: wait (dut.u_rate_seq.state == 2'd1);
+      2: wait (dut.sel_b === to_b);
+      3: wait (dut.a_on === 1'b0 && dut.b_on === 1'b0);
+      4: wait ((to_b ? dut.b_on : dut.a_on) === 1'b1);
+      5: wait (ccu_rate_ack === to_b);
+      default: wait (ccu_fabric_rate === to_b);
+    endcase
+  endtask
+
+  localparam int SWITCH_STEPS = 7;
+  int resets_at_step [SWITCH_STEPS];
+
+  task automatic reset_in_switch(bit to_b, int step, realtime offset, realtime width);
+    if (ccu_rate_ack !== !to_b) begin
+      switch_rate(!to_b);
+      repeat (40) @(negedge fabric_clk);
+    end
+    fork
+      begin
+        switch_rate(to_b);
+        forever @(negedge fabric_clk);
+      end
+      begin
+        wait_step(to_b, step);
+        #(offset);
+      end
+    join_any
+    disable fork;
+    resets_at_step[step]++;
+    core_reset(width);
+  endtask
+
+  task automatic reset_in_switch_cases();
+    realtime offsets [3] = '{0.013, 0.29, 0.61};
+    realtime widths [2] = '{1.0, 6.0};
+    for (int direction = 0; direction < 2; direction++) begin
+      for (int step = 0; step < SWITCH_STEPS; step++) begin
+        foreach (offsets[i]) begin
+          foreach (widths[j]) begin
+            reset_in_switch(direction == 0, step, offsets[i], widths[j]);
+          end
+        end
+      end
+    end
+    // then a clean round trip
+    switch_rate(1'b1);
+    repeat (PHASE_CYCLES) @(negedge fabric_clk);
+    switch_rate(1'b0);
+  endtask
+
+  // Scan entry: with both resets asserted, or in mid-traffic with the dies held, on either rate clock and
+  // with clk_scan stopped or running. Scan exit: clk_scan stopped low and both resets asserted.
+  int scan_entries;
+  int scan_core_edges;
+
+  task automatic scan_entry(bit rate, bit in_reset, bit scan_clocked);
+    int edges_before;
+    if (ccu_rate_ack !== rate) begin
+      switch_rate(rate);
+    end
+    repeat (100) @(negedge fabric_clk);
+    scan_entries++;
+    if (in_reset) begin
+      rst_core_n = 1'b0;
+      rst_xs_n = 1'b0;
+      core_reset_bookkeeping();
+      #3.7;
+    end else begin
+      hold_dies = 1;
+      hold_home = 1;
+      repeat (3) @(negedge fabric_clk);
+    end
+    scan_clock_on = scan_clocked;
+    #0.21;
+    scan_mode = 1'b1;
+    #6.0;
+    edges_before = core_edges;
+    #80.0;
+    // the rate clock is off by now, and clk_core follows clk_scan or nothing
+    scan_core_edges += core_edges - edges_before;
+    if (!scan_clocked && core_edges != edges_before) begin
+      fail("clk_core still runs in scan mode with clk_scan stopped");
+    end
+    if (scan_clocked && core_edges - edges_before < 8) begin
+      fail("clk_core does not follow clk_scan in scan mode");
+    end
+    scan_exit(0);
+  endtask
+
+  task automatic scan_exit(bit clocked_exit);
+    if (!clocked_exit) begin
+      scan_clock_on = 0;
+      #12.0;
+    end
+    if (rst_core_n !== 1'b0) begin
+      rst_core_n = 1'b0;
+      rst_xs_n = 1'b0;
+      core_reset_bookkeeping();
+    end
+    #3.1;
+    if (clocked_exit) begin
+      @(posedge clk_scan);
+      #0.3;
+    end
+    scan_mode = 1'b0;
+    #10.0;
+    scan_clock_on = 0;
+    rst_core_n = 1'b1;
+    rst_xs_n = 1'b1;
+    hold_dies = 0;
+    hold_home = 0;
+    if (fabric_on_b || ccu_fabric_rate) begin
+      move_fabric(1'b0);
+    end
+    rate_now = 0;
+    expect_clk_a = 1;
+    restart_after_reset();
+  endtask
+
+  task automatic core_reset_bookkeeping();
+    core_resets++;
+    traffic_on = 0;
+    for (int die = 0; die < PORTS; die++) begin
+      die_queue[die].delete();
+      accepted[die] = 0;
+    end
+    for (int id = 0; id < SNOOP_IDS; id++) begin
+      busy[id] = 0;
+    end
+    outstanding = 0;
+    ccu_rate_req <= 1'b0;
+  endtask
+
+  task automatic scan_mode_cases();
+    for (int rate = 0; rate < 2; rate++) begin
+      for (int in_reset = 0; in_reset < 2; in_reset++) begin
+        for (int clocked = 0; clocked < 2; clocked++) begin
+          scan_entry(rate == 1, in_reset == 1, clocked == 1);
+        end
+      end
+    end
+    // scan_mode falling while clk_scan runs, which the test controller must not do
+    if (scan_exit_clocked) begin
+      repeat (100) @(negedge fabric_clk);
+      rst_core_n = 1'b0;
+      rst_xs_n = 1'b0;
+      core_reset_bookkeeping();
+      scan_clock_on = 1;
+      scan_mode = 1'b1;
+      #40.0;
+      scan_exit(1);
+    end
+    switch_rate(1'b1);
+    repeat (PHASE_CYCLES) @(negedge fabric_clk);
+    switch_rate(1'b0);
+  endtask
+
   initial begin
     realtime drain_start;
     errors = 0;
     early_fabric = $test$plusargs("early_fabric");
+    scan_exit_clocked = $test$plusargs("scan_exit_clocked");
+    scan_mode = 1'b0;
+    hold_dies = 0;
+    hold_home = 0;
+    expect_clk_a = 0;
+    check_first_ready = 0;
     fabric_on_b = 1'b0;
     ccu_rate_req = 1'b0;
     ccu_fabric_rate = 1'b0;
@@ -428,11 +730,17 @@ module rate_switch_tb;
     // in different phase relations
     wait (die_reset === 1'b0);
     traffic_on = 1;
-    for (int trip = 0; trip < ROUND_TRIPS; trip++) begin
-      repeat (PHASE_CYCLES + $urandom_range(99)) @(negedge fabric_clk);
-      switch_rate(1'b1);
-      repeat (PHASE_CYCLES + $urandom_range(99)) @(negedge fabric_clk);
-      switch_rate(1'b0);
+    if ($test$plusargs("reset_in_switch")) begin
+      reset_in_switch_cases();
+    end else if ($test$plusargs("scan_mode_change") || scan_exit_clocked) begin
+      scan_mode_cases();
+    end else begin
+      for (int trip = 0; trip < ROUND_TRIPS; trip++) begin
+        repeat (PHASE_CYCLES + $urandom_range(99)) @(negedge fabric_clk);
+        switch_rate(1'b1);
+        repeat (PHASE_CYCLES + $urandom_range(99)) @(negedge fabric_clk);
+        switch_rate(1'b0);
+      end
     end
     repeat (PHASE_CYCLES) @(negedge fabric_clk);
     traffic_on = 0;
@@ -475,9 +783,20 @@ module rate_switch_tb;
     $display("%34s %10d", "rate switches", switches);
     $display("%34s %10d", "flits in 20 cycles before A to B", flits_before_switch[1]);
     $display("%34s %10d", "flits in 20 cycles before B to A", flits_before_switch[0]);
+    $display("%34s %10d", "core resets", core_resets);
+    for (int step = 0; step < SWITCH_STEPS; step++) begin
+      if (resets_at_step[step] != 0) begin
+        $display("%34s %10d", $sformatf("  at switch step %0d", step), resets_at_step[step]);
+      end
+    end
+    $display("%34s %10d", "flits taken in first ready cycle", first_cycle_transfers);
+    $display("%34s %10d", "scan mode entries", scan_entries);
+    $display("%34s %10d", "  clk_core edges in scan windows", scan_core_edges);
     $display("%34s %10d", "clk_core edges checked", core_edges);
     $display("%34s %10d", "shortest clk_core phase (ps)", shortest_ps);
-    $display("%34s %10d", "phases under 500 ps", short_phases);
+    $display("%34s %10d", "clk_xs_tree edges checked", xs_edges);
+    $display("%34s %10d", "shortest clk_xs_tree phase (ps)", xs_shortest_ps);
+    $display("%34s %10d", "phases under the limit", short_phases);
     if (errors != 0) begin
       $error("RATE SWITCH FAIL: %0d error(s)", errors);
     end else begin
@@ -488,6 +807,12 @@ module rate_switch_tb;
 
   initial begin
     shortest_ps = 1000000;
+    xs_shortest_ps = 1000000;
+    xs_edges = 0;
+    core_resets = 0;
+    first_cycle_transfers = 0;
+    scan_entries = 0;
+    scan_core_edges = 0;
     phase_check_on = 0;
     short_phases = 0;
     core_edges = 0;
