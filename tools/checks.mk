@@ -124,18 +124,29 @@ $(RATE_WORK)/verilator/Vrate_switch_tb: tests/rate_switch/rate_switch_tb.f tests
 $(RATE_WORK)/verilator_mutant/Vrate_switch_tb: $(RATE_WORK)/mutant.f tests/rate_switch/rate_switch_tb.sv
 	$(RATE_VERILATE) -f $< -Mdir $(RATE_WORK)/verilator_mutant > $(RATE_WORK)/verilate_mutant.log 2>&1 || { tail -20 $(RATE_WORK)/verilate_mutant.log; exit 1; }
 
+RATE_RUNS := switch reset_in_switch scan_mode_change
+
+# plain round trips, a core reset at each step of the exchange, and scan_mode changes beside a rate clock
 rate-switch: $(RATE_WORK)/verilator/Vrate_switch_tb
-	$(RATE_SIM) -f tests/rate_switch/rate_switch_tb.f > $(RATE_WORK)/sim.log 2>&1 || { tail -25 $(RATE_WORK)/sim.log; exit 1; }
-	sed -n '/measure/,/RATE SWITCH/p' $(RATE_WORK)/sim.log
-	grep -q '^RATE SWITCH PASS' $(RATE_WORK)/sim.log
-	$< > $(RATE_WORK)/verilator.log 2>&1 || { tail -25 $(RATE_WORK)/verilator.log; exit 1; }
-	grep -q '^RATE SWITCH PASS' $(RATE_WORK)/verilator.log
+	@for run in $(RATE_RUNS); do \
+	  plusarg=$$([ $$run = switch ] || echo +$$run); \
+	  $(RATE_SIM) -f tests/rate_switch/rate_switch_tb.f $$plusarg > $(RATE_WORK)/sim_$$run.log 2>&1 \
+	    || { tail -25 $(RATE_WORK)/sim_$$run.log; echo "rate-switch: $$run failed in the simulator"; exit 1; }; \
+	  grep -q '^RATE SWITCH PASS' $(RATE_WORK)/sim_$$run.log || { echo "rate-switch: $$run gave no verdict"; exit 1; }; \
+	  $< $$plusarg > $(RATE_WORK)/verilator_$$run.log 2>&1 \
+	    || { tail -25 $(RATE_WORK)/verilator_$$run.log; echo "rate-switch: $$run failed in Verilator"; exit 1; }; \
+	  grep -q '^RATE SWITCH PASS' $(RATE_WORK)/verilator_$$run.log || { echo "rate-switch: $$run gave no verdict in Verilator"; exit 1; }; \
+	  echo "== $$run"; sed -n '/measure/,/RATE SWITCH/p' $(RATE_WORK)/sim_$$run.log; \
+	done
 	@echo "rate-switch: pass in both simulators"
 
-# an early fabric move and a mux without its interlock must each fail in both simulators
+# an early fabric move, a mux without its interlock and scan_mode lowered while clk_scan runs must each
+# fail in both simulators
 rate-switch-bad: $(RATE_WORK)/verilator/Vrate_switch_tb $(RATE_WORK)/mutant.f $(RATE_WORK)/verilator_mutant/Vrate_switch_tb
 	@for run in "early:$(RATE_SIM) -f tests/rate_switch/rate_switch_tb.f +early_fabric" \
 	  "early_verilator:$(RATE_WORK)/verilator/Vrate_switch_tb +early_fabric" \
+	  "scan_exit:$(RATE_SIM) -f tests/rate_switch/rate_switch_tb.f +scan_exit_clocked" \
+	  "scan_exit_verilator:$(RATE_WORK)/verilator/Vrate_switch_tb +scan_exit_clocked" \
 	  "mutant:$(RATE_SIM) -f $(RATE_WORK)/mutant.f" \
 	  "mutant_verilator:$(RATE_WORK)/verilator_mutant/Vrate_switch_tb"; do \
 	  name=$${run%%:*}; command=$${run#*:}; \
