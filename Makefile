@@ -41,6 +41,7 @@ SYNTH_DONT_USE := $(DONT_USE) DFFL* DHL* DLL*
 include tools/flow.mk
 include tools/verify.mk
 include tools/checks.mk
+include tools/rate_gate.mk
 
 ORFS_WORK := $(abspath $(BUILD))
 RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
@@ -174,12 +175,19 @@ $(BUILD)/reports/clock_tree_%.txt: $(BUILD)/final.def $(call content,flow/report
 # hand-off views
 # Timing models are written one corner a session, from constraints without
 # set_driving_cell, because the driver's delay would be counted into every arc.
+# The kit has one set of extraction rules, so the three SPEF files are equal.
 VIEWS := $(BUILD)/views
 VIEW_SDC := $(VIEWS)/constraints
-VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).spef \
-  $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc $(VIEWS)/$(DESIGN)_$(mode)_slow.lib $(VIEWS)/$(DESIGN)_$(mode)_fast.lib)
+VIEW_DB = $(ECO_RESULTS)/6_final.odb
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
+VIEW_LIBS_tt = $(TT_LIBS) $(MACRO_LIBS)
+VIEW_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
+VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEW_SPEFS) \
+  $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 
-.PHONY: views clock-tree-report
+.PHONY: views views-check views-check-bad clock-tree-report
 
 views: $(VIEW_FILES)
 
@@ -187,18 +195,25 @@ $(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(BUILD)/final.v
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.def $(call content,flow/write_views.tcl)
 	@mkdir -p $(VIEWS)
+	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) NETLIST=$@ PHYSICAL_NETLIST=$(VIEWS)/$(DESIGN)_physical.v \
+	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/netlist.log 2>&1 || { tail -20 $(VIEWS)/netlist.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_physical.v: $(VIEWS)/$(DESIGN).v
+
+$(VIEWS)/$(DESIGN)_ss.spef: $(BUILD)/final.def $(call content,flow/write_views.tcl)
+	@mkdir -p $(VIEWS)
+	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_SPEF=$@ \
+	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/spef.log 2>&1 || { tail -20 $(VIEWS)/spef.log; exit 1; }
+
+$(VIEWS)/$(DESIGN)_tt.spef $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ss.spef
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).spef: $(BUILD)/final.def
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def $(call content,flow/abstract_lef.tcl)
 	@mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.spef $@
-
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def $(call content,flow/write_views.tcl)
-	@mkdir -p $(VIEWS)
-	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb LEF=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/lef.log 2>&1 \
-	  || { tail -20 $(VIEWS)/lef.log; exit 1; }
+	DB=$(VIEW_DB) FLOORPLAN_SETTINGS=$(BUILD)/floorplan/floorplan.tcl LEF=$@ \
+	  $(PNR_RUN) flow/abstract_lef.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
 
 $(VIEW_SDC)/environment.sdc: $(call content,$(wildcard constraints/*.sdc))
 	@mkdir -p $(VIEW_SDC)
@@ -206,18 +221,50 @@ $(VIEW_SDC)/environment.sdc: $(call content,$(wildcard constraints/*.sdc))
 	sed -i '/^set_driving_cell /d' $@
 	! grep -q set_driving_cell $(VIEW_SDC)/*.sdc
 
-$(VIEWS)/$(DESIGN)_%.sdc: $(BUILD)/final.def $(call content,flow/write_views.tcl)
-	@mkdir -p $(VIEWS)
-	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/$*.sdc \
-	  MODE=$* OUT_SDC=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_sdc.log 2>&1 || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
+# the constraints as closed, driving cells included, with the reference pins of the slow corner
+$(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_ss.spef $(call content,flow/write_views.tcl $(wildcard constraints/*.sdc))
+	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN)_ss.spef SDC=constraints/$*.sdc MODE=$* OUT_SDC=$@ \
+	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_sdc.log 2>&1 || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
 
-$(VIEWS)/$(DESIGN)_%_slow.lib: $(BUILD)/final.def $(call content,flow/write_views.tcl) $(VIEW_SDC)/environment.sdc
-	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=$(VIEW_SDC)/$*.sdc \
-	  MODE=$* CORNER=slow LIB=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_slow.log 2>&1 || { tail -20 $(VIEWS)/$*_slow.log; exit 1; }
+# one timing model for each mode and corner, named MODE_CORNER
+view_corner = $(lastword $(subst _, ,$(1)))
+view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
-$(VIEWS)/$(DESIGN)_%_fast.lib: $(BUILD)/final.def $(call content,flow/write_views.tcl) $(VIEW_SDC)/environment.sdc
-	LIBS="$(FF_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=$(VIEW_SDC)/$*.sdc \
-	  MODE=$* CORNER=fast LIB=$@ $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_fast.log 2>&1 || { tail -20 $(VIEWS)/$*_fast.log; exit 1; }
+$(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEFS) $(VIEW_SDC)/environment.sdc $(call content,flow/write_views.tcl)
+	LIBS="$(VIEW_LIBS_$(call view_corner,$*))" DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN)_$(call view_corner,$*).spef \
+	  SDC=$(VIEW_SDC)/$(call view_mode,$*).sdc MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) LIB=$@ \
+	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_lib.log 2>&1 || { tail -20 $(VIEWS)/$*_lib.log; exit 1; }
+
+# the views against the layout, and the same check on a damaged copy
+# The flat sessions run three at a time, on one thread each.
+VIEW_TOLERANCE := 10
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --outline $(OUTLINE) \
+  --tolerance $(VIEW_TOLERANCE) --tool "$(PNR) -no_init -exit -threads 1" --jobs 3 \
+  --corner-libs ss "$(VIEW_LIBS_ss)" --corner-libs ff "$(VIEW_LIBS_ff)"
+
+views-check: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/check_views.tcl)
+	$(VIEW_CHECK) --views $(VIEWS) --modes $(MODES) --corners ss ff --work $(VIEWS)/check
+
+# die0_valid moves from M4 to M6, and the early clock-to-output of die0_ready
+# rises by 60 ps
+views-check-bad: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/check_views.tcl)
+	rm -rf $(VIEWS)/damaged && mkdir -p $(VIEWS)/damaged
+	for file in $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_rate_a.sdc $(VIEW_SDC); do \
+	  ln -s $(abspath $$file) $(VIEWS)/damaged/; done
+	sed '/^  PIN die0_valid$$/,/^  END die0_valid$$/ s/LAYER M4 ;/LAYER M6 ;/' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/damaged/$(DESIGN).lef
+	awk '/pin\("die0_ready"\)/ { state = 1 } state == 1 && /timing_type : rising_edge/ { state = 2 } \
+	  state == 2 && /values\(/ { state = 3 } \
+	  state == 3 { line = $$0; out = ""; \
+	    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { out = out substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) + 60); line = substr(line, RSTART + RLENGTH) } \
+	    $$0 = out line; if (/\);/) state = 4 } { print }' $(VIEWS)/$(DESIGN)_rate_a_ss.lib > $(VIEWS)/damaged/$(DESIGN)_rate_a_ss.lib
+	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/damaged/$(DESIGN).lef
+	! cmp -s $(VIEWS)/$(DESIGN)_rate_a_ss.lib $(VIEWS)/damaged/$(DESIGN)_rate_a_ss.lib
+	$(VIEW_CHECK) --views $(VIEWS)/damaged --modes rate_a --corners ss --work $(VIEWS)/damaged/check \
+	  > $(VIEWS)/damaged/check.txt 2>&1; test $$? -eq 1 || { cat $(VIEWS)/damaged/check.txt; exit 1; }
+	grep "^FAIL" $(VIEWS)/damaged/check.txt
+	grep -q "^FAIL pin die0_valid: .*M6.*M4" $(VIEWS)/damaged/check.txt
+	grep -q "^FAIL arc rate_a ss die0_ready clk_a early rise" $(VIEWS)/damaged/check.txt
+	@echo "views-check-bad: the check rejects the damaged views"
 
 # sign-off of the routed block and the project's own checks
 # The whole run takes most of an hour and much memory, so it is not part of CI.
@@ -240,12 +287,13 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 
 # the flow's static drop estimate, with the SRAMs at the specification's power
 # alone; sign-off adds that power to the abstract SRAM views' own
+GRID_WORK ?= $(BUILD)/reports/grid_estimate
 grid-estimate: $(BUILD)/final.def $(call content,flow/grid_estimate.tcl)
-	@mkdir -p $(BUILD)/reports/grid_estimate
+	@mkdir -p $(GRID_WORK)
 	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=$(SIGNOFF_CONFIG) \
-	  REPORT=$(BUILD)/reports/grid_estimate.txt WORK=$(BUILD)/reports/grid_estimate $(PNR_RUN) flow/grid_estimate.tcl \
-	  > $(BUILD)/reports/grid_estimate.log 2>&1 || { tail -20 $(BUILD)/reports/grid_estimate.log; exit 1; }
-	cat $(BUILD)/reports/grid_estimate.txt
+	  REPORT=$(GRID_WORK).txt WORK=$(GRID_WORK) $(PNR_RUN) flow/grid_estimate.tcl \
+	  > $(GRID_WORK).log 2>&1 || { tail -20 $(GRID_WORK).log; exit 1; }
+	cat $(GRID_WORK).txt
 
 routed-image: $(BUILD)/final.def
 	@mkdir -p doc/images

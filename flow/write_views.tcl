@@ -3,9 +3,34 @@ foreach lib $::env(LIBS) {
 }
 read_db $::env(DB)
 
-# abstract
-if {[info exists ::env(LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(LEF)
+# netlists
+# The physical netlist carries the supply connections, without which fill,
+# tap and decap cells would stand unconnected.
+if {[info exists ::env(NETLIST)]} {
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]] || [string match TAPCELL* [$master getName]]} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical $::env(NETLIST)
+  write_verilog -include_pwr_gnd $::env(PHYSICAL_NETLIST)
+  exit
+}
+
+# parasitics
+# The cut resistances come with the database, set by the flow, and the
+# extraction reads them from there.
+if {[info exists ::env(OUT_SPEF)]} {
+  if {[[[ord::get_db_tech] findLayer V1] getResistance] <= 0.0} {
+    puts "views: the database has no cut resistance on V1"
+    exit 1
+  }
+  define_process_corner -ext_model_index 0 $::env(RULES)
+  extract_parasitics -ext_model_file $::env(RULES)
+  write_spef $::env(OUT_SPEF)
   exit
 }
 
