@@ -182,44 +182,165 @@ home's limit of *Bistre-SC interface*. Valid is held high whenever a die has a
 flit (99% of the cycles in the run below). The home agent returns one credit
 for each word taken.
 
+Two more runs of the same testbench cover the cases that *Bistre-SC
+specification*, section Clocking, settles for a core reset during a switch and
+for changes of ``scan_mode``:
+
+* ``+reset_in_switch`` asserts ``rst_core_n`` at each of seven steps of the
+  exchange, in both directions: the request seen, the sequencer draining, the
+  select changed, both gates closed, the new gate open, ``ccu_rate_ack``
+  changed, and ``ccu_fabric_rate`` changed with the readies still low. Each
+  step is taken 13, 290 and 610 ps after it is seen in the design, with
+  pulses of 1 ns (the interface's minimum) and 6 ns, 84 resets in all. At
+  each reset the dies drop their queues, the home forgets its outstanding
+  snoops, and the clock controller moves the fabric back to ``clk_a`` and
+  lowers ``ccu_fabric_rate`` and ``ccu_rate_req``. A round trip A to B to A
+  follows the last case.
+* ``+scan_mode_change`` raises ``scan_mode`` on ``clk_a`` and on ``clk_b``,
+  once with both resets asserted 3.7 ns earlier and once in mid-traffic with
+  the dies and the home held, each with ``clk_scan`` stopped and running (eight
+  entries). After 86 ns the test controller stops ``clk_scan`` low, asserts
+  both resets, lowers ``scan_mode`` 3.1 ns later and releases the resets 10 ns
+  after that.
+
 The testbench fails when:
 
 * a high or low phase of ``dut.clk_core`` is under 500 ps, or ``clk_core`` is
   unknown, from the first rising edge after reset on,
-* a summary arrives for a snoop that is not outstanding (duplicated or
-  unknown), or its requester, mask, merged state, line flag, acknowledgment
-  count or line data differs,
+* a phase of ``dut.clk_xs_tree`` is under 440 ps (whole phases of the
+  bench's 444 ps ``clk_xs``, less picosecond rounding), or it is unknown,
+* a summary arrives for a snoop that is not outstanding (duplicated, unknown,
+  or sent before a core reset), or its requester, mask, merged state, line
+  flag, acknowledgment count or line data differs,
 * a snoop has no summary at the end (lost),
 * the flits that a die counts as sent, on the fabric clock, differ from the
   transfers seen on ``clk_core``,
 * no flit is sent in the 20 cycles before a switch, or either rate delivers no
-  summary.
+  summary,
+* after a core reset, ``die_reset`` does not fall within 400 cycles,
+  ``ccu_rate_ack`` is not low, a ``clk_core`` rising edge in the 170 cycles
+  after the release is not a ``clk_a`` edge, a ready does not rise, or a port
+  that holds a flit sends none in the first cycle in which its ready is high,
+* ``clk_core`` has an edge in scan mode while ``clk_scan`` is stopped, or
+  fewer than eight edges in 80 ns while it runs.
 
 .. code-block:: sh
 
    make rate-switch
 
 The same testbench runs in the simulator and in Verilator. ``rate-switch-bad``
-runs two faults in both and passes only if all four runs fail. With
+runs three faults in both and passes only if all six runs fail. With
 ``+early_fabric`` the clock controller moves the fabric clock and
 ``ccu_fabric_rate`` right after the request, before ``ccu_rate_ack``. A mutant
 copy of the rate mux, made at run time in ``build/checks/rate_switch/mutant``,
 drops the term that holds the ``clk_a`` enable off while ``clk_b``'s is on.
+With ``+scan_exit_clocked`` the test controller lowers ``scan_mode`` 0.3 ns
+after a rising edge of a running ``clk_scan``, which the specification
+forbids.
 
 The testbench times the RTL with zero-delay cells, so it checks the mux's
 sequence and not the cells' delays. An early fabric move loses and duplicates
 transfers while the readies are still high. A duplicated partial alone is
 dropped as a repeat and changes no summary, so the transfer count is the
 measure that sees it, while a lost or duplicated beat shows as a corrupted
-line or a lost summary. Resets during a switch and switches in scan mode are not
-exercised here.
+line or a lost summary. The steps of a switch are found through the
+sequencer's state and the mux's enables, so the reset run depends on those
+names. ``clk_scan`` runs at a fixed phase to ``clk_a`` (0.23 ns), so the scan
+runs meet one phase relation only. ``rst_xs_n`` during a switch is covered by
+the top testbench's ``rateswitch`` run, not here.
+
+Simulation checks
+-----------------
+
+Three more checks run the top testbench (*Bistre-SC testbench*) and are
+defined in ``tools/verify.mk``. Their output goes to ``build/verify`` (the
+variable ``VERIFY_DIR``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - runs
+     - bad input (target)
+   * - ``random-start``
+     - ``+test=resets`` from an X start and from two-state random starts 1 to
+       8 of the design, in the simulator
+     - ``random-start-bad``
+   * - ``bench-mutants``
+     - two mutants of the RTL in both simulators, each of which must fail
+     - the mutants are the bad input
+   * - ``latency-figure``
+     - ``+test=latency`` with the egress FIFO write probe, in both simulators
+     - ``latency-figure-bad``
+
+Random start
+~~~~~~~~~~~~
+
+The RTL's concurrent assertions are disabled until their module has seen its
+reset low at a clock edge, through a flag that exists only where
+``SYNTHESIS`` is not defined. Before that, the synchronized reset that
+``disable iff`` reads may start high, and an assertion would judge a random
+state. The flag is declared with the value zero, and the two-state starts
+leave it there: start 3, which fires the unqualified check below, passes with
+the flag. A run passes on exit status 0 with
+``BENCH PASS`` last, because a failed assertion does not change the bench's
+own verdict. ``random-start-bad`` runs a copy of the RTL in which the egress
+FIFO's overflow check has its plain ``disable iff (!wr_rst_n)`` again, and
+passes only if some start fails.
+
+Mutants
+~~~~~~~
+
+The sign-off run of the netlist mutants left two survivors in the egress
+reset logic, which ``bench-mutants`` reproduces as patched copies of the RTL
+made at run time in ``build/verify/mutants``. Both are compiled with
+``SYNTHESIS`` defined, so that the RTL's assertions drop out as they do in
+the netlist, and each must end in ``BENCH FAIL`` with the bench's own error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect at the ports
+     - run and error that kill it
+   * - bit 2 of the reset value of the first flop of the write side's read
+       pointer synchronizer inverted (``u_fifo.u_rd_gray_sync.meta``)
+     - the converted read pointer is 7 in the first cycle after the write
+       side's release, so the FIFO shows no room in the fourth cycle, and the
+       arbiter starts no record in it
+     - ``+test=banks``: after the egress reset in the single-bank stream, the
+       ports take no partial in the fourth cycle of the resumed stream
+   * - the read side's release no longer waits for the write side
+       (``rd_release_n`` stuck at 1 after the reset synchronizer)
+     - ``egr_reset`` falls two ``clk_core`` cycles early, before the write
+       side leaves reset
+     - ``+test=resets`` and ``+test=banks``: ``egr_reset`` falls three or four
+       ``clk_core`` edges after the release, where five is the earliest
+
+With these tests the sign-off run of the mutants (``--only mutants``) caught
+30 of 30 drawn mutants and 20 of 20 in control logic, one set aside by its
+rule for the scan test pin of a clock gate. Both former survivors were caught
+by ``+test=banks``, the first run to fail.
+
+Latency figure
+~~~~~~~~~~~~~~
+
+``tb/fifo_write_probe.sv`` is bound into ``egress_fifo`` and records the time
+of every write. In the ``latency`` run each isolated snoop is measured from the
+rising edge that transfers its last header, or for a record with a line its
+last beat, to the first FIFO write after it, in ``clk_core`` cycles. The run
+prints the worst figure of each kind and fails on one over nine.
+``latency-figure-bad`` runs the same with ``+fifo_cycle_bound=5`` and passes
+only if the run fails on the figure. The probe cannot be used in the sign-off
+runs, whose netlists have no ``egress_fifo`` module.
 
 Results
 -------
 
 The figures below come from runs on the flow's database after global placement
 and scan stitching (``build/flow/placed_gp.def`` and the stitching step's chain
-list), before clock tree synthesis, and from the RTL for the rate switch.
+list), before clock tree synthesis, and from the RTL for the rate switch and
+the simulation checks.
 
 .. list-table::
    :header-rows: 1
@@ -244,14 +365,132 @@ list), before clock tree synthesis, and from the RTL for the rate switch.
    * - ``scan-shift-broken``
      - trace and simulation fail as expected (chain 5: 67 mismatches)
    * - ``rate-switch``
-     - 16 switches, 7,650 summaries (4,099 on ``clk_a``, 3,551 on
-       ``clk_b``), none lost, 27,177 flits, shortest phase 500 ps, pass in
-       both simulators
+     - plain run: 16 switches, 7,742 summaries (4,058 on ``clk_a``, 3,684 on
+       ``clk_b``), none lost, shortest ``clk_core`` phase 500 ps;
+       ``+reset_in_switch``: 84 core resets, 12 at each step, 672 flits taken
+       in the first ready cycle (every port after every reset), 128 switches,
+       12,760 summaries, none lost, shortest phase 500 ps;
+       ``+scan_mode_change``: eight scan entries and exits, 53 ``clk_core``
+       edges in the four clocked scan windows and none in the others, 64 flits
+       taken in the first ready cycle, 2,287 summaries, none lost, shortest
+       phase 500 ps; shortest ``clk_xs_tree`` phase 443 ps in every run; pass
+       in both simulators (figures from the simulator)
    * - ``rate-switch-bad``
-     - all four runs fail as expected: the mutant gives phases down to 212 ps
-       in the simulator and 34 ps in Verilator, and the early fabric move
-       loses 10 summaries in the simulator and miscounts transfers on seven
-       ports
+     - all six runs fail as expected: the mutant gives phases down to 186 ps
+       in the simulator and 192 ps in Verilator, the early fabric move
+       corrupts a line in both, and the clocked scan exit leaves a 128 ps low
+       phase on ``clk_xs_tree`` and a 270 ps low phase on ``clk_core`` in
+       both
+   * - ``random-start``
+     - ``+test=resets`` passes from an X start and from two-state random
+       starts 1 to 8
+   * - ``random-start-bad``
+     - the unqualified overflow check fires at 2.6 ns from start 3 and the
+       other starts pass, fails as expected
+   * - ``bench-mutants``
+     - the read pointer mutant fails ``+test=banks`` in both simulators (no
+       partial in the fourth cycle after the ports resume), and the early read
+       release fails ``+test=resets`` and ``+test=banks`` in both
+       (``egr_reset`` four and three edges after the release)
+   * - ``latency-figure``
+     - at most 6 ``clk_core`` cycles from a last header and 7 from a last
+       beat to the summary's egress FIFO write, against nine, 60 snoops, in
+       both simulators; the end-to-end figures are 9.546 ns and 10.378 ns
+       against 13.444 ns
+   * - ``latency-figure-bad``
+     - with a bound of 5 the first dataless snoop fails at 6 cycles, as
+       expected
 
 ``check-clocks`` has not yet run on a database with a clock tree, so the skew
 and insertion targets remain unmeasured.
+
+Rate switch on the routed layout
+--------------------------------
+
+``tests/rate_switch_layout/rate_switch_layout_tb.sv`` runs the whole routed
+netlist (``build/flow/final.v``) with the delays of the layout. The SDF of
+each corner is written from the routed database, its SPEF and that corner's
+Liberty files by ``tests/rate_switch_layout/write_sdf.tcl``, without the OCV
+derate. The SS run takes the file's maximum values and the FF run its minimum
+values. The cells are simulated with the PDK's models, whose RVT files are
+copied at run time with the names of the LVT and SLVT cells. Timing checks
+are off, so a synchronizer of a clock crossing takes the value at its D pin at
+the edge and is never set to X.
+
+The die drivers, the home agent, the clock controller and the scoreboard of
+the top-level testbench drive the block. ``clk_a`` runs at 1.0 ns from 1 ns
+on, and ``clk_b`` at 1.3333 ns from ``phase_ps`` later. After reset, traffic
+opens when ``die_reset`` falls, and the clock controller switches to rate B
+after 300 fabric cycles and back to rate A after 300 more. Up to eight snoops
+are issued a cycle, so valid is high on about 89% of the port cycles. The
+dies and the home act on copies of their clocks delayed by 200 ps, because at
+SS the readies settle up to 519 ps after the clock edge, after the falling
+edge at which the drivers sample them. Since the edges of the two clocks
+repeat every 4 ns at offsets 333 ps apart, the 20 steps of ``phase_ps`` (0 to
+950 ps) place the switches at relative phases about 17 ps apart.
+
+Every high and low phase is measured in whole picoseconds at the rate mux
+output (``u_rate_mux.u_or/Y``) and at one leaf of the core tree, the clock
+pin of the rate sequencer's ``sel_b`` register (found in the netlist by
+``tests/rate_switch_layout/probes.py``). A run fails when:
+
+* a phase at either point is under 500 ps, or a point is unknown,
+* the scoreboard finds a summary lost, duplicated or wrong, or a snoop is not
+  completed,
+* a switch does not complete, or fewer than 100 edges are seen.
+
+A phase from the request to 10 ns after the acknowledge that is more than
+2 ps shorter than every phase of the same level outside that window is
+reported as a switch pulse. ``tests/rate_switch_layout/phase_table.py`` reads
+the 40 logs and prints a row per corner and step.
+
+.. code-block:: sh
+
+   make rate-switch-layout
+   make rate-switch-layout-bad
+
+``rate-switch-layout-bad`` runs a copy of the netlist in which
+``tests/rate_switch_layout/mutate_mux.py`` ties the ``!b_on`` input of the
+cell that feeds ``u_rate_mux.a_meta`` to 1, the gate-level form of the RTL
+mutant. It passes only if every run ends with a verdict and each corner has a
+step that fails with a switch pulse under 500 ps.
+
+On layout L12 (commit 329f4c3) no run showed a switch pulse, and every
+summary was delivered. The check fails at every step of both corners on the
+low phase in steady rate A, because the rate mux's OR3x4 falls about 31 ps
+slower than it rises at SS and so turns the 500 ps phases of ``clk_a`` into
+531 ps high and 467 ps low phases. The run is recorded in *Rate switch on
+layout L12 with the layout's delays*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist and corner
+     - mux output high / low (ps)
+     - leaf high / low (ps)
+     - switch pulse (ps)
+     - result
+   * - routed, SS
+     - 531 / 467
+     - 543 / 456
+     - none
+     - fail, 20 of 20 steps
+   * - routed, FF
+     - 514 / 484
+     - 519 / 479
+     - none
+     - fail, 20 of 20 steps
+   * - interlock removed, SS
+     - 531 / 40
+     - 543 / 79
+     - down to 40, at 9 steps
+     - fails as expected
+   * - interlock removed, FF
+     - 514 / 30
+     - 519 / 25
+     - down to 25, at 10 steps
+     - fails as expected
+
+Metastability, clock jitter and source duty-cycle error, supply noise, resets
+and scan mode during a switch, and other leaves are not covered. The delays
+through the SRAMs come from their abstract views and are estimates.
