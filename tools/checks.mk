@@ -16,9 +16,9 @@ SCAN_CHAINS ?= build/flow/scan_chains.txt
 .PHONY: checks checks-bad check-slvt check-slvt-cases check-clocks check-clocks-ideal check-clocks-tiny \
   scan-shift scan-shift-broken rate-switch rate-switch-bad
 
-checks: check-slvt check-clocks scan-shift rate-switch
+checks: check-slvt check-clocks scan-shift rate-switch rate-switch-layout
 
-checks-bad: check-slvt-cases check-clocks-ideal check-clocks-tiny scan-shift-broken rate-switch-bad
+checks-bad: check-slvt-cases check-clocks-ideal check-clocks-tiny scan-shift-broken rate-switch-bad rate-switch-layout-bad
 
 $(CHECKS):
 	mkdir -p $@
