@@ -280,7 +280,7 @@ power-sources: $(BUILD)/final.def
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks SLVT_INPUT=$(BUILD)/final.def CTS_DEF=$(BUILD)/final.def \
+	$(MAKE) -k --no-print-directory checks SLVT_INPUT=$(BUILD)/final.def CTS_DEF=$(BUILD)/final.def \
 	  CTS_SPEF_SS=$(abspath $(ECO_RESULTS)/6_final.spef) CTS_SPEF_FF=$(abspath $(ECO_RESULTS)/6_final.spef) \
 	  SCAN_DEF=$(BUILD)/final.def || status=1; \
 	exit $$status
@@ -366,6 +366,7 @@ check-function:
 	$(MAKE) --no-print-directory model-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 4
 	$(MAKE) --no-print-directory unit-benches reset-xcheck reset-xcheck-bad
+	$(MAKE) --no-print-directory random-start random-start-bad bench-mutants latency-figure latency-figure-bad
 
 check-flow:
 	$(MAKE) --no-print-directory ci-flow check-floorplan-fails ci-checks-fail
