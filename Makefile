@@ -295,9 +295,12 @@ grid-estimate: $(BUILD)/final.def $(call content,flow/grid_estimate.tcl)
 	  > $(GRID_WORK).log 2>&1 || { tail -20 $(GRID_WORK).log; exit 1; }
 	cat $(GRID_WORK).txt
 
-routed-image: $(BUILD)/final.def
+# small picture of the routed block: units coloured, SRAMs dark, wires light
+LAYOUT_PYTHON ?= $(PYTHON_EXE)
+routed-image: $(BUILD)/final.def $(call content,scripts/layout_picture.py)
 	@mkdir -p doc/images
-	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=doc/images/routed.png ROUTED=1 openroad -no_init -exit flow/image.tcl
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $< doc/images/layout.png --floorplan $(BUILD)/floorplan/floorplan.tcl \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 REPORT_VARS = LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(RESULTS)/3_place.odb \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4

@@ -11,7 +11,7 @@ of the notch toward the link controller.
 .. image:: images/placement.png
    :width: 300
 
-.. image:: images/routed.png
+.. image:: images/layout.png
    :width: 300
 
 The first picture is the placement density of run P3, drawn from its placed

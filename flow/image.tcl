@@ -10,20 +10,6 @@ foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
 }
 read_def $::env(DEF)
 
-# routed layout, M4 to M7 signal wires over the cells, the grid left out
-if {[info exists ::env(ROUTED)]} {
-  save_image -width 400 \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    -display_option {Layers/M1 false} \
-    -display_option {Layers/M2 false} \
-    -display_option {Layers/M3 false} \
-    -display_option {Layers/M8 false} \
-    -display_option {Layers/M9 false} \
-    $::env(IMAGE)
-  exit
-}
-
 # placement density without the grid, which hides the cells
 save_image -width 600 \
   -display_option {{Heat Maps/Placement Density} true} \

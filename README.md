@@ -8,7 +8,7 @@ a dirty-line buffer and a two-clock egress FIFO in twelve SRAMs, running at
 1.0 GHz (rate A) or 750 MHz (rate B), with the egress on a 1.125 GHz link
 clock and a scan shift mode, all on one L-shaped layout.
 
-![routed layout](doc/images/routed.png)
+![routed layout](doc/images/layout.png)
 
 ## Status
 
