@@ -7,9 +7,9 @@ its record says. Slacks are in ps. Unless a row names the sign-off run, they
 are the flow's own figures with the flow's constraints (``constraints/flow.sdc``,
 rate A with ``clk_scan`` beside it) at ss, and they rest on the abstract SRAM
 timing views, so they are estimates. Area is that of cells and SRAMs, without
-fill. The layout in ``build/flow`` of a checkout is L12 once ``make final``
-has run; L10's and L11's databases are kept in ``build/flow_l10`` and
-``build/flow_l11`` of the working copy where they ran.
+fill. The layout in ``build/flow`` of a checkout is L13 once ``make final``
+has run. Databases of earlier runs were kept only in the working copies
+where they ran.
 
 .. list-table::
    :header-rows: 1
@@ -140,11 +140,20 @@ has run; L10's and L11's databases are kept in ``build/flow_l10`` and
      - 0
      - 11,658
      - *L12: SRAM macro grids and the widest upper mesh*
+   * - L13
+     - GDS after the ECO; whole sign-off run from a clean checkout, SIGNOFF PASS
+     - +82.3; sign-off +93.5 (rate A, ss)
+     - 0
+     - +9.1 before the ECO, all modes; sign-off +14.4 (ff)
+     - 28 (M6: 27)
+     - 0
+     - 11,695
+     - *L13: half-pitch M5 straps and denser M7 and SRAM grids*
 
 The sign-off figures of L5 are from a run that was stopped after 47 minutes,
 with its netlist unreadable to the sign-off command (see *L5 and L6*).
 
-``runs/signoff.csv`` holds the main figures of layout L12 for sign-off's
+``runs/signoff.csv`` holds the main figures of layout L13 for sign-off's
 record check. The sign-off command wrote it with ``--record`` in the whole
-run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout (see
-*L12*).
+run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
+commit ``1be0c4f`` (see *L13*).
