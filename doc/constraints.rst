@@ -153,18 +153,23 @@ is 0. The ``-max`` delays follow the specification's limits.
      - 450.0 on ``clk_xs``
      - 450.0 on ``clk_xs``
      - 4000.0 on ``clk_scan``
-   * - ``scan_in``, ``scan_out``
+   * - ``scan_in[0]`` to ``[14]``, ``scan_out[0]`` to ``[14]``
      - 400.0 on ``clk_core``
      - 40% of 1333.3 on ``clk_core``
+     - 4000.0 on ``clk_scan``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - 355.56 (40% of 888.9) on ``clk_xs``
+     - 355.56 on ``clk_xs``
      - 4000.0 on ``clk_scan``
    * - ``rst_core_n``, ``rst_xs_n``
      - bounded, no clock
      - bounded, no clock
      - bounded, no clock
 
-In the rate modes 15 of the 16 chains are clocked by ``clk_core``, so the
-scan ports are timed on it at 40% of its period. The chain on the ``clk_xs``
-tree then falls under the egress crossing bounds. ``scan_mode`` and
+In the rate modes 15 of the 16 chains are clocked by ``clk_core``, so their
+scan ports are timed on it at 40% of its period. The ports of chain 15, on
+the ``clk_xs`` tree, are timed on ``clk_xs`` at 40% of its period
+(``constraints/scan_ports.sdc``). ``scan_mode`` and
 ``scan_en`` are held by case analysis in every sign-off mode and carry no
 delay. Every input, clocks included, is driven by
 ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF.

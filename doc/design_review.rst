@@ -3,7 +3,7 @@ Design review
 
 The plan was reviewed against the requirements before design work started,
 and again later on a second reading of the plan and the requirements. One
-more findings (DR-18 and DR-19) came from layout runs and changed the grid. Each
+more findings (DR-18 to DR-20) came from layout runs and changed the grid. Each
 finding below was shown with a failing case and fixed in the plan, in the
 interface or in both. The last column names the test or run that covers it.
 Bench runs are named by their ``+test`` argument.
@@ -167,5 +167,18 @@ Bench runs are named by their ``+test`` argument.
      - A macro grid over each SRAM (M5 every 1.44 um, M6 every 3.84 um, M7
        every 4.176 um for each rail) joins the bars to the M8 mesh, and M8
        and M9 are as wide and close as the rules allow.
-     - sign-off ir and drc on layout run L12; the drop is still over its
-       limit at sign-off's SRAM power (pending)
+     - sign-off ir and drc on layout runs L12 and L13 (L12 missed on VDD,
+       L13 meets both rails)
+   * - DR-20
+     - With the grid of DR-19 and the limits as they now stand, VDD still
+       dropped 2.27% (layout run L12). The flow's drop analysis put most of
+       it in the lateral path from the M8/M9 mesh down to the cells and
+       banks beside the notch, where the plan's M5 straps every 5.4 um and
+       M7 straps every 10 um tap the 18 nm rails and the bank grids too
+       sparsely.
+     - serious
+     - Core M5 straps every 2.7 um and M7 straps every 5 um, and over the
+       SRAMs M6 every 1.92 um and M7 every 2.088 um. This departs from the
+       plan's M7 of one strap a rail every 10 um, so signals keep 78% of the
+       M7 tracks outside the SRAMs in place of 88%.
+     - sign-off ir, slack, routing and drc on layout run L13

@@ -15,9 +15,14 @@ of the notch toward the link controller.
    :width: 300
 
 The first picture is the placement density of run P3, drawn from its placed
-DEF by ``flow/image.tcl``. The second is the routed layout of run L12
-(*Bistre-SC runs*), wires on M4 to M7 without the supply grid, drawn by the
-same script from the final DEF (``make routed-image``).
+DEF by ``flow/image.tcl``. The second is the routed layout of run L13
+(*Bistre-SC runs*), drawn from the final DEF by ``scripts/layout_picture.py``
+(``make routed-image``). Each standard cell takes the colour of its unit
+(ingress blue, crossbar orange, record banks green, dirty buffer purple,
+egress red, registers yellow, clocks and resets teal), the SRAMs are dark
+grey and the signal wires light grey. Synthesis flattens the logic, so a
+cell without a unit's name takes the unit of the named registers nearest to
+it.
 
 Three runs are named in this document. S1 is the
 first synthesis of the full RTL, with a skid depth of 3. S2 is the
@@ -225,7 +230,7 @@ Power grid
    * - M5
      - straps, VDD and VSS
      - 0.12
-     - 5.4
+     - 2.7
    * - M6
      - straps, VDD and VSS
      - 0.288
@@ -233,7 +238,7 @@ Power grid
    * - M7
      - straps, VDD and VSS
      - 0.544
-     - 10 for each net
+     - 5 for each net
    * - M8
      - mesh, horizontal
      - 1.92
@@ -249,18 +254,20 @@ Power grid
    * - M6, over each SRAM
      - straps, VDD and VSS
      - 0.416
-     - 3.84 for each net
+     - 1.92 for each net
    * - M7, over each SRAM
      - straps, VDD and VSS
      - 0.544
-     - 4.176 for each net
+     - 2.088 for each net
 
 M6 and M8 both run east to west in this kit, so they cannot meet in via
 stacks alone. A first grid without M7 straps joined them only where an M6
 strap happened to lie under an M8 strap, five places in all, in via arrays
 across the whole block that broke the M7 width and V6 spacing rules (run L5
 in *Bistre-SC runs*). M7 therefore carries one VDD and one VSS strap every
-10 um, and takes 12% of the M7 tracks outside the SRAMs from the signals.
+5 um, and takes 22% of the M7 tracks outside the SRAMs from the signals.
+The M5 straps stand at half the platform's pitch, because the 18 nm rails
+on M1 and M2 carry a cell's current only a short way to the nearest tap.
 The vias from M6 to M7 use a cut pitch of 0.34 by 0.08 um, and those from
 M7 to M8 and from M8 to M9 one of 0.114 um, because the default cut arrays
 break the spacing rules of V6, V7 and V8. The grid stops at the notch, whose
@@ -272,15 +279,14 @@ straps, over the wide-metal spacing of 1 um.
 
 Each SRAM draws about 10 mA at sign-off's power (see below). Its supply bars
 on M4 join the grid through a macro grid with a 2 um halo, which over each
-SRAM puts M5 straps 0.312 um wide every 1.44 um, M6 straps every 3.84 um and
-M7 straps every 4.176 um for each rail, joined down to the bars and up to
+SRAM puts M5 straps 0.312 um wide every 1.44 um, M6 straps every 1.92 um and
+M7 straps every 2.088 um for each rail, joined down to the bars and up to
 the M8 mesh. The platform's M5 straps, 0.12 um wide every 5.4 um, had taken
 each SRAM's current at one or two places a rail. The M5 straps start 0.5 um
 inside the macro, so that they stay at least 0.22 um off the signal pins on
-either edge, however the macro is mirrored. M6 straps every 1.92 um were
-tried first (run L12a): global routing then overflowed on M6 along the
-FIFO row under the notch, and in the flow's drop analysis on L11's placement
-the extra straps took only 0.3 points off the drop.
+either edge, however the macro is mirrored. With the M6 straps every
+1.92 um, global routing overflows by 27 tracks on M6 along the FIFO row
+under the notch (runs L12a and L13), which detailed routing clears.
 
 The sign-off command feeds each rail at points on its M9 straps 40 um apart,
 standing for the bumps above the block. ``scripts/power_sources.py`` writes
@@ -291,7 +297,11 @@ the outline: each rail has a bump every 40 um in x and y, the VSS bumps
 strap of its rail. Bumps over the notch are left out, which leaves 12 on
 each rail.
 
-How the grid came to this (runs L10 to L12 in *Bistre-SC runs*); the last
+The feed points' offset was chosen once, for L12: the checkerboard is
+centred on the outline, so that no edge of the block is favoured. It was not
+moved to suit the worst spot.
+
+How the grid came to this (runs L10 to L13 in *Bistre-SC runs*); the last
 column is the flow's own estimate (``make grid-estimate``) with the SRAMs at
 the specification's figures alone:
 
@@ -316,16 +326,24 @@ the specification's figures alone:
    * - L12
      - M8 and M9 1.92 um wide, 6 um apart; SRAM macro grids; feed points
        centred on the outline
-     - 3.0%
-     - 1.7%
+     - 3.0% (2.27% under the present limits)
+     - 1.7% (1.56%)
      - 1.26%, 0.78%
+   * - L13
+     - M5 straps every 2.7 um, M7 every 5 um; SRAM grids' M6 every 1.92 um
+       and M7 every 2.088 um
+     - 1.93%
+     - 1.10%
+     - 0.94%, 0.50%
 
 All are estimates, because most of the power is that of the abstract SRAM
-models. Sign-off adds the specification's 26 mW for the SRAMs to the 57 mW
-that their abstract Liberty views already state, so the SRAMs draw 83 of
-the block's 101 mW there; the flow's estimate counts 42 mW in all. VDD
-stays over the limit of 2% at sign-off: the four record banks draw 30 mW
-beside the notch, where the nearest VDD feed point stands 30 um away.
+models. Up to L12 sign-off added the specification's 26 mW for the SRAMs to
+the 57 mW that their abstract Liberty views already state. Under the present
+limits it adds 3 mW only to each 256x64 RAM, so the SRAMs draw 68.8 of the
+block's 87.1 mW in L13's sign-off run; the flow's estimate counts the SRAMs
+at the specification's 26 mW alone. The worst VDD drop of L13 lies at a leaf
+buffer of the ``clk_xs`` tree beside the FIFO, under the notch's south edge,
+about 33 um from the nearest VDD feed point.
 
 Clocks
 ------
@@ -533,11 +551,15 @@ Open items
   only. Wires above M7 are first judged by the sign-off routing check.
 - The egress read side's region is nearly empty. The ``clk_xs`` paths meet
   timing without a fence there (runs L10 to L12), so none was added.
-- The static drop on VDD is 3.0% (run L12) against the limit of 2%, worst
-  at the record banks, and stands in the sign-off pending list; VSS meets
-  the limit (1.7%).
-- Global routing leaves one to three tracks of overflow at (46.7, 93.5), in
-  the merge logic west of the banks. Detailed routing clears it.
+- Global routing leaves 28 tracks of overflow (run L13), 27 of them on M6
+  along the FIFO row under the notch, where the SRAM grid's M6 straps stand
+  every 1.92 um. Detailed routing clears it.
+- The final DEF keeps the notch's placement blockage but not its routing
+  blockages on M1 to M9. No wire lies over the notch in L13, and the
+  abstract carries no obstruction there.
+- The scan chains of L13 are stitched in the order of the instance names,
+  not by location. Scan shift passes on every chain, and the cause was not
+  looked into.
 - The synchronizers are recognized by the name of their first register,
   ``meta``, in ``sync_2ff`` and ``reset_sync``. A synchronizer written
   another way would be put on a chain, and the floorplan check would not

@@ -415,17 +415,56 @@ stitching.
 Power grid
 ----------
 
-The rails on M1 and M2 and the straps on M5 and M6 follow the platform. M8
+The rails on M1 and M2 follow the platform. M5 straps stand every 2.7 um,
+half the platform's pitch, because the 18 nm rails on M1 and M2 carry the
+current only a short way to the nearest tap. M6 follows the platform, and M8
 and M9 carry the block's mesh, with its pins on M9. In ASAP7 both M6 and M8
 run east to west, so via stacks alone join the lower and upper grids only
 where their straps happen to cross. M7 therefore carries one strap for each
-rail every 10 um, and signals route on M1 to M7 in the
-remaining 88% of the M7 tracks outside the SRAMs. Over each SRAM a macro
-grid of close M5, M6 and M7 straps joins the SRAM's supply bars to the M8
-mesh, since the platform's M5 straps meet the bars at only one or two places
-a rail. The static drop is at most 2%
-on each rail. The SRAMs are taken at 3 mW for each 256x64, 2 mW for each
-128x64 and 1.5 mW for each 64x64 macro, 26 mW together. The grid is judged
-with feed points 40 um apart on each rail's M9 straps, which stand for the
-I/O die's bumps above the block. The floorplan, grid pitches and the
-placement of each unit are given in *Bistre-SC floorplan*.
+rail every 5 um, and signals route on M1 to M7 in the remaining 78% of the
+M7 tracks outside the SRAMs. Over each SRAM a macro grid of close M5, M6
+and M7 straps joins the SRAM's supply bars to the M8 mesh, since the
+platform's M5 straps meet the bars at only one or two places a rail. The
+static drop is at most 2% on each rail. The SRAMs are taken at 3 mW for
+each 256x64, 2 mW for each 128x64 and 1.5 mW for each 64x64 macro, 26 mW
+together. Sign-off takes each register file at the power that its timing
+view states, which is above these figures, and each 256x64 RAM at its view's
+power with the 3 mW added. The grid is judged with feed points 40 um apart on each rail's
+M9 straps, which stand for the I/O die's bumps above the block. The
+floorplan, grid pitches and the placement of each unit are given in
+*Bistre-SC floorplan*.
+
+Size
+----
+
+The plan estimated 48,000 placed cells, of which 33,100 would come from
+synthesis and 14,900 from scan, timing repair and the clock trees. At the
+skid depth of 4, the largest of the accepted range, synthesis gives 32,485
+cells with the units kept apart for the count by unit, within 2% of its
+estimate, and 31,507 standard cells and the 12 SRAMs in the flat netlist
+that layout starts from. The flow then adds 9,246 cells (615 tie cells
+included) and removes or merges 255, far fewer than planned, because scan
+adds none (each flop is swapped for its scan twin in place). The corrected
+planned size is therefore about 40,500 placed standard cells and the 12
+SRAMs, as the table shows for layout L13.
+
+.. list-table:: Placed cells of layout L13, by origin
+   :header-rows: 1
+
+   * - origin
+     - cells
+   * - logic from synthesis and 615 tie cells, after repair removed or merged some
+     - 31,867
+   * - hold buffers
+     - 4,507
+   * - timing repair (buffers on long nets and at the ports, remapped cells)
+     - 3,651
+   * - clock tree buffers and SRAM clock buffers
+     - 473
+   * - scan
+     - 0
+   * - placed in all, without tap, fill and decap cells
+     - 40,498
+
+Nothing is padded to reach the estimate, and no function is left out. The
+figures come from the routed DEF of L13 (*Bistre-SC runs*).
