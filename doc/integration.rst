@@ -1,82 +1,623 @@
 Bistre-SC integration notes
 ===========================
 
-These notes are for the chip team that places Bistre-SC on the I/O die. The
-ports and protocol rules are given in *Bistre-SC interface*, and the layout
-in *Bistre-SC floorplan*.
+Bistre-SC is the socket snoop combiner of one home slice of the I/O die,
+hardened as one flat ASAP7 block, ``bistre_sc``, on an L-shaped outline. Its
+core runs on ``clk_core``, which the block's own glitch-free mux takes from
+``clk_a`` (rate A, 1.0 GHz) or ``clk_b`` (rate B, 750 MHz) as the chip clock
+controller requests, and its egress read side runs on ``clk_xs``
+(1.125 GHz). The ports and protocol are specified in *Bistre-SC interface*,
+the design behind them in *Bistre-SC specification*, and the layout in
+*Bistre-SC floorplan*. The final layout is run L13, and its sign-off run is
+described in *Bistre-SC runs*. Sign-off times the block at SS (0.63 V,
+100 C) with 5% OCV for setup and hold, and at FF for hold.
+
+Port budgets
+------------
+
+Every port group is timed against one clock in each mode. An input delay is
+the time that the chip may take from the clock edge to the block's pin, and
+an output delay the time that the chip needs from the pin to its capturing
+edge. Both count from the mean arrival of that clock at the block's
+registers, which the constraints take at one reference register pin of the
+built tree (``bistre_sc_MODE.sdc`` names it). Every minimum delay is 0 ps,
+so the chip must hold each input until that edge, and must cover its own
+hold from a block output that changes from that edge on. Times are in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - direction
+     - ``rate_a``
+     - ``rate_b``
+     - ``scan_shift``
+   * - ``dieN_valid``, ``dieN_data``
+     - in
+     - 450.0, ``clk_core``
+     - 599.985 (45% of 1333.3), ``clk_core``
+     - 4000.0, ``clk_scan``
+   * - ``dieN_ready``, ``die_reset``
+     - out
+     - 450.0, ``clk_core``
+     - 599.985, ``clk_core``
+     - 4000.0, ``clk_scan``
+   * - ``ccu_rate_req``, ``ccu_fabric_rate``
+     - in
+     - 500.0, ``clk_core``
+     - 666.65 (50% of 1333.3), ``clk_core``
+     - 4000.0, ``clk_scan``
+   * - ``ccu_rate_ack``
+     - out
+     - 500.0, ``clk_core``
+     - 666.65, ``clk_core``
+     - 4000.0, ``clk_scan``
+   * - ``egr_valid``, ``egr_data``, ``egr_reset``
+     - out
+     - 400.0, ``clk_xs``
+     - 400.0, ``clk_xs``
+     - 4000.0, ``clk_scan``
+   * - ``egr_credit``
+     - in
+     - 450.0, ``clk_xs``
+     - 450.0, ``clk_xs``
+     - 4000.0, ``clk_scan``
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - in, out
+     - 400.0, ``clk_core``
+     - 533.32 (40% of 1333.3), ``clk_core``
+     - 4000.0, ``clk_scan``
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - in, out
+     - 355.56 (40% of 888.9), ``clk_xs``
+     - 355.56, ``clk_xs``
+     - 4000.0, ``clk_scan``
+   * - ``rst_core_n``, ``rst_xs_n``
+     - in
+     - at most 800.0 to every register, clock latency ignored, no hold
+     - as in ``rate_a``
+     - as in ``rate_a``
+   * - ``scan_mode``, ``scan_en``
+     - in
+     - held at 0
+     - held at 0
+     - held at 1
+
+``clk_core`` is the mux output, a generated clock of ``clk_a`` in rate A and
+of ``clk_b`` in rate B. The timing models name the clock port instead
+(``clk_a`` or ``clk_b``), with the mux and the tree counted into each arc.
+``scan_mode`` and ``scan_en`` carry no delay, because every mode holds them
+constant. In the rate modes the scan ports are timed on the clock of their
+chain, because ``scan_out[k]`` follows the last flop of chain k and toggles
+with traffic. The chip must ignore the scan outputs in functional
+operation.
+
+Every input, the clocks included, is timed with a ``BUFx4_ASAP7_75t_R``
+driver, and every output with a load of 5 fF. A chip whose drivers or loads
+differ must time the ports with the models rather than with these budgets.
 
 Clocks
 ------
 
-``clk_a`` must run whenever ``rst_core_n`` is asserted. The rate mux resets
-to ``clk_a``, and every core flop takes its reset synchronously, so a core
-reset without ``clk_a`` leaves the block in an unknown state. ``clk_b`` may
-stop while rate A is in effect and ``clk_a`` while rate B is in effect.
-``clk_scan`` may stop whenever ``scan_mode`` is low.
+.. list-table::
+   :header-rows: 1
 
-The die-side fabric must select its clock in step with the block, through
-``ccu_rate_ack`` and ``ccu_fabric_rate``. The chip clock controller moves
-the fabric to the new clock only after ``ccu_rate_ack`` shows the new rate,
-and then sets ``ccu_fabric_rate``. The block keeps every ready low from the
-request until all three signals agree, so no transfer crosses a clock
-change. ``ccu_rate_req`` must not change again before the exchange ends.
+   * - clock
+     - period (ns)
+     - source
+     - must run
+     - may stop
+   * - ``clk_a``
+     - 1.000
+     - PLL output A
+     - in rate A, through every rate switch, and whenever ``rst_core_n`` is
+       asserted
+     - in rate B outside a switch and a core reset
+   * - ``clk_b``
+     - 1.3333
+     - PLL output B, asynchronous to ``clk_a``
+     - in rate B and through every rate switch
+     - in rate A, and in a core reset
+   * - ``clk_xs``
+     - 0.8889
+     - inter-socket link flit clock, asynchronous to both
+     - while egress words are to move, and for ``egr_reset`` to fall after a
+       reset
+     - at any time, which holds the egress
+   * - ``clk_scan``
+     - 10.0
+     - test controller
+     - in scan shift
+     - whenever ``scan_mode`` is low, and it must be held low while
+       ``scan_mode`` falls
 
-Resets
-------
+The setup uncertainty is 3% of each period (30, 40, 26.7 and 300 ps) and the
+hold uncertainty 8 ps on every clock.
 
-A core reset empties the records, the skid buffers, the line free list, the
-completion queues, the egress FIFO and the counters. ``die_reset`` is high
-from the assertion of ``rst_core_n`` until the records have been
-initialized, about 130 ``clk_a`` cycles after the release, and each die must
-restart its port when it sees it. The readies rise after it falls.
+``clk_core`` is not a port. The rate mux (``u_rate_mux``) has three LVT
+clock gates, for ``clk_a``, ``clk_b`` and ``clk_scan``, into one OR cell,
+and one clock tree below the OR cell serves every core register and core
+SRAM clock pin in both rates. Each rate gate's enable passes two flops of its
+own clock, and a side opens only after it has seen the other side's enable
+low,
+so ``clk_core`` stays low between the last pulse of one clock and the first
+of the other and every pulse is a whole high phase of its source. The
+``clk_xs`` tree has the same structure with a ``clk_xs`` gate and a
+``clk_scan`` gate. ``clk_core`` has no edges for about two cycles of each
+clock during a rate switch. The rate mux resets to ``clk_a``, and the core
+flops take their reset synchronously, so a core reset without ``clk_a``
+leaves the block in an unknown state.
 
-Either reset clears the egress credit counter, and ``egr_reset`` is high
-until both sides of the egress FIFO are out of reset. The home must drop a
-record of which it has received only part when ``egr_reset`` rises, and
-return one credit for each free entry of its buffer after ``egr_reset``
-falls. Summaries that were in the FIFO are lost, and the home retries those
-snoops with a newer epoch.
+Insertion delay and skew as built are given in *Bistre-SC clock tree*. The
+timing models carry the insertion of each clock, so a top that times the
+block with them balances its own clocks against it.
+
+Rate switch
+-----------
+
+A rate change is a four-phase exchange between the chip clock controller
+and the block, on ``ccu_rate_req``, ``ccu_rate_ack`` and
+``ccu_fabric_rate`` (0 for rate A, 1 for rate B). After a core reset all
+three are low and the block runs at rate A. The block registers
+``ccu_rate_req`` and ``ccu_fabric_rate`` in one flop each on ``clk_core``,
+without a synchronizer, so the controller must drive both from the clock
+that ``clk_core`` runs on (the fabric clock), within the budgets above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - by
+     - event
+     - die ports
+   * - 1
+     - controller
+     - sets ``ccu_rate_req`` to the new rate, only when the three signals
+       are equal
+     - open
+   * - 2
+     - block
+     - registers the request at the next ``clk_core`` edge and lowers every
+       ``dieN_ready`` at the third edge after the change
+     - flits sent while ready was high are taken into the skid buffers
+   * - 3
+     - block
+     - drives the new select at the fourth edge after the change, closes
+       the old clock's gate and opens the new one, with ``clk_core``
+       stopped in between
+     - closed
+   * - 4
+     - block
+     - sets ``ccu_rate_ack`` to the new rate at an edge of the new clock,
+       once it has seen the new clock alone through two flops
+     - closed
+   * - 5
+     - controller
+     - moves the die-side fabric to the new clock, then sets
+       ``ccu_fabric_rate`` to the new rate
+     - closed
+   * - 6
+     - block
+     - registers ``ccu_fabric_rate`` and raises the readies at the third
+       ``clk_core`` edge after the change, because the three signals agree
+     - open
+
+The controller must:
+
+* change ``ccu_rate_req`` only when ``ccu_rate_req``, ``ccu_rate_ack`` and
+  ``ccu_fabric_rate`` are equal, and never again before the exchange ends,
+* keep both ``clk_a`` and ``clk_b`` running from the request until
+  ``ccu_rate_ack`` shows the new rate, because each side's gate closes and
+  opens only on edges of its own clock,
+* move the fabric only after ``ccu_rate_ack`` shows the new rate, switch the
+  fabric clock without a short pulse, and set ``ccu_fabric_rate`` only once
+  the fabric runs on the new clock,
+* keep ``clk_a`` running whenever ``rst_core_n`` is asserted.
+
+The controller must not set ``ccu_fabric_rate`` or move the fabric ahead of
+``ccu_rate_ack``. The readies can still be high then, and transfers are
+lost or taken twice. A core reset at any step ends the exchange (see Resets).
+
+Egress credits
+--------------
+
+``egr_valid`` marks one 256-bit word on ``egr_data`` in a ``clk_xs`` cycle,
+and both are registers of the read side. The block sends one word for each
+credit. Each ``clk_xs`` cycle in which ``egr_credit`` is high returns one
+credit, and the counter starts at zero after either reset, so the home
+first returns one credit for each free entry of its buffer (at most 64) and
+then one for each word that it takes. It must never return more than 64
+credits beyond the words it has taken, the depth of its buffer. Records are
+a summary word, followed by two data words when the summary's line flag is
+set, and words of different records never interleave. The word formats and
+the latency bound are given in *Bistre-SC interface*, sections Egress and
+Latency and throughput.
 
 Protocol limits
 ---------------
 
 The home must keep at most 108 snoops outstanding on a slice whose responses
-may carry a line. A retried snoop counts once, and twice while a summary
-of an older epoch may still be queued in the block, because that summary
-holds a line of its own.
-128 lines are shared by the outstanding snoops and by at most 20 line
-headers that no bank has judged yet, so with more outstanding snoops the
-line free list can run empty while a needed partial waits, and the slice
-deadlocks.
+may carry a line. A retried snoop counts once, and twice while a summary of
+an older epoch may still be queued in the block, because that summary holds
+a line of its own. 128 lines are shared by the outstanding snoops and by at
+most 20 line headers that no bank has judged yet, so with more outstanding
+snoops the line free list can run empty while a needed partial waits, and
+the slice deadlocks.
 
 The home must not move a snoop ID more than seven epochs ahead of a partial
 still in flight, nor more than seven epochs past the newest epoch of that ID
 that has completed in the block (its summary received, or lost in an egress
-reset after all its partials had arrived). Epochs compare modulo 16, and a larger step
-makes current partials look stale. A die that owns a dirty line keeps the
-line and its state, and sends both again in every newer epoch of the snoop,
-until the home has received the summary, because a retry discards the
-line of the older epoch.
+reset after all its partials had arrived). Epochs compare modulo 16, and a
+larger step makes current partials look stale. A die that owns a dirty line
+keeps the line and its state, and sends both again in every newer epoch of
+the snoop, until the home has received the summary, because a retry discards
+the line of the older epoch.
 
-Physical figures
-----------------
+Resets
+------
 
-The SRAM views are the platform's abstract models with typical timing only,
-so the timing, power and IR-drop figures that depend on them are estimates.
-The SRAM power taken for the grid is 3 mW for each 256x64, 2 mW for each
-128x64 and 1.5 mW for each 64x64 macro.
+``rst_core_n`` and ``rst_xs_n`` are active low, assert asynchronously and
+release through two-flop reset synchronizers in every clock that they serve,
+so their release needs no timing relation to any clock. Each must be held
+low for at least 1 ns. While a domain is in reset, every ready and valid
+output that it drives is forced low after its register, so no port accepts
+a transfer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - ``rst_core_n`` asserted
+     - after ``rst_core_n`` is released
+     - ``rst_xs_n`` asserted
+     - after ``rst_xs_n`` is released
+   * - ``clk_core``
+     - runs on ``clk_a``, after a stop of two to three ``clk_a`` cycles
+       where it was on ``clk_b``
+     - rate A, then rate B by the normal exchange if ``ccu_rate_req`` names
+       it
+     - unchanged
+     - unchanged
+   * - ``dieN_ready``
+     - low at once
+     - low until ``die_reset`` has fallen and the three rate signals agree,
+       then each port takes a flit in the first cycle in which its ready is
+       high
+     - may fall, because the completion queues fill while the egress takes
+       nothing
+     - rise again as the queues drain
+   * - ``die_reset``
+     - high at once
+     - falls after the records are written idle, about 130 ``clk_a``
+       cycles after the release
+     - unchanged (low)
+     - unchanged
+   * - ``ccu_rate_ack``
+     - low from the first ``clk_core`` edge in reset
+     - low, until an exchange to rate B
+     - unchanged
+     - unchanged
+   * - ``egr_reset``
+     - high at once
+     - falls as given under Egress reset
+     - high at once
+     - falls as given under Egress reset
+   * - ``egr_valid``
+     - low at once
+     - low until credits have been returned and words are queued
+     - low at once
+     - as after a core reset
+   * - ``egr_data``
+     - holds its last word
+     - valid only with ``egr_valid``
+     - holds its last word
+     - valid only with ``egr_valid``
+   * - ``egr_credit``
+     - ignored
+     - counted from the first cycle after ``egr_reset`` falls
+     - ignored
+     - counted from the first cycle after ``egr_reset`` falls
+
+A core reset empties the records (over 128 cycles after the release), the
+skid buffers, the line free list, the completion queues, the counters and
+the egress FIFO on both sides, and sets the registers to their reset values.
+Nothing sent before it arrives at the egress after ``egr_reset`` has fallen.
+An egress reset alone empties the FIFO on both sides and clears the credit
+counter. The egress arbiter drops the record in hand and frees its line,
+which ``FREED`` does not count, and summaries still in the completion queues
+are sent after the release. With both resets asserted the block behaves as
+in a core reset, and the egress leaves reset after the later release.
+
+A die treats ``die_reset`` high as a restart of its port. It abandons any
+flit sequence that it had started, and its first flit after ready rises is a
+header.
+
+Egress reset
+~~~~~~~~~~~~
+
+Each side of the egress FIFO is reset by both resets, and the read side is
+released only after the write side has been reset and released again.
+Counted from the release of the later reset, the write side leaves reset at
+the fourth rising ``clk_core`` edge and the read side's release is
+registered at the fifth. ``egr_reset`` falls at the second rising ``clk_xs``
+edge after that, or one ``clk_xs`` cycle later where a synchronizer resolves
+late. After a core reset ``clk_core`` runs on ``clk_a``, so these are
+``clk_a`` edges. The rule that the design needs is that ``egr_reset`` falls
+only after the fifth rising ``clk_core`` edge after the later release, once
+the write side is out of reset, because a read side released earlier would
+run while the write side still holds its reset. The top-level testbench
+checks this bound at every release at which the rate is settled, and counts
+an edge in the same time step as the release as the first.
+Where ``rst_xs_n`` is pulsed while ``clk_core`` is stopped for a rate
+switch, the write side enters its reset only when ``clk_core`` restarts, and
+the count starts there. ``egr_reset`` rises at the assertion of either
+reset, without a clock, and stays high until the read side is released.
+
+The home must:
+
+* discard a record of which it has received only part when ``egr_reset``
+  rises,
+* hold ``egr_credit`` low while ``egr_reset`` is high, because the credit
+  counter is held at zero then and such credits are lost,
+* return one credit for each free entry of its buffer after ``egr_reset``
+  falls, from the first ``clk_xs`` cycle after the fall on,
+* retry every outstanding snoop with a newer epoch, because it cannot tell
+  a summary lost in the FIFO from one still queued in the block.
+
+Core reset during a rate switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset may arrive at any step of the exchange, and the block then
+abandons it. The ``clk_b`` enable flops clear at once, the ``clk_b`` gate
+closes at the end of the high phase in progress, and the ``clk_a`` gate
+opens at the third ``clk_a`` edge after the ``clk_a`` side has seen the
+``clk_b`` enable low. ``clk_core`` therefore ends on ``clk_a`` at every step,
+with whole phases only. The controller must treat the exchange as ended.
+While ``die_reset`` is high it moves the fabric to ``clk_a`` and sets
+``ccu_fabric_rate`` low, whichever step it had reached, and it may set
+``ccu_rate_req`` to either rate. The readies rise only once the three
+signals agree.
+
+Scan
+----
+
+The block's functional flops are muxed-D scan flops (SDFH) on 16 chains.
+Each chain stays within one clock tree, so no chain has a lockup latch.
+``scan_mode`` selects ``clk_scan`` on both trees through the rate mux, and
+``scan_en`` drives the scan enable of every scan flop and the test enable of
+the 32 ingress clock gates, through buffers and inverter pairs, without
+inversion. The flops of the rate mux, the reset synchronizers and the data
+synchronizers are left off the chains. In functional operation ``scan_mode`` and
+``scan_en`` must be held low.
+
+.. list-table:: Chains of run L13
+   :header-rows: 1
+
+   * - chains
+     - tree
+     - flops each
+     - ports
+     - ``scan_out`` against ``scan_in``
+   * - 0 to 13
+     - core
+     - 672
+     - ``scan_in[k]``, ``scan_out[k]``
+     - true
+   * - 14
+     - core
+     - 662
+     - ``scan_in[14]``, ``scan_out[14]``
+     - true
+   * - 15
+     - ``clk_xs``
+     - 279
+     - ``scan_in[15]``, ``scan_out[15]``
+     - inverted
+
+The chains hold 10,349 flops. Each scan flop drives the next one from its
+inverting output, and repair has put buffers and inverters on the chains.
+The last column counts every inversion from ``scan_in`` to ``scan_out``.
+The order of the flops in each chain is listed in
+``build/flow/scan_chains.txt`` of the build. The shift runs at the
+100 MHz of ``clk_scan`` with the budgets of ``scan_shift`` above. Only
+shift is covered by the block's checks (*Bistre-SC project checks*, section
+Scan shift). Capture and at-speed test are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - test controller
+     - clocks
+   * - entry
+     - asserts ``rst_core_n`` and ``rst_xs_n``, then raises ``scan_mode``
+       with ``clk_a`` running, then raises ``scan_en`` to shift
+     - the running rate clock stops after its second edge and ``clk_xs`` at
+       once, and both trees follow ``clk_scan`` from its third rising edge
+   * - exit
+     - holds ``clk_scan`` low, keeps both resets asserted and ``clk_a``
+       running, lowers ``scan_mode``, and releases the resets at least 10 ns
+       later
+     - ``clk_core`` runs on ``clk_a`` from the third ``clk_a`` edge and the
+       ``clk_xs`` tree from the third ``clk_xs`` edge, and the block starts
+       as after a core reset, at rate A
+
+``scan_mode`` changes only with both resets asserted. A pulse of
+``clk_scan`` in progress when ``scan_mode`` falls is held to its end by the
+gate's latch, up to 5 ns, and can meet the first ``clk_a`` or ``clk_xs``
+pulse and leave a short phase on either tree.
+
+Outline and notch
+-----------------
+
+The block's bounding box is 168.048 x 168.480 um. The north-east notch, x
+84.024 to 168.048 um and y 84.240 to 168.480 um (84.024 x 84.240 um), is
+reserved for the inter-socket link controller, and the block is the L that
+remains (21,234.5 um2). Coordinates are in um from the south-west corner of
+the bounding box. The egress port and ``clk_xs`` stand on the notch's inner
+edges, facing the link controller.
+
+.. list-table:: Keep-outs of run L13
+   :header-rows: 1
+
+   * - region
+     - layers
+     - what is kept out
+   * - the notch
+     - M1 to M9
+     - every shape of the block (wires, vias, cells and supply straps). The
+       layout flow blocks the notch for placement and for routing on M1 to
+       M9, and the abstract leaves it free on every layer
+   * - band of 1.08 um under the notch's south edge, x 84.024 to 168.048,
+       y 83.160 to 84.240
+     - cells
+     - standard cells, by a placement blockage and by rows that end at the
+       notch's west edge. The egress pins, their wires and the tops of the
+       four FIFO SRAMs (up to y 84.208) stand there
+   * - the L
+     - M1 to M8
+     - the chip's routing, by the abstract's obstructions, except a channel
+       from each signal pin to its edge
+   * - the L
+     - M9
+     - nothing is obstructed, but the block's supply straps and pins stand
+       on it, and the chip's routing must keep its spacing to them
+   * - 2 um around each SRAM
+     - cells, core grid
+     - standard cells (the rows are cut around the macro) and the core
+       grid's straps, which a macro grid replaces over each SRAM
+
+Standard cells stand at least 1.08 um inside the outer edges and the notch's
+south edge. Along the notch's west edge the rows run up to the edge, and
+between y 84.24 and 98.0 the row end cells abut it (x 83.916 to 84.024).
+The east column of record-bank SRAMs ends at x 83.993, and the egress FIFO
+SRAMs at y 84.208, so the link controller's own cells and macros must keep
+the spacing that two abutting blocks need. The M9 straps under the notch
+end at y 83.24, 1 um short of its south edge.
+
+.. list-table:: Pins at the notch, run L13
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - position
+   * - ``egr_valid``, ``egr_reset``, ``egr_data[255:0]``
+     - notch's south edge
+     - M5
+     - 258 pins of 0.024 x 0.2 um from x 86.17 to 165.90, in that order,
+       from y 83.94 to 84.14
+   * - ``clk_xs``, ``egr_credit``
+     - notch's west edge
+     - M4
+     - 0.2 x 0.024 um, x 83.724 to 83.924, at y 85.26 and 86.75
+
+These pins stand 0.1 um inside the L, clear of the notch's routing blockage
+for the end-of-line rule, and the abstract leaves a channel from each pin
+across that 0.1 um. The die ports are on the west edge, and the clock, reset,
+clock-controller and scan pins on the south edge (*Bistre-SC floorplan*,
+section Pins). The abstract gives every pin's layer and rectangle.
 
 Supply
 ------
 
-VDD and VSS are pins on the M9 straps, 1.92 um wide, one of each rail every
-6 um, running north to south over the whole L (*Bistre-SC floorplan*). The
-block's static drop was judged with each rail fed at 12 points 40 um apart,
-on a checkerboard of 20 um tiles centred on the outline, the VSS points
-20 um east and north of the VDD points; bumps placed otherwise change the
-drop. On VDD the drop at the record banks beside the notch is 3.0% at the
-sign-off command's power, over the limit of 2%, and open; VSS has 1.7%.
-The chip's own drop comes on top of the block's.
+``VDD`` and ``VSS`` are pins on the block's M9 straps, 1.92 um wide, one of
+each rail every 6 um, running north to south over the L (27 straps for
+``VDD``, 28 for ``VSS``). The grid of run L13 is built by ``flow/pdn.tcl``.
+
+.. list-table:: Grid of run L13
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch for each rail (um)
+   * - M1, M2
+     - rails on the cell rows
+     - 0.018
+     - 0.54, one rail at every row edge of the 0.27 um rows
+   * - M5
+     - core straps
+     - 0.12
+     - 2.7
+   * - M6
+     - core straps
+     - 0.288
+     - 5.4
+   * - M7
+     - core straps
+     - 0.544
+     - 5.0
+   * - M8
+     - mesh, east to west
+     - 1.92
+     - 6.0, ``VSS`` 3 um from ``VDD``
+   * - M9
+     - mesh, north to south, block pins
+     - 1.92
+     - 6.0, ``VSS`` 3 um from ``VDD``
+   * - M5, M6, M7 over each SRAM
+     - macro grid from the SRAM's supply bars up to the M8 mesh
+     - 0.312, 0.416, 0.544
+     - 1.44, 1.92, 2.088
+
+The block's static drop was judged with each rail fed at 12 points on its M9
+straps, which stand for the I/O die's bumps above the block. The bumps lie
+on a checkerboard of 20 um tiles centred on the outline. Each rail has a
+bump every 40 um in x and y, the ``VSS`` bumps 20 um east and 20 um north of
+the ``VDD`` bumps, and each bump feeds the nearest strap of its rail, so the
+feed points lie 36 to 42 um apart in x. Bumps over the notch are left out.
+``scripts/power_sources.py`` writes the points from the routed DEF into the
+sign-off configuration. Bumps placed otherwise change the drop.
+
+.. list-table:: Feed points (um)
+   :header-rows: 1
+
+   * - rail
+     - x of the strap
+     - y
+   * - ``VDD``
+     - 13.08, 55.08
+     - 14.24, 54.24, 94.24, 134.24
+   * - ``VDD``
+     - 91.08, 133.08
+     - 14.24, 54.24
+   * - ``VSS``
+     - 34.08, 76.08
+     - 34.24, 74.24, 114.24, 154.24
+   * - ``VSS``
+     - 112.08, 154.08
+     - 34.24, 74.24
+
+For the drop, sign-off adds the specification's 3 mW to the power that the
+Liberty view of each 256x64 RAM states, and takes the register files at
+their views' own power, which is above their specified 2 mW (128x64) and
+1.5 mW (64x64). Every SRAM is thus taken at its specified power or above.
+
+.. list-table:: Sign-off figures of run L13, estimates
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - power
+     - 87.06 mW
+     -
+   * - static drop, ``VDD``
+     - 1.93% (13.5 mV), worst at ``clkbuf_leaf_1__11173_``, a leaf buffer
+       of the ``clk_xs`` tree near (108.3, 81.8), under the notch's south
+       edge beside the egress FIFO
+     - 2%
+   * - static drop, ``VSS``
+     - 1.10% (7.72 mV), worst at egress FIFO SRAM 0
+       (``u_fifo.g_ram[0].u_ram.u_macro``)
+     - 2%
+
+The drop is given against the 0.7 V supply. The limit of 2% applies to the
+block alone. The chip's grid and bumps add their own drop to the block's,
+so the chip's budget must allow for the block's 1.93% on ``VDD``. The worst
+``VDD`` drop lies about 33 um from the nearest ``VDD`` feed point, because
+no bump stands over the notch.
 
 Hand-off views
 --------------
@@ -108,8 +649,8 @@ uses, so the timing of paths through them is an estimate.
      - ``flow/write_views.tcl``
      -
    * - ``bistre_sc_physical.v``
-     - routed netlist with the 56,125 fill, tap and decap cells and the
-       supply connections
+     - routed netlist with the fill, tap and decap cells (56,247 in run
+       L13) and the supply connections
      - ``flow/write_views.tcl``
      -
    * - ``bistre_sc_CORNER.spef``
@@ -142,15 +683,15 @@ The LEF macro is a ``CLASS BLOCK`` of 168.048 x 168.480 um. Its outline is
 the L that remains when the notch of 84.024 x 84.240 um is taken from the
 northeast corner, given as a polygon on the ``OVERLAP`` layer in ``OBS``.
 The routed DEF gives ``DIEAREA`` as the bounding box, a rectangle, and keeps
-the notch out by blockages, so the script takes the notch from the
-floorplan settings. The ASAP7 technology LEF defines no ``OVERLAP`` layer
-(its definition is commented out), so a reader warns that the layer is
+the notch out by a placement blockage, so the script takes the notch from
+the floorplan settings. The ASAP7 technology LEF defines no ``OVERLAP``
+layer (its definition is commented out), so a reader warns that the layer is
 undefined and drops the polygon. OpenROAD's reader also drops every shape
 that follows an undefined layer within the same ``OBS``, so the polygon
 stands last. A reader without the layer sees the bounding box as the size
 and the L in the obstructions, which leave the notch free on every layer.
-OpenROAD, tried by hand on the LEF, read all 1,345 pins and the obstructions
-of M1 to M8 and dropped the polygon alone.
+OpenROAD read the abstract of run L13 with all 1,345 pins and the
+obstructions of M1 to M8, and dropped the polygon alone.
 
 Every signal pin keeps the layer and rectangle of the routed DEF, on the
 edge given in *Bistre-SC floorplan*: 523 pins on M4, 300 on M5 and 520 on
@@ -187,8 +728,8 @@ rate A (the rate mux's ``clk_core`` included), ``clk_b`` in rate B,
 ``clk_xs``, and ``clk_scan``. Each output has two ``rising_edge`` groups for
 a clock. The group with ``sdf_cond`` holds the early times and the other the
 late ones, as the comment at the head of each file says. The load index of
-an output table starts at the model's own pin capacitance (9.449 fF on
-``die0_ready``), to which the top's load is added.
+an output table starts at the model's own pin capacitance (7.736 fF on
+``die0_ready`` in the models of run L13), to which the top's load is added.
 
 The clock-to-output arcs hold nominal delays, without the block's derates,
 so the top must derate them as it derates its own cells (5% early and late).
@@ -196,6 +737,9 @@ The setup and hold arcs include the block's derates, because a top does not
 derate timing checks. The block times its reset ports by a maximum delay of
 800 ps that ignores the clock latency. The models can't express that, and
 give ``rst_core_n`` and ``rst_xs_n`` setup arcs that count the latency.
+
+Every data port is registered at the pin, so no arc of the models passes
+through an SRAM.
 
 Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -252,10 +796,17 @@ The tolerance is 10 ps, 1% of the ``clk_a`` period and a third of its setup
 uncertainty, because the model tabulates each arc over slew and load and
 merges all paths of a port and clock into one value.
 
-The check passed on the database of layout run L12 at commit 329f4c3.
-Every arc of the models has a flat counterpart and the reverse.
+On the views of run L13 the abstract passed, and every arc of the models
+has a flat counterpart and the reverse, but the check fails on one arc. The
+setup arc of ``die2_valid`` (rising) at ss is 11.70 ps optimistic in every
+mode, over the tolerance of 10 ps, while the falling arc agrees exactly.
+The worst rising path passes the CON to SN arc of a full adder
+(``FAx1``), an arc that starts at an output pin. Flat timing takes that
+arc, and the timing model writer leaves it out. The views of L12 had passed
+with the same arc 9.4 ps optimistic. The miss stands in ``signoff/pending``
+under the key ``views_check``.
 
-.. list-table::
+.. list-table:: Views of run L13
    :header-rows: 1
 
    * - mode
@@ -266,46 +817,116 @@ Every arc of the models has a flat counterpart and the reverse.
    * - rate_a
      - ss
      - 5,343
-     - -9.4 (``die2_valid`` setup, rise)
+     - -11.70 (``die2_valid`` setup, rise), over the tolerance
      - 1
    * - rate_a
      - ff
      - 5,343
-     - -3.8 (``die2_valid`` setup, rise)
+     - -4.81 (``die2_valid`` setup, rise)
      - 0
    * - rate_b
      - ss
      - 5,343
-     - -9.4 (``die2_valid`` setup, rise)
+     - -11.70 (``die2_valid`` setup, rise), over the tolerance
      - 1
    * - rate_b
      - ff
      - 5,343
-     - -3.8 (``die2_valid`` setup, rise)
+     - -4.81 (``die2_valid`` setup, rise)
      - 0
    * - scan_shift
      - ss
      - 5,344
-     - -9.4 (``die2_valid`` setup, rise)
-     - 3
+     - -11.70 (``die2_valid`` setup, rise), over the tolerance
+     - 1
    * - scan_shift
      - ff
      - 5,344
-     - -3.8 (``die2_valid`` setup, rise)
+     - -4.81 (``die2_valid`` setup, rise)
      - 0
 
-All other arcs lie within 1.2 ps, except two in scan shift: the hold arc of
-``die5_valid`` (7.6 ps at ss, 3.8 ps at ff) and the setup arc of
-``die6_valid`` (5.5 ps at ss, 2.6 ps at ff). The setup arc of ``die2_valid`` is 9.4 ps
-optimistic at ss, within 0.6 ps of the tolerance, on a port with 177 ps of
-flat setup slack in rate A. The tt models are written but not checked, and
+All other arcs lie within 1.2 ps, except the setup arc of ``die6_valid`` in
+scan shift (4.6 ps at ss, 2.4 ps at ff). A top that times ``die2_valid``
+with the ss models must take 11.7 ps off its setup margin at that port. The
+port has +140.8 ps of setup slack in rate A at ss on L13, timed flat with the
+block's own constraints, so the block itself meets timing there. The tt models are written but not checked, and
 the tables are checked only at the slew and load that the block was closed
 with. The flat timing uses the same timer as the models.
 
 ``make views-check-bad`` runs the same check on a copy in which
 ``die0_valid`` is moved from M4 to M6 and the early rising clock-to-output
 of ``die0_ready`` is raised by 60 ps, at rate A and ss, and expects it to
-fail with both reasons::
+fail with both reasons. On the views of L13 it failed with::
 
     FAIL pin die0_valid: the LEF has M6 at the west 0.000 166.368 0.084 166.392, the DEF M4 at the west 0.000 166.368 0.084 166.392
-    FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 496.09 ps, flat 436.43 ps, off by +59.66 ps
+    FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 490.73 ps, flat 430.81 ps, off by +59.92 ps
+
+and with the ``die2_valid`` arc that also fails on the undamaged views.
+
+Figures from the SRAM models
+----------------------------
+
+The twelve SRAMs are the platform's abstract models, with LEF views,
+typical-only Liberty views and no layout. Every figure that depends on them
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - what rests on the SRAM models
+   * - setup and hold slack of paths to and from an SRAM
+     - the typical Liberty view, used at every corner with a 10% derate on
+       the SRAM's own delays
+   * - clock insertion and skew at the 20 SRAM clock pins
+     - the clock pin capacitance of the Liberty views
+   * - power (87.06 mW in run L13)
+     - most of it is the SRAMs' power, their views' own figures with 3 mW
+       added for each 256x64 RAM
+   * - static drop (run L13)
+     - the SRAM currents, and the supply bars and pin shapes of the LEF
+       views. Both worst points lie at or beside the egress FIFO SRAMs
+   * - DRC and LVS of the block
+     - the SRAM cells are empty in the GDS, so neither saw the memories'
+       layouts, and the chip's checks after the merge are the first to see
+       them
+   * - pin access and keep-outs at the SRAMs
+     - the LEF views' pin and obstruction shapes
+
+The timing models of the block are not among these, because every data port
+is registered and no port arc passes through an SRAM.
+
+Sources and checks
+------------------
+
+The port budgets, clock relations, rate switch, reset behaviour and scan
+sequence in these notes are taken from the constraints of the three modes,
+the RTL of the rate mux, the rate sequencer, the reset controller, the
+egress FIFO and the top level, *Bistre-SC specification*, sections Clocking,
+Resets and Scan, *Bistre-SC interface*, and the top-level testbench's port
+rules (*Bistre-SC testbench*, section Checking). The reset and rate switch
+behaviour was not simulated again for these notes, and the order of events
+rests on the RTL and on the testbench runs described in *Bistre-SC project
+checks*.
+
+The following were measured on the L13 database in ``build/flow``:
+
+* the chains, traced in the routed netlist from each ``scan_in`` to its
+  ``scan_out``, with their lengths, their polarity and ``scan_en`` on every
+  scan enable, all equal to the list of the stitching step,
+* the grid widths and pitches, from the special nets of the final DEF,
+* the feed points, written again from the final DEF and equal to those of
+  the sign-off configuration,
+* the absence of any wire, via, strap or cell of the block over the notch,
+  and the rows and end cells at its edges,
+* the pins at the notch, the pin and strap counts and the obstructions, from
+  the abstract, which OpenROAD also read,
+* the empty SRAM cells of the GDS, the equal SPEF files, and the check of
+  the views with its figures above.
+
+The power and drop figures of L13 are those of its sign-off run (*L13* in
+*Bistre-SC runs*). The gate-level shift simulation through the chains and
+the rate switch with layout delays ran on L13 in that run's own checks
+(*Bistre-SC project checks*, section Results). The tt timing models,
+capture and at-speed test, and the chip-level drop with the chip's own bumps
+are not checked.
