@@ -3,7 +3,8 @@ Bistre-SC project checks
 
 Four targets of Bistre-SC are not measured by the sign-off command: the SLVT
 share, clock skew and insertion delay, the scan chains, and the behaviour of
-``clk_core`` through a rate switch under traffic. Each has a check of its own,
+``clk_core`` through a rate switch under traffic. The rate switch is checked
+twice, on the RTL and on the routed netlist with the layout's delays. Each has a check of its own,
 run from make. A check prints a short table, exits non-zero on a miss, and also
 fails when it cannot run: a missing file, tool or report section, a line it
 cannot parse, a crash or a time-out is never taken as a pass. Each check has a
@@ -35,9 +36,14 @@ The make targets are defined in ``tools/checks.mk``. Build output goes to
      - ``clk_core`` phases and summary delivery through rate switches
      - 500 ps phase, no lost or duplicated summary
      - ``rate-switch-bad``
+   * - ``rate-switch-layout``
+     - the same on the routed netlist with SDF delays at SS and FF
+     - 500 ps phase, no lost or duplicated summary
+     - ``rate-switch-layout-bad``
 
-``make checks`` runs the four checks and ``make checks-bad`` the five
-bad-input targets.
+``make checks`` runs the five checks and ``make checks-bad`` the six
+bad-input targets. ``make signoff`` runs ``make checks`` on the routed
+layout after the sign-off run.
 
 SLVT share
 ----------
@@ -337,10 +343,12 @@ runs, whose netlists have no ``egress_fifo`` module.
 Results
 -------
 
-The figures below come from runs on the flow's database after global placement
-and scan stitching (``build/flow/placed_gp.def`` and the stitching step's chain
-list), before clock tree synthesis, and from the RTL for the rate switch and
-the simulation checks.
+The checks of the routed layout come from the run of ``make checks`` that
+``make signoff`` made on layout L13 from a clean checkout of commit
+``1be0c4f`` (*L13* in *Bistre-SC runs*). The bad-input targets and the
+simulation checks come from ``make check`` on the same sources, which runs
+the flow to global placement, and ``rate-switch-layout-bad`` from L13 built
+in the working copy, whose final DEF equals the clean checkout's.
 
 .. list-table::
    :header-rows: 1
@@ -348,20 +356,27 @@ the simulation checks.
    * - check
      - result
    * - ``check-slvt``
-     - 2,152 SLVT of 34,507 logic cells (6.2%), 2,631 LVT, 29,724 RVT, pass
+     - 2,361 SLVT of 40,498 standard cells (5.8%), 2,538 LVT, 35,599 RVT,
+       pass
+   * - ``check-clocks``
+     - skew at most 31.1 ps (``clk_core``, rates A and B), 25.5 ps
+       (``clk_xs``) and 35.7 ps (``clk_scan`` over both trees), latest
+       arrival 333.8 ps (rate A), 331.9 ps (rate B) and 337.4 ps (scan
+       shift) at SS, 192.7 ps at FF, pass; the three SS rows note the
+       insertion over the plan's 320 ps
+   * - ``scan-shift``
+     - 16 chains (14 of 672 flops, one of 662, one of 279 on ``clk_xs``,
+       which inverts), 10,349 flops traced and shifted, 0 mismatches, pass
    * - ``check-slvt-cases``
      - all seven cases as expected
    * - ``check-clocks-ideal``
-     - fails as expected: no tree on ``clk_core`` (9,066 sinks, latest SS
-       arrival 25.3 ns) or ``clk_xs`` (301 sinks), and none on ``clk_scan``
-       in scan shift
+     - fails as expected on the placed database: no tree on ``clk_core``
+       (10,114 sinks, latest SS arrival 24.9 ns) or ``clk_xs`` (301 sinks),
+       and none on ``clk_scan`` in scan shift
    * - ``check-clocks-tiny``
      - with the tree: skew 10.5 ps and insertion 167.5 ps at SS, pass;
        without it: fails as expected; with one flop delayed: skew 208.9 ps at
        SS, fails as expected
-   * - ``scan-shift``
-     - 16 chains (14 of 602 flops, one of 594, one of 279 on ``clk_xs``,
-       which inverts), 9,301 flops, 0 mismatches, pass
    * - ``scan-shift-broken``
      - trace and simulation fail as expected (chain 5: 67 mismatches)
    * - ``rate-switch``
@@ -401,8 +416,17 @@ the simulation checks.
      - with a bound of 5 the first dataless snoop fails at 6 cycles, as
        expected
 
-``check-clocks`` has not yet run on a database with a clock tree, so the skew
-and insertion targets remain unmeasured.
+   * - ``rate-switch-layout``
+     - fails at every step of both corners on the low phase in steady rate
+       A (466 ps at SS, 483 ps at FF); no switch pulse, high phases 533 ps
+       and 515 ps, 571 to 580 summaries a run, none lost (section Rate
+       switch on the routed layout)
+   * - ``rate-switch-layout-bad``
+     - fails as expected at both corners, with low phases down to 40 ps
+       at SS and 29 ps at FF at the switch back to rate A
+
+The rate switch on the routed layout is a listed miss in ``signoff/pending``
+(key ``rate_switch_layout``).
 
 Rate switch on the routed layout
 --------------------------------
@@ -455,14 +479,16 @@ cell that feeds ``u_rate_mux.a_meta`` to 1, the gate-level form of the RTL
 mutant. It passes only if every run ends with a verdict and each corner has a
 step that fails with a switch pulse under 500 ps.
 
-On layout L12 (commit 329f4c3) no run showed a switch pulse, and every
-summary was delivered. The check fails at every step of both corners on the
-low phase in steady rate A, because the rate mux's OR3x4 falls about 31 ps
-slower than it rises at SS and so turns the 500 ps phases of ``clk_a`` into
-531 ps high and 467 ps low phases. The run is recorded in *Rate switch on
-layout L12 with the layout's delays*.
+On layout L13 no run showed a switch pulse, and every summary was
+delivered. The check fails at every step of both corners on the low phase in
+steady rate A, because the rate mux's OR3x4 falls about 31 ps slower than it
+rises at SS and so turns the 500 ps phases of ``clk_a`` into 533 ps high and
+466 ps low phases. Since ``clk_a`` has exactly 500 ps phases, any difference
+between a gate's rise and fall delays leaves one of the two phases under
+500 ps. The same run on L12 is recorded in *Rate switch on layout L12 with
+the layout's delays*, and L13's figures differ from it by 2 ps or less.
 
-.. list-table::
+.. list-table:: Shortest phases over the 20 steps, layout L13
    :header-rows: 1
 
    * - netlist and corner
@@ -471,24 +497,24 @@ layout L12 with the layout's delays*.
      - switch pulse (ps)
      - result
    * - routed, SS
-     - 531 / 467
-     - 543 / 456
+     - 533 / 466
+     - 542 / 457
      - none
      - fail, 20 of 20 steps
    * - routed, FF
-     - 514 / 484
-     - 519 / 479
+     - 515 / 483
+     - 520 / 478
      - none
      - fail, 20 of 20 steps
    * - interlock removed, SS
-     - 531 / 40
-     - 543 / 79
+     - 533 / 40
+     - 542 / 81
      - down to 40, at 9 steps
      - fails as expected
    * - interlock removed, FF
-     - 514 / 30
-     - 519 / 25
-     - down to 25, at 10 steps
+     - 515 / 29
+     - 520 / 24
+     - down to 24, at 10 steps
      - fails as expected
 
 Metastability, clock jitter and source duty-cycle error, supply noise, resets

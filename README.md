@@ -8,57 +8,67 @@ a dirty-line buffer and a two-clock egress FIFO in twelve SRAMs, running at
 1.0 GHz (rate A) or 750 MHz (rate B), with the egress on a 1.125 GHz link
 clock and a scan shift mode, all on one L-shaped layout.
 
-![routed layout](doc/images/layout.png)
-
 ## Status
 
-The design is **not signed off**: one item is open. The layout is routed to
-GDS. Its current version, layout run L12, was rebuilt from a clean checkout
-by `make signoff`, whose whole sign-off run passed every check in all three
-modes (rate_a, rate_b, scan_shift) but the static IR drop on VDD, which
-stands in `signoff/pending`: 3.0% against 2%, after three grid changes
-(VSS meets the limit at 1.7%). Sign-off counts the specification's SRAM
-power on top of the power that the abstract SRAM views state, 83 of the
-block's 101 mW; the flow's own estimate with the SRAMs at the specification's
-figures alone is 1.3% (`make grid-estimate`). Both are estimates. The
-project's own checks (SLVT share, clock skew and insertion, scan shift, rate
-switch) pass on L12.
+Release 1.0 is tag `v1.0`. Layout L13 was rebuilt from a clean checkout of
+commit `1be0c4f` by `make signoff SIGNOFF_FLAGS=--record`, and the
+sign-off command passed every check in all three modes (rate_a, rate_b,
+scan_shift): **SIGNOFF PASS**. The design is nevertheless **not signed
+off**, because two of the project's own checks miss their targets. Both
+stand in `signoff/pending` under keys of the project's own:
+
+| item | figure | cause |
+|---|---|---|
+| `rate_switch_layout` | `clk_core` low phase 466 ps at SS, 483 ps at FF, in steady rate A, against 500 ps | the rate mux's OR3x4 falls 31 ps slower than it rises, and `clk_a` has exactly 500 ps phases; no switch shortens any phase, and high phases are 533 ps and 515 ps |
+| `views_check` | `die2_valid` rising setup arc of the SS timing models 11.7 ps below flat timing, against a tolerance of 10 ps | the worst path passes a full adder's CON to SN arc, an arc from an output pin that flat timing takes and the timing model writer leaves out |
 
 The RTL is frozen. The frozen outline is a bounding box of 168.048 x
 168.480 um (28,313 um2) with the north-east notch of 84.024 x 84.240 um
-taken out, which leaves an L of 21,235 um2. Standard cells and SRAMs fill
-51.9% of the core L at the floorplan.
+taken out, which leaves an L of 21,235 um2.
 
-The figures come from commit `c5dc222` and the runs named, which are listed
-in `runs/runs.rst`; `runs/L12.rst` holds excerpts of the sign-off report.
-Layout, timing and power figures rest on the abstract SRAM models, so they
-are estimates.
+The figures below come from commit `1be0c4f`, whose layout and sign-off run
+are recorded in `runs/L13.rst` (run L13), unless the run column names
+another. Layout, timing, drop and power figures rest on the abstract SRAM
+models, so they are estimates.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| setup and hold, three modes, SS/TT/FF with OCV | met | met: setup +65.4 ps, hold +14.0 ps | sign-off slack on L12 |
-| slew, capacitance, fanout | met | met | sign-off electrical on L12 |
-| DRC, LVS, routing | clean | clean (drc on five draws of 58 of the 289 windows) | sign-off on L12 |
-| static IR drop per rail | at most 2% | 3.0% VDD (open), 1.7% VSS | sign-off ir on L12 |
-| skew in every domain and mode | at most 80 ps | 23.5 ps | clock check on L12 |
-| insertion delay through the mux | at most 350 ps | 324.2 ps (plan 320) | clock check on L12 |
-| SLVT share of cells | at most 25% | 3.9% | SLVT check on L12 |
-| placed cells | about 48,000 | 40,181 | sign-off placement on L12 |
-| utilization over the L at the floorplan | 52% | 51.9% | placement run P3 |
-| partials per 1000 cycles (workload) | at least 4000 | 4000 | bench `+test=workload` |
-| summaries per 1000 cycles (workload) | at least 1000 | 1000 | bench `+test=workload` |
-| rate switch, shortest clk_core phase | at least 500 ps | 500 ps | rate switch bench |
-| line and branch coverage | 90% | 98.7% and 99.0% | sign-off coverage |
-| mutants caught (all, control) | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | sign-off mutants |
-| scan shift through all 16 chains | pass | pass | scan shift check on L12 |
+| setup and hold, three modes, SS/TT/FF with OCV | met | setup +93.5 ps, hold +14.4 ps | sign-off slack, L13 |
+| slew, capacitance, fanout | met | met | sign-off electrical, L13 |
+| DRC, LVS, routing | clean | clean (DRC on 58 of the 289 windows) | sign-off, L13 |
+| static IR drop per rail | at most 2% | VDD 1.93%, VSS 1.10% | sign-off ir, L13 |
+| skew in every domain and mode | at most 80 ps | 35.7 ps (scan shift), 31.1 ps (rates) | clock check, L13 |
+| insertion delay through the mux | at most 350 ps (plan 320) | 337.4 ps (scan shift), 333.8 ps (rate A) | clock check, L13 |
+| SLVT share of cells | at most 25% | 5.8% | SLVT check, L13 |
+| last partial to the egress FIFO, no contention | at most 9 core cycles | 6 cycles (7 from a line's last beat) | bench `latency-figure`, RTL |
+| partials per 1000 cycles (workload) | at least 4000 | 4000 | bench `+test=workload`, sign-off bench, L13 |
+| summaries per 1000 cycles (workload) | at least 1000 | 1000 | bench `+test=workload`, sign-off bench, L13 |
+| rate switch on the RTL, shortest `clk_core` phase | at least 500 ps | 500 ps | `rate-switch`, RTL |
+| rate switch on the routed netlist, shortest phase | at least 500 ps | 466 ps low, steady rate A (open) | `rate-switch-layout`, L13 |
+| hand-off timing models against flat timing | within 10 ps | 11.7 ps (open) | `views-check`, L13 |
+| line and branch coverage | 90% | 98.8% and 99.1% | sign-off coverage, L13 |
+| mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off mutants, L13 |
+| scan shift through all 16 chains | pass | pass | scan shift check, L13 |
 | no unknown control output after reset, rate B | pass | pass | four-state reset check |
+| placed cells | about 40,500 (plan 48,000, corrected) | 40,498 | sign-off placement, L13 |
+| outline | at most 28,313 um2 | 28,313 um2 | sign-off goals, L13 |
 
-The skid depth is 4, the value of the accepted range (2 to 4) that comes
-nearest the planned 48,000 placed cells: depth 3 gave 28,889 cells at
-synthesis and depth 4 gives 32,485.
+The plan's 48,000 placed cells was an estimate. Synthesis gives 32,485
+cells with the units kept apart, within 2% of the plan's 33,100, and 31,507
+in the flat netlist. The flow adds 4,507 hold buffers, 3,651 cells of
+timing repair, 473 clock buffers and 615 tie cells, and scan adds none,
+so the corrected planned size is about 40,500 placed cells
+(*Bistre-SC specification*, section Size). Nothing is padded and no
+function is cut. The skid depth is 4, the largest of the accepted range.
 
 Flat timing across a hierarchy does not apply, because the block is one
 flat level.
+
+![routed layout L13](doc/images/layout.png)
+
+The picture shows L13 from its routed DEF (`make routed-image`): ingress
+blue, crossbar orange, record banks green, dirty buffer purple, egress red,
+registers yellow, clocks and resets teal, SRAMs dark grey, wires light grey.
 
 ## Building and testing
 
