@@ -86,16 +86,20 @@ design, bench, coverage, mutants), the unit benches, the four-state reset
 check, the flow through global placement with its gate checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 run on the placed layout, the floorplan check, and the project's own checks
-with a bad input for each. It takes about 20 minutes on 8 cores.
+with a bad input for each, and the random-start, mutant and latency runs of
+the testbench. It took 11.5 minutes on 8 cores from a clean checkout.
 
-Other targets: `make final` builds the routed layout and GDS (5 to 16
-minutes on 8 cores, by load), `make views` the hand-off views (GDS, LEF, Liberty per
-mode and corner, netlist, SPEF, SDC), `make signoff` rebuilds from a clean
-checkout and runs the whole sign-off and the own checks (about an hour for
-the sign-off run; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`),
-`make grid-estimate` the flow's static drop estimate, and `make model` the
-protocol models, which need the `rumur` package. A stage is redone when the
-content of one of its inputs changes, not its date.
+Other targets: `make final` builds the routed layout and GDS (3 to 10
+minutes on 8 cores), `make views` the hand-off views (GDS, LEF, Liberty for
+each mode at SS, TT and FF, netlists with and without physical cells, SPEF,
+SDC) and `make views-check` holds them to the layout. `make signoff`
+rebuilds from a clean checkout and runs the whole sign-off and the own
+checks, the rate switch with the layout's delays among them (46 minutes for
+L13; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`). `make
+grid-estimate` gives the flow's static drop estimate, `make routed-image`
+the layout picture, and `make model` the protocol models, which need the
+`rumur` package. A stage is redone when the content of one of its inputs
+changes, not its date.
 
 ## Documents
 
