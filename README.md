@@ -10,10 +10,12 @@ clock and a scan shift mode, all on one L-shaped layout.
 
 ## Status
 
-Release 1.0 is tag `v1.0`. Layout L13 was rebuilt from a clean checkout of
-commit `1be0c4f` by `make signoff SIGNOFF_FLAGS=--record`, and the
-sign-off command passed every check in all three modes (rate_a, rate_b,
-scan_shift): **SIGNOFF PASS**. The design is nevertheless **not signed
+Release 1.0 is tag `v1.0`, commit `3d119c5`, with layout L13. L13 was
+rebuilt from a clean checkout of commit `1be0c4f` by `make signoff
+SIGNOFF_FLAGS=--record`, and the sign-off command passed every check in all
+three modes (rate_a, rate_b, scan_shift): **SIGNOFF PASS**. A clean `make
+signoff` of `3d119c5` rebuilt the same layout with the same figures, and
+`signoff run --release` on it also gave SIGNOFF PASS (`runs/release_1.0.rst`). The design is nevertheless **not signed
 off**, because two of the project's own checks miss their targets. Both
 stand in `signoff/pending` under keys of the project's own:
 
