@@ -804,7 +804,9 @@ The worst rising path passes the CON to SN arc of a full adder
 (``FAx1``), an arc that starts at an output pin. Flat timing takes that
 arc, and the timing model writer leaves it out. The views of L12 had passed
 with the same arc 9.4 ps optimistic. The miss stands in ``signoff/pending``
-under the key ``views_check``.
+under the key ``views_check``. A trial layout without full adder cells
+passed the check with every arc within 5.7 ps (*L14* in *Bistre-SC runs*),
+but it was not taken into this release.
 
 .. list-table:: Views of run L13
    :header-rows: 1

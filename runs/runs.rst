@@ -149,6 +149,16 @@ where they ran.
      - 0
      - 11,695
      - *L13: half-pitch M5 straps and denser M7 and SRAM grids*
+   * - L14
+     - GDS and views, trial after release 1.0, not adopted; whole sign-off run
+       passes but the record check
+     - +23.7; sign-off +35.8 (ss)
+     - 0
+     - sign-off +12.2 (ff)
+     - 32
+     - 0
+     -
+     - *L14: no full adder cells, a trial for the views check*
 
 The sign-off figures of L5 are from a run that was stopped after 47 minutes,
 with its netlist unreadable to the sign-off command (see *L5 and L6*).

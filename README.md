@@ -22,7 +22,7 @@ stand in `signoff/pending` under keys of the project's own:
 | item | figure | cause |
 |---|---|---|
 | `rate_switch_layout` | `clk_core` low phase 466 ps at SS, 483 ps at FF, in steady rate A, against 500 ps | the rate mux's OR3x4 falls 31 ps slower than it rises, and `clk_a` has exactly 500 ps phases; no switch shortens any phase, and high phases are 533 ps and 515 ps |
-| `views_check` | `die2_valid` rising setup arc of the SS timing models 11.7 ps below flat timing, against a tolerance of 10 ps | the worst path passes a full adder's CON to SN arc, an arc from an output pin that flat timing takes and the timing model writer leaves out |
+| `views_check` | `die2_valid` rising setup arc of the SS timing models 11.7 ps below flat timing, against a tolerance of 10 ps | the worst path passes a full adder's CON to SN arc, an arc from an output pin that flat timing takes and the timing model writer leaves out; a trial layout without full adders (run L14, after the release) passes the check but loses 58 ps of setup slack |
 
 The RTL is frozen. The frozen outline is a bounding box of 168.048 x
 168.480 um (28,313 um2) with the north-east notch of 84.024 x 84.240 um
