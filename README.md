@@ -15,8 +15,9 @@ rebuilt from a clean checkout of commit `1be0c4f` by `make signoff
 SIGNOFF_FLAGS=--record`, and the sign-off command passed every check in all
 three modes (rate_a, rate_b, scan_shift): **SIGNOFF PASS**. A clean `make
 signoff` of `3d119c5` rebuilt the same layout with the same figures, and
-`signoff run --release` on it also gave SIGNOFF PASS (`runs/release_1.0.rst`). The design is nevertheless **not signed
-off**, because two of the project's own checks miss their targets. Both
+`signoff run --release` on it also gave SIGNOFF PASS
+(`runs/release_1.0.rst`). The design is nevertheless **not signed off**,
+because two of the project's own checks miss their targets. Both
 stand in `signoff/pending` under keys of the project's own:
 
 | item | figure | cause |
@@ -42,7 +43,7 @@ models, so they are estimates.
 | skew in every domain and mode | at most 80 ps | 35.7 ps (scan shift), 31.1 ps (rates) | clock check, L13 |
 | insertion delay through the mux | at most 350 ps (plan 320) | 337.4 ps (scan shift), 333.8 ps (rate A) | clock check, L13 |
 | SLVT share of cells | at most 25% | 5.8% | SLVT check, L13 |
-| last partial to the egress FIFO, no contention | at most 9 core cycles | 6 cycles (7 from a line's last beat) | bench `latency-figure`, RTL |
+| last partial to the egress FIFO, no contention | at most 9 core cycles | 6 cycles (7 from a line's last beat) | `make latency-figure`, testbench on the RTL |
 | partials per 1000 cycles (workload) | at least 4000 | 4000 | bench `+test=workload`, sign-off bench, L13 |
 | summaries per 1000 cycles (workload) | at least 1000 | 1000 | bench `+test=workload`, sign-off bench, L13 |
 | rate switch on the RTL, shortest `clk_core` phase | at least 500 ps | 500 ps | `rate-switch`, RTL |
@@ -51,7 +52,7 @@ models, so they are estimates.
 | line and branch coverage | 90% | 98.8% and 99.1% | sign-off coverage, L13 |
 | mutants caught (all, control) | 26 of 30, 14 of 20 | 30 of 30, 20 of 20 | sign-off mutants, L13 |
 | scan shift through all 16 chains | pass | pass | scan shift check, L13 |
-| no unknown control output after reset, rate B | pass | pass | four-state reset check |
+| no unknown control output after reset, rate B | pass | pass | four-state reset check, `make check` of `3d119c5` |
 | placed cells | about 40,500 (plan 48,000, corrected) | 40,498 | sign-off placement, L13 |
 | outline | at most 28,313 um2 | 28,313 um2 | sign-off goals, L13 |
 
