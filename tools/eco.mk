@@ -38,7 +38,22 @@ $(ECO1_EQUIVALENCE)/job.yaml: $(ECO1_EQUIVALENCE)/reference.v $(ECO1_EQUIVALENCE
 	  echo "report_json: 'report.json'"; \
 	  echo "log_file: 'eqcheck.log'" ) > $@
 
-.PHONY: eco1-equivalence
+.PHONY: eco1-equivalence eco1-equivalence-bad
 
 eco1-equivalence: $(ECO1_EQUIVALENCE)/job.yaml
 	cd $(realpath $(ECO1_EQUIVALENCE)) && $(EQUIVALENCE) --config job.yaml
+
+# The first adder's sum gate, turned from XNOR into XOR, must fail the proof.
+eco1-equivalence-bad: $(ECO1_EQUIVALENCE)/job.yaml
+	@rm -rf $(ECO1_EQUIVALENCE)/bad && mkdir -p $(ECO1_EQUIVALENCE)/bad/inputs
+	cp $(ECO1_EQUIVALENCE)/inputs/reference.v $(ECO1_EQUIVALENCE)/inputs/reference.v.boxes $(ECO1_EQUIVALENCE)/bad/inputs/
+	cp -r $(ECO1_EQUIVALENCE)/inputs/stages $(ECO1_EQUIVALENCE)/bad/inputs/stages
+	sed '0,/^ XNOR2x1_ASAP7_75t_\([A-Z]*\) \(_[0-9]*__sum\) /s//  XOR2x1_ASAP7_75t_\1 \2 /' $(ECO1_EQUIVALENCE)/inputs/netlist.v \
+	  > $(ECO1_EQUIVALENCE)/bad/inputs/netlist.v
+	@test $$(cmp -l $(ECO1_EQUIVALENCE)/inputs/netlist.v $(ECO1_EQUIVALENCE)/bad/inputs/netlist.v | wc -l) -gt 0 \
+	  || { echo "eco1-equivalence-bad: no sum gate was changed"; exit 1; }
+	sed 's/budget_wall_s: .*/budget_wall_s: 900/' $(ECO1_EQUIVALENCE)/job.yaml > $(ECO1_EQUIVALENCE)/bad/job.yaml
+	@cd $(realpath $(ECO1_EQUIVALENCE))/bad && $(EQUIVALENCE) --config job.yaml > verdict.txt 2>&1; status=$$?; \
+	  grep "Verdict" verdict.txt | tail -1; \
+	  test $$status -eq 1 || { echo "eco1-equivalence-bad: exit $$status, not a proven difference"; exit 1; }
+	@echo "eco1-equivalence-bad: the changed sum gate fails the proof"
