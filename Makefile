@@ -157,28 +157,66 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
 
+# release 1.1: ECO on the routed database of L13
+# The full adders and the rate mux's output OR are replaced on L13's final
+# database, which the frozen RTL and scripts above still rebuild. The ECO's
+# RTL change is a patch that is applied to a copy of the wrapper.
+ECO1 := $(BUILD)/eco1
+ECO1_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco1
+ECO1_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter %/clock_rate_mux.sv,$(file)),$(ECO1)/rtl/clock_rate_mux.sv,$(file)))
+
+.PHONY: eco1 eco1-rtl
+
+eco1-rtl: $(ECO1)/rtl/clock_rate_mux.sv
+
+$(ECO1)/rtl/clock_rate_mux.sv: $(call content,rtl/clock_rate_mux.sv eco/clock_rate_mux.patch)
+	@mkdir -p $(@D)
+	patch -s -o - rtl/clock_rate_mux.sv eco/clock_rate_mux.patch > $@
+
+$(ECO1_RESULTS)/6_1_fill.odb: $(BUILD)/final.def $(call content,flow/eco1.tcl)
+	@rm -rf $(ECO1_RESULTS) && mkdir -p $(ECO1_RESULTS) $(ECO1)
+	$(ECO_VARS) DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef CHANGES=$(ECO1)/changes.txt OUT_DB=$@ \
+	  $(PNR_RUN) flow/eco1.tcl > $(ECO1)/eco.log 2>&1 || { tail -20 $(ECO1)/eco.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
+	grep "^eco: .* \(added\|replaced\|routed again\)" $(ECO1)/eco.log
+
+eco1: $(ECO1)/final.def $(ECO1)/final.gds $(ECO1)/final.v $(ECO1)/rtl/clock_rate_mux.sv
+
+$(ECO1)/final.def: $(ECO1_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco1 do-6_report
+	cp $(ECO1_RESULTS)/6_final.def $@
+	cp $(ECO1_RESULTS)/6_final.v $(ECO1)/final.v
+
+$(ECO1)/final.v: $(ECO1)/final.def
+
+$(ECO1)/final.gds: $(ECO1)/final.def
+	$(ORFS) FLOW_VARIANT=eco1 do-gds
+	cp $(ECO1_RESULTS)/6_final.gds $@
+
+include tools/eco.mk
+
 MODES := rate_a rate_b scan_shift
 
-# clock tree as built, rate A at ss and tt, with the routed parasitics
+# clock tree as built on the release 1.1 database, rate A at ss and tt, with the routed parasitics
 TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
 FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 
 clock-tree-report: $(BUILD)/reports/clock_tree_ss.txt $(BUILD)/reports/clock_tree_tt.txt
 
-$(BUILD)/reports/clock_tree_%.txt: $(BUILD)/final.def $(call content,flow/report_clock_tree.tcl)
+$(BUILD)/reports/clock_tree_%.txt: $(ECO1)/final.def $(call content,flow/report_clock_tree.tcl)
 	@mkdir -p $(BUILD)/reports
-	LIBS="$(if $(filter tt,$*),$(TT_LIBS),$(SS_LIBS)) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
+	LIBS="$(if $(filter tt,$*),$(TT_LIBS),$(SS_LIBS)) $(MACRO_LIBS)" DB=$(ECO1_RESULTS)/6_final.odb SPEF=$(ECO1_RESULTS)/6_final.spef \
 	  SDC=constraints/rate_a.sdc MODE=rate_a CORNER=$* REPORT=$@ $(PNR_RUN) flow/report_clock_tree.tcl \
 	  > $(BUILD)/reports/clock_tree_$*.log 2>&1 || { tail -20 $(BUILD)/reports/clock_tree_$*.log; exit 1; }
 	cat $@
 
-# hand-off views
+# hand-off views, from the release 1.1 database
 # Timing models are written one corner a session, from constraints without
 # set_driving_cell, because the driver's delay would be counted into every arc.
 # The kit has one set of extraction rules, so the three SPEF files are equal.
 VIEWS := $(BUILD)/views
 VIEW_SDC := $(VIEWS)/constraints
-VIEW_DB = $(ECO_RESULTS)/6_final.odb
+VIEW_DB = $(ECO1_RESULTS)/6_final.odb
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_tt = $(TT_LIBS) $(MACRO_LIBS)
@@ -191,18 +229,18 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(ECO1)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(BUILD)/final.def $(call content,flow/write_views.tcl)
+$(VIEWS)/$(DESIGN).v: $(ECO1)/final.def $(call content,flow/write_views.tcl)
 	@mkdir -p $(VIEWS)
 	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) NETLIST=$@ PHYSICAL_NETLIST=$(VIEWS)/$(DESIGN)_physical.v \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/netlist.log 2>&1 || { tail -20 $(VIEWS)/netlist.log; exit 1; }
 
 $(VIEWS)/$(DESIGN)_physical.v: $(VIEWS)/$(DESIGN).v
 
-$(VIEWS)/$(DESIGN)_ss.spef: $(BUILD)/final.def $(call content,flow/write_views.tcl)
+$(VIEWS)/$(DESIGN)_ss.spef: $(ECO1)/final.def $(call content,flow/write_views.tcl)
 	@mkdir -p $(VIEWS)
 	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_SPEF=$@ \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/spef.log 2>&1 || { tail -20 $(VIEWS)/spef.log; exit 1; }
@@ -210,7 +248,7 @@ $(VIEWS)/$(DESIGN)_ss.spef: $(BUILD)/final.def $(call content,flow/write_views.t
 $(VIEWS)/$(DESIGN)_tt.spef $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ss.spef
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def $(call content,flow/abstract_lef.tcl)
+$(VIEWS)/$(DESIGN).lef: $(ECO1)/final.def $(call content,flow/abstract_lef.tcl)
 	@mkdir -p $(VIEWS)
 	DB=$(VIEW_DB) FLOORPLAN_SETTINGS=$(BUILD)/floorplan/floorplan.tcl LEF=$@ \
 	  $(PNR_RUN) flow/abstract_lef.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
@@ -238,12 +276,12 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEFS) $(VIEW_SDC)/environment.sdc $(call conte
 # the views against the layout, and the same check on a damaged copy
 # The flat sessions run three at a time, on one thread each.
 VIEW_TOLERANCE := 10
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --outline $(OUTLINE) \
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(ECO1)/final.def --tech-lef $(TECH_LEF) --outline $(OUTLINE) \
   --tolerance $(VIEW_TOLERANCE) --tool "$(PNR) -no_init -exit -threads 1" --jobs 3 \
-  --corner-libs ss "$(VIEW_LIBS_ss)" --corner-libs ff "$(VIEW_LIBS_ff)"
+  --corner-libs ss "$(VIEW_LIBS_ss)" --corner-libs tt "$(VIEW_LIBS_tt)" --corner-libs ff "$(VIEW_LIBS_ff)"
 
 views-check: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/check_views.tcl)
-	$(VIEW_CHECK) --views $(VIEWS) --modes $(MODES) --corners ss ff --work $(VIEWS)/check
+	$(VIEW_CHECK) --views $(VIEWS) --modes $(MODES) --corners ss tt ff --work $(VIEWS)/check
 
 # die0_valid moves from M4 to M6, and the early clock-to-output of die0_ready
 # rises by 60 ps
@@ -276,28 +314,55 @@ SIGNOFF_FLAGS ?=
 
 power-sources: $(BUILD)/final.def
 	$(PYTHON) scripts/power_sources.py $< --config $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/power_sources.py $< --config $(SIGNOFF_ECO1_CONFIG)
 
-signoff: $(BUILD)/final.def $(BUILD)/final.gds
+# Both configurations run, release 1.0's layout L13 and the release 1.1 ECO on
+# it, and the project's own checks run on the ECO's database.
+SIGNOFF_ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
+SIGNOFF_ECO1_FULL := build/signoff_eco1
+ECO1_CHECK_VARS = SLVT_INPUT=$(ECO1)/final.def CTS_DEF=$(ECO1)/final.def SCAN_DEF=$(ECO1)/final.def \
+  CTS_SPEF_SS=$(ECO1_RESULTS)/6_final.spef CTS_SPEF_FF=$(ECO1_RESULTS)/6_final.spef \
+  RATE_GATE_NETLIST=$(abspath $(ECO1))/final.v RATE_GATE_RESULTS=$(ECO1_RESULTS)
+
+signoff: $(BUILD)/final.def $(BUILD)/final.gds $(ECO1)/final.def $(ECO1)/final.gds $(ECO1)/rtl/clock_rate_mux.sv
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory checks SLVT_INPUT=$(BUILD)/final.def CTS_DEF=$(BUILD)/final.def \
-	  CTS_SPEF_SS=$(abspath $(ECO_RESULTS)/6_final.spef) CTS_SPEF_FF=$(abspath $(ECO_RESULTS)/6_final.spef) \
-	  SCAN_DEF=$(BUILD)/final.def || status=1; \
+	signoff run $(SIGNOFF_ECO1_CONFIG) --out $(SIGNOFF_ECO1_FULL) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory checks rate-switch-layout-bad eco1-equivalence eco1-equivalence-bad \
+	  views-check views-check-bad \
+	  $(ECO1_CHECK_VARS) || status=1; \
 	exit $$status
+
+# worst slack through a full adder of L13, with the adders' carry to sum arcs
+# and without them, each mode at ss and ff
+ADDER_ARC := build/adder_arc
+
+.PHONY: adder-arc-timing
+
+adder-arc-timing: $(BUILD)/final.def $(call content,scripts/adder_arc_timing.tcl)
+	@mkdir -p $(ADDER_ARC)
+	@for mode in $(MODES); do for corner in ss ff; do \
+	  if [ $$corner = ss ]; then libs="$(SS_LIBS) $(MACRO_LIBS)"; else libs="$(FF_LIBS) $(MACRO_LIBS)"; fi; \
+	  LIBS="$$libs" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
+	    MODE=$$mode CORNER=$$corner REPORT=$(ADDER_ARC)/$${mode}_$$corner.txt $(PNR_RUN) scripts/adder_arc_timing.tcl \
+	    > $(ADDER_ARC)/$${mode}_$$corner.log 2>&1 || { tail -20 $(ADDER_ARC)/$${mode}_$$corner.log; exit 1; }; \
+	  grep -qx done $(ADDER_ARC)/$${mode}_$$corner.txt || { echo "adder-arc-timing: $$mode $$corner report incomplete"; exit 1; }; \
+	done; done
+	cat $(ADDER_ARC)/*_ss.txt $(ADDER_ARC)/*_ff.txt
 
 # the flow's static drop estimate, with the SRAMs at the specification's power
 # alone; sign-off adds that power to the abstract SRAM views' own
 GRID_WORK ?= $(BUILD)/reports/grid_estimate
-grid-estimate: $(BUILD)/final.def $(call content,flow/grid_estimate.tcl)
+grid-estimate: $(ECO1)/final.def $(call content,flow/grid_estimate.tcl)
 	@mkdir -p $(GRID_WORK)
-	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=$(SIGNOFF_CONFIG) \
+	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO1_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=$(SIGNOFF_CONFIG) \
 	  REPORT=$(GRID_WORK).txt WORK=$(GRID_WORK) $(PNR_RUN) flow/grid_estimate.tcl \
 	  > $(GRID_WORK).log 2>&1 || { tail -20 $(GRID_WORK).log; exit 1; }
 	cat $(GRID_WORK).txt
 
 # small picture of the routed block: units coloured, SRAMs dark, wires light
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
-routed-image: $(BUILD)/final.def $(call content,scripts/layout_picture.py)
+routed-image: $(ECO1)/final.def $(call content,scripts/layout_picture.py)
 	@mkdir -p doc/images
 	$(LAYOUT_PYTHON) scripts/layout_picture.py $< doc/images/layout.png --floorplan $(BUILD)/floorplan/floorplan.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
@@ -368,6 +433,8 @@ CI_DEF := $(BUILD)/placed_gp.def
 check-function:
 	$(MAKE) --no-print-directory model-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 4
+	$(MAKE) --no-print-directory eco1-rtl
+	signoff run $(SIGNOFF_ECO1_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/eco1 -j 4
 	$(MAKE) --no-print-directory unit-benches reset-xcheck reset-xcheck-bad
 	$(MAKE) --no-print-directory random-start random-start-bad bench-mutants latency-figure latency-figure-bad
 
