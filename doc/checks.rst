@@ -10,7 +10,13 @@ fails when it cannot run: a missing file, tool or report section, a line it
 cannot parse, a crash or a time-out is never taken as a pass. Each check has a
 second target that feeds it a bad input and passes only if the check fails.
 
-The make targets are defined in ``tools/checks.mk``. Build output goes to
+Release 1.1 is an ECO on the routed database of layout L13 (*ECO1* in
+*Bistre-SC runs*). Its netlist has an equivalence check of its own, and one
+more target times the full adders that the ECO replaced (section ECO
+checks).
+
+The make targets are defined in ``tools/checks.mk``, and the ECO's
+equivalence check in ``tools/eco.mk``. Build output goes to
 ``build/checks``. Every check runs on at most two threads.
 
 .. list-table::
@@ -40,10 +46,17 @@ The make targets are defined in ``tools/checks.mk``. Build output goes to
      - the same on the routed netlist with SDF delays at SS and FF
      - 500 ps phase, no lost or duplicated summary
      - ``rate-switch-layout-bad``
+   * - ``eco1-equivalence``
+     - the ECO's routed netlist against the RTL with the patched rate mux
+       wrapper
+     - equivalent
+     - ``eco1-equivalence-bad``
 
-``make checks`` runs the five checks and ``make checks-bad`` the six
-bad-input targets. ``make signoff`` runs ``make checks`` on the routed
-layout after the sign-off run.
+``make checks`` runs the first five checks and ``make checks-bad`` the six
+bad-input targets. ``make signoff`` runs both sign-off configurations,
+release 1.0's layout L13 and the release 1.1 ECO on it, and then
+``make checks``, ``rate-switch-layout-bad``, ``eco1-equivalence`` and
+``eco1-equivalence-bad`` on the ECO's database (``build/flow/eco1``).
 
 SLVT share
 ----------
@@ -340,17 +353,96 @@ prints the worst figure of each kind and fails on one over nine.
 only if the run fails on the figure. The probe cannot be used in the sign-off
 runs, whose netlists have no ``egress_fifo`` module.
 
+ECO checks
+----------
+
+``eco1-equivalence`` proves the netlist of the ECO's final database,
+written without physical cells, equal to the RTL with
+``eco/clock_rate_mux.patch`` applied to a copy of the rate mux wrapper
+(``make eco1-rtl``). It is set up as the equivalence check of the placed
+netlist in CI, with ``scan_en`` held at 0 and the scan outputs removed on
+both sides.
+``eco1-equivalence-bad`` turns the first adder's XNOR2 sum gate into an
+XOR2 in a copy of the netlist and passes only if the proof finds a
+difference.
+
+``adder-arc-timing`` (``scripts/adder_arc_timing.tcl``) times L13's final
+database with its extraction in the router's timer, one session for each
+mode and corner, setup and hold at SS and hold at FF. It reports the worst
+path of the design, the worst path through a full adder and the worst path
+that takes an adder's CON to SN arc, first with the library's arcs and then
+with the CON to SN arcs disabled. It reads L13 because the ECO's database
+holds no full adder. It is a measurement with no limit and no bad input,
+and it fails only when a session fails or does not complete its report. Its figures
+are given in *Bistre-SC integration notes*, section Full adders in release
+1.0.
+
 Results
 -------
 
-The checks of the routed layout come from the run of ``make checks`` that
-``make signoff`` made on layout L13 from a clean checkout of commit
-``1be0c4f`` (*L13* in *Bistre-SC runs*). The bad-input targets and the
-simulation checks come from ``make check`` on the same sources, which runs
-the flow to global placement, and ``rate-switch-layout-bad`` from L13 built
-in the working copy, whose final DEF equals the clean checkout's.
+``make signoff`` runs the checks of the routed layout on the ECO's
+database. The figures of release 1.1 come from the clean ``make signoff``
+of commit ``f1fec4d`` (*ECO1* in *Bistre-SC runs*), whose ECO database
+equals that of the working copy. ``adder-arc-timing`` ran in the working
+copy on L13's database.
 
-.. list-table::
+.. list-table:: Checks of release 1.1, ECO database
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-slvt``
+     - 2,411 SLVT of 40,599 standard cells (5.9%), 2,567 LVT, 35,621 RVT,
+       pass
+   * - ``check-clocks``
+     - skew at most 31.2 ps (``clk_core`` in rates A and B, ``clk_scan``
+       over both trees) and 25.5 ps (``clk_xs``), latest arrival 332.2 ps
+       (rate A), 345.0 ps (rate B) and 344.3 ps (scan shift) at SS and
+       203.1 ps (rate B) at FF, pass
+   * - ``scan-shift``
+     - 16 chains (14 of 672 flops, one of 662, one of 279 on ``clk_xs``,
+       which inverts), 10,349 flops traced and shifted, 0 mismatches, pass
+   * - ``rate-switch``
+     - on the frozen RTL as in release 1.0: 7,742, 12,760 and 2,287
+       summaries in the three runs, none lost, shortest ``clk_core`` phase
+       500 ps, pass in both simulators
+   * - ``views-check``
+     - every arc of the nine mode and corner views within 5.02 ps of flat
+       timing, abstract as laid out, pass (*Bistre-SC integration notes*,
+       section Hand-off views)
+   * - ``views-check-bad``
+     - rejects the damaged views (``die0_valid`` on M6, ``die0_ready``
+       early rise off by +59.93 ps), as expected
+   * - ``rate-switch-layout``
+     - fails at every step of both corners on the low phase in steady rate
+       A, 497 ps at SS and 499 ps at FF at the mux output (491 ps and
+       495 ps at the leaf). No switch pulse, 571 to 580 summaries a run,
+       none lost (section Rate switch on the routed layout)
+   * - ``rate-switch-layout-bad``
+     - fails as expected at both corners, with low phases down to 53 ps at
+       SS (97 ps at the leaf) and 35 ps at FF (31 ps at the leaf), and
+       switch pulses at 8 of the 20 steps at SS and 10 of 20 at FF
+   * - ``eco1-equivalence``
+     - equivalent, exit 0
+   * - ``eco1-equivalence-bad``
+     - not equivalent, exit 1, as expected
+   * - ``adder-arc-timing``
+     - on L13's database, every setup figure unchanged with the CON to SN
+       arcs disabled, and hold through an adder changed by 0.47 ps at most
+
+The rate switch on the routed layout is a listed miss in ``signoff/pending``
+(key ``rate_switch_layout``). For the
+other bad-input targets and the simulation checks, the figures are those of
+release 1.0 below.
+
+Release 1.0's checks of the routed layout come from the run of ``make
+checks`` that ``make signoff`` made on layout L13 from a clean checkout of
+commit ``1be0c4f`` (*L13* in *Bistre-SC runs*). The bad-input targets and
+the simulation checks come from ``make check`` on the same sources, which
+runs the flow to global placement, and ``rate-switch-layout-bad`` from L13
+built in the working copy, whose final DEF equals the clean checkout's.
+
+.. list-table:: Checks of release 1.0, layout L13
    :header-rows: 1
 
    * - check
@@ -415,7 +507,6 @@ in the working copy, whose final DEF equals the clean checkout's.
    * - ``latency-figure-bad``
      - with a bound of 5 the first dataless snoop fails at 6 cycles, as
        expected
-
    * - ``rate-switch-layout``
      - fails at every step of both corners on the low phase in steady rate
        A (466 ps at SS, 483 ps at FF); no switch pulse, high phases 533 ps
@@ -425,14 +516,13 @@ in the working copy, whose final DEF equals the clean checkout's.
      - fails as expected at both corners, with low phases down to 40 ps
        at SS and 29 ps at FF at the switch back to rate A
 
-The rate switch on the routed layout is a listed miss in ``signoff/pending``
-(key ``rate_switch_layout``).
-
 Rate switch on the routed layout
 --------------------------------
 
 ``tests/rate_switch_layout/rate_switch_layout_tb.sv`` runs the whole routed
-netlist (``build/flow/final.v``) with the delays of the layout. The SDF of
+netlist with the delays of the layout. The netlist is L13's
+(``build/flow/final.v``) unless make is given another, and ``make signoff``
+runs the check on the ECO's (``build/flow/eco1/final.v``). The SDF of
 each corner is written from the routed database, its SPEF and that corner's
 Liberty files by ``tests/rate_switch_layout/write_sdf.tcl``, without the OCV
 derate. The SS run takes the file's maximum values and the FF run its minimum
@@ -479,16 +569,101 @@ cell that feeds ``u_rate_mux.a_meta`` to 1, the gate-level form of the RTL
 mutant. It passes only if every run ends with a verdict and each corner has a
 step that fails with a switch pulse under 500 ps.
 
-On layout L13 no run showed a switch pulse, and every summary was
-delivered. The check fails at every step of both corners on the low phase in
-steady rate A, because the rate mux's OR3x4 falls about 31 ps slower than it
-rises at SS and so turns the 500 ps phases of ``clk_a`` into 533 ps high and
-466 ps low phases. Since ``clk_a`` has exactly 500 ps phases, any difference
-between a gate's rise and fall delays leaves one of the two phases under
-500 ps. The same run on L12 is recorded in *Rate switch on layout L12 with
-the layout's delays*, and L13's figures differ from it by 2 ps or less.
+On the ECO's database (release 1.1) no run showed a switch pulse, and
+every summary was delivered, 571 to 580 a run. The check still fails at
+every step of both corners on the low phase in steady rate A. With the
+interlock removed, the ECO's netlist fails as expected, with low phases
+down to 53 ps at SS and 35 ps at FF and switch pulses at 8 and 10 of the 20
+steps.
 
-.. list-table:: Shortest phases over the 20 steps, layout L13
+In release 1.0 the rate mux's OR3x4 fell about 31 ps slower than it rose at
+SS, because its falling output passes a three-high PMOS stack, and so
+turned the 500 ps phases of ``clk_a`` into 533 ps high and 466 ps low
+phases. In the ECO the ``clk_a`` gate passes one two-input OR alone, whose
+falling output passes a two-high stack. The table gives the three
+structures that were built and simulated on the routed layout.
+
+.. list-table:: Shortest phases over the 20 steps at the mux output and the leaf
+   :header-rows: 1
+
+   * - attempt
+     - corner
+     - mux output high / low (ps)
+     - leaf high / low (ps)
+     - switch pulse
+     - rate A insertion at SS (ps)
+   * - 1, OR3x4 (release 1.0)
+     - SS
+     - 533 / 466
+     - 542 / 457
+     - none
+     - 333.8
+   * - 1
+     - FF
+     - 515 / 483
+     - 520 / 478
+     - none
+     -
+   * - 2, OR2x6 SLVT with ``clk_a`` alone, OR2x2 SLVT for ``clk_b`` and
+       ``clk_scan`` (release 1.1)
+     - SS
+     - 501 / 497
+     - 507 / 491
+     - none
+     - 332.2
+   * - 2
+     - FF
+     - 500 / 499
+     - 504 / 495
+     - none
+     -
+   * - 3, an AND2x2 SLVT with both inputs on the ``clk_a`` gate ahead of
+       the OR2x6 (trial)
+     - SS
+     - 501 / 498
+     - 507 / 492
+     - none
+     - 350.2, over the limit
+   * - 3
+     - FF
+     - 498 / 501
+     - 501 / 497
+     - none
+     -
+
+Attempt 3 puts an NMOS stack on the rising edge of ``clk_a`` to cancel the
+OR's PMOS stack on the falling edge. It was built by the same ECO with one
+more cell and finished by the flow's final report. It over-corrects at FF,
+because the two stacks do not scale alike between SS and FF, and its rate A
+insertion at SS is over the limit of 350 ps, so it was not adopted. The
+router's timer gives the mux output's fall arrival less its rise arrival as
+501.42 ps at SS and 501.13 ps at FF for attempt 2, and 501.19 ps and
+500.21 ps for attempt 3. The simulation rounds every annotated delay to
+1 ps, and its phases lie up to 2 ps from these. Other structures were timed
+at placement only, in sessions on L13's database without parasitics on the
+new nets. NAND2 forms (an inverter or a NAND2 with joined inputs, then a
+NAND2x2 driving the root wire) turned the error round, to high phases of
+487 to 490 ps at SS, and added 15 to 22 ps of insertion, because a NAND2
+drives the 40 um wire to the root buffer weakly. OR2 forms of every size
+and flavour left the high phase 1 to 2 ps long at FF.
+
+The limit lies in the testbench's clock and the library. ``clk_a`` has
+exactly 500 ps phases, so both phases at the mux output are at least
+500 ps only if every delay from the ``clk_a`` port to the mux output has
+equal rise and fall values after the simulator's rounding to 1 ps, at both
+corners. No pair of library cells matched that at both corners. The tree
+below the mux lengthens the high phase by a further 5 to 7 ps at SS and
+4 ps at FF by the leaf, because its BUFx16f, BUFx12 and BUFx8 cells fall
+slower than they rise, and no change at the mux can undo that for both
+points at once. The check is left as it is, and the row stays in
+``signoff/pending`` with the figures of attempt 2.
+
+On layout L13 the same run showed no switch pulse, and every summary was
+delivered. The same run on L12 is recorded in *Rate switch on layout L12
+with the layout's delays*, and L13's figures differ from it by 2 ps or
+less.
+
+.. list-table:: Shortest phases over the 20 steps, release 1.0 (layout L13)
    :header-rows: 1
 
    * - netlist and corner

@@ -1,29 +1,41 @@
 Bistre-SC clock tree
 ====================
 
-Bistre-SC has two clock trees. The core tree hangs below the OR cell of the
-rate mux (``u_rate_mux.u_or/Y``, the source of ``clk_core``), so ``clk_a``,
-``clk_b`` and ``clk_scan`` share every buffer of it, and skew is the same in
-both rates. The ``clk_xs`` tree hangs below the rate mux's second OR cell
-(``u_rate_mux.u_or_xs/Y``). Both are built by the flow's clock tree step
-with LVT buffers only, and every SRAM clock pin hangs on the register tree.
-All figures below are from run L13 (*Bistre-SC runs*), the final routed
-layout, with the flow's own extraction of it. They are for rate A at the ss
-corner unless a table or sentence says otherwise, and figures of run L12 are
-named as such. Paths to and from the SRAMs rest on the abstract SRAM timing
-views, so every arrival at an SRAM clock pin is an estimate.
+Bistre-SC has two clock trees. The core tree hangs below the output OR cell
+of the rate mux (``u_rate_mux.u_or/Y``, the source of ``clk_core``), so
+``clk_a``, ``clk_b`` and ``clk_scan`` share every buffer of it, and skew is
+the same in both rates. The ``clk_xs`` tree hangs below the rate mux's
+``clk_xs`` OR cell (``u_rate_mux.u_or_xs/Y``). Both are built by the flow's
+clock tree step with LVT buffers only, and every SRAM clock pin hangs on the
+register tree.
+
+Release 1.1 is an ECO on the routed database of run L13 (*ECO1* in
+*Bistre-SC runs*). It replaced the core tree's root OR cell and left every
+buffer of both trees as it was. Its figures are given in section Release 1.1
+ECO. The other figures below are from run L13 (*L13* in *Bistre-SC runs*),
+the routed layout of release 1.0, with the flow's own extraction of it.
+They are for rate A at the ss corner unless a table or sentence says
+otherwise, and figures of run L12 are named as such. Paths to and from the
+SRAMs rest on the abstract SRAM timing views, so every arrival at an SRAM
+clock pin is an estimate.
 
 Structure
 ---------
 
 Each clock port drives one BUFx16f placed by the tree builder. It feeds the
 port's gate in the rate mux (ICGx1, LVT) and a chain of buffers to the rate
-mux's own flops (see Insertion and skew). The rate gates of ``clk_a``,
-``clk_b`` and ``clk_scan`` meet in the OR3x4 cell, and those of ``clk_xs``
-and ``clk_scan`` in the OR2x6 cell. In rate A at ss, ``clk_a`` reaches its
-gate at 58.3 ps, the OR cell's input at 76.1 ps and its output at 110.2 ps.
+mux's own flops (see Insertion and skew). The ``clk_a`` gate drives one
+input of an OR2x6 SLVT cell (``u_rate_mux.u_or``), the root of the core
+tree, and an OR2x2 SLVT cell (``u_rate_mux.u_or_b_scan``) joins the
+``clk_b`` and ``clk_scan`` gates into its other input. The gates of
+``clk_xs`` and ``clk_scan`` meet in an OR2x6 LVT cell. In L13 the three rate
+gates met in one OR3x4 LVT cell, whose falling output passed a three-high
+PMOS stack and shortened the low phase of ``clk_core`` (*Bistre-SC project
+checks*, section Rate switch on the routed layout). In rate A at ss on L13,
+``clk_a`` reaches its gate at 58.3 ps, the OR cell's input at 76.1 ps and
+its output at 110.2 ps.
 
-.. list-table:: Clock trees of run L13
+.. list-table:: Clock trees of release 1.1 (the buffers and sinks of run L13)
    :header-rows: 1
 
    * - tree
@@ -32,7 +44,8 @@ gate at 58.3 ps, the OR cell's input at 76.1 ps and its output at 110.2 ps.
      - buffers
      - levels below the OR cell
    * - core
-     - OR3x4 LVT, then one BUFx16f
+     - OR2x6 SLVT, with the OR2x2 SLVT of ``clk_b`` and ``clk_scan`` on
+       its other input (OR3x4 LVT in L13), then one BUFx16f
      - 10,098 flops, 16 SRAM clock pins
      - 399, 16 SRAM buffers and 32 clock gates
      - 5, with the 32 ingress clock gates at level 3
@@ -53,12 +66,14 @@ The tree builder placed 453 buffers, and the step after it 20 more for the
 SRAM clock pins (see SRAM clock pins), so the clock network holds 473
 buffers.
 
-The rate mux's OR cells are drawn as OR3x1 and OR2x2 in the source. The flow
-swaps them for the largest LVT cell of the same function before the tree and
-keeps them from later sizing, which would otherwise take SLVT cells (run L7).
-The clock gates of the rate mux are kept as drawn. The builder's options are
-a skew bound of 50 ps, a slew aim of 55 ps, no inverters and no copies of
-clock gates (``tools/flow.mk``).
+The rate mux's OR cells are drawn as OR3x1 and OR2x2 in the frozen source.
+The flow swaps them for the largest LVT cell of the same function before the
+tree and keeps them from later sizing, which would otherwise take SLVT cells
+(run L7). The ECO's patch of the wrapper draws the core tree's two OR cells
+as OR2x2 and OR2x6 SLVT, and ``flow/eco1.tcl`` places these cells on the
+database and marks them untouchable. The clock gates of the rate mux are
+kept as drawn. The builder's options are a skew bound of 50 ps, a slew aim
+of 55 ps, no inverters and no copies of clock gates (``tools/flow.mk``).
 
 .. list-table:: Core tree by level, rate A, run L13
    :header-rows: 1
@@ -190,19 +205,19 @@ the clock ports included. It therefore delays ``clk_a``, ``clk_b`` and
 rate mux to the trees' insertion (279 to 318 ps at ss on ``clk_a``,
 ``clk_b`` and ``clk_scan``), and ``clk_scan`` on its way to the ``clk_xs``
 scan gate by what the core tree is deeper (159.9 ps there, 58.2 ps at the
-core scan gate). In scan shift the ``clk_xs`` OR cell switches at 216.5 ps
-and the core OR cell at 109.1 ps, and the clock pins of the ``clk_xs`` tree
-come out at 314.3 to 337.4 ps against 301.6 to 332.8 ps on the core tree.
-The latest scan shift arrival is thus in the ``clk_xs`` tree, at an egress
-FIFO read clock pin. No delay is added below the ``clk_xs`` OR cell, where
-it would part the ``clk_xs`` tree from the rate mux's own ``clk_xs`` flops
-in the rate modes (run L5).
+core scan gate). In scan shift on L13 the ``clk_xs`` OR cell switches at
+216.5 ps and the core OR cell at 109.1 ps, and the clock pins of the
+``clk_xs`` tree come out at 314.3 to 337.4 ps against 301.6 to 332.8 ps on
+the core tree. The latest scan shift arrival is thus in the ``clk_xs``
+tree, at an egress FIFO read clock pin. No delay is added below the
+``clk_xs`` OR cell, where it would part the ``clk_xs`` tree from the rate
+mux's own ``clk_xs`` flops in the rate modes (run L5).
 
 Timing repair after the tree reads the constraints again with the tree
 built, so the port budgets count from the mean clock arrival. Hold repair
-adds 3,897 buffers after the tree, 605 at global route and 5 in the ECO,
-most of them on the die port inputs, whose minimum input delay of 0 ps
-counts from that mean arrival.
+adds 3,897 buffers after the tree, 605 at global route and 5 in the flow's
+hold ECO, most of them on the die port inputs, whose minimum input delay of
+0 ps counts from that mean arrival.
 
 Trunk transitions
 -----------------
@@ -672,24 +687,113 @@ the grid can have changed the tree only through the placement or through
 the builder's own view of the blocked layers. That could not be told from
 L13 alone either.
 
+Release 1.1 ECO
+---------------
+
+The ECO took out the OR3x4 at the root of the core tree and put in the
+OR2x6 SLVT cell with the OR2x2 SLVT cell ahead of it (see Structure). The
+new root keeps the name ``u_rate_mux.u_or`` and its pin ``Y``, so the
+constraints, which create ``clk_core`` on that pin, the tree below it and
+the checks' probes are unchanged. Only the ECO's new cells were legalized,
+with every other cell locked, and the OR2x6 stands 3.4 um from the old
+OR's site, because no nearer site was free. The sign-off command's frozen
+check held L13's clock tree with the two OR cells alone excepted, so every
+buffer of both trees is unchanged.
+
+.. list-table:: Insertion delay from the clock port and skew at every flop and SRAM clock pin, ECO1
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - ss earliest (ps)
+     - ss latest (ps)
+     - ss skew (ps)
+     - ff latest (ps)
+     - ff skew (ps)
+   * - rate_a
+     - ``clk_core`` from ``clk_a``
+     - 256.7
+     - 332.2
+     - 31.1
+     - 194.7
+     - 21.5
+   * - rate_a
+     - ``clk_xs``
+     - 161.9
+     - 214.8
+     - 25.5
+     - 128.4
+     - 19.5
+   * - rate_b
+     - ``clk_core`` from ``clk_b``
+     - 267.4
+     - 345.0
+     - 31.2
+     - 203.1
+     - 21.6
+   * - scan_shift
+     - ``clk_scan``, both trees
+     - 265.8
+     - 344.3
+     - 31.2
+     - 202.6
+     - 23.5
+
+Every row meets the limits of 350 ps and 80 ps. The ``clk_b`` and
+``clk_scan`` paths now pass two OR cells, the OR2x2 and then the OR2x6,
+which adds 13.1 ps in rate B and 6.9 ps in scan shift at the latest clock
+pin, while rate A arrives 1.6 ps earlier than in L13. The margins to
+350 ps are 17.8 ps in rate A, 5.0 ps in rate B and 5.7 ps in scan shift.
+Skew is 31.1 to 31.2 ps in every row of ``clk_core`` and ``clk_scan``,
+against 35.7 ps in scan shift on L13. The ``clk_xs`` row equals L13's, and its OR2x6 output
+still switches at 93.9 ps. The table has no tt columns, because the clock
+check reads ss and ff only. Arrivals at the SRAM clock pins are estimates.
+
+.. list-table:: Root of the core tree, rate A at ss, ``make clock-tree-report``
+   :header-rows: 1
+
+   * - figure
+     - L13
+     - ECO1
+   * - arrival at ``u_rate_mux.u_or/Y`` (ps)
+     - 110.2
+     - 109.6
+   * - input transition of the level 1 BUFx16f (ps)
+     - 48.0
+     - 32.3
+   * - arrival at the level 1 BUFx16f (ps)
+     - 115.5
+     - 115.9
+   * - largest clock pin transition (ps)
+     - 51.0
+     - 51.0
+
+The root's output transition is 27.4 ps on the ECO's database. Levels 2
+to 5 hold the same cells as in L13.
+
 Reproducing the figures
 -----------------------
 
 .. code-block:: sh
 
    make clock-tree-report
-   make check-clocks CTS_DEF=build/flow/final.def \
-     CTS_SPEF_SS=$PWD/build/flow/results/asap7/bistre_sc/eco/6_final.spef \
-     CTS_SPEF_FF=$PWD/build/flow/results/asap7/bistre_sc/eco/6_final.spef
+   make check-clocks CTS_DEF=build/flow/eco1/final.def \
+     CTS_SPEF_SS=$PWD/build/flow/results/asap7/bistre_sc/eco1/6_final.spef \
+     CTS_SPEF_FF=$PWD/build/flow/results/asap7/bistre_sc/eco1/6_final.spef
 
 The first writes ``build/flow/reports/clock_tree_ss.txt`` and
-``clock_tree_tt.txt`` with ``flow/report_clock_tree.tcl``, with rising-edge
-transitions only. The second gives the ss and ff rows of the insertion
-table. The clock check reads one extraction for both corners, because the
-kit has one set of RC rules. The transitions of both edges, the ff
-transitions, the tt insertion and skew, the SRAM branches and the routed
-lengths and layers of the clock nets were read on the same database,
-extraction and mode constraints in timing sessions of their own, one corner
-a session, which no make target repeats. The sign-off command's own clock
-check (clock-pin slew at tt, port skew at every corner) passed in its whole
-run on L13 (*L13* in *Bistre-SC runs*), and is not part of these figures. The power of the tree was not measured.
+``clock_tree_tt.txt`` with ``flow/report_clock_tree.tcl`` on the ECO's
+database, with rising-edge transitions only. The second gives the ss and ff
+rows of the ECO's insertion table. L13's rows come from the same check with
+``build/flow/final.def`` and the extraction in
+``build/flow/results/asap7/bistre_sc/eco/``. The clock check reads one
+extraction for both corners, because the kit has one set of RC rules. The
+transitions of both edges, the ff transitions, the tt insertion and skew,
+the SRAM branches and the routed lengths and layers of the clock nets were
+read on L13's database, extraction and mode constraints in timing sessions
+of their own, one corner a session, which no make target repeats. The
+sign-off command's own clock check (clock-pin slew at tt, port skew at
+every corner) passed in its whole run on L13 (*L13* in *Bistre-SC runs*),
+and is not part of these figures. The same check passed (21 of
+21 items) in the ECO's whole sign-off run in the clean ``make signoff`` of
+commit ``f1fec4d``. The power of the tree was not measured.

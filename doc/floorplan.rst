@@ -564,3 +564,13 @@ Open items
   ``meta``, in ``sync_2ff`` and ``reset_sync``. A synchronizer written
   another way would be put on a chain, and the floorplan check would not
   see it.
+- ``FAx1`` stays allowed in synthesis and repair in the committed flow. A
+  layout rebuilt from synthesis should bar it (``DONT_USE``), as trial L14
+  did, and win back the 58 ps of setup that L14 lost (*L14* in *Bistre-SC
+  runs*). Release 1.1 replaced the 50 adders on L13's database instead
+  (*ECO1* in *Bistre-SC runs*).
+- The cells of the release 1.1 ECO were placed by the legalizer beside the
+  old sites, not by timing. Its ``MAJIxp5`` carry cells are weak ``xp``
+  cells from the flow's barred list, which synthesis and repair may not
+  use. They were taken because a ``MAJx2`` with an inverter after it lost
+  10 ps on the worst path.

@@ -8,9 +8,14 @@ core runs on ``clk_core``, which the block's own glitch-free mux takes from
 controller requests, and its egress read side runs on ``clk_xs``
 (1.125 GHz). The ports and protocol are specified in *Bistre-SC interface*,
 the design behind them in *Bistre-SC specification*, and the layout in
-*Bistre-SC floorplan*. The final layout is run L13, and its sign-off run is
-described in *Bistre-SC runs*. Sign-off times the block at SS (0.63 V,
-100 C) with 5% OCV for setup and hold, and at FF for hold.
+*Bistre-SC floorplan*. Release 1.0 is layout L13 (*L13* in *Bistre-SC
+runs*). Release 1.1 is an ECO on L13's routed database (*ECO1* in
+*Bistre-SC runs*) that replaced the 50 full adders and the rate mux's
+output OR cell. The sign-off command's frozen check held L13's ports, pin
+order, pins, outline, placement, clock tree and wires on M8 and M9, with the
+replaced cells excepted, so the pins, keep-outs, chains and grid given
+below for run L13 also hold for release 1.1. Sign-off times the block at SS
+(0.63 V, 100 C) with 5% OCV for setup and hold, and at FF for hold.
 
 Port budgets
 ------------
@@ -135,18 +140,23 @@ The setup uncertainty is 3% of each period (30, 40, 26.7 and 300 ps) and the
 hold uncertainty 8 ps on every clock.
 
 ``clk_core`` is not a port. The rate mux (``u_rate_mux``) has three LVT
-clock gates, for ``clk_a``, ``clk_b`` and ``clk_scan``, into one OR cell,
-and one clock tree below the OR cell serves every core register and core
-SRAM clock pin in both rates. Each rate gate's enable passes two flops of its
+clock gates, for ``clk_a``, ``clk_b`` and ``clk_scan``. The ``clk_a`` gate
+drives one input of an OR2x6 SLVT cell (``u_rate_mux.u_or``), whose other
+input is an OR2x2 SLVT cell that joins the ``clk_b`` and ``clk_scan`` gates,
+and one clock tree below the OR2x6 serves every core register and core SRAM
+clock pin in both rates. Each rate gate's enable passes two flops of its
 own clock, and a side opens only after it has seen the other side's enable
-low,
-so ``clk_core`` stays low between the last pulse of one clock and the first
-of the other and every pulse is a whole high phase of its source. The
-``clk_xs`` tree has the same structure with a ``clk_xs`` gate and a
+low, so ``clk_core`` stays low between the last pulse of one clock and the
+first of the other and every pulse is a whole high phase of its source. The
+``clk_xs`` tree hangs below one OR cell of a ``clk_xs`` gate and a
 ``clk_scan`` gate. ``clk_core`` has no edges for about two cycles of each
-clock during a rate switch. The rate mux resets to ``clk_a``, and the core
-flops take their reset synchronously, so a core reset without ``clk_a``
-leaves the block in an unknown state.
+clock during a rate switch. In steady rate A the routed release 1.1 gives
+``clk_core`` a low phase of 497 ps at SS and 499 ps at FF at the mux output
+for the 500 ps of ``clk_a``, because rise and fall delays differ on the
+clock path (*Bistre-SC project checks*, section Rate switch on the routed
+layout). The rate mux resets to ``clk_a``, and the core flops take their
+reset synchronously, so a core reset without ``clk_a`` leaves the block in
+an unknown state.
 
 Insertion delay and skew as built are given in *Bistre-SC clock tree*. The
 timing models carry the insertion of each clock, so a top that times the
@@ -623,11 +633,12 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into
-``build/flow/views`` from the final database of the layout flow. Each
-timing view is written in a session that has only its own corner's Liberty
-loaded, because with several corners loaded every view takes the slow
-clock-to-output. The SRAMs have a typical view only, which every corner
-uses, so the timing of paths through them is an estimate.
+``build/flow/views`` from the final database of the release 1.1 ECO
+(``build/flow/eco1``, *ECO1* in *Bistre-SC runs*). Each timing view is
+written in a session that has only its own corner's Liberty loaded, because
+with several corners loaded every view takes the slow clock-to-output. The
+SRAMs have a typical view only, which every corner uses, so the timing of
+paths through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -638,7 +649,7 @@ uses, so the timing of paths through them is an estimate.
      - modes and corners
    * - ``bistre_sc.gds``
      - merged GDS of the routed block
-     - copy of the flow's final GDS
+     - copy of the ECO's final GDS
      -
    * - ``bistre_sc.lef``
      - abstract with the L outline, pins and obstructions
@@ -738,8 +749,10 @@ derate timing checks. The block times its reset ports by a maximum delay of
 800 ps that ignores the clock latency. The models can't express that, and
 give ``rst_core_n`` and ``rst_xs_n`` setup arcs that count the latency.
 
-Every data port is registered at the pin, so no arc of the models passes
-through an SRAM.
+Every data port meets a flop before any SRAM, on the way in and on the way
+out, so no arc of the models passes through an SRAM. Some inputs pass logic
+before their first flop (``die2_valid`` reaches ``ready_q`` through the skid
+count's adder).
 
 Parasitics and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -773,7 +786,7 @@ from the file, since the reader drops it) equal to the L. M1 to M8 must be
 covered over the L except at the pins' channels, with nothing over the
 notch.
 
-For each mode at ss and ff, the routed netlist is timed flat with that
+For each mode at ss, tt and ff, the routed netlist is timed flat with that
 corner's SPEF and Liberty and the constraints of the models. For every data
 port, clock and port transition, the worst path gives the flat arc.
 
@@ -796,74 +809,184 @@ The tolerance is 10 ps, 1% of the ``clk_a`` period and a third of its setup
 uncertainty, because the model tabulates each arc over slew and load and
 merges all paths of a port and clock into one value.
 
-On the views of run L13 the abstract passed, and every arc of the models
-has a flat counterpart and the reverse, but the check fails on one arc. The
-setup arc of ``die2_valid`` (rising) at ss is 11.70 ps optimistic in every
-mode, over the tolerance of 10 ps, while the falling arc agrees exactly.
-The worst rising path passes the CON to SN arc of a full adder
-(``FAx1``), an arc that starts at an output pin. Flat timing takes that
-arc, and the timing model writer leaves it out. The views of L12 had passed
-with the same arc 9.4 ps optimistic. The miss stands in ``signoff/pending``
-under the key ``views_check``. A trial layout without full adder cells
-passed the check with every arc within 5.7 ps (*L14* in *Bistre-SC runs*),
-but it was not taken into this release.
+On the views of the ECO's database the abstract passed, with the outline
+of 168.048 x 168.48 um less the notch (x 84.024 to 168.048, y 84.24 to
+168.48), and every arc lies within the tolerance in all nine modes and
+corners.
 
-.. list-table:: Views of run L13
+.. list-table:: Views of release 1.1 (ECO1)
    :header-rows: 1
 
    * - mode
      - corner
      - arcs
      - worst difference, Liberty less flat (ps)
-     - arcs over 5 ps
    * - rate_a
      - ss
      - 5,343
-     - -11.70 (``die2_valid`` setup, rise), over the tolerance
-     - 1
+     - +1.15 (``scan_out[14]``, ``clk_a`` late rise)
+   * - rate_a
+     - tt
+     - 5,343
+     - +0.70 (``scan_out[14]``, ``clk_a`` late rise)
    * - rate_a
      - ff
      - 5,343
-     - -4.81 (``die2_valid`` setup, rise)
-     - 0
+     - +0.48 (``die6_ready``, ``clk_a`` late fall)
    * - rate_b
      - ss
      - 5,343
-     - -11.70 (``die2_valid`` setup, rise), over the tolerance
-     - 1
+     - +1.14 (``scan_out[14]``, ``clk_b`` late rise)
+   * - rate_b
+     - tt
+     - 5,343
+     - +0.69 (``scan_out[14]``)
    * - rate_b
      - ff
      - 5,343
-     - -4.81 (``die2_valid`` setup, rise)
-     - 0
+     - +0.53 (``scan_out[14]``)
    * - scan_shift
      - ss
      - 5,344
-     - -11.70 (``die2_valid`` setup, rise), over the tolerance
-     - 1
+     - +5.02 (``die5_valid``, ``clk_scan`` hold, rise)
+   * - scan_shift
+     - tt
+     - 5,344
+     - +3.39 (``die5_valid`` hold, rise)
    * - scan_shift
      - ff
      - 5,344
-     - -4.81 (``die2_valid`` setup, rise)
-     - 0
+     - +3.71 (``die5_valid`` hold, rise)
 
-All other arcs lie within 1.2 ps, except the setup arc of ``die6_valid`` in
-scan shift (4.6 ps at ss, 2.4 ps at ff). A top that times ``die2_valid``
-with the ss models must take 11.7 ps off its setup margin at that port. The
-port has +140.8 ps of setup slack in rate A at ss on L13, timed flat with the
-block's own constraints, so the block itself meets timing there. The tt models are written but not checked, and
-the tables are checked only at the slew and load that the block was closed
-with. The flat timing uses the same timer as the models.
+On the views of L13 the check had failed on one arc. The rising setup arc
+of ``die2_valid`` at ss was 11.70 ps optimistic in every mode, because its
+worst path passed a full adder's CON to SN arc, which the timing model
+writer leaves out (see Full adders in release 1.0). The ECO replaced every
+full adder with cells whose arcs start at input pins, and the miss no
+longer stands in ``signoff/pending``. The tables are checked only at the
+slew and load that the block was closed with. The flat timing uses the
+same timer as the models.
 
 ``make views-check-bad`` runs the same check on a copy in which
 ``die0_valid`` is moved from M4 to M6 and the early rising clock-to-output
 of ``die0_ready`` is raised by 60 ps, at rate A and ss, and expects it to
-fail with both reasons. On the views of L13 it failed with::
+fail with both reasons. On the ECO's views it failed as expected, with the
+``die0_ready`` arc off by +59.93 ps. On the views of L13 it had failed
+with::
 
     FAIL pin die0_valid: the LEF has M6 at the west 0.000 166.368 0.084 166.392, the DEF M4 at the west 0.000 166.368 0.084 166.392
     FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 490.73 ps, flat 430.81 ps, off by +59.92 ps
 
-and with the ``die2_valid`` arc that also fails on the undamaged views.
+and with the ``die2_valid`` arc that also failed on the undamaged views.
+
+Full adders in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+L13 holds 50 full adders (``FAx1``), whose CON to SN arcs start at an output
+pin. ``make adder-arc-timing`` times L13's final database with its
+extraction in the router's timer, one session for each mode and corner,
+first with the library's arcs and then with the CON to SN arcs disabled
+(*Bistre-SC project checks*, section ECO checks).
+
+.. list-table:: Worst slack on L13 (ps)
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - check
+     - through an adder, arcs on
+     - through an adder, arcs off
+     - whole design
+     - worst path that takes a CON to SN arc
+   * - rate_a
+     - ss
+     - setup
+     - +82.26
+     - +82.26
+     - +82.26
+     - +91.34
+   * - rate_a
+     - ss
+     - hold
+     - +73.97
+     - +74.44
+     - +36.13
+     - +91.16
+   * - rate_a
+     - ff
+     - hold
+     - +26.76
+     - +26.93
+     - +13.98
+     - +36.54
+   * - rate_b
+     - ss
+     - setup
+     - +292.39
+     - +292.39
+     - +94.55
+     - +315.11
+   * - rate_b
+     - ss
+     - hold
+     - +74.97
+     - +75.44
+     - +36.13
+     - +92.16
+   * - rate_b
+     - ff
+     - hold
+     - +27.37
+     - +27.53
+     - +13.98
+     - +37.14
+   * - scan_shift
+     - ss
+     - setup
+     - +5292.05
+     - +5292.05
+     - +544.89
+     - +5314.78
+   * - scan_shift
+     - ss
+     - hold
+     - +79.67
+     - +79.67
+     - +36.13
+     - +97.47
+   * - scan_shift
+     - ff
+     - hold
+     - +34.29
+     - +34.45
+     - +13.98
+     - +44.07
+
+The worst path through an adder never takes the CON to SN arc, so
+disabling the arcs leaves every setup figure unchanged, and hold through
+the adders changes by 0.47 ps at most, through the changed slews. The
+worst rate A setup path of the whole design runs through an adder
+(``u_dirty.line_whole[37]`` to ``g_port[3].u_ingress.skid_count[2]``).
+
+Release 1.0's documents held that the sign-off timer drops these arcs. That
+is not so. OpenSTA 3.1.0 and OpenROAD 26Q2 print warning STA-1212 ("timing
+group from output port") for the adders' CON to SN timing groups, but they
+still build the arcs and time paths through them. ``report_edges`` lists
+all 7 arcs of the cell, the same +91.34 ps path through the arc is found,
+and none is found once the arcs are disabled. The sign-off command runs
+that OpenROAD with STA-1212 suppressed, so release 1.0's sign-off figures on
+adder paths included the arcs. The arc is left out in the timing model
+writer's views alone, where the check of the views found the rising setup
+arc of ``die2_valid`` 11.7 ps optimistic. The worst path that takes the arc
+from ``die2_valid`` (to ``g_port[2].u_ingress.ready_q``) has +315.11 ps of
+slack in rate B. Whether the sign-off command's own run takes the arcs was
+not measured, and the statement rests on the same OpenROAD binary. The flat
+figures of the router's timer and of OpenROAD differ by up to 14 ps on
+adder paths from input ports. On the ``die4_valid`` hold path the clock
+reconvergence pessimism is 0.00 ps in one and -15.13 ps in the other.
+
+``FAx1`` stays allowed in the committed flow (*Bistre-SC floorplan*, section
+Open items).
 
 Figures from the SRAM models
 ----------------------------
@@ -903,10 +1026,11 @@ Sources and checks
 
 The port budgets, clock relations, rate switch, reset behaviour and scan
 sequence in these notes are taken from the constraints of the three modes,
-the RTL of the rate mux, the rate sequencer, the reset controller, the
-egress FIFO and the top level, *Bistre-SC specification*, sections Clocking,
-Resets and Scan, *Bistre-SC interface*, and the top-level testbench's port
-rules (*Bistre-SC testbench*, section Checking). The reset and rate switch
+the RTL of the rate mux with the ECO's patch (``eco/clock_rate_mux.patch``),
+the rate sequencer, the reset controller, the egress FIFO and the top level,
+*Bistre-SC specification*, sections Clocking, Resets and Scan, *Bistre-SC
+interface*, and the top-level testbench's port rules (*Bistre-SC
+testbench*, section Checking). The reset and rate switch
 behaviour was not simulated again for these notes, and the order of events
 rests on the RTL and on the testbench runs described in *Bistre-SC project
 checks*.
@@ -923,12 +1047,14 @@ The following were measured on the L13 database in ``build/flow``:
   and the rows and end cells at its edges,
 * the pins at the notch, the pin and strap counts and the obstructions, from
   the abstract, which OpenROAD also read,
-* the empty SRAM cells of the GDS, the equal SPEF files, and the check of
-  the views with its figures above.
+* the empty SRAM cells of the GDS and the equal SPEF files of L13's views.
 
-The power and drop figures of L13 are those of its sign-off run (*L13* in
-*Bistre-SC runs*). The gate-level shift simulation through the chains and
-the rate switch with layout delays ran on L13 in that run's own checks
-(*Bistre-SC project checks*, section Results). The tt timing models,
-capture and at-speed test, and the chip-level drop with the chip's own bumps
-are not checked.
+The check of the views, with its figures above, ran on the views of the
+ECO's database. The ECO's whole sign-off run, in the clean ``make signoff``
+of commit ``f1fec4d`` (*ECO1* in *Bistre-SC runs*), gave 87.09 mW on the
+workload and a static drop of 1.93% on VDD and 1.10% on VSS at the same
+feed points as L13 (87.06 mW, 1.93% and 1.10%). The gate-level shift
+simulation through the chains and the rate switch with layout delays ran
+on the ECO's database in that run's own checks (*Bistre-SC project
+checks*, section Results). Capture and at-speed test, and the chip-level drop with
+the chip's own bumps, are not checked.

@@ -265,25 +265,29 @@ Clocking
      - 300
      - port, test controller
 
-Hold uncertainty is 8 ps on every clock. The rate mux is three LVT clock
-gates (``clk_a``, ``clk_b``, ``clk_scan``) into one LVT OR gate. Each rate
-gate's enable passes two flops of its own clock, and a side enables only
-after the other side's enable has fallen, as seen through its own two
-flops. The output therefore stays low between the last pulse of one clock
-and the first of the other, and every pulse is a whole high phase of its
-source, at least 500 ps. The scan gate passes ``clk_scan`` when
-``scan_mode`` is high, while both rate gates are held off. ``clk_xs`` has
-the same structure with two gates (``clk_xs`` and ``clk_scan``) into an OR
-gate. Every clock-gate enable comes from a flop, so no case analysis holds
-an enable constant.
+Hold uncertainty is 8 ps on every clock. The rate mux has three LVT clock
+gates (``clk_a``, ``clk_b``, ``clk_scan``). The ``clk_a`` gate drives the
+second input of a two-input OR, whose first input is the OR of the
+``clk_b`` and ``clk_scan`` gates and whose output is ``clk_core``. Both ORs
+are SLVT cells. The ``clk_a`` gate passes one two-input OR alone, because
+the three-high PMOS stack of the three-input OR of release 1.0 cost 31 ps of
+``clk_a``'s low phase. Each rate gate's enable passes two flops of its own
+clock, and a side enables only after the other side's enable has fallen, as
+seen through its own two flops. The output therefore stays low between the
+last pulse of one clock and the first of the other, and every pulse is a
+whole high phase of its source, at least 500 ps. The scan gate passes
+``clk_scan`` when ``scan_mode`` is high, while both rate gates are held off.
+``clk_xs`` has the same structure with two gates (``clk_xs`` and
+``clk_scan``) into an OR gate. Every clock-gate enable comes from a flop, so
+no case analysis holds an enable constant.
 
-One clock tree is built below each OR gate. Both rates share every buffer of
-the core tree, so its skew is the same in both rates, and only the path from
-the clock pin to the OR gate differs. Every SRAM clock pin hangs on the
-register tree. The insertion target is 320 ps from the clock pin, 30 ps
-inside the 350 ps limit, and the ``clk_xs`` tree is built to the core tree's
-insertion so that skew also holds in scan shift, where ``clk_scan`` drives
-both trees.
+One clock tree is built below each output OR gate. Both rates share every
+buffer of the core tree, so its skew is the same in both rates, and only the
+path from the clock pin to the output OR gate differs. Every SRAM clock pin
+hangs on the register tree. The insertion target is 320 ps from the clock
+pin, 30 ps inside the 350 ps limit, and the ``clk_xs`` tree is built to the
+core tree's insertion so that skew also holds in scan shift, where
+``clk_scan`` drives both trees.
 
 The rate sequencer follows the four-phase exchange of the interface. While
 ``clk_core`` is stopped for a switch (about two cycles of each clock), no

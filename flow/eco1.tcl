@@ -52,8 +52,8 @@ set added {}
 set removed {}
 
 # full adders
-# The adder's carry to sum arc starts at an output pin, which the sign-off
-# timer and the timing model writer leave out. An inverting majority gate
+# The adder's carry to sum arc starts at an output pin, which the timing
+# model writer leaves out of the hand-off views. An inverting majority gate
 # gives the carry, two exclusive-or gates the sum, and the input that arrives
 # last takes the second exclusive-or alone. The inverting majority gate is one
 # of the weak cells that synthesis and repair may not use, but it is the

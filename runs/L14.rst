@@ -67,3 +67,8 @@ in ``signoff/pending``. The next layout is to bar ``FAx1`` in the committed
 flow and win the setup margin back. Why the setup margin fell so far was not
 looked into, nor were the rate switch with layout delays and the scan shift
 run on L14.
+
+Later measurement on L13 (*ECO1* and *Bistre-SC integration notes*, section
+Full adders in release 1.0) showed that the sign-off timer warns with
+STA-1212 but still builds the adders' CON to SN arcs and times paths
+through them. The arc is missing from the timing models alone.

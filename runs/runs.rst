@@ -159,11 +159,28 @@ where they ran.
      - 0
      -
      - *L14: no full adder cells, a trial for the views check*
+   * - ECO1
+     - ECO on L13's final database, GDS and views (release 1.1); whole
+       sign-off run of both configurations from a clean checkout
+     - +81.8; sign-off +93.9 (rate A, ss)
+     - 0
+     - sign-off +14.3 (ff)
+     - 72 before detailed routing, incremental
+     - 0
+     - 11,708
+     - *ECO1: full adders and the rate mux OR on L13's database*
 
 The sign-off figures of L5 are from a run that was stopped after 47 minutes,
 with its netlist unreadable to the sign-off command (see *L5 and L6*).
 
-``runs/signoff.csv`` holds the main figures of layout L13 for sign-off's
-record check. The sign-off command wrote it with ``--record`` in the whole
-run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of
-commit ``1be0c4f`` (see *L13*).
+ECO1 starts from L13's final database rather than from the synthesis, and
+its overflow is that of the incremental global route of the 284 nets it
+routes again. Attempt 3 of its rate mux stage is recorded in *ECO1* and has
+no row, because it was built in the working copy only.
+
+``runs/signoff.csv`` holds the main figures of layout L13 (name
+``bistre_sc``) and of the ECO (name ``bistre_sc_eco1``) for sign-off's
+record check. The sign-off command wrote them with ``--record`` in the
+whole run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
+of commit ``f1fec4d`` (see *ECO1*), in which L13's final DEF came out
+equal to that of release 1.0.
