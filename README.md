@@ -117,8 +117,8 @@ check, the flow through global placement with its gate checks, the
 equivalence check of the placed netlist against the RTL, the early sign-off
 run on the placed layout, the floorplan check, and the project's own checks
 with a bad input for each, and the random-start, mutant and latency runs of
-the testbench. It took about 20 minutes on 8 cores from a clean checkout,
-beside a sign-off run.
+the testbench. It took 11 minutes on 8 cores from a clean checkout of the
+release 1.1 commit.
 
 Other targets: `make final` builds release 1.0's routed layout L13 and its
 GDS, and `make eco1` the release 1.1 ECO on it (together 4 minutes on 8
