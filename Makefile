@@ -35,8 +35,12 @@ SS_LIBS := $(foreach vt,LVT RVT SLVT,$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_22
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 
 # DFFHQx4 has no scan twin. Scan flops come from the swap after the floorplan, clock gates from the source.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-SYNTH_DONT_USE := $(DONT_USE) DFFL* DHL* DLL*
+# FAx1's carry to sum arc starts at an output pin, which the timing models leave out.
+# Of the platform's weak xp cells, the delay cells (HB*) are left to hold repair.
+WEAK_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7* \
+  NAND*xp*_ASAP7* NOR*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+DONT_USE := $(WEAK_CELLS) SDF* ICG* DFFHQx4* FAx1*
+SYNTH_DONT_USE := $(DONT_USE) HB* DFFL* DHL* DLL*
 
 include tools/flow.mk
 include tools/verify.mk
@@ -51,7 +55,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(PNR_VARS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route final ci-flow check-floorplan check-floorplan-fails ci-checks-fail equivalence clean-flow
+.PHONY: synth floorplan place cts grt route final ci-flow check-floorplan check-floorplan-fails check-floorplan-name-order ci-checks-fail equivalence clean-flow
 
 # synthesis and the cell count by unit
 synth: $(BUILD)/synth/bistre_sc.v $(BUILD)/synth/unit_cells.txt
@@ -100,7 +104,8 @@ $(BUILD)/placed.def: $(BUILD)/placed_gp.def
 # clock tree
 cts: $(BUILD)/cts.def
 
-$(BUILD)/cts.def: $(BUILD)/placed.def $(call content,flow/late_stages.mk tools/flow.mk flow/pre_cts.tcl flow/post_cts.tcl)
+$(BUILD)/cts.def: $(BUILD)/placed.def $(call content,flow/late_stages.mk tools/flow.mk flow/pre_cts.tcl flow/post_cts.tcl \
+  flow/scan_reorder.tcl)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	$(ORFS) do-cts
 	DB=$(RESULTS)/4_cts.odb OUT=$@ $(PNR_RUN) flow/write_def.tcl
@@ -132,7 +137,7 @@ $(BUILD)/routed_final.def: $(BUILD)/route.def $(call content,flow/final_report.t
 # final report as the fill stage of the variant eco.
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_HOLD_MARGIN := 5
-ECO_VARS = SLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FF_LIBS) $(MACRO_LIBS)" MODES="$(MODES)" \
+ECO_VARS = DONT_USE_CELLS="$(DONT_USE)" SLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FF_LIBS) $(MACRO_LIBS)" MODES="$(MODES)" \
   SDC_DIR=constraints DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   FILL_CELLS="$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))"
@@ -157,66 +162,28 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
 
-# release 1.1: ECO on the routed database of L13
-# The full adders and the rate mux's output OR are replaced on L13's final
-# database, which the frozen RTL and scripts above still rebuild. The ECO's
-# RTL change is a patch that is applied to a copy of the wrapper.
-ECO1 := $(BUILD)/eco1
-ECO1_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco1
-ECO1_RTL_FILES = $(foreach file,$(RTL_FILES),$(if $(filter %/clock_rate_mux.sv,$(file)),$(ECO1)/rtl/clock_rate_mux.sv,$(file)))
-
-.PHONY: eco1 eco1-rtl
-
-eco1-rtl: $(ECO1)/rtl/clock_rate_mux.sv
-
-$(ECO1)/rtl/clock_rate_mux.sv: $(call content,rtl/clock_rate_mux.sv eco/clock_rate_mux.patch)
-	@mkdir -p $(@D)
-	patch -s -o - rtl/clock_rate_mux.sv eco/clock_rate_mux.patch > $@
-
-$(ECO1_RESULTS)/6_1_fill.odb: $(BUILD)/final.def $(call content,flow/eco1.tcl)
-	@rm -rf $(ECO1_RESULTS) && mkdir -p $(ECO1_RESULTS) $(ECO1)
-	$(ECO_VARS) DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef CHANGES=$(ECO1)/changes.txt OUT_DB=$@ \
-	  $(PNR_RUN) flow/eco1.tcl > $(ECO1)/eco.log 2>&1 || { tail -20 $(ECO1)/eco.log; exit 1; }
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
-	grep "^eco: .* \(added\|replaced\|routed again\)" $(ECO1)/eco.log
-
-eco1: $(ECO1)/final.def $(ECO1)/final.gds $(ECO1)/final.v $(ECO1)/rtl/clock_rate_mux.sv
-
-$(ECO1)/final.def: $(ECO1_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco1 do-6_report
-	cp $(ECO1_RESULTS)/6_final.def $@
-	cp $(ECO1_RESULTS)/6_final.v $(ECO1)/final.v
-
-$(ECO1)/final.v: $(ECO1)/final.def
-
-$(ECO1)/final.gds: $(ECO1)/final.def
-	$(ORFS) FLOW_VARIANT=eco1 do-gds
-	cp $(ECO1_RESULTS)/6_final.gds $@
-
-include tools/eco.mk
-
 MODES := rate_a rate_b scan_shift
 
-# clock tree as built on the release 1.1 database, rate A at ss and tt, with the routed parasitics
+# clock tree as built, rate A at ss and tt, with the routed parasitics
 TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
 FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 
 clock-tree-report: $(BUILD)/reports/clock_tree_ss.txt $(BUILD)/reports/clock_tree_tt.txt
 
-$(BUILD)/reports/clock_tree_%.txt: $(ECO1)/final.def $(call content,flow/report_clock_tree.tcl)
+$(BUILD)/reports/clock_tree_%.txt: $(BUILD)/final.def $(call content,flow/report_clock_tree.tcl)
 	@mkdir -p $(BUILD)/reports
-	LIBS="$(if $(filter tt,$*),$(TT_LIBS),$(SS_LIBS)) $(MACRO_LIBS)" DB=$(ECO1_RESULTS)/6_final.odb SPEF=$(ECO1_RESULTS)/6_final.spef \
+	LIBS="$(if $(filter tt,$*),$(TT_LIBS),$(SS_LIBS)) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
 	  SDC=constraints/rate_a.sdc MODE=rate_a CORNER=$* REPORT=$@ $(PNR_RUN) flow/report_clock_tree.tcl \
 	  > $(BUILD)/reports/clock_tree_$*.log 2>&1 || { tail -20 $(BUILD)/reports/clock_tree_$*.log; exit 1; }
 	cat $@
 
-# hand-off views, from the release 1.1 database
+# hand-off views
 # Timing models are written one corner a session, from constraints without
 # set_driving_cell, because the driver's delay would be counted into every arc.
 # The kit has one set of extraction rules, so the three SPEF files are equal.
 VIEWS := $(BUILD)/views
 VIEW_SDC := $(VIEWS)/constraints
-VIEW_DB = $(ECO1_RESULTS)/6_final.odb
+VIEW_DB = $(ECO_RESULTS)/6_final.odb
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_tt = $(TT_LIBS) $(MACRO_LIBS)
@@ -229,18 +196,18 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN).gds: $(ECO1)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(ECO1)/final.def $(call content,flow/write_views.tcl)
+$(VIEWS)/$(DESIGN).v: $(BUILD)/final.def $(call content,flow/write_views.tcl)
 	@mkdir -p $(VIEWS)
 	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) NETLIST=$@ PHYSICAL_NETLIST=$(VIEWS)/$(DESIGN)_physical.v \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/netlist.log 2>&1 || { tail -20 $(VIEWS)/netlist.log; exit 1; }
 
 $(VIEWS)/$(DESIGN)_physical.v: $(VIEWS)/$(DESIGN).v
 
-$(VIEWS)/$(DESIGN)_ss.spef: $(ECO1)/final.def $(call content,flow/write_views.tcl)
+$(VIEWS)/$(DESIGN)_ss.spef: $(BUILD)/final.def $(call content,flow/write_views.tcl)
 	@mkdir -p $(VIEWS)
 	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_SPEF=$@ \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/spef.log 2>&1 || { tail -20 $(VIEWS)/spef.log; exit 1; }
@@ -248,7 +215,7 @@ $(VIEWS)/$(DESIGN)_ss.spef: $(ECO1)/final.def $(call content,flow/write_views.tc
 $(VIEWS)/$(DESIGN)_tt.spef $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ss.spef
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef: $(ECO1)/final.def $(call content,flow/abstract_lef.tcl)
+$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def $(call content,flow/abstract_lef.tcl)
 	@mkdir -p $(VIEWS)
 	DB=$(VIEW_DB) FLOORPLAN_SETTINGS=$(BUILD)/floorplan/floorplan.tcl LEF=$@ \
 	  $(PNR_RUN) flow/abstract_lef.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
@@ -276,7 +243,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEFS) $(VIEW_SDC)/environment.sdc $(call conte
 # the views against the layout, and the same check on a damaged copy
 # The flat sessions run three at a time, on one thread each.
 VIEW_TOLERANCE := 10
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(ECO1)/final.def --tech-lef $(TECH_LEF) --outline $(OUTLINE) \
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --outline $(OUTLINE) \
   --tolerance $(VIEW_TOLERANCE) --tool "$(PNR) -no_init -exit -threads 1" --jobs 3 \
   --corner-libs ss "$(VIEW_LIBS_ss)" --corner-libs tt "$(VIEW_LIBS_tt)" --corner-libs ff "$(VIEW_LIBS_ff)"
 
@@ -310,62 +277,46 @@ views-check-bad: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/che
 SIGNOFF_FULL := build/signoff_full
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff power-sources routed-image grid-estimate
+.PHONY: signoff power-sources routed-image grid-estimate layout-figures
 
 power-sources: $(BUILD)/final.def
 	$(PYTHON) scripts/power_sources.py $< --config $(SIGNOFF_CONFIG)
-	$(PYTHON) scripts/power_sources.py $< --config $(SIGNOFF_ECO1_CONFIG)
 
-# Both configurations run, release 1.0's layout L13 and the release 1.1 ECO on
-# it, and the project's own checks run on the ECO's database.
-SIGNOFF_ECO1_CONFIG := signoff/$(DESIGN)_eco1.toml
-SIGNOFF_ECO1_FULL := build/signoff_eco1
-ECO1_CHECK_VARS = SLVT_INPUT=$(ECO1)/final.def CTS_DEF=$(ECO1)/final.def SCAN_DEF=$(ECO1)/final.def \
-  CTS_SPEF_SS=$(ECO1_RESULTS)/6_final.spef CTS_SPEF_FF=$(ECO1_RESULTS)/6_final.spef \
-  RATE_GATE_NETLIST=$(abspath $(ECO1))/final.v RATE_GATE_RESULTS=$(ECO1_RESULTS)
+FINAL_CHECK_VARS = SLVT_INPUT=$(BUILD)/final.def CTS_DEF=$(BUILD)/final.def SCAN_DEF=$(BUILD)/final.def \
+  SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt \
+  CTS_SPEF_SS=$(abspath $(ECO_RESULTS)/6_final.spef) CTS_SPEF_FF=$(abspath $(ECO_RESULTS)/6_final.spef)
 
-signoff: $(BUILD)/final.def $(BUILD)/final.gds $(ECO1)/final.def $(ECO1)/final.gds $(ECO1)/rtl/clock_rate_mux.sv
+signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run $(SIGNOFF_ECO1_CONFIG) --out $(SIGNOFF_ECO1_FULL) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory checks rate-switch-layout-bad eco1-equivalence eco1-equivalence-bad \
-	  views-check views-check-bad \
-	  $(ECO1_CHECK_VARS) || status=1; \
+	$(MAKE) -k --no-print-directory checks rate-switch-layout-bad views-check views-check-bad layout-figures \
+	  $(FINAL_CHECK_VARS) || status=1; \
 	exit $$status
-
-# worst slack through a full adder of L13, with the adders' carry to sum arcs
-# and without them, each mode at ss and ff
-ADDER_ARC := build/adder_arc
-
-.PHONY: adder-arc-timing
-
-adder-arc-timing: $(BUILD)/final.def $(call content,scripts/adder_arc_timing.tcl)
-	@mkdir -p $(ADDER_ARC)
-	@for mode in $(MODES); do for corner in ss ff; do \
-	  if [ $$corner = ss ]; then libs="$(SS_LIBS) $(MACRO_LIBS)"; else libs="$(FF_LIBS) $(MACRO_LIBS)"; fi; \
-	  LIBS="$$libs" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
-	    MODE=$$mode CORNER=$$corner REPORT=$(ADDER_ARC)/$${mode}_$$corner.txt $(PNR_RUN) scripts/adder_arc_timing.tcl \
-	    > $(ADDER_ARC)/$${mode}_$$corner.log 2>&1 || { tail -20 $(ADDER_ARC)/$${mode}_$$corner.log; exit 1; }; \
-	  grep -qx done $(ADDER_ARC)/$${mode}_$$corner.txt || { echo "adder-arc-timing: $$mode $$corner report incomplete"; exit 1; }; \
-	done; done
-	cat $(ADDER_ARC)/*_ss.txt $(ADDER_ARC)/*_ff.txt
 
 # the flow's static drop estimate, with the SRAMs at the specification's power
 # alone; sign-off adds that power to the abstract SRAM views' own
 GRID_WORK ?= $(BUILD)/reports/grid_estimate
-grid-estimate: $(ECO1)/final.def $(call content,flow/grid_estimate.tcl)
+grid-estimate: $(BUILD)/final.def $(call content,flow/grid_estimate.tcl)
 	@mkdir -p $(GRID_WORK)
-	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO1_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=$(SIGNOFF_CONFIG) \
+	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=$(SIGNOFF_CONFIG) \
 	  REPORT=$(GRID_WORK).txt WORK=$(GRID_WORK) $(PNR_RUN) flow/grid_estimate.tcl \
 	  > $(GRID_WORK).log 2>&1 || { tail -20 $(GRID_WORK).log; exit 1; }
 	cat $(GRID_WORK).txt
 
 # small picture of the routed block: units coloured, SRAMs dark, wires light
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
-routed-image: $(ECO1)/final.def $(call content,scripts/layout_picture.py)
+routed-image: $(BUILD)/final.def $(call content,scripts/layout_picture.py)
 	@mkdir -p doc/images
 	$(LAYOUT_PYTHON) scripts/layout_picture.py $< doc/images/layout.png --floorplan $(BUILD)/floorplan/floorplan.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+# cells by origin, tie cells by fanout and the scan-in wire of the routed block
+LAYOUT_RUN ?= $(notdir $(BUILD))
+layout-figures: $(BUILD)/final.def $(call content,scripts/layout_figures.py)
+	@mkdir -p $(BUILD)/reports
+	$(PYTHON) scripts/layout_figures.py --def $< --run "$(LAYOUT_RUN)" --json $(BUILD)/reports/layout_figures.json \
+	  > $(BUILD)/reports/layout_figures.txt
+	cat $(BUILD)/reports/layout_figures.txt
 
 REPORT_VARS = LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(RESULTS)/3_place.odb \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
@@ -410,9 +361,22 @@ check-floorplan-fails:
 	  > $(BUILD)/floorplan_bad.txt; test $$? -eq 1
 	grep -q "u_sram is placed E, not R0 or MY" $(BUILD)/floorplan_bad.txt
 	grep -q "notch not blocked on M8" $(BUILD)/floorplan_bad.txt
+	grep -q "rebuffer1 lies in the notch" $(BUILD)/floorplan_bad.txt
+	! grep -q "rebuffer2 lies in the notch" $(BUILD)/floorplan_bad.txt
 	grep -q "die0_valid at x 30.01 on M5" $(BUILD)/floorplan_bad.txt
 	grep -q "chain 0 ends on a synchronizer's first stage" $(BUILD)/floorplan_bad.txt
 	@echo "check_floorplan rejects the bad floorplan"
+
+# the same check on the layout's chains stitched again in instance-name order
+check-floorplan-name-order: $(BUILD)/placed_gp.def
+	$(PYTHON) tests/cases/name_order_chains.py --def $(BUILD)/placed_gp.def --chains $(BUILD)/scan_chains.txt \
+	  --out $(BUILD)/name_order
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/name_order/placed_gp.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --settings $(BUILD)/floorplan/floorplan.tcl --config flow/config.mk --chains $(BUILD)/name_order/scan_chains.txt \
+	  > $(BUILD)/name_order/check.txt; test $$? -eq 1
+	grep "um long against an estimate of" $(BUILD)/name_order/check.txt | head -3
+	test -z "$$(grep '^FAIL' $(BUILD)/name_order/check.txt | grep -v 'um long against an estimate of')"
+	@echo "check_floorplan rejects chains stitched in name order"
 
 # the gate checks on a bad constraint
 ci-checks-fail: $(BUILD)/placed_gp.def
@@ -433,13 +397,11 @@ CI_DEF := $(BUILD)/placed_gp.def
 check-function:
 	$(MAKE) --no-print-directory model-tests
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 4
-	$(MAKE) --no-print-directory eco1-rtl
-	signoff run $(SIGNOFF_ECO1_CONFIG) --only lock,design --out $(SIGNOFF_OUT)/eco1 -j 4
 	$(MAKE) --no-print-directory unit-benches reset-xcheck reset-xcheck-bad
 	$(MAKE) --no-print-directory random-start random-start-bad bench-mutants latency-figure latency-figure-bad
 
 check-flow:
-	$(MAKE) --no-print-directory ci-flow check-floorplan-fails ci-checks-fail
+	$(MAKE) --no-print-directory ci-flow check-floorplan-fails check-floorplan-name-order ci-checks-fail
 
 check-own: $(CI_DEF)
 	$(MAKE) --no-print-directory check-slvt SLVT_INPUT=$(CI_DEF)

@@ -35,8 +35,11 @@ export MAX_ROUTING_LAYER = M7
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# The pins are placed with the floorplan, so the flow skips its placement
+# without pins. Chains are stitched once the cells have their places.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export SCAN_CHAINS_FILE = $(FLOW_BUILD)/scan_chains.txt
+export SCAN_CHAINS_CTS_FILE = $(FLOW_BUILD)/scan_chains_cts.txt
 export TNS_END_PERCENT = 100
 export OR_SEED = 1
 

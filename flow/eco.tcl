@@ -6,6 +6,7 @@ set block [ord::get_db_block]
 read_liberty $::env(SLOW_LIBS)
 read_liberty $::env(FAST_LIBS)
 read_spef -name routed $::env(SPEF)
+set_dont_use $::env(DONT_USE_CELLS)
 
 # every mode at ss and ff
 # The flow repairs the flow's constraints only. The round here times each

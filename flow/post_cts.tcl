@@ -125,6 +125,30 @@ puts [format "post_cts: clk_scan at the core scan gate %.1f ps, at the clk_xs sc
   [get_property [get_pins u_rate_mux.u_gate_scan/CLK] arrival_max_rise] \
   [get_property [get_pins u_rate_mux.u_gate_xs_scan/CLK] arrival_max_rise]]
 
+# die data inputs
+# Each data input's buffer is the library's slowest delay cell, which covers
+# the port's hold check at FF and leaves the setup budget at SS with room. The
+# check costs 25 ps of derate on both clock paths, because the input delay
+# counts from a register's clock pin and no pessimism is removed there.
+set swapped 0
+foreach bterm [$block getBTerms] {
+  if {![regexp {^die\d_data\[} [$bterm getName]]} {
+    continue
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      $inst swapMaster [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+      $inst setDoNotTouch 1
+      incr swapped
+    }
+  }
+}
+puts "post_cts: $swapped die data input buffers made delay cells"
+
+# shift order by clock leaf
+source $::env(FLOW_DIR)/scan_reorder.tcl
+
 # timing with the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_CONSTRAINTS)

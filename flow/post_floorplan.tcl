@@ -45,4 +45,71 @@ foreach inst [$block getInsts] {
   }
 }
 
+# shared tie cells
+# The flow gives every constant pin a tie cell of its own (one each for the
+# 512 write-mask pins of the register files). Ties of one kind whose single
+# load sits on the same SRAM, or in the same module, are joined eight pins to
+# a cell, which keeps each tie net well under the cell's load limit.
+set tie_groups [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match "TIE*" $master]} {
+    continue
+  }
+  set net [[lindex [$inst getITerms] 0] getNet]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set net [$iterm getNet]
+    }
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set load [[lindex $loads 0] getInst]
+  if {[[$load getMaster] isBlock]} {
+    set owner [$load getName]
+  } else {
+    set owner [regsub {\.[^.]*$} [$load getName] ""]
+  }
+  dict lappend tie_groups [list $master $owner] [list [$load getName]/[[[lindex $loads 0] getMTerm] getName] $inst $net]
+}
+set ties_removed 0
+set joined_ties {}
+dict for {key members} $tie_groups {
+  set members [lsort -dictionary -index 0 $members]
+  for {set start 0} {$start < [llength $members]} {incr start 8} {
+    set kept [lindex $members $start 2]
+    set others [lrange $members [expr {$start + 1}] [expr {$start + 7}]]
+    if {[llength $others] == 0} {
+      continue
+    }
+    foreach member $others {
+      lassign $member pin inst net
+      foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          $iterm disconnect
+          $iterm connect $kept
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr ties_removed
+    }
+    lappend joined_ties $kept
+  }
+}
+puts "post_floorplan: $ties_removed tie cells joined to others"
+
 source $::env(FLOW_DIR)/scan_swap.tcl
+
+# The placement's repair would give each pin its own tie again, so the joined
+# tie nets are kept whole once the flops are swapped.
+foreach net $joined_ties {
+  $net setDoNotTouch 1
+}

@@ -1,12 +1,10 @@
 # rate mux cells
-# The OR cells drive the roots of both trees. They are taken at their largest
-# LVT size and kept from later sizing, which would take SLVT cells; the clock
-# cells of the tree are LVT.
+# The OR cells drive the roots of both trees and are kept from later sizing.
+# clk_core's ORs stay the SLVT cells of the source, whose rise and fall are the
+# closest to equal. clk_xs's OR is taken at its largest LVT size.
 set block [ord::get_db_block]
-foreach {name master} {u_rate_mux.u_or OR3x4_ASAP7_75t_L u_rate_mux.u_or_xs OR2x6_ASAP7_75t_L} {
-  [$block findInst $name] swapMaster [[ord::get_db] findMaster $master]
-}
-set_dont_touch [get_cells {u_rate_mux.u_gate_* u_rate_mux.u_or u_rate_mux.u_or_xs}]
+[$block findInst u_rate_mux.u_or_xs] swapMaster [[ord::get_db] findMaster OR2x6_ASAP7_75t_L]
+set_dont_touch [get_cells {u_rate_mux.u_gate_* u_rate_mux.u_or u_rate_mux.u_or_b_scan u_rate_mux.u_or_xs}]
 
 # The platform's clock wire values are those of M2 and M3. The trunks run on M5
 # and above, so the tree is sized for M5.

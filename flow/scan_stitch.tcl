@@ -81,18 +81,38 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 lappend chains [serpentine [dict get $domains xs] $row_band]
 
-proc release_port {block bterm} {
-  set net [$bterm getNet]
+# The scan outputs are tied low in the source. Whatever drove a port only
+# there, a buffer and its tie cell, goes with its last load.
+proc sweep_dead {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set driver ""
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match "TIE*" [[$inst getMaster] getName]] && [llength [$net getITerms]] == 1} {
-      odb::dbInst_destroy $inst
+    if {![$iterm isOutputSignal]} {
+      return
     }
+    set driver [$iterm getInst]
   }
+  set inputs {}
+  if {$driver ne ""} {
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+  }
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    sweep_dead $input
+  }
+}
+
+proc release_port {bterm} {
+  set net [$bterm getNet]
   $bterm disconnect
-  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
+  sweep_dead $net
 }
 
 set record [open $::env(SCAN_CHAINS_FILE) w]
@@ -111,9 +131,17 @@ foreach flops $chains {
       [$inst findITerm QN] connect $previous
     }
   }
+  # each scan output gets a buffer of its own beside the last flop
   set scan_out [$block findBTerm "scan_out\[$index\]"]
-  release_port $block $scan_out
-  $scan_out connect $previous
+  release_port $scan_out
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  $buffer setLocation {*}[[lindex $flops end] getLocation]
+  $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   puts $record "chain $index [expr {$index < $core_chains ? "clk_core" : "clk_xs"}] [llength $flops]"
   foreach inst $flops {
     puts $record "  [$inst getName]"

@@ -10,6 +10,10 @@ UTILIZATION_TOLERANCE = 0.03
 REGION_LIMIT = 0.90
 CHAINS = 16
 CORE_CHAINS = 15
+# Serpentine stitching over 6 um bands comes to about twice the nearest-neighbour
+# tour, because it zigzags across each band.
+CHAIN_LENGTH_FACTOR = 3.0
+ROW_HEIGHT = 0.27
 MACRO_ORIENTS = ("N", "FN")
 CHANNELS = {"fakeregfile_128x64": 5.0, "fakeregfile_64x64": 5.0, "fakeram_256x64": 5.5}
 SUPPLY_LAYERS = {"M1", "M2", "M5", "M6", "M7", "M8", "M9"}
@@ -132,6 +136,29 @@ def covers(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
+def manhattan(points):
+    return sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:]))
+
+
+# The estimate is a greedy nearest-neighbour tour from the chain's first flop.
+# It follows clusters of flops wherever units and macros put them, which a
+# bound for evenly spread points does not, and shares no band or sort with the
+# stitch.
+def tour_estimate(points):
+    left = list(points[1:])
+    here = points[0]
+    total = 0.0
+    while left:
+        nearest = min(range(len(left)),
+                      key=lambda index: abs(left[index][0] - here[0]) + abs(left[index][1] - here[1]))
+        step = left[nearest]
+        total += abs(step[0] - here[0]) + abs(step[1] - here[1])
+        left[nearest] = left[-1]
+        left.pop()
+        here = step
+    return total
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -202,9 +229,11 @@ def main():
             w, h = h, w
         box = (x / dbu, y / dbu, x / dbu + w, y / dbu + h)
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        # Global placement leaves cells unlegalized, so a movable cell is judged by its centre.
+        # Global placement leaves cells unlegalized, so a movable cell is judged by its centre, and one
+        # whose centre lies within a row of the notch's edge is left to the legalizer.
         if status == "PLACED":
-            if overlaps((centre[0], centre[1], centre[0], centre[1]), notch_box, margin=0.0):
+            inner = (notch_box[0] + ROW_HEIGHT, notch_box[1] + ROW_HEIGHT, notch_box[2], notch_box[3])
+            if overlaps((centre[0], centre[1], centre[0], centre[1]), inner, margin=0.0):
                 fail(f"{name} lies in the notch")
         elif overlaps(box, notch_box):
             fail(f"{name} lies in the notch")
@@ -391,6 +420,27 @@ def main():
     if lengths and max(lengths) - min(lengths) > max(lengths) // 50 + 1:
         fail(f"clk_core chains from {min(lengths)} to {max(lengths)} flops")
     print(f"scan chains             {len(chains)}, {sum(len(chain['flops']) for chain in chains)} flops")
+
+    # chain order against placement
+    worst = None
+    for chain in chains:
+        places = [design["components"].get(flop, (None, None, None))[1:3] for flop in chain["flops"]]
+        if not places or any(place[0] is None for place in places):
+            fail(f"chain {chain['index']} has flops without a place, so its order is not measured")
+            continue
+        points = [(x / dbu, y / dbu) for x, y in places]
+        length = manhattan(points)
+        estimate = tour_estimate(points)
+        if length > CHAIN_LENGTH_FACTOR * estimate:
+            fail(f"chain {chain['index']} is {length:.1f} um long against an estimate of {estimate:.1f} um "
+                 f"from its flops' places")
+        if estimate > 0 and (worst is None or length / estimate > worst[0]):
+            worst = (length / estimate, chain["index"])
+    if worst:
+        print(f"scan chain length       {worst[0]:.2f} times the estimate at most (chain {worst[1]}), "
+              f"limit {CHAIN_LENGTH_FACTOR}")
+    else:
+        fail("no scan chain order was measured")
 
     if failures:
         print(f"check_floorplan: {len(failures)} failures")

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN bistre_sc ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 164808 165240 ) ;
-COMPONENTS 16 ;
+COMPONENTS 18 ;
     - g_bank\[0\].u_bank.u_ram.u_sram fakeregfile_128x64 + FIXED ( 60048 129870 ) N ;
     - g_bank\[1\].u_bank.u_ram.u_sram fakeregfile_128x64 + FIXED ( 60048 96120 ) N ;
     - g_bank\[2\].u_bank.u_ram.u_sram fakeregfile_128x64 + FIXED ( 73440 129870 ) N ;
@@ -21,6 +21,8 @@ COMPONENTS 16 ;
     - u_regs.scratch\[0\]$_SDFFE_PP0P_ SDFHx1_ASAP7_75t_R + PLACED ( 21350 20000 ) N ;
     - u_fifo.u_sync_wptr.meta\[0\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_R + PLACED ( 22700 20000 ) N ;
     - u_fifo.u_sync_wptr.q\[0\]$_SDFF_PN0_ SDFHx1_ASAP7_75t_R + PLACED ( 24050 20000 ) N ;
+    - rebuffer1 BUFx2_ASAP7_75t_R + PLACED ( 100000 100000 ) N ;
+    - rebuffer2 INVx2_ASAP7_75t_R + PLACED ( 82350 82650 ) N ;
 END COMPONENTS
 PINS 3 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
