@@ -135,7 +135,10 @@ foreach flops $chains {
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   release_port $scan_out
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] "scan_out_buffer_$index"]
-  set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+  set port_net [odb::dbNet_create $block "scan_out\[$index\]"]
+  if {$port_net eq "NULL"} {
+    error "scan stitch: a net named scan_out\[$index\] is left from the source"
+  }
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
   $scan_out connect $port_net

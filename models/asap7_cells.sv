@@ -19,14 +19,23 @@ module ICGx1_ASAP7_75t_L (
 
 endmodule
 
-module OR3x1_ASAP7_75t_L (
+module OR2x2_ASAP7_75t_SL (
   input  logic A,
   input  logic B,
-  input  logic C,
   output logic Y
 );
 
-  assign Y = A | B | C;
+  assign Y = A | B;
+
+endmodule
+
+module OR2x6_ASAP7_75t_SL (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = A | B;
 
 endmodule
 

@@ -8,7 +8,7 @@ from pathlib import Path
 CHAINS = 16
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
-INVERTER = re.compile(r"^INV\w*_ASAP7_75t_(R|L|SL)$")
+INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_(R|L|SL)$")
 INSTANCE_START = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
 PORT_DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;")
