@@ -152,4 +152,5 @@ foreach flops $chains {
   incr index
 }
 close $record
+global_connect
 puts "scan stitch: [llength $core_flops] flops on $core_chains clk_core chains, [llength [lindex $chains end]] on clk_xs"
