@@ -277,7 +277,7 @@ views-check-bad: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/che
 SIGNOFF_FULL := build/signoff_full
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff power-sources routed-image grid-estimate layout-figures
+.PHONY: signoff power-sources routed-image grid-estimate layout-figures layout-figures-bad die-input-hold die-input-hold-bad
 
 power-sources: $(BUILD)/final.def
 	$(PYTHON) scripts/power_sources.py $< --config $(SIGNOFF_CONFIG)
@@ -290,6 +290,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k --no-print-directory checks rate-switch-layout-bad views-check views-check-bad layout-figures \
+	  layout-figures-bad die-input-hold die-input-hold-bad \
 	  $(FINAL_CHECK_VARS) || status=1; \
 	exit $$status
 
@@ -317,6 +318,41 @@ layout-figures: $(BUILD)/final.def $(call content,scripts/layout_figures.py)
 	$(PYTHON) scripts/layout_figures.py --def $< --run "$(LAYOUT_RUN)" --json $(BUILD)/reports/layout_figures.json \
 	  > $(BUILD)/reports/layout_figures.txt
 	cat $(BUILD)/reports/layout_figures.txt
+
+# the same report on a copy of the DEF without its nets
+layout-figures-bad: $(BUILD)/final.def $(call content,scripts/layout_figures.py)
+	@mkdir -p $(BUILD)/reports
+	sed '/^NETS /,/^END NETS/d' $< > $(BUILD)/reports/no_nets.def
+	$(PYTHON) scripts/layout_figures.py --def $(BUILD)/reports/no_nets.def > $(BUILD)/reports/no_nets.txt 2>&1; \
+	  test $$? -ne 0 || { echo "layout-figures-bad: the report ran without nets"; exit 1; }
+	cat $(BUILD)/reports/no_nets.txt
+	@echo "layout-figures-bad: fails as expected"
+
+# hold slack at the die inputs at FF, each mode, and its distribution
+HOLD_DB ?= $(ECO_RESULTS)/6_final.odb
+HOLD_SPEF ?= $(ECO_RESULTS)/6_final.spef
+HOLD_WORK ?= $(BUILD)/reports/die_input_hold
+die-input-hold: $(BUILD)/final.def $(call content,scripts/die_input_hold.tcl)
+	@mkdir -p $(HOLD_WORK)
+	@for mode in $(MODES); do \
+	  LIBS="$(FF_LIBS) $(MACRO_LIBS)" DB=$(HOLD_DB) SPEF=$(HOLD_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=ff \
+	    REPORT=$(HOLD_WORK)/$$mode.txt $(PNR_RUN) scripts/die_input_hold.tcl > $(HOLD_WORK)/$$mode.log 2>&1 \
+	    || { tail -5 $(HOLD_WORK)/$$mode.log; exit 1; }; \
+	  grep -qx done $(HOLD_WORK)/$$mode.txt || { echo "die-input-hold: $$mode report incomplete"; exit 1; }; \
+	  sed '$$d' $(HOLD_WORK)/$$mode.txt; \
+	done
+
+# the same report with the die inputs' budgets taken out of the constraints
+die-input-hold-bad: $(BUILD)/final.def $(call content,scripts/die_input_hold.tcl)
+	@rm -rf $(HOLD_WORK)/bad && mkdir -p $(HOLD_WORK)/bad
+	cp -r constraints $(HOLD_WORK)/bad/
+	sed -i '/die\*_valid die\*_data/d' $(HOLD_WORK)/bad/constraints/core_ports.sdc
+	! cmp -s constraints/core_ports.sdc $(HOLD_WORK)/bad/constraints/core_ports.sdc
+	LIBS="$(FF_LIBS) $(MACRO_LIBS)" DB=$(HOLD_DB) SPEF=$(HOLD_SPEF) SDC=$(HOLD_WORK)/bad/constraints/rate_a.sdc MODE=rate_a \
+	  CORNER=ff REPORT=$(HOLD_WORK)/bad/rate_a.txt $(PNR_RUN) scripts/die_input_hold.tcl > $(HOLD_WORK)/bad/rate_a.log 2>&1; \
+	  test $$? -ne 0 || { echo "die-input-hold-bad: the report ran without the die inputs' budgets"; exit 1; }
+	grep "^FAIL no hold path from" $(HOLD_WORK)/bad/rate_a.log
+	@echo "die-input-hold-bad: fails as expected"
 
 REPORT_VARS = LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(RESULTS)/3_place.odb \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4

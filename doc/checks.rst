@@ -10,14 +10,8 @@ fails when it cannot run: a missing file, tool or report section, a line it
 cannot parse, a crash or a time-out is never taken as a pass. Each check has a
 second target that feeds it a bad input and passes only if the check fails.
 
-Release 1.1 is an ECO on the routed database of layout L13 (*ECO1* in
-*Bistre-SC runs*). Its netlist has an equivalence check of its own, and one
-more target times the full adders that the ECO replaced (section ECO
-checks).
-
-The make targets are defined in ``tools/checks.mk``, and the ECO's
-equivalence check in ``tools/eco.mk``. Build output goes to
-``build/checks``. Every check runs on at most two threads.
+The make targets are defined in ``tools/checks.mk``, and build output goes
+to ``build/checks``. Every check runs on at most two threads.
 
 .. list-table::
    :header-rows: 1
@@ -46,17 +40,42 @@ equivalence check in ``tools/eco.mk``. Build output goes to
      - the same on the routed netlist with SDF delays at SS and FF
      - 500 ps phase, no lost or duplicated summary
      - ``rate-switch-layout-bad``
-   * - ``eco1-equivalence``
-     - the ECO's routed netlist against the RTL with the patched rate mux
-       wrapper
-     - equivalent
-     - ``eco1-equivalence-bad``
+   
 
-``make checks`` runs the first five checks and ``make checks-bad`` the six
-bad-input targets. ``make signoff`` runs both sign-off configurations,
-release 1.0's layout L13 and the release 1.1 ECO on it, and then
-``make checks``, ``rate-switch-layout-bad``, ``eco1-equivalence`` and
-``eco1-equivalence-bad`` on the ECO's database (``build/flow/eco1``).
+``make checks`` runs the five checks and ``make checks-bad`` the six
+bad-input targets. Two more targets hold the placed layout to the
+floorplan (section Floorplan and chain order), and one counts the cells and
+scan wire of the routed layout (section Layout figures).
+
+``make signoff`` runs the sign-off command on the block's configuration,
+then ``make checks``, ``rate-switch-layout-bad``, ``views-check``,
+``views-check-bad`` and ``layout-figures`` on the final layout
+(``build/flow/final.def``, its extraction in
+``build/flow/results/asap7/bistre_sc/eco`` and the chain list
+``build/flow/scan_chains_cts.txt``). It runs every target even after a
+failure and fails if any failed. ``make check`` runs three groups through
+``scripts/run_checks.sh``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - runs
+   * - ``check-function``
+     - the protocol model tests, the sign-off command's lock, design,
+       bench, coverage and mutants checks, the unit benches, the reset
+       X-checks, and the simulation checks below
+   * - ``check-flow``
+     - the flow through global placement with its gate checks, the
+       equivalence of the placed netlist, the sign-off command's early
+       check and ``check-floorplan`` (``ci-flow``), then
+       ``check-floorplan-fails``, ``check-floorplan-name-order`` and
+       ``ci-checks-fail``
+   * - ``check-own``
+     - ``check-slvt`` on the placed DEF, ``check-slvt-cases``,
+       ``check-clocks-tiny``, ``rate-switch``, ``rate-switch-bad``,
+       ``check-clocks-ideal``, ``scan-shift`` and ``scan-shift-broken``
+       on the placed DEF
 
 SLVT share
 ----------
@@ -169,8 +188,15 @@ suffix changed. The SRAMs use the project's models.
 
 .. code-block:: sh
 
-   make scan-shift SCAN_DEF=build/flow/placed.def \
-     SCAN_CHAINS=build/flow/scan_chains.txt
+      make scan-shift SCAN_DEF=build/flow/final.def \
+     SCAN_CHAINS=build/flow/scan_chains_cts.txt
+
+The stitch after global placement writes ``build/flow/scan_chains.txt``,
+which the check reads on a placed DEF (the default, as in ``make check``).
+After the clock tree, ``flow/scan_reorder.tcl`` orders the flops of each
+chain again and writes ``build/flow/scan_chains_cts.txt``, so a check on
+the tree's or the final layout must read that list, as ``make signoff``
+does.
 
 ``scan-shift-broken`` moves the SI pin of flop 100 of chain 5 to the SI net of
 flop 99 (``tests/scan_shift/break_chain.py``), so that the chain skips one
@@ -353,112 +379,176 @@ prints the worst figure of each kind and fails on one over nine.
 only if the run fails on the figure. The probe cannot be used in the sign-off
 runs, whose netlists have no ``egress_fifo`` module.
 
-ECO checks
-----------
+Floorplan and chain order
+-------------------------
 
-``eco1-equivalence`` proves the netlist of the ECO's final database,
-written without physical cells, equal to the RTL with
-``eco/clock_rate_mux.patch`` applied to a copy of the rate mux wrapper
-(``make eco1-rtl``). It is set up as the equivalence check of the placed
-netlist in CI, with ``scan_en`` held at 0 and the scan outputs removed on
-both sides.
-``eco1-equivalence-bad`` turns the first adder's XNOR2 sum gate into an
-XOR2 in a copy of the netlist and passes only if the proof finds a
-difference.
+``scripts/check_floorplan.py`` holds the placed layout and the flow's
+settings to the floorplan and scan targets (utilization, keep-outs, pin
+sides, macro orientation, chains and routing layers). CI runs it on the DEF
+after global placement (``make check-floorplan``), with the chain list of
+the stitch.
 
-``adder-arc-timing`` (``scripts/adder_arc_timing.tcl``) times L13's final
-database with its extraction in the router's timer, one session for each
-mode and corner, setup and hold at SS and hold at FF. It reports the worst
-path of the design, the worst path through a full adder and the worst path
-that takes an adder's CON to SN arc, first with the library's arcs and then
-with the CON to SN arcs disabled. It reads L13 because the ECO's database
-holds no full adder. It is a measurement with no limit and no bad input,
-and it fails only when a session fails or does not complete its report. Its figures
-are given in *Bistre-SC integration notes*, section Full adders in release
-1.0.
+Global placement leaves the cells unlegalized, so a movable cell is judged
+by its centre against the notch. A centre that lies within one row
+(0.27 um) of the notch's south or west edge is left to the legalizer, which
+moves such cells out, and a centre further inside fails. A fixed cell fails
+when any part of it overlaps the notch.
+
+The chain order check measures each chain's Manhattan length from its
+flops' places, in chain order, and compares it with a greedy
+nearest-neighbour tour of the same flops from the chain's first flop. A
+chain longer than 3.0 times that estimate fails. The serpentine stitch over
+6 um bands comes to about twice the tour, because it zigzags across each
+band. On L20's placement the longest chain is 2.10 times its estimate
+(chain 11).
+
+.. code-block:: sh
+
+   make check-floorplan
+   make check-floorplan-fails
+   make check-floorplan-name-order
+
+``check-floorplan-fails`` runs the check on ``tests/cases/floorplan_bad.def``
+and passes only if it fails with each planted fault, among them a buffer
+whose centre lies well inside the notch (``rebuffer1``), which must be
+reported, and an inverter whose centre lies within a row of the notch's
+edge (``rebuffer2``), which must not. ``check-floorplan-name-order``
+stitches the chains of the placed layout again in instance-name order, with
+the same flops, ports and connections otherwise
+(``tests/cases/name_order_chains.py``), and passes only if the check fails
+on chain order and on nothing else. On L20's placement all 16 chains fail,
+up to 8.05 times their estimate (chain 11), and chain 0 is 4,297.3 um long
+against an estimate of 747.6 um.
+
+Up to release 1.1 the stitch ran before global placement had given the
+cells their places, and the chains kept instance-name order, although
+placement had already pulled each chain's flops together (*L15* in
+*Bistre-SC runs*). This bad case reproduces that order on the current
+placement.
+
+Layout figures
+--------------
+
+``scripts/layout_figures.py`` reads a DEF and reports the placed cells by
+origin (logic from synthesis, tie cells, hold buffers, timing repair, clock
+tree buffers and scan buffers, known by their instance names), the tie cells
+by the number of pins they drive, and the scan-in wire. The scan-in wire is
+given as the routed length of every net on an SI pin and as the Manhattan
+length of the chain links, cell to cell, for the whole layout and for each
+chain. The script fails when a section of the DEF that it needs is missing
+or cannot be parsed. It is a measurement with no limit.
+
+.. code-block:: sh
+
+   make layout-figures
+
+The target reads ``build/flow/final.def`` and writes
+``build/flow/reports/layout_figures.txt`` and a JSON copy. Note that most
+nets on SI pins are also a flop's functional output net, so their routed
+length is not scan wire alone (10,160 of 10,349 in L20).
+
+.. list-table:: Layout figures of release 1.1 (ECO1) and run L20
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (ECO1)
+     - L20
+   * - placed standard cells
+     - 40,599
+     - 37,448
+   * - hold buffers
+     - 4,507
+     - 1,949
+   * - clock tree buffers
+     - 473
+     - 475
+   * - tie cells
+     - 615
+     - 88
+   * - scan output buffers
+     - 0
+     - 16
+   * - scan-in wire, routed (um)
+     - 78,279
+     - 60,494
+   * - chain links, Manhattan (um)
+     - 31,261
+     - 22,071
 
 Results
 -------
 
-``make signoff`` runs the checks of the routed layout on the ECO's
-database. The figures of release 1.1 come from the clean ``make signoff``
-of commit ``f1fec4d`` (*ECO1* in *Bistre-SC runs*), whose ECO database
-equals that of the working copy. ``adder-arc-timing`` ran in the working
-copy on L13's database.
+The checks of the routed layout ran on L20's final database, in the working
+copy of release 1.2, with the variables that ``make signoff`` passes
+(*L20* in *Bistre-SC runs*). The scan shift checks ran on L20's second
+build, whose scan output nets are named after their ports and which is
+otherwise the same layout (the same final DEF but for those 16 net names).
+The RTL rate switch ran once the cell models of the wrapper's SLVT ORs were
+in the testbench's file list.
 
-.. list-table:: Checks of release 1.1, ECO database
+.. list-table:: Checks of release 1.2, layout L20
    :header-rows: 1
 
    * - check
      - result
    * - ``check-slvt``
-     - 2,411 SLVT of 40,599 standard cells (5.9%), 2,567 LVT, 35,621 RVT,
+     - 1,237 SLVT of 37,448 standard cells (3.3%), 2,290 LVT, 33,921 RVT,
        pass
    * - ``check-clocks``
-     - skew at most 31.2 ps (``clk_core`` in rates A and B, ``clk_scan``
-       over both trees) and 25.5 ps (``clk_xs``), latest arrival 332.2 ps
-       (rate A), 345.0 ps (rate B) and 344.3 ps (scan shift) at SS and
-       203.1 ps (rate B) at FF, pass
+     - skew at most 27.6 ps (``clk_core`` in rates A and B), 10.6 ps
+       (``clk_xs``) and 36.7 ps (``clk_scan`` over both trees), latest
+       arrival 320.0 ps (rate A), 332.4 ps (rate B) and 339.8 ps (scan
+       shift) at SS and 195.6 ps at FF, pass. The rate B and scan shift
+       rows note the insertion over the plan's 320 ps
    * - ``scan-shift``
-     - 16 chains (14 of 672 flops, one of 662, one of 279 on ``clk_xs``,
-       which inverts), 10,349 flops traced and shifted, 0 mismatches, pass
+     - 16 chains, 10,349 flops, 129 to 522 bits checked a chain, 0
+       mismatches, pass
+   * - ``scan-shift-broken``
+     - trace and simulation fail as expected (chain 5: 67 mismatches)
    * - ``rate-switch``
-     - on the frozen RTL as in release 1.0: 7,742, 12,760 and 2,287
-       summaries in the three runs, none lost, shortest ``clk_core`` phase
-       500 ps, pass in both simulators
-   * - ``views-check``
-     - every arc of the nine mode and corner views within 5.02 ps of flat
-       timing, abstract as laid out, pass (*Bistre-SC integration notes*,
-       section Hand-off views)
-   * - ``views-check-bad``
-     - rejects the damaged views (``die0_valid`` on M6, ``die0_ready``
-       early rise off by +59.93 ps), as expected
+     - plain run: 16 switches, 7,742 summaries, none lost, shortest
+       ``clk_core`` phase 500 ps, shortest ``clk_xs_tree`` phase 443 ps,
+       pass in the simulator and in Verilator, with reset and scan mode
+       changes in the switch too
+   * - ``rate-switch-bad``
+     - the three bad runs fail as expected in both simulators
+   * - ``check-clocks-tiny``
+     - with the tree: skew 10.6 ps and insertion 166.8 ps at SS, pass;
+       without it and with one flop delayed: fails as expected
    * - ``rate-switch-layout``
      - fails at every step of both corners on the low phase in steady rate
-       A, 497 ps at SS and 499 ps at FF at the mux output (491 ps and
-       495 ps at the leaf). No switch pulse, 571 to 580 summaries a run,
-       none lost (section Rate switch on the routed layout)
+       A, 498 ps at SS and 499 ps at FF at the mux output (490 ps and
+       495 ps at the leaf). High phases 501 ps and 500 ps (508 ps and
+       504 ps at the leaf), no switch pulse, 571 to 580 summaries a run,
+       no other error (section Rate switch on the routed layout)
    * - ``rate-switch-layout-bad``
      - fails as expected at both corners, with low phases down to 53 ps at
-       SS (97 ps at the leaf) and 35 ps at FF (31 ps at the leaf), and
-       switch pulses at 8 of the 20 steps at SS and 10 of 20 at FF
-   * - ``eco1-equivalence``
-     - equivalent, exit 0
-   * - ``eco1-equivalence-bad``
-     - not equivalent, exit 1, as expected
-   * - ``adder-arc-timing``
-     - on L13's database, every setup figure unchanged with the CON to SN
-       arcs disabled, and hold through an adder changed by 0.47 ps at most
+       SS (96 ps at the leaf) and 33 ps at FF (29 ps at the leaf), and
+       switch pulses at 10 of the 20 steps at each corner
+   * - ``views-check``
+     - every arc of the nine mode and corner views within 4.60 ps of flat
+       timing, abstract as laid out, pass (*Bistre-SC integration notes*,
+       section Hand-off views)
+   * - ``check-floorplan``
+     - on the DEF after global placement, longest chain 2.10 times its
+       estimate (chain 11), pass
+   * - ``check-floorplan-name-order``
+     - all 16 chains in name order fail on order alone, up to 8.05 times
+       their estimate, as expected
 
 The rate switch on the routed layout is a listed miss in ``signoff/pending``
-(key ``rate_switch_layout``). For the
-other bad-input targets and the simulation checks, the figures are those of
-release 1.0 below.
+(key ``rate_switch_layout``). The sign-off command's whole run on L20 gave
+SIGNOFF PASS (*L20* in *Bistre-SC runs*).
 
-Release 1.0's checks of the routed layout come from the run of ``make
-checks`` that ``make signoff`` made on layout L13 from a clean checkout of
-commit ``1be0c4f`` (*L13* in *Bistre-SC runs*). The bad-input targets and
-the simulation checks come from ``make check`` on the same sources, which
-runs the flow to global placement, and ``rate-switch-layout-bad`` from L13
-built in the working copy, whose final DEF equals the clean checkout's.
+Release 1.0's checks come from ``make check`` on the sources of commit
+``1be0c4f``, which runs the flow to global placement (*L13* in *Bistre-SC
+runs*).
 
 .. list-table:: Checks of release 1.0, layout L13
    :header-rows: 1
 
    * - check
      - result
-   * - ``check-slvt``
-     - 2,361 SLVT of 40,498 standard cells (5.8%), 2,538 LVT, 35,599 RVT,
-       pass
-   * - ``check-clocks``
-     - skew at most 31.1 ps (``clk_core``, rates A and B), 25.5 ps
-       (``clk_xs``) and 35.7 ps (``clk_scan`` over both trees), latest
-       arrival 333.8 ps (rate A), 331.9 ps (rate B) and 337.4 ps (scan
-       shift) at SS, 192.7 ps at FF, pass; the three SS rows note the
-       insertion over the plan's 320 ps
-   * - ``scan-shift``
-     - 16 chains (14 of 672 flops, one of 662, one of 279 on ``clk_xs``,
-       which inverts), 10,349 flops traced and shifted, 0 mismatches, pass
    * - ``check-slvt-cases``
      - all seven cases as expected
    * - ``check-clocks-ideal``
@@ -507,22 +597,13 @@ built in the working copy, whose final DEF equals the clean checkout's.
    * - ``latency-figure-bad``
      - with a bound of 5 the first dataless snoop fails at 6 cycles, as
        expected
-   * - ``rate-switch-layout``
-     - fails at every step of both corners on the low phase in steady rate
-       A (466 ps at SS, 483 ps at FF); no switch pulse, high phases 533 ps
-       and 515 ps, 571 to 580 summaries a run, none lost (section Rate
-       switch on the routed layout)
-   * - ``rate-switch-layout-bad``
-     - fails as expected at both corners, with low phases down to 40 ps
-       at SS and 29 ps at FF at the switch back to rate A
 
 Rate switch on the routed layout
 --------------------------------
 
 ``tests/rate_switch_layout/rate_switch_layout_tb.sv`` runs the whole routed
-netlist with the delays of the layout. The netlist is L13's
-(``build/flow/final.v``) unless make is given another, and ``make signoff``
-runs the check on the ECO's (``build/flow/eco1/final.v``). The SDF of
+netlist with the delays of the layout. The netlist is the final layout's (``build/flow/final.v``) unless make is
+given another. The SDF of
 each corner is written from the routed database, its SPEF and that corner's
 Liberty files by ``tests/rate_switch_layout/write_sdf.tcl``, without the OCV
 derate. The SS run takes the file's maximum values and the FF run its minimum
@@ -569,19 +650,21 @@ cell that feeds ``u_rate_mux.a_meta`` to 1, the gate-level form of the RTL
 mutant. It passes only if every run ends with a verdict and each corner has a
 step that fails with a switch pulse under 500 ps.
 
-On the ECO's database (release 1.1) no run showed a switch pulse, and
-every summary was delivered, 571 to 580 a run. The check still fails at
-every step of both corners on the low phase in steady rate A. With the
-interlock removed, the ECO's netlist fails as expected, with low phases
-down to 53 ps at SS and 35 ps at FF and switch pulses at 8 and 10 of the 20
-steps.
+On L20 (release 1.2) no run showed a switch pulse, and every summary was
+delivered, 571 to 580 a run. The check still fails at every step of both
+corners on the low phase in steady rate A, 498 ps at SS and 499 ps at FF at
+the mux output. With the interlock removed, L20's netlist fails as
+expected, with low phases down to 53 ps at SS and 33 ps at FF and switch
+pulses at 10 of the 20 steps at each corner.
 
 In release 1.0 the rate mux's OR3x4 fell about 31 ps slower than it rose at
 SS, because its falling output passes a three-high PMOS stack, and so
 turned the 500 ps phases of ``clk_a`` into 533 ps high and 466 ps low
-phases. In the ECO the ``clk_a`` gate passes one two-input OR alone, whose
-falling output passes a two-high stack. The table gives the three
-structures that were built and simulated on the routed layout.
+phases. Since release 1.1 the ``clk_a`` gate passes one two-input OR
+alone, whose falling output passes a two-high stack. Release 1.1 placed
+that stage by an ECO on L13's database, and release 1.2 has it in the RTL
+(*Bistre-SC clock tree*, section Structure). The table gives the three
+structures that were built and simulated on the routed layout, and L20.
 
 .. list-table:: Shortest phases over the 20 steps at the mux output and the leaf
    :header-rows: 1
@@ -617,6 +700,18 @@ structures that were built and simulated on the routed layout.
      - 504 / 495
      - none
      -
+   * - 2 in the RTL (release 1.2, run L20)
+     - SS
+     - 501 / 498
+     - 508 / 490
+     - none
+     - 320.0
+   * - 2 in the RTL
+     - FF
+     - 500 / 499
+     - 504 / 495
+     - none
+     -
    * - 3, an AND2x2 SLVT with both inputs on the ``clk_a`` gate ahead of
        the OR2x6 (trial)
      - SS
@@ -632,12 +727,12 @@ structures that were built and simulated on the routed layout.
      -
 
 Attempt 3 puts an NMOS stack on the rising edge of ``clk_a`` to cancel the
-OR's PMOS stack on the falling edge. It was built by the same ECO with one
-more cell and finished by the flow's final report. It over-corrects at FF,
-because the two stacks do not scale alike between SS and FF, and its rate A
+OR's PMOS stack on the falling edge. It was built by an ECO on L13 with
+one more cell and finished by the flow's final report. It over-corrects at
+FF, because the two stacks do not scale alike between SS and FF, and its rate A
 insertion at SS is over the limit of 350 ps, so it was not adopted. The
 router's timer gives the mux output's fall arrival less its rise arrival as
-501.42 ps at SS and 501.13 ps at FF for attempt 2, and 501.19 ps and
+501.42 ps at SS and 501.13 ps at FF for attempt 2 on L13, and 501.19 ps and
 500.21 ps for attempt 3. The simulation rounds every annotated delay to
 1 ps, and its phases lie up to 2 ps from these. Other structures were timed
 at placement only, in sessions on L13's database without parasitics on the
@@ -655,8 +750,7 @@ corners. No pair of library cells matched that at both corners. The tree
 below the mux lengthens the high phase by a further 5 to 7 ps at SS and
 4 ps at FF by the leaf, because its BUFx16f, BUFx12 and BUFx8 cells fall
 slower than they rise, and no change at the mux can undo that for both
-points at once. The check is left as it is, and the row stays in
-``signoff/pending`` with the figures of attempt 2.
+points at once. The check is left as it is, and the row stays in ``signoff/pending``.
 
 On layout L13 the same run showed no switch pulse, and every summary was
 delivered. The same run on L12 is recorded in *Rate switch on layout L12

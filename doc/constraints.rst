@@ -174,6 +174,23 @@ the ``clk_xs`` tree, are timed on ``clk_xs`` at 40% of its period
 delay. Every input, clocks included, is driven by
 ``BUFx4_ASAP7_75t_R``, and every output drives 5 fF.
 
+The hold check at the die data inputs is set by the terms below, shown for
+``die3_data[17]`` in rate A at FF in release 1.1 (ECO1). The input delay
+counts from the early arrival at a port register's clock pin, 152.7 ps,
+the reference pin whose midway arrival (165.6 ps) is the mean. The
+capture clock arrives late, at 177.2 ps. The 24.5 ps between them is
+almost all the 5% derate of the two clock paths (12.85 and 12.36 ps), of
+which 10.6 ps lies on the trunk that both share, because no pessimism
+removal applies to an input delay's reference pin. With the 8 ps hold
+uncertainty and a hold time of 7.0 ps, the path from the port to the
+register must take 39.5 ps. The port and a BUFx2 input buffer gave
+13.1 ps, and without hold cells every one of the 1,024 data inputs failed
+hold by about 27 to 30 ps. Earlier clocks at the port registers don't
+help, because the reference is their own mean arrival, and lower insertion
+trims only the derate, by about 2.5 ps for 25 ps less. The layout therefore
+makes each data input's buffer a delay cell after the tree (*Bistre-SC
+specification*, section Timing repair).
+
 Derates
 -------
 

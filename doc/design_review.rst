@@ -2,10 +2,11 @@ Design review
 =============
 
 The plan was reviewed against the requirements before design work started,
-and again later on a second reading of the plan and the requirements. One
-more findings (DR-18 to DR-20) came from layout runs and changed the grid. Each
-finding below was shown with a failing case and fixed in the plan, in the
-interface or in both. The last column names the test or run that covers it.
+and again later on a second reading of the plan and the requirements. Later
+findings came from layout runs: DR-18 to DR-20 changed the grid, DR-21 the
+rate mux's OR stage and DR-22 the cells that the flow may use. Each finding
+below was shown with a failing case and fixed in the plan, in the interface,
+in the RTL or in the flow. The last column names the test or run that covers it.
 Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -54,7 +55,9 @@ Bench runs are named by their ``+test`` argument.
      - serious
      - The rate sequencer lowers every ready, waits for the flits in flight
        and only then changes the select.
-     - ``rateswitch``; rate mux unit bench (no pulse under 500 ps)
+     - ``rateswitch``; rate mux unit bench (no pulse under 500 ps); rate
+       switch on the routed layout (L20: no switch pulse, every summary
+       delivered)
    * - DR-6
      - All 128 lines are held by open records while a stale line header at a
        port head waits for a pointer, and nothing completes.
@@ -89,9 +92,12 @@ Bench runs are named by their ``+test`` argument.
      - Insertion delay of about 400 ps with RVT clock cells, over the 350 ps
        limit.
      - serious
-     - LVT clock cells, ``clk_scan`` as a third gated input of the OR so no
-       test mux stage remains, and an insertion target of 320 ps.
-     - insertion and skew script, both rates
+     - LVT clock gates, ``clk_scan`` gated into the mux's OR stage so no
+       test mux stage remains, and an insertion target of 320 ps. Since
+       release 1.2 the ``clk_scan`` gate joins the ``clk_b`` gate in an OR
+       ahead of the output OR (DR-21).
+     - insertion and skew script, both rates (L20: insertion at most
+       339.8 ps and skew at most 36.7 ps, at SS)
    * - DR-11
      - In scan shift the core tree and the ``clk_xs`` tree differ by about
        120 ps of insertion, over the 80 ps skew limit.
@@ -182,3 +188,29 @@ Bench runs are named by their ``+test`` argument.
        plan's M7 of one strap a rail every 10 um, so signals keep 78% of the
        M7 tracks outside the SRAMs in place of 88%.
      - sign-off ir, slack, routing and drc on layout run L13
+   * - DR-21
+     - The plan's single three-input OR falls through a three-high PMOS
+       stack. The rate switch on the routed layout of release 1.0 (L13), with
+       the OR built as an OR3x4, gave ``clk_core`` a low phase of 466 ps at
+       SS and 483 ps at FF at the mux output, under the 500 ps limit.
+     - serious
+     - ``clk_a``'s gate passes a two-input OR alone (``u_or``, OR2x6 SLVT),
+       and an OR2x2 SLVT joins the ``clk_b`` and ``clk_scan`` gates ahead of
+       it. Release 1.1 made the change as an ECO on L13 (*ECO1* in
+       *Bistre-SC runs*), and the RTL holds it since release 1.2, a change
+       after RTL freeze. The low phase at the mux output is still 2 ps short
+       at SS, so the miss stays open.
+     - rate switch on the routed layout (L20: 498 ps at SS, 499 ps at FF,
+       fails)
+   * - DR-22
+     - ``FAx1``'s carry to sum arc starts at an output pin, which the timing
+       model writer leaves out. In the SS timing models of release 1.0 (L13)
+       the rising setup arc of ``die2_valid`` was 11.7 ps below flat timing,
+       because its worst path passed that arc.
+     - serious
+     - ``FAx1`` is barred in synthesis and in every repair step, so the
+       netlist holds no such arc. Trial L14 lost 58 ps of setup with the
+       adders barred, in the setup repair after global routing, so that
+       repair now aims at +60 ps.
+     - views check (L20: passes, worst difference 4.60 ps, in scan shift);
+       sign-off slack on L20

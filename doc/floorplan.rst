@@ -15,17 +15,17 @@ of the notch toward the link controller.
    :width: 300
 
 The first picture is the placement density of run P3, drawn from its placed
-DEF by ``flow/image.tcl``. The second is the routed layout of run L13
-(*Bistre-SC runs*), drawn from the final DEF by ``scripts/layout_picture.py``
-(``make routed-image``). Each standard cell takes the colour of its unit
-(ingress blue, crossbar orange, record banks green, dirty buffer purple,
-egress red, registers yellow, clocks and resets teal), the SRAMs are dark
-grey and the signal wires light grey. Synthesis flattens the logic, so a
+DEF by ``flow/image.tcl``. The second is the routed layout of release 1.1
+(*ECO1* in *Bistre-SC runs*, on layout L13), drawn from the final DEF by
+``scripts/layout_picture.py`` (``make routed-image``). Each standard cell
+takes the colour of its unit (ingress blue, crossbar orange, record banks
+green, dirty buffer purple, egress red, registers yellow, clocks and resets
+teal), the SRAMs are dark grey and the signal wires light grey. Synthesis flattens the logic, so a
 cell without a unit's name takes the unit of the named registers nearest to
 it.
 
-Three runs are named in this document. S1 is the
-first synthesis of the full RTL, with a skid depth of 3. S2 is the
+Besides the layout runs of *Bistre-SC runs*, three runs are named in this
+document. S1 is the first synthesis of the full RTL, with a skid depth of 3. S2 is the
 synthesis of the RTL with the skid depth set to 4, which this floorplan is
 sized from, and P3 is the placement of S2 with the flow as it stands here
 (``make place``). An earlier placement left the synchronizers of
@@ -335,15 +335,22 @@ the specification's figures alone:
      - 1.93%
      - 1.10%
      - 0.94%, 0.50%
+   * - L20
+     - the grid of L13, on the layout rebuilt from the RTL
+     - 1.965%
+     - 1.09%
+     - not run
 
 All are estimates, because most of the power is that of the abstract SRAM
 models. Up to L12 sign-off added the specification's 26 mW for the SRAMs to
 the 57 mW that their abstract Liberty views already state. Under the present
 limits it adds 3 mW only to each 256x64 RAM, so the SRAMs draw 68.8 of the
-block's 87.1 mW in L13's sign-off run; the flow's estimate counts the SRAMs
-at the specification's 26 mW alone. The worst VDD drop of L13 lies at a leaf
-buffer of the ``clk_xs`` tree beside the FIFO, under the notch's south edge,
-about 33 um from the nearest VDD feed point.
+block's 87.1 mW in L13's sign-off run (86.0 mW in L20's); the flow's
+estimate counts the SRAMs at the specification's 26 mW alone. The worst VDD
+drop of L13 lies at a leaf buffer of the ``clk_xs`` tree beside the FIFO,
+under the notch's south edge, about 33 um from the nearest VDD feed point;
+that of L20 at the same spot, at a buffer of the FIFO SRAMs' read clock
+(108.2, 81.8 um), 0.7 mV inside the limit.
 
 Clocks
 ------
@@ -365,14 +372,14 @@ The floorplan stage swaps every DFFHQN flop for the SDFH of the same drive
 and threshold, and ties its scan enable to ``scan_en``. Flops of the rate
 mux, of the reset controller and of every synchronizer stay plain. A
 synchronizer is found by its first stage, a register named ``meta``, and
-all flops of its instance are left out. After the first global placement
-the flops are sorted into a serpentine over 6 um bands, the ``clk_core``
-flops are cut into 15 chains of equal length, and the ``clk_xs`` flops form
-chain 15. The clock of each flop is found by tracing its clock pin back
-through clock gates to the OR cell of its tree. ``build/flow/scan_chains.txt``
-lists every chain in order.
+all flops of its instance are left out. Once global placement has placed
+the cells, the flops are sorted into a serpentine over 6 um bands, the
+``clk_core`` flops are cut into 15 chains of equal length, and the
+``clk_xs`` flops form chain 15. The clock of each flop is found by tracing
+its clock pin back through clock gates to the OR cell of its tree.
+``build/flow/scan_chains.txt`` lists every chain in this order.
 
-.. list-table:: Chains of run P3
+.. list-table:: Chains of L20
    :header-rows: 1
 
    * - chains
@@ -384,6 +391,71 @@ lists every chain in order.
    * - 15
      - ``clk_xs``
      - 279
+
+After the clock tree each chain is ordered again, with the same flops, from
+the flop nearest its ``scan_in`` pin to the flop nearest its ``scan_out``
+pin, taking the flops of one clock leaf in a row (*Bistre-SC specification*,
+section Scan). ``build/flow/scan_chains_cts.txt`` lists that order, which
+the final layout has. Each ``scan_out`` port is driven by its own buffer,
+placed beside the chain's last flop.
+
+Up to release 1.1 the stitch ran at the hook after global placement without
+the pins. The pins are placed with the floorplan, so the flow skips that
+placement, and every cell was still unplaced when the stitch sorted the
+flops by place. The stable sort then kept the database's order, which is
+that of the instance names, and L13's chains followed the names. The
+name-order chains were already in the netlist during global placement,
+which pulled each chain's flops together, so they came to only 1.28 to
+2.25 times a nearest-neighbour tour of their flops. The stitch now follows
+global placement itself (*L15* in *Bistre-SC runs*).
+
+.. list-table:: Scan-in wire, from the routed DEF (``make layout-figures``)
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (ECO1)
+     - L20
+   * - routed length of all nets on SI pins (um)
+     - 78,279
+     - 60,494
+   * - Manhattan length of the chain links, flop to flop (um)
+     - 31,261
+     - 22,071
+   * - longest chain, Manhattan (um)
+     - 2,864 (chain 3)
+     - 1,611 (chain 11)
+
+The routed figure counts whole nets, and most SI nets are a flop's own QN
+net with functional loads (10,045 of 10,349 in release 1.1, 10,160 in L20),
+so the Manhattan length of the links is the measure of the chain order.
+
+Tie cells
+---------
+
+After the floorplan, tie cells of one kind whose single load lies on the
+same SRAM or in the same module are joined, up to eight pins a cell, and
+the joined nets are kept from later repair, which would split them again.
+The totals and the pins that the ties serve are given in *Bistre-SC
+specification*, section Timing repair.
+
+.. list-table:: Tie cells by pins driven, from the routed DEF
+   :header-rows: 1
+
+   * - pins driven
+     - release 1.1 (ECO1)
+     - L20
+   * - 0
+     - 16
+     - 0
+   * - 1
+     - 594
+     - 7
+   * - 2 to 7
+     - 5
+     - 12
+   * - 8
+     - 0
+     - 69
 
 Cell count by unit
 ------------------
@@ -532,9 +604,20 @@ on M9, the flow's signal layers set to M2 to M7, and 16 chains stitched as liste
 no excluded flop on them and none ending on a synchronizer's first stage.
 Buffers and inverter pairs that repair puts on a chain are followed. A
 movable cell is judged in the notch by its centre, because global
-placement does not legalize. ``make check-floorplan-fails`` runs the check
-on a layout written to break it and passes only if the check fails for the
-expected reasons.
+placement does not legalize, and a cell whose centre lies within a row of
+the notch's edge is left to the legalizer. ``make check-floorplan-fails``
+runs the check on a layout written to break it and passes only if the
+check fails for the expected reasons.
+
+The check also holds each chain's order to its flops' places. The chain's
+Manhattan length, taken through its flops in order, must not exceed 3.0
+times a greedy nearest-neighbour tour from its first flop. On L20's global
+placement the longest chain comes to 2.10 times its tour (chain 11).
+``make check-floorplan-name-order`` stitches the same placed flops again in
+instance-name order (``tests/cases/name_order_chains.py``) and passes only
+if the check then fails with the order message alone. On L20's placement
+every one of the 16 chains fails, chain 0 at 4,297.3 um against a tour of
+747.6 um.
 
 ``flow/ci_checks.tcl`` runs in CI after global placement. It fails on a
 constraint that names nothing, on an unconstrained endpoint in the flow's
@@ -551,26 +634,21 @@ Open items
   only. Wires above M7 are first judged by the sign-off routing check.
 - The egress read side's region is nearly empty. The ``clk_xs`` paths meet
   timing without a fence there (runs L10 to L12), so none was added.
-- Global routing leaves 28 tracks of overflow (run L13), 27 of them on M6
-  along the FIFO row under the notch, where the SRAM grid's M6 straps stand
-  every 1.92 um. Detailed routing clears it.
+- Global routing leaves 38 tracks of overflow on 37 gcell edges (L20), all
+  on M6, with the tightest spot at (102.6, 66.1) in the FIFO row under the
+  notch, where the SRAM grid's M6 straps stand every 1.92 um. Detailed
+  routing clears it.
 - The final DEF keeps the notch's placement blockage but not its routing
-  blockages on M1 to M9. No wire lies over the notch in L13, and the
-  abstract carries no obstruction there.
-- The scan chains of L13 are stitched in the order of the instance names,
-  not by location. Scan shift passes on every chain, and the cause was not
-  looked into.
+  blockages on M1 to M9. No wire lies over the notch in L20's final DEF,
+  and the abstract carries no obstruction there.
 - The synchronizers are recognized by the name of their first register,
   ``meta``, in ``sync_2ff`` and ``reset_sync``. A synchronizer written
   another way would be put on a chain, and the floorplan check would not
   see it.
-- ``FAx1`` stays allowed in synthesis and repair in the committed flow. A
-  layout rebuilt from synthesis should bar it (``DONT_USE``), as trial L14
-  did, and win back the 58 ps of setup that L14 lost (*L14* in *Bistre-SC
-  runs*). Release 1.1 replaced the 50 adders on L13's database instead
-  (*ECO1* in *Bistre-SC runs*).
-- The cells of the release 1.1 ECO were placed by the legalizer beside the
-  old sites, not by timing. Its ``MAJIxp5`` carry cells are weak ``xp``
-  cells from the flow's barred list, which synthesis and repair may not
-  use. They were taken because a ``MAJx2`` with an inverter after it lost
-  10 ps on the worst path.
+- The chain order check would not have caught L13's name-order chains,
+  which global placement had already pulled together (at most 2.25 times
+  their tour). It catches a wrong order where the chains are stitched after
+  placement, as the present flow stitches them.
+- Every die data input still carries one hold cell after its delay cell
+  (about 1,250 in L19), because the input's hold check pays the derate of
+  both clock paths (*Bistre-SC timing constraints*, section Port budgets).

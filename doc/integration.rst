@@ -8,13 +8,13 @@ core runs on ``clk_core``, which the block's own glitch-free mux takes from
 controller requests, and its egress read side runs on ``clk_xs``
 (1.125 GHz). The ports and protocol are specified in *Bistre-SC interface*,
 the design behind them in *Bistre-SC specification*, and the layout in
-*Bistre-SC floorplan*. Release 1.0 is layout L13 (*L13* in *Bistre-SC
-runs*). Release 1.1 is an ECO on L13's routed database (*ECO1* in
-*Bistre-SC runs*) that replaced the 50 full adders and the rate mux's
-output OR cell. The sign-off command's frozen check held L13's ports, pin
-order, pins, outline, placement, clock tree and wires on M8 and M9, with the
-replaced cells excepted, so the pins, keep-outs, chains and grid given
-below for run L13 also hold for release 1.1. Sign-off times the block at SS
+*Bistre-SC floorplan*. Release 1.2 is layout L20 (*L20* in *Bistre-SC runs*), built again from
+the RTL. Release 1.0 was layout L13 (*L13* in *Bistre-SC runs*), and
+release 1.1 an ECO on L13's routed database that replaced the 50 full
+adders and the rate mux's output OR cell (*ECO1* in *Bistre-SC runs*),
+which builds from commit ``bf8dc9e``. The pins, keep-outs and grid given
+below for run L13 were not measured again on L20. L20 was made by the same
+floorplan, pin and grid scripts. Sign-off times the block at SS
 (0.63 V, 100 C) with 5% OCV for setup and hold, and at FF for hold.
 
 Port budgets
@@ -150,8 +150,8 @@ low, so ``clk_core`` stays low between the last pulse of one clock and the
 first of the other and every pulse is a whole high phase of its source. The
 ``clk_xs`` tree hangs below one OR cell of a ``clk_xs`` gate and a
 ``clk_scan`` gate. ``clk_core`` has no edges for about two cycles of each
-clock during a rate switch. In steady rate A the routed release 1.1 gives
-``clk_core`` a low phase of 497 ps at SS and 499 ps at FF at the mux output
+clock during a rate switch. In steady rate A the routed layout L20 gives
+``clk_core`` a low phase of 498 ps at SS and 499 ps at FF at the mux output
 for the 500 ps of ``clk_a``, because rise and fall delays differ on the
 clock path (*Bistre-SC project checks*, section Rate switch on the routed
 layout). The rate mux resets to ``clk_a``, and the core flops take their
@@ -400,7 +400,7 @@ inversion. The flops of the rate mux, the reset synchronizers and the data
 synchronizers are left off the chains. In functional operation ``scan_mode`` and
 ``scan_en`` must be held low.
 
-.. list-table:: Chains of run L13
+.. list-table:: Chains of run L20
    :header-rows: 1
 
    * - chains
@@ -425,10 +425,16 @@ synchronizers are left off the chains. In functional operation ``scan_mode`` and
      - inverted
 
 The chains hold 10,349 flops. Each scan flop drives the next one from its
-inverting output, and repair has put buffers and inverters on the chains.
-The last column counts every inversion from ``scan_in`` to ``scan_out``.
-The order of the flops in each chain is listed in
-``build/flow/scan_chains.txt`` of the build. The shift runs at the
+inverting output, repair has put buffers and inverters on the chains, and
+each ``scan_out`` port is driven by a buffer of its own
+(``scan_out_buffer_N``, BUFx4) beside the chain's last flop. The last
+column counts every inversion from ``scan_in`` to ``scan_out``, as the
+gate-level scan shift bench traced it in the routed netlist of L20
+(*Bistre-SC project checks*, section Scan shift).
+The chains are stitched after global placement and ordered again after the
+clock tree, so that a shift path mostly joins flops of one clock leaf and
+the chain's ends lie nearest its scan ports. The final order of the flops
+is listed in ``build/flow/scan_chains_cts.txt`` of the build. The shift runs at the
 100 MHz of ``clk_scan`` with the budgets of ``scan_shift`` above. Only
 shift is covered by the block's checks (*Bistre-SC project checks*, section
 Scan shift). Capture and at-speed test are not.
@@ -604,28 +610,29 @@ Liberty view of each 256x64 RAM states, and takes the register files at
 their views' own power, which is above their specified 2 mW (128x64) and
 1.5 mW (64x64). Every SRAM is thus taken at its specified power or above.
 
-.. list-table:: Sign-off figures of run L13, estimates
+.. list-table:: Sign-off figures of run L20, estimates
    :header-rows: 1
 
    * - figure
      - value
      - limit
    * - power
-     - 87.06 mW
+     - 86.03 mW
      -
    * - static drop, ``VDD``
-     - 1.93% (13.5 mV), worst at ``clkbuf_leaf_1__11173_``, a leaf buffer
-       of the ``clk_xs`` tree near (108.3, 81.8), under the notch's south
-       edge beside the egress FIFO
+     - 1.965% (13.8 mV), worst at ``sram_clock_21347_rclk_buffer``, a
+       buffer of the egress FIFO SRAMs' read clock near (108.2, 81.8), under
+       the notch's south edge beside the egress FIFO
      - 2%
    * - static drop, ``VSS``
-     - 1.10% (7.72 mV), worst at egress FIFO SRAM 0
-       (``u_fifo.g_ram[0].u_ram.u_macro``)
+     - 1.09%; the place of the worst point was not read on L20 (on L13,
+       with 1.10%, it was egress FIFO SRAM 0)
      - 2%
 
 The drop is given against the 0.7 V supply. The limit of 2% applies to the
 block alone. The chip's grid and bumps add their own drop to the block's,
-so the chip's budget must allow for the block's 1.93% on ``VDD``. The worst
+so the chip's budget must allow for the block's 1.965% on ``VDD``, which
+is 0.7 mV inside the limit. The worst
 ``VDD`` drop lies about 33 um from the nearest ``VDD`` feed point, because
 no bump stands over the notch.
 
@@ -633,8 +640,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into
-``build/flow/views`` from the final database of the release 1.1 ECO
-(``build/flow/eco1``, *ECO1* in *Bistre-SC runs*). Each timing view is
+``build/flow/views`` from the final database of release 1.2
+(``build/flow/results/asap7/bistre_sc/eco/6_final.odb``, the result of the
+flow's routed hold round, whose DEF is ``build/flow/final.def``). Each timing view is
 written in a session that has only its own corner's Liberty loaded, because
 with several corners loaded every view takes the slow clock-to-output. The
 SRAMs have a typical view only, which every corner uses, so the timing of
@@ -649,7 +657,7 @@ paths through them is an estimate.
      - modes and corners
    * - ``bistre_sc.gds``
      - merged GDS of the routed block
-     - copy of the ECO's final GDS
+     - copy of the flow's final GDS
      -
    * - ``bistre_sc.lef``
      - abstract with the L outline, pins and obstructions
@@ -660,8 +668,8 @@ paths through them is an estimate.
      - ``flow/write_views.tcl``
      -
    * - ``bistre_sc_physical.v``
-     - routed netlist with the fill, tap and decap cells (56,247 in run
-       L13) and the supply connections
+     - routed netlist with the fill, tap and decap cells (57,524 in run
+       L20) and the supply connections
      - ``flow/write_views.tcl``
      -
    * - ``bistre_sc_CORNER.spef``
@@ -739,8 +747,8 @@ rate A (the rate mux's ``clk_core`` included), ``clk_b`` in rate B,
 ``clk_xs``, and ``clk_scan``. Each output has two ``rising_edge`` groups for
 a clock. The group with ``sdf_cond`` holds the early times and the other the
 late ones, as the comment at the head of each file says. The load index of
-an output table starts at the model's own pin capacitance (7.736 fF on
-``die0_ready`` in the models of run L13), to which the top's load is added.
+an output table starts at the model's own pin capacitance (7.736 fF on ``die0_ready`` in the models of run L13, not read again on
+L20), to which the top's load is added.
 
 The clock-to-output arcs hold nominal delays, without the block's derates,
 so the top must derate them as it derates its own cells (5% early and late).
@@ -809,12 +817,12 @@ The tolerance is 10 ps, 1% of the ``clk_a`` period and a third of its setup
 uncertainty, because the model tabulates each arc over slew and load and
 merges all paths of a port and clock into one value.
 
-On the views of the ECO's database the abstract passed, with the outline
-of 168.048 x 168.48 um less the notch (x 84.024 to 168.048, y 84.24 to
-168.48), and every arc lies within the tolerance in all nine modes and
+On the views of L20 the abstract passed, with all 1,345 pins and the
+outline of 168.048 x 168.48 um less the notch (x 84.024 to 168.048, y 84.24
+to 168.48), and every arc lies within the tolerance in all nine modes and
 corners.
 
-.. list-table:: Views of release 1.1 (ECO1)
+.. list-table:: Views of release 1.2 (run L20)
    :header-rows: 1
 
    * - mode
@@ -824,169 +832,65 @@ corners.
    * - rate_a
      - ss
      - 5,343
-     - +1.15 (``scan_out[14]``, ``clk_a`` late rise)
+     - +0.79 (``die1_ready``, ``clk_a`` late fall)
    * - rate_a
      - tt
      - 5,343
-     - +0.70 (``scan_out[14]``, ``clk_a`` late rise)
+     - +0.56 (``die4_ready``, ``clk_a`` late rise)
    * - rate_a
      - ff
      - 5,343
-     - +0.48 (``die6_ready``, ``clk_a`` late fall)
+     - +0.42 (``die0_data[3]``, ``clk_a`` setup, rise)
    * - rate_b
      - ss
      - 5,343
-     - +1.14 (``scan_out[14]``, ``clk_b`` late rise)
+     - +0.84 (``die1_ready``, ``clk_b`` late fall)
    * - rate_b
      - tt
      - 5,343
-     - +0.69 (``scan_out[14]``)
+     - +0.63 (``die4_ready``, ``clk_b`` late rise)
    * - rate_b
      - ff
      - 5,343
-     - +0.53 (``scan_out[14]``)
+     - +0.47 (``die_reset``, ``clk_b`` late rise)
    * - scan_shift
      - ss
      - 5,344
-     - +5.02 (``die5_valid``, ``clk_scan`` hold, rise)
+     - +4.60 (``die3_valid``, ``clk_scan`` setup, rise)
    * - scan_shift
      - tt
      - 5,344
-     - +3.39 (``die5_valid`` hold, rise)
+     - +3.04 (``die3_valid`` setup, rise)
    * - scan_shift
      - ff
      - 5,344
-     - +3.71 (``die5_valid`` hold, rise)
+     - +2.25 (``die3_valid`` setup, rise)
 
-On the views of L13 the check had failed on one arc. The rising setup arc
-of ``die2_valid`` at ss was 11.70 ps optimistic in every mode, because its
-worst path passed a full adder's CON to SN arc, which the timing model
-writer leaves out (see Full adders in release 1.0). The ECO replaced every
-full adder with cells whose arcs start at input pins, and the miss no
-longer stands in ``signoff/pending``. The tables are checked only at the
-slew and load that the block was closed with. The flat timing uses the
-same timer as the models.
+The tables are checked only at the slew and load that the block was closed
+with. The flat timing uses the same timer as the models.
 
 ``make views-check-bad`` runs the same check on a copy in which
 ``die0_valid`` is moved from M4 to M6 and the early rising clock-to-output
 of ``die0_ready`` is raised by 60 ps, at rate A and ss, and expects it to
-fail with both reasons. On the ECO's views it failed as expected, with the
-``die0_ready`` arc off by +59.93 ps. On the views of L13 it had failed
-with::
+fail with both reasons. On the views of L20 it failed with::
 
     FAIL pin die0_valid: the LEF has M6 at the west 0.000 166.368 0.084 166.392, the DEF M4 at the west 0.000 166.368 0.084 166.392
-    FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 490.73 ps, flat 430.81 ps, off by +59.92 ps
+    FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 515.10 ps, flat 455.25 ps, off by +59.85 ps
 
-and with the ``die2_valid`` arc that also failed on the undamaged views.
+Full adders
+~~~~~~~~~~~
 
-Full adders in release 1.0
-~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-L13 holds 50 full adders (``FAx1``), whose CON to SN arcs start at an output
-pin. ``make adder-arc-timing`` times L13's final database with its
-extraction in the router's timer, one session for each mode and corner,
-first with the library's arcs and then with the CON to SN arcs disabled
-(*Bistre-SC project checks*, section ECO checks).
-
-.. list-table:: Worst slack on L13 (ps)
-   :header-rows: 1
-
-   * - mode
-     - corner
-     - check
-     - through an adder, arcs on
-     - through an adder, arcs off
-     - whole design
-     - worst path that takes a CON to SN arc
-   * - rate_a
-     - ss
-     - setup
-     - +82.26
-     - +82.26
-     - +82.26
-     - +91.34
-   * - rate_a
-     - ss
-     - hold
-     - +73.97
-     - +74.44
-     - +36.13
-     - +91.16
-   * - rate_a
-     - ff
-     - hold
-     - +26.76
-     - +26.93
-     - +13.98
-     - +36.54
-   * - rate_b
-     - ss
-     - setup
-     - +292.39
-     - +292.39
-     - +94.55
-     - +315.11
-   * - rate_b
-     - ss
-     - hold
-     - +74.97
-     - +75.44
-     - +36.13
-     - +92.16
-   * - rate_b
-     - ff
-     - hold
-     - +27.37
-     - +27.53
-     - +13.98
-     - +37.14
-   * - scan_shift
-     - ss
-     - setup
-     - +5292.05
-     - +5292.05
-     - +544.89
-     - +5314.78
-   * - scan_shift
-     - ss
-     - hold
-     - +79.67
-     - +79.67
-     - +36.13
-     - +97.47
-   * - scan_shift
-     - ff
-     - hold
-     - +34.29
-     - +34.45
-     - +13.98
-     - +44.07
-
-The worst path through an adder never takes the CON to SN arc, so
-disabling the arcs leaves every setup figure unchanged, and hold through
-the adders changes by 0.47 ps at most, through the changed slews. The
-worst rate A setup path of the whole design runs through an adder
-(``u_dirty.line_whole[37]`` to ``g_port[3].u_ingress.skid_count[2]``).
-
-Release 1.0's documents held that the sign-off timer drops these arcs. That
-is not so. OpenSTA 3.1.0 and OpenROAD 26Q2 print warning STA-1212 ("timing
-group from output port") for the adders' CON to SN timing groups, but they
-still build the arcs and time paths through them. ``report_edges`` lists
-all 7 arcs of the cell, the same +91.34 ps path through the arc is found,
-and none is found once the arcs are disabled. The sign-off command runs
-that OpenROAD with STA-1212 suppressed, so release 1.0's sign-off figures on
-adder paths included the arcs. The arc is left out in the timing model
-writer's views alone, where the check of the views found the rising setup
-arc of ``die2_valid`` 11.7 ps optimistic. The worst path that takes the arc
-from ``die2_valid`` (to ``g_port[2].u_ingress.ready_q``) has +315.11 ps of
-slack in rate B. Whether the sign-off command's own run takes the arcs was
-not measured, and the statement rests on the same OpenROAD binary. The flat
-figures of the router's timer and of OpenROAD differ by up to 14 ps on
-adder paths from input ports. On the ``die4_valid`` hold path the clock
-reconvergence pessimism is 0.00 ps in one and -15.13 ps in the other.
-
-``FAx1`` stays allowed in the committed flow (*Bistre-SC floorplan*, section
-Open items).
+Release 1.2 holds no full adder. ``FAx1`` is barred in synthesis and in
+every repair step, because its carry to sum arc (CON to SN) starts at an
+output pin, which the timing model writer leaves out. On the views of
+L13 that arc made the rising setup arc of ``die2_valid`` at ss 11.70 ps
+optimistic, and the check of the views failed on it. The sign-off timer
+itself does time the arc (it warns with STA-1212 and keeps it), so the
+miss lay in the models alone. Release 1.1 replaced the adders by its ECO,
+and with the cell barred the miss no longer arises. A trial layout without
+the adders (run L14) lost 58 ps of setup, which came from the setup repair
+after global routing and not from the adders, so the flow now repairs setup
+with a margin of 60 ps (*L14* and *L15* in *Bistre-SC runs*).
 
 Figures from the SRAM models
 ----------------------------
@@ -1005,10 +909,10 @@ is an estimate.
        the SRAM's own delays
    * - clock insertion and skew at the 20 SRAM clock pins
      - the clock pin capacitance of the Liberty views
-   * - power (87.06 mW in run L13)
+   * - power (86.03 mW in run L20)
      - most of it is the SRAMs' power, their views' own figures with 3 mW
        added for each 256x64 RAM
-   * - static drop (run L13)
+   * - static drop (run L20)
      - the SRAM currents, and the supply bars and pin shapes of the LEF
        views. Both worst points lie at or beside the egress FIFO SRAMs
    * - DRC and LVS of the block
@@ -1026,35 +930,36 @@ Sources and checks
 
 The port budgets, clock relations, rate switch, reset behaviour and scan
 sequence in these notes are taken from the constraints of the three modes,
-the RTL of the rate mux with the ECO's patch (``eco/clock_rate_mux.patch``),
-the rate sequencer, the reset controller, the egress FIFO and the top level,
-*Bistre-SC specification*, sections Clocking, Resets and Scan, *Bistre-SC
-interface*, and the top-level testbench's port rules (*Bistre-SC
-testbench*, section Checking). The reset and rate switch
-behaviour was not simulated again for these notes, and the order of events
-rests on the RTL and on the testbench runs described in *Bistre-SC project
-checks*.
+the RTL of the rate mux, the rate sequencer, the reset controller, the
+egress FIFO and the top level, *Bistre-SC specification*, sections
+Clocking, Resets and Scan, *Bistre-SC interface*, and the top-level
+testbench's port rules (*Bistre-SC testbench*, section Checking). The reset
+and rate switch behaviour was not simulated again for these notes, and the
+order of events rests on the RTL and on the testbench runs described in
+*Bistre-SC project checks*.
 
-The following were measured on the L13 database in ``build/flow``:
+The following were measured on the L13 database and hold for release 1.1,
+whose ECO kept them. They were not measured again on L20:
 
-* the chains, traced in the routed netlist from each ``scan_in`` to its
-  ``scan_out``, with their lengths, their polarity and ``scan_en`` on every
-  scan enable, all equal to the list of the stitching step,
+* ``scan_en`` on every scan enable, traced in the routed netlist,
 * the grid widths and pitches, from the special nets of the final DEF,
 * the feed points, written again from the final DEF and equal to those of
   the sign-off configuration,
 * the absence of any wire, via, strap or cell of the block over the notch,
   and the rows and end cells at its edges,
-* the pins at the notch, the pin and strap counts and the obstructions, from
-  the abstract, which OpenROAD also read,
-* the empty SRAM cells of the GDS and the equal SPEF files of L13's views.
+* the pins at the notch, the strap counts and the obstructions, from the
+  abstract, which OpenROAD also read,
+* the empty SRAM cells of the GDS and the equal SPEF files of the views.
 
-The check of the views, with its figures above, ran on the views of the
-ECO's database. The ECO's whole sign-off run, in the clean ``make signoff``
-of commit ``f1fec4d`` (*ECO1* in *Bistre-SC runs*), gave 87.09 mW on the
-workload and a static drop of 1.93% on VDD and 1.10% on VSS at the same
-feed points as L13 (87.06 mW, 1.93% and 1.10%). The gate-level shift
-simulation through the chains and the rate switch with layout delays ran
-on the ECO's database in that run's own checks (*Bistre-SC project
-checks*, section Results). Capture and at-speed test, and the chip-level drop with
-the chip's own bumps, are not checked.
+On L20 the chain lengths were read from the final DEF
+(``scripts/layout_figures.py``), and the views check above ran on the views
+of L20's final database with the abstract's pins and outline. In release
+1.1's whole sign-off run, in the clean ``make signoff`` of commit
+``f1fec4d`` (*ECO1* in *Bistre-SC runs*), the workload gave 87.09 mW and a
+static drop of 1.93% on VDD and 1.10% on VSS at the same feed points as L13
+(87.06 mW, 1.93% and 1.10%). The sign-off command's whole run on L20 gave
+86.03 mW, 1.965% on VDD and 1.09% on VSS at those feed points (*L20* in
+*Bistre-SC runs*); all of these are estimates. The gate-level shift
+simulation passed on all 16 chains of L20 and traced the chains' polarity
+(*Bistre-SC project checks*, section Scan shift). Capture and at-speed
+test, and the chip-level drop with the chip's own bumps, are not checked.

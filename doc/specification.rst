@@ -266,20 +266,37 @@ Clocking
      - port, test controller
 
 Hold uncertainty is 8 ps on every clock. The rate mux has three LVT clock
-gates (``clk_a``, ``clk_b``, ``clk_scan``). The ``clk_a`` gate drives the
-second input of a two-input OR, whose first input is the OR of the
-``clk_b`` and ``clk_scan`` gates and whose output is ``clk_core``. Both ORs
-are SLVT cells. The ``clk_a`` gate passes one two-input OR alone, because
-the three-high PMOS stack of the three-input OR of release 1.0 cost 31 ps of
-``clk_a``'s low phase. Each rate gate's enable passes two flops of its own
+gates (``clk_a``, ``clk_b``, ``clk_scan``) and two SLVT OR cells, all
+instantiated in the wrapper's source. ``u_or_b_scan`` (OR2x2) joins the
+``clk_b`` and ``clk_scan`` gates, and the output OR ``u_or`` (OR2x6) takes
+that result on one input and the ``clk_a`` gate alone on the other, and
+drives ``clk_core``. Each rate gate's enable passes two flops of its own
 clock, and a side enables only after the other side's enable has fallen, as
 seen through its own two flops. The output therefore stays low between the
 last pulse of one clock and the first of the other, and every pulse is a
 whole high phase of its source, at least 500 ps. The scan gate passes
 ``clk_scan`` when ``scan_mode`` is high, while both rate gates are held off.
 ``clk_xs`` has the same structure with two gates (``clk_xs`` and
-``clk_scan``) into an OR gate. Every clock-gate enable comes from a flop, so
-no case analysis holds an enable constant.
+``clk_scan``) into one OR (``u_or_xs``), which the layout flow makes an
+OR2x6 LVT. Every clock-gate enable comes from a flop, so no case analysis
+holds an enable constant.
+
+The layout keeps ``clk_core``'s two ORs as the source gives them, because
+the SLVT cells have the closest rise and fall delays, and keeps them and the
+gates from later sizing. ``clk_a`` passes one two-input OR alone, so its
+falling edge meets a two-high PMOS stack. The plan had a single three-input
+OR, which release 1.0 built as an OR3x4 LVT. Its three-high stack fell about
+31 ps slower than it rose, and the rate switch on the routed layout measured
+a ``clk_core`` low phase of 466 ps at SS and 483 ps at FF at the mux output
+(release 1.0, layout L13). Release 1.1 replaced that OR by the present two
+cells as an ECO on L13's database (*ECO1* in *Bistre-SC runs*), and since
+release 1.2 the RTL holds them. This is a change to the RTL after its
+freeze, made because the layout showed the rate mux to miss its pulse
+limit. On layout L20 the low phase is 498 ps at SS and 499 ps at FF at the
+mux output and 490 ps at SS at the leaf, against 497 ps, 499 ps and 491 ps
+in release 1.1 (ECO1). The rate switch on the routed layout therefore still
+fails, although no switch shortens a phase (*Bistre-SC project checks*,
+section Rate switch on the routed layout).
 
 One clock tree is built below each output OR gate. Both rates share every
 buffer of the core tree, so its skew is the same in both rates, and only the
@@ -411,10 +428,76 @@ Functional flops are muxed-D scan flops (SDFH) on 16 chains, each within one
 clock tree, so no chain needs a lockup latch: 15 on the core tree and one on
 the ``clk_xs`` tree. Clock gates take ``scan_en`` on their test enable. The
 rate mux flops, the reset synchronizers and the data synchronizers are left
-off the chains, and no chain ends on a synchronizer's first stage. Flops are
-swapped after the floorplan and stitched by location after global
-placement. The scan ports are in the RTL, with ``scan_out`` tied low until
-stitching.
+off the chains, and no chain ends on a synchronizer's first stage. Each flop
+is swapped for its scan twin in place after the floorplan, and the chains
+are stitched once global placement has given the cells their places. The
+stitch sorts each tree's flops into a serpentine over 6 um bands and cuts
+the core tree's flops into 15 chains of equal length.
+
+After the clock tree is built, each chain is ordered again with the same
+flops. It starts at the flop nearest its ``scan_in`` pin and ends at the flop
+nearest its ``scan_out`` pin, because the chain ends are also timed in the
+rate modes. Each next flop is the nearest one, where a flop on another clock
+leaf counts as 20 um further away, plus 3 um for every ps by which its clock
+arrives later than 5 ps before the current flop's. Shift paths therefore
+mostly join flops of one leaf, which have no skew between them and need no
+hold cell. The order after global placement is written to
+``build/flow/scan_chains.txt``, which the floorplan check in CI reads, and
+the order after the tree to ``build/flow/scan_chains_cts.txt``, which the
+scan shift check on the final layout reads.
+
+The scan ports are in the RTL, with ``scan_out`` tied low in the source. The
+stitch removes that constant and the buffers behind it, and drives each
+``scan_out`` port through a buffer of its own (``scan_out_buffer_N``,
+BUFx4 RVT) placed beside the chain's last flop and kept from later repair.
+Layout L19 had left a port's old buffer on the net of the last flop, which
+shorted that flop's output to the constant (*L19* in *Bistre-SC runs*).
+
+Timing repair
+-------------
+
+Setup repair aims at 60 ps of slack in the flow's constraints. Repair stops
+at its aim and gives back what lies above it, and sign-off came out 10 to
+12 ps above the flow's last figure on L13 and L14. Synthesis and every
+repair step share one list of barred cells. It holds the platform's weak
+``xp`` cells other than the delay cells, the scan flops and clock gates,
+which come from the swap and the source, ``DFFHQx4``, which has no scan
+twin, and ``FAx1``. The full adder is barred because its carry to sum arc
+starts at an output pin, which the timing models leave out (*L14* in
+*Bistre-SC runs*). Trial L14 barred it on release 1.0's flow and lost 58 ps
+of setup. The loss lay not in the adders but in the setup repair after
+global routing, which then aimed at 0 ps. L13 entered that repair at
+-2.2 ps and left it near +88 ps, and L14 entered at +5.0 ps and left at
++8.7 ps. Synthesis also bars the delay cells (HB1xp67 to HB4xp67), which
+hold repair alone may use.
+
+Hold is repaired after the tree with a margin of 5 ps, the margin of the
+routed round, which repairs hold on the extracted layout in every mode at SS
+and FF. On L20 the flow's timing before that round came to +71.10 ps of
+setup and +5.04 ps of hold in the sign-off modes, and the round routed 162
+nets again. The flow's last setup figure on L20 is +70.40 ps at SS. These
+are estimates, since paths to and from the SRAMs rest on their abstract
+typical views.
+
+Each die data input (``dieN_data``, 1,024 pins) is buffered after the tree
+by an HB4xp67 RVT delay cell, which is kept from later repair. The input's
+hold check at FF needs about 39.5 ps between the port and the register
+(*Bistre-SC timing constraints*, section Port budgets), and the delay cell
+gives about 23 ps more at FF than the BUFx2 that it replaces, so one hold
+cell an input remains. In release 1.1 (ECO1) the input analysed
+(``die3_data[17]``) had three. In layout L19, the last run before L20 with
+the same scheme, about 1,250 hold cells sat at the die data inputs, one an
+input, and about 500 after flops. By their load they ended on flop D pins
+(1,213, mostly the die input registers), on SRAM pins (525), on SI pins
+(182) and elsewhere (62).
+
+Constant pins are driven by tie cells. After the floorplan, ties of one kind
+whose single load is on the same SRAM or in the same module are joined, up
+to eight pins a cell, and the joined nets are kept whole, because placement's
+repair would give each pin its own tie again. L20 has 88 tie cells, 69 of
+which drive eight pins. Release 1.1 (ECO1) had 615: 512 TIEHI cells on the
+register files' write-mask pins, one a pin, 60 TIELO cells on constant
+``b2_record`` bits, and 16 that drove nothing.
 
 Power grid
 ----------
@@ -445,30 +528,45 @@ The plan estimated 48,000 placed cells, of which 33,100 would come from
 synthesis and 14,900 from scan, timing repair and the clock trees. At the
 skid depth of 4, the largest of the accepted range, synthesis gives 32,485
 cells with the units kept apart for the count by unit, within 2% of its
-estimate, and 31,507 standard cells and the 12 SRAMs in the flat netlist
-that layout starts from. The flow then adds 9,246 cells (615 tie cells
-included) and removes or merges 255, far fewer than planned, because scan
-adds none (each flop is swapped for its scan twin in place). The corrected
-planned size is therefore about 40,500 placed standard cells and the 12
-SRAMs, as the table shows for layout L13.
+estimate. The flat netlist that layout L20 starts from holds 31,833
+standard cells and the 12 SRAMs (L13: 31,519 by the same count). Layout adds
+far fewer cells than planned, because each flop is swapped for its scan
+twin in place and scan adds only the 16 port buffers, and because the delay
+cells at the die inputs and the chain order after the tree leave few hold
+cells. Layout L20 places 37,448 standard cells and the 12 SRAMs.
 
-.. list-table:: Placed cells of layout L13, by origin
+.. list-table:: Placed cells by origin
    :header-rows: 1
 
    * - origin
-     - cells
-   * - logic from synthesis and 615 tie cells, after repair removed or merged some
-     - 31,867
+     - L20
+     - release 1.1 (ECO1)
+   * - logic from synthesis, after repair removed or merged some
+     - 31,735
+     - 31,203
+   * - tie cells
+     - 88
+     - 615
    * - hold buffers
+     - 1,949
      - 4,507
    * - timing repair (buffers on long nets and at the ports, remapped cells)
+     - 3,185
      - 3,651
    * - clock tree buffers and SRAM clock buffers
+     - 475
      - 473
-   * - scan
+   * - cells of the 50 full adders that the ECO split
+     - 0
+     - 150
+   * - scan output buffers
+     - 16
      - 0
    * - placed in all, without tap, fill and decap cells
-     - 40,498
+     - 37,448
+     - 40,599
 
 Nothing is padded to reach the estimate, and no function is left out. The
-figures come from the routed DEF of L13 (*Bistre-SC runs*).
+figures are counted from each layout's routed DEF by
+``scripts/layout_figures.py`` (``make layout-figures``), *L20* and *ECO1* in
+*Bistre-SC runs*.

@@ -1,5 +1,5 @@
 L13: half-pitch M5 straps and denser M7 and SRAM grids
-=====================================================
+======================================================
 
 L12 under the present limits
 ----------------------------

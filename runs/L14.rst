@@ -1,5 +1,5 @@
 L14: no full adder cells, a trial for the views check
-====================================================
+=====================================================
 
 The views check on L13 fails on one arc (*Bistre-SC integration notes*,
 section Check of the views). The rising setup arc of ``die2_valid`` in the

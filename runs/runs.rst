@@ -169,6 +169,60 @@ where they ran.
      - 0
      - 11,708
      - *ECO1: full adders and the rate mux OR on L13's database*
+   * - L15
+     - global route, release 1.2's sources with scan stitched after placement
+     - +19.5 (global route)
+     - 0
+     - 8,338 hold cells at global route
+     - 12
+     -
+     -
+     - *L15: release 1.1's fixes in the sources, scan stitched after placement*
+   * - L16
+     - global route
+     - +70.2 (global route)
+     - 0
+     - 2,872 hold cells at global route
+     - 34
+     -
+     -
+     - *L16: delay cells, setup margin and leaf order*
+   * - L17
+     - GDS after the ECO
+     - +75.2
+     - 0
+     - 2,362 hold cells
+     - 31
+     - 0
+     - 11,405
+     - *L17: tie nets kept whole, delay-cell input buffers*
+   * - L18
+     - GDS after the ECO
+     - +74.4; +9.9 in the sign-off modes before the ECO (``scan_out[5]``)
+     - 0
+     - 1,951 hold cells
+     - 26
+     - 0
+     - 11,407
+     - *L18: hold margin of the routed round*
+   * - L19
+     - GDS after the ECO; whole sign-off run stopped on structure, equiv and power
+     - +80.1
+     - 0
+     - 1,981 hold cells
+     - 24
+     - 0
+     - 11,406
+     - *L19: chain ends at the scan ports*
+   * - L20
+     - GDS after the ECO, views; whole sign-off run of the working copy, SIGNOFF PASS
+     - +70.4; sign-off +75.6 (rate A, ss)
+     - 0
+     - +5.0 before the ECO, all modes; sign-off +6.7 (ff); 1,949 hold cells
+     - 38
+     - 0
+     - 11,387
+     - *L20: scan outputs released and buffered*
 
 The sign-off figures of L5 are from a run that was stopped after 47 minutes,
 with its netlist unreadable to the sign-off command (see *L5 and L6*).
@@ -178,9 +232,12 @@ its overflow is that of the incremental global route of the 284 nets it
 routes again. Attempt 3 of its rate mux stage is recorded in *ECO1* and has
 no row, because it was built in the working copy only.
 
-``runs/signoff.csv`` holds the main figures of layout L13 (name
-``bistre_sc``) and of the ECO (name ``bistre_sc_eco1``) for sign-off's
-record check. The sign-off command wrote them with ``--record`` in the
-whole run of ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout
-of commit ``f1fec4d`` (see *ECO1*), in which L13's final DEF came out
-equal to that of release 1.0.
+L15 to L20 are the layouts of release 1.2, built from the RTL. Their hold
+column counts the hold cells of the final database, or of global route
+where the run stopped there.
+
+``runs/signoff.csv`` holds the main figures of layout L20 (name
+``bistre_sc``) for sign-off's record check. The sign-off command wrote them
+with ``--record`` in the whole run of the working copy on L20 (see *L20*).
+The figures of L13 and of the release 1.1 ECO are in *L13* and in *Release
+1.1*.
