@@ -484,7 +484,11 @@ copy of release 1.2, with the variables that ``make signoff`` passes
 build, whose scan output nets are named after their ports and which is
 otherwise the same layout (the same final DEF but for those 16 net names).
 The RTL rate switch ran once the cell models of the wrapper's SLVT ORs were
-in the testbench's file list.
+in the testbench's file list. The clean ``make signoff`` of the release
+commit ``2e6acf8`` (*Release 1.2* in *Bistre-SC runs*) ran the checks of
+this table on its own rebuild of L20, but for ``check-clocks-tiny`` and
+the floorplan checks, which ``make check`` ran in a clean checkout of the
+same commit, and gave the same figures.
 
 .. list-table:: Checks of release 1.2, layout L20
    :header-rows: 1

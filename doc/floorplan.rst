@@ -15,8 +15,9 @@ of the notch toward the link controller.
    :width: 300
 
 The first picture is the placement density of run P3, drawn from its placed
-DEF by ``flow/image.tcl``. The second is the routed layout of release 1.1
-(*ECO1* in *Bistre-SC runs*, on layout L13), drawn from the final DEF by
+DEF by ``flow/image.tcl``. The second is the routed layout of release 1.2
+(*L20* in *Bistre-SC runs*, from the clean build of commit ``2e6acf8``),
+drawn from the final DEF by
 ``scripts/layout_picture.py`` (``make routed-image``). Each standard cell
 takes the colour of its unit (ingress blue, crossbar orange, record banks
 green, dirty buffer purple, egress red, registers yellow, clocks and resets

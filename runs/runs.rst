@@ -7,7 +7,7 @@ its record says. Slacks are in ps. Unless a row names the sign-off run, they
 are the flow's own figures with the flow's constraints (``constraints/flow.sdc``,
 rate A with ``clk_scan`` beside it) at ss, and they rest on the abstract SRAM
 timing views, so they are estimates. Area is that of cells and SRAMs, without
-fill. The layout in ``build/flow`` of a checkout is L13 once ``make final``
+fill. The layout in ``build/flow`` of a checkout is L20 once ``make final``
 has run. Databases of earlier runs were kept only in the working copies
 where they ran.
 
@@ -238,6 +238,8 @@ where the run stopped there.
 
 ``runs/signoff.csv`` holds the main figures of layout L20 (name
 ``bistre_sc``) for sign-off's record check. The sign-off command wrote them
-with ``--record`` in the whole run of the working copy on L20 (see *L20*).
+with ``--record`` in the whole run of the working copy on L20 (see *L20*),
+and the release run of commit ``2e6acf8`` found them unchanged (*Release
+1.2*).
 The figures of L13 and of the release 1.1 ECO are in *L13* and in *Release
 1.1*.
