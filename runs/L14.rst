@@ -68,6 +68,13 @@ flow and win the setup margin back. Why the setup margin fell so far was not
 looked into, nor were the rate switch with layout delays and the scan shift
 run on L14.
 
+The cause was found during release 1.2 (*L15*): barring ``FAx1`` costs no
+margin, since L14's worst paths had the same or better slack through
+synthesis and after the clock tree. The repair after global routing aims at
+0 ps and gives back what lies above it; L13 came into it at -2.2 ps and left
+near +88 ps, while L14 came in at +5.0 ps and a buffering step took its
+worst path from +47 to +8.7 ps.
+
 Later measurement on L13 (*ECO1* and *Bistre-SC integration notes*, section
 Full adders in release 1.0) showed that the sign-off timer warns with
 STA-1212 but still builds the adders' CON to SN arcs and times paths
