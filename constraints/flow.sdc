@@ -1,4 +1,6 @@
 set here [file dirname [info script]]
+# the layout is closed at the faster speed grade, and the base grade's rate A has 111 ps more
+set speed_grade 1125
 source [file join $here clocks.sdc]
 
 # test mode off
@@ -14,7 +16,7 @@ set_clock_groups -physically_exclusive -group {clk_a clk_b clk_xs} -group clk_sc
 source [file join $here environment.sdc]
 
 set core_clock clk_a
-set core_period 1000.0
+set core_period $rate_a_period
 source [file join $here core_ports.sdc]
 source [file join $here egress_ports.sdc]
 source [file join $here resets.sdc]

@@ -11,13 +11,13 @@ set_disable_timing -from CLK -to GCLK [get_cells {u_rate_mux.u_gate_b u_rate_mux
 
 # rate mux output on clk_a
 create_generated_clock -name clk_core -source [get_ports clk_a] -master_clock clk_a -divide_by 1 -combinational [get_pins u_rate_mux.u_or/Y]
-set_clock_uncertainty -setup 30.0 [get_clocks clk_core]
+set_clock_uncertainty -setup $rate_a_setup_uncertainty [get_clocks clk_core]
 set_clock_uncertainty -hold 8.0 [get_clocks clk_core]
 
 source [file join $here environment.sdc]
 
 set core_clock clk_core
-set core_period 1000.0
+set core_period $rate_a_period
 source [file join $here core_ports.sdc]
 source [file join $here egress_ports.sdc]
 source [file join $here resets.sdc]

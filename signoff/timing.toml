@@ -1,15 +1,3 @@
-[[mode]]
-name = "rate_a"
-sdc = ["constraints/rate_a.sdc"]
-
-[[mode]]
-name = "rate_b"
-sdc = ["constraints/rate_b.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
-
 [timing]
 max_delay_ns = 0.8
 
