@@ -280,7 +280,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff power-sources routed-image grid-estimate layout-figures layout-figures-bad die-input-hold die-input-hold-bad
 
 power-sources: $(BUILD)/final.def
-	$(PYTHON) scripts/power_sources.py $< --config $(SIGNOFF_CONFIG)
+	$(PYTHON) scripts/power_sources.py $< --config signoff/layout.toml
 
 FINAL_CHECK_VARS = SLVT_INPUT=$(BUILD)/final.def CTS_DEF=$(BUILD)/final.def SCAN_DEF=$(BUILD)/final.def \
   SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt \
@@ -299,7 +299,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 GRID_WORK ?= $(BUILD)/reports/grid_estimate
 grid-estimate: $(BUILD)/final.def $(call content,flow/grid_estimate.tcl)
 	@mkdir -p $(GRID_WORK)
-	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=$(SIGNOFF_CONFIG) \
+	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=signoff/layout.toml \
 	  REPORT=$(GRID_WORK).txt WORK=$(GRID_WORK) $(PNR_RUN) flow/grid_estimate.tcl \
 	  > $(GRID_WORK).log 2>&1 || { tail -20 $(GRID_WORK).log; exit 1; }
 	cat $(GRID_WORK).txt
@@ -340,6 +340,24 @@ die-input-hold: $(BUILD)/final.def $(call content,scripts/die_input_hold.tcl)
 	    || { tail -5 $(HOLD_WORK)/$$mode.log; exit 1; }; \
 	  grep -qx done $(HOLD_WORK)/$$mode.txt || { echo "die-input-hold: $$mode report incomplete"; exit 1; }; \
 	  sed '$$d' $(HOLD_WORK)/$$mode.txt; \
+	done
+
+# failing setup endpoints at SS by path class, each mode, at a speed grade's
+# constraints (CLASS_GRADE=_g1125, or empty for the base grade); CLASS_SPEF=
+# empty times a placed database with placement parasitics
+CLASS_GRADE ?= _g1125
+CLASS_DB ?= $(ECO_RESULTS)/6_final.odb
+CLASS_SPEF ?= $(ECO_RESULTS)/6_final.spef
+CLASS_WORK ?= $(BUILD)/reports/path_classes$(CLASS_GRADE)
+.PHONY: path-classes
+path-classes: $(call content,scripts/path_classes.tcl)
+	@mkdir -p $(CLASS_WORK)
+	@for mode in $(MODES); do \
+	  LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(CLASS_DB) SPEF=$(CLASS_SPEF) SDC=constraints/$${mode}$(CLASS_GRADE).sdc MODE=$$mode \
+	    CORNER=ss REPORT=$(CLASS_WORK)/$$mode.txt DETAIL=$(CLASS_WORK)/$$mode.paths $(PNR_RUN) scripts/path_classes.tcl \
+	    > $(CLASS_WORK)/$$mode.log 2>&1 || { tail -5 $(CLASS_WORK)/$$mode.log; exit 1; }; \
+	  grep -qx done $(CLASS_WORK)/$$mode.txt || { echo "path-classes: $$mode report incomplete"; exit 1; }; \
+	  sed '$$d' $(CLASS_WORK)/$$mode.txt; \
 	done
 
 # the same report with the die inputs' budgets taken out of the constraints
