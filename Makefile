@@ -137,7 +137,10 @@ $(BUILD)/routed_final.def: $(BUILD)/route.def $(call content,flow/final_report.t
 # final report as the fill stage of the variant eco.
 ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_HOLD_MARGIN := 5
-ECO_VARS = DONT_USE_CELLS="$(DONT_USE)" SLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FF_LIBS) $(MACRO_LIBS)" MODES="$(MODES)" \
+# The layout is signed off at both speed grades, so the round also times rate A
+# at grade 1125.
+ECO_MODES := $(MODES) rate_a_g1125
+ECO_VARS = DONT_USE_CELLS="$(DONT_USE)" SLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FF_LIBS) $(MACRO_LIBS)" MODES="$(ECO_MODES)" \
   SDC_DIR=constraints DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   FILL_CELLS="$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))"
@@ -442,6 +445,28 @@ ci-checks-fail: $(BUILD)/placed_gp.def
 clean-flow:
 	rm -rf $(BUILD)
 
+# the register block's counters held to a plain count, at every value, by induction
+COUNTER_PROOF := $(BUILD)/counter_proof
+.PHONY: counter-proof counter-proof-bad
+counter-proof:
+	@rm -rf $(COUNTER_PROOF)/good && mkdir -p $(COUNTER_PROOF)
+	sby -f -d $(COUNTER_PROOF)/good tests/counter_proof/config_regs.sby > $(COUNTER_PROOF)/good.log 2>&1 \
+	  || { tail -20 $(COUNTER_PROOF)/good.log; exit 1; }
+	grep "DONE (PASS" $(COUNTER_PROOF)/good.log
+
+# the same proof on counters whose upper bytes step without their carry flags
+counter-proof-bad:
+	@rm -rf $(COUNTER_PROOF)/bad && mkdir -p $(COUNTER_PROOF)/bad
+	sed "s/if (full\[part\]) begin/if (1'b1) begin/" rtl/config_regs.sv > $(COUNTER_PROOF)/bad/config_regs.sv
+	! cmp -s rtl/config_regs.sv $(COUNTER_PROOF)/bad/config_regs.sv
+	sed -e 's|^rtl/config_regs.sv|$(abspath $(COUNTER_PROOF))/bad/config_regs.sv|' \
+	  tests/counter_proof/config_regs.sby > $(COUNTER_PROOF)/bad/config_regs.sby
+	sby -f -d $(COUNTER_PROOF)/bad/run $(COUNTER_PROOF)/bad/config_regs.sby > $(COUNTER_PROOF)/bad.log 2>&1; \
+	  test $$? -ne 0 || { echo "counter-proof-bad: the proof passed on the broken counters"; exit 1; }
+	grep -q "DONE (FAIL" $(COUNTER_PROOF)/bad.log
+	grep "Assert failed in config_regs: .*counter_step" $(COUNTER_PROOF)/bad.log | head -1
+	@echo "counter-proof-bad: fails as expected"
+
 # checks that run on every change, in this order
 SIGNOFF_OUT := build/signoff_ci
 CI_DEF := $(BUILD)/placed_gp.def
@@ -449,7 +474,7 @@ CI_DEF := $(BUILD)/placed_gp.def
 .PHONY: check check-function check-flow check-own
 
 check-function:
-	$(MAKE) --no-print-directory model-tests
+	$(MAKE) --no-print-directory model-tests counter-proof counter-proof-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 4
 	$(MAKE) --no-print-directory unit-benches reset-xcheck reset-xcheck-bad
 	$(MAKE) --no-print-directory random-start random-start-bad bench-mutants latency-figure latency-figure-bad

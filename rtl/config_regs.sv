@@ -104,13 +104,38 @@ module config_regs
 
   assign enable = ctrl_enable;
 
+  // Counters carry from byte to byte through registered flags, each set
+  // while every bit below its byte is one, so that no path ripples through
+  // all 32 bits.
+  logic [8:0] dropped_low;
+  logic [3:2] dropped_full;
+
+  assign dropped_low = {1'b0, dropped[7:0]} + 9'(drop_count);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       dropped <= '0;
+      dropped_full <= '0;
     end else begin
-      dropped <= dropped + 32'(drop_count);
+      dropped[7:0] <= dropped_low[7:0];
+      if (dropped_low[8]) begin
+        dropped[15:8] <= dropped[15:8] + 8'd1;
+        dropped_full[2] <= (dropped[15:8] == 8'hfe);
+        if (dropped_full[2]) begin
+          dropped[23:16] <= dropped[23:16] + 8'd1;
+        end
+        if (dropped_full[3]) begin
+          dropped[31:24] <= dropped[31:24] + 8'd1;
+          dropped_full[3] <= 1'b0;
+        end else begin
+          dropped_full[3] <= (dropped[23:8] == 16'hfffe);
+        end
+      end
     end
   end
+
+  // bits below each byte of a counter
+  localparam logic [3:1][31:0] LOW_BITS = '{32'h00ff_ffff, 32'h0000_ffff, 32'h0000_00ff};
 
   for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
     assign bank_event[bank][0] = repeat_q[bank];
@@ -119,13 +144,26 @@ module config_regs
     assign bank_event[bank][3] = proto_q[bank];
 
     for (genvar kind = 0; kind < 4; kind++) begin : g_kind
+      logic [31:0] count;
+      logic [3:1]  full;
+
+      assign count = bank_counter[bank][kind];
+
       always_ff @(posedge clk) begin
         if (!rst_n) begin
           bank_counter[bank][kind] <= '0;
+          full <= '0;
         end else if (bank_event[bank][kind]) begin
-          bank_counter[bank][kind] <= bank_counter[bank][kind] + 1'b1;
+          bank_counter[bank][kind][7:0] <= count[7:0] + 8'd1;
+          for (int part = 1; part < 4; part++) begin
+            if (full[part]) begin
+              bank_counter[bank][kind][8*part +: 8] <= count[8*part +: 8] + 8'd1;
+            end
+            full[part] <= ((count & LOW_BITS[part]) == (LOW_BITS[part] - 32'd1));
+          end
         end
       end
+
     end
   end
 
@@ -189,6 +227,25 @@ module config_regs
       reset_seen <= 1'b1;
     end
   end
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_check_bank
+    for (genvar kind = 0; kind < 4; kind++) begin : g_check_kind
+      for (genvar part = 1; part < 4; part++) begin : g_check_part
+        carry_flag: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+          g_bank[bank].g_kind[kind].full[part] == ((bank_counter[bank][kind] & LOW_BITS[part]) == LOW_BITS[part]));
+      end
+
+      counter_step: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+        !$past(rst_n) || (bank_counter[bank][kind] == $past(bank_counter[bank][kind]) + 32'($past(bank_event[bank][kind]))));
+    end
+  end
+
+  dropped_flag_2: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    dropped_full[2] == (dropped[15:8] == 8'hff));
+  dropped_flag_3: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    dropped_full[3] == (dropped[23:8] == 16'hffff));
+  dropped_step: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
+    !$past(rst_n) || (dropped == $past(dropped) + 32'($past(drop_count))));
 
   response_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !read_strobe || (resp_count < 2'd2) || resp_pop);
   pop_only_valid: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !resp_pop || resp_valid);
