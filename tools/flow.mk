@@ -28,20 +28,39 @@ PNR_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 PNR_VARS = OPENROAD_EXE=$(PNR) CTS_ARGS="$(PNR_CTS_ARGS)"
 PNR_RUN = $(PNR) -no_init -exit -threads $(THREADS)
 
-# equivalence of the stitched netlist, scan outputs off both sides
-$(BUILD)/equivalence/reference.v: $(call content,$(RTL_FILES))
-	@mkdir -p $(BUILD)/equivalence
-	$(SYNTHESIS) ref --top bistre_sc $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
-	  --remove-port scan_out --findings $(BUILD)/equivalence/findings.txt -o $@ $(RTL_FILES)
+# equivalence of the stitched netlist with its scan ports
+# The source ties the scan outputs low, so the reference drives each one from
+# the last register of its chain in the stitch's list. placed_gp.v lacks the
+# scan outputs, so the compared netlist is written again from the database.
+EQUIVALENCE_DIR := $(BUILD)/equivalence
+EQUIVALENCE_BAD_DIR := $(BUILD)/equivalence_bad
 
-$(BUILD)/equivalence/job.yaml: $(BUILD)/equivalence/reference.v $(BUILD)/placed_gp.v $(call content,tools/flow.mk)
-	@rm -rf $(BUILD)/equivalence/inputs
-	mkdir -p $(BUILD)/equivalence/inputs
-	cp $(BUILD)/equivalence/reference.v $(BUILD)/equivalence/reference.v.boxes $(BUILD)/placed_gp.v $(BUILD)/equivalence/inputs/
-	cp -r $(BUILD)/synth/stages $(BUILD)/equivalence/inputs/stages
+$(EQUIVALENCE_DIR)/reference.v: $(call content,$(RTL_FILES) tools/flow.mk)
+	@mkdir -p $(EQUIVALENCE_DIR)
+	$(SYNTHESIS) ref --top bistre_sc $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  --findings $(EQUIVALENCE_DIR)/findings.txt -o $@ $(RTL_FILES)
+
+$(EQUIVALENCE_DIR)/reference_scan.v: $(EQUIVALENCE_DIR)/reference.v $(BUILD)/placed_gp.def $(call content,scripts/scan_reference.py)
+	$(PYTHON) scripts/scan_reference.py --reference $< --chains $(BUILD)/scan_chains.txt --out $@ \
+	  > $(EQUIVALENCE_DIR)/scan_outputs.txt || { rm -f $@; exit 1; }
+	cat $(EQUIVALENCE_DIR)/scan_outputs.txt
+
+$(EQUIVALENCE_DIR)/placed_scan.v: $(BUILD)/placed_gp.def $(call content,scripts/write_netlist.tcl)
+	@mkdir -p $(EQUIVALENCE_DIR)
+	DB=$(RESULTS)/3_3_place_gp.odb OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(EQUIVALENCE_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(EQUIVALENCE_DIR)/netlist.log; exit 1; }
+	grep -q "^ output \[15:0\] scan_out;$$" $@
+
+# job folder and netlist
+define equivalence_job
+	@rm -rf $(1)/inputs
+	mkdir -p $(1)/inputs
+	cp $(EQUIVALENCE_DIR)/reference_scan.v $(EQUIVALENCE_DIR)/reference.v.boxes $(1)/inputs/
+	cp $(2) $(1)/inputs/netlist.v
+	cp -r $(BUILD)/synth/stages $(1)/inputs/stages
 	@( echo "input_paths:"; \
-	  echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"; \
-	  echo "  - ['inputs/placed_gp.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/reference_scan.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
 	  echo "verilog_design1_top: 'bistre_sc'"; \
 	  echo "verilog_design2_top: 'bistre_sc'"; \
 	  echo "liberty_files: [$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
@@ -55,9 +74,33 @@ $(BUILD)/equivalence/job.yaml: $(BUILD)/equivalence/reference.v $(BUILD)/placed_
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: 900"; \
 	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eqcheck.log'" ) > $@
+	  echo "log_file: 'eqcheck.log'" ) > $(1)/job.yaml
+endef
 
-equivalence: $(BUILD)/equivalence/job.yaml
-	cd $(realpath $(BUILD)/equivalence) && $(EQUIVALENCE) --config job.yaml
+$(EQUIVALENCE_DIR)/job.yaml: $(EQUIVALENCE_DIR)/reference_scan.v $(EQUIVALENCE_DIR)/placed_scan.v $(call content,tools/flow.mk)
+	$(call equivalence_job,$(EQUIVALENCE_DIR),$(EQUIVALENCE_DIR)/placed_scan.v)
 
-.PHONY: equivalence
+equivalence: $(EQUIVALENCE_DIR)/job.yaml
+	cd $(realpath $(EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml
+
+# the same job with scan_out[3] tied low behind its buffer, as on L19
+$(EQUIVALENCE_BAD_DIR)/scan_tied.v: $(EQUIVALENCE_DIR)/placed_scan.v
+	@mkdir -p $(EQUIVALENCE_BAD_DIR)
+	sed -e '/^ output \[15:0\] scan_out;$$/a\ wire scan_out_tie;' \
+	  -e 's/^ \(BUFx4_ASAP7_75t_R scan_out_buffer_3 (\.A(\)[^)]*)/ TIELOx1_ASAP7_75t_R scan_out_tie_cell (.L(scan_out_tie));\n \1scan_out_tie)/' \
+	  $< > $@
+	test "$$(diff $< $@ | grep -c '^[<>]')" -eq 4
+	grep -q "^ BUFx4_ASAP7_75t_R scan_out_buffer_3 (.A(scan_out_tie),$$" $@
+
+$(EQUIVALENCE_BAD_DIR)/job.yaml: $(EQUIVALENCE_DIR)/reference_scan.v $(EQUIVALENCE_BAD_DIR)/scan_tied.v $(call content,tools/flow.mk)
+	$(call equivalence_job,$(EQUIVALENCE_BAD_DIR),$(EQUIVALENCE_BAD_DIR)/scan_tied.v)
+
+equivalence-bad: $(EQUIVALENCE_BAD_DIR)/job.yaml
+	rm -f $(EQUIVALENCE_BAD_DIR)/run.txt
+	cd $(realpath $(EQUIVALENCE_BAD_DIR)) && $(EQUIVALENCE) --config job.yaml > run.txt 2>&1; \
+	  test $$? -eq 1 || { tail -20 run.txt; echo "equivalence-bad: no difference proved"; exit 1; }
+	grep "Found difference for PO: scan_out\[3\] (index 0)" $(EQUIVALENCE_BAD_DIR)/run.txt
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIVALENCE_BAD_DIR)/run.txt
+	@echo "equivalence-bad: fails as expected"
+
+.PHONY: equivalence equivalence-bad
