@@ -55,7 +55,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(PNR_VARS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place cts grt route final ci-flow check-floorplan check-floorplan-fails check-floorplan-name-order ci-checks-fail equivalence clean-flow
+.PHONY: synth floorplan place cts grt route final ci-flow check-floorplan check-floorplan-fails check-floorplan-name-order ci-checks-fail equivalence equivalence-bad clean-flow
 
 # synthesis and the cell count by unit
 synth: $(BUILD)/synth/bistre_sc.v $(BUILD)/synth/unit_cells.txt
@@ -455,7 +455,7 @@ check-function:
 	$(MAKE) --no-print-directory random-start random-start-bad bench-mutants latency-figure latency-figure-bad
 
 check-flow:
-	$(MAKE) --no-print-directory ci-flow check-floorplan-fails check-floorplan-name-order ci-checks-fail
+	$(MAKE) --no-print-directory ci-flow check-floorplan-fails check-floorplan-name-order ci-checks-fail equivalence-bad
 
 check-own: $(CI_DEF)
 	$(MAKE) --no-print-directory check-slvt SLVT_INPUT=$(CI_DEF)

@@ -69,8 +69,8 @@ failure and fails if any failed. ``make check`` runs three groups through
      - the flow through global placement with its gate checks, the
        equivalence of the placed netlist, the sign-off command's early
        check and ``check-floorplan`` (``ci-flow``), then
-       ``check-floorplan-fails``, ``check-floorplan-name-order`` and
-       ``ci-checks-fail``
+       ``check-floorplan-fails``, ``check-floorplan-name-order``,
+       ``ci-checks-fail`` and ``equivalence-bad``
    * - ``check-own``
      - ``check-slvt`` on the placed DEF, ``check-slvt-cases``,
        ``check-clocks-tiny``, ``rate-switch``, ``rate-switch-bad``,
@@ -378,6 +378,46 @@ prints the worst figure of each kind and fails on one over nine.
 ``latency-figure-bad`` runs the same with ``+fifo_cycle_bound=5`` and passes
 only if the run fails on the figure. The probe cannot be used in the sign-off
 runs, whose netlists have no ``egress_fifo`` module.
+
+Equivalence of the placed netlist
+---------------------------------
+
+``make equivalence`` proves the netlist after global placement, with the
+scan chains stitched, equal to the RTL. The netlist is written from the
+placed database with every port (``scripts/write_netlist.tcl``), so each
+``scan_out`` bit is compared like a functional output. The RTL ties the scan
+outputs low, because the chains are stitched after placement, and the
+reference takes them from the chain list instead. ``scripts/scan_reference.py``
+drives ``scan_out[i]`` of the flat reference with the complement of the last
+register of chain i in ``build/flow/scan_chains.txt``. The complement is
+there because QN is the only output of the scan flops. The script fails when
+a chain holds more or fewer flops than its header says, when a last flop
+names no register bit of the reference, or when the reference does not tie
+``scan_out`` to one constant.
+
+``scan_en`` is held at 0 and registers are paired freely. Glitches on
+clocks and resets are not looked for, because the block has several clocks.
+A proof that ends without an answer, or runs past 900 s, fails the target.
+The job takes about 20 s on four threads.
+
+The job proves that every functional output and every scan output is the
+same function of the inputs and the register state in functional mode, so a
+scan output that is tied off, shorted or fed from the wrong flop fails it.
+It does not cover shift with ``scan_en`` at 1, the SI connections inside a
+chain or the scan inputs, which ``scan-shift`` covers by simulation. The
+chain list is taken as given, and ``scan-shift`` holds it to the netlist.
+
+.. code-block:: sh
+
+   make equivalence
+   make equivalence-bad
+
+``equivalence-bad`` runs the same job on a copy of the netlist in which the
+buffer of ``scan_out[3]`` is fed from a tie-low cell instead of the chain's
+last flop, the fault of layout L19 (*L19* in *Bistre-SC runs*). The copy
+must differ from the netlist in those lines alone, and the target passes
+only if the proof fails with its first difference at ``scan_out[3]``. It
+takes about a minute.
 
 Floorplan and chain order
 -------------------------
