@@ -189,8 +189,17 @@ VIEW_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_tt = $(TT_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+
+# speed grades on the one layout, each with its modes and the period of clk_a (ps)
+VIEW_GRADES := base 1125
+VIEW_MODES_base := $(MODES)
+VIEW_MODES_1125 := $(addsuffix _g1125,$(MODES))
+VIEW_PERIOD_base := 1000.0
+VIEW_PERIOD_1125 := 888.9
+VIEW_MODES := $(foreach grade,$(VIEW_GRADES),$(VIEW_MODES_$(grade)))
+
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEW_SPEFS) \
-  $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 
 .PHONY: views views-check views-check-bad clock-tree-report
 
@@ -228,14 +237,19 @@ $(VIEW_SDC)/environment.sdc: $(call content,$(wildcard constraints/*.sdc))
 
 # the constraints as closed, driving cells included, with the reference pins of the slow corner
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_ss.spef $(call content,flow/write_views.tcl $(wildcard constraints/*.sdc))
+	@test -n "$(filter $*,$(VIEW_MODES))" || { echo "views: $* is not a mode of the views ($(VIEW_MODES))"; exit 1; }
 	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN)_ss.spef SDC=constraints/$*.sdc MODE=$* OUT_SDC=$@ \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_sdc.log 2>&1 || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
 
 # one timing model for each mode and corner, named MODE_CORNER
+# The corner is the part after the last underscore, because a grade's mode
+# holds underscores of its own (rate_a_g1125_ss is rate_a_g1125 at ss).
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEFS) $(VIEW_SDC)/environment.sdc $(call content,flow/write_views.tcl)
+	@test -n "$(filter $(call view_corner,$*),$(VIEW_CORNERS))" -a -n "$(filter $(call view_mode,$*),$(VIEW_MODES))" || \
+	  { echo "views: $* is not MODE_CORNER of the views"; exit 1; }
 	LIBS="$(VIEW_LIBS_$(call view_corner,$*))" DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN)_$(call view_corner,$*).spef \
 	  SDC=$(VIEW_SDC)/$(call view_mode,$*).sdc MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) LIB=$@ \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_lib.log 2>&1 || { tail -20 $(VIEWS)/$*_lib.log; exit 1; }
