@@ -258,18 +258,21 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEFS) $(VIEW_SDC)/environment.sdc $(call conte
 # The flat sessions run three at a time, on one thread each.
 VIEW_TOLERANCE := 10
 VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --outline $(OUTLINE) \
-  --tolerance $(VIEW_TOLERANCE) --tool "$(PNR) -no_init -exit -threads 1" --jobs 3 \
+  --tolerance $(VIEW_TOLERANCE) --tool "$(PNR) -no_init -exit -threads 1" --jobs 3 --graded-clock clk_a \
   --corner-libs ss "$(VIEW_LIBS_ss)" --corner-libs tt "$(VIEW_LIBS_tt)" --corner-libs ff "$(VIEW_LIBS_ff)"
 
 views-check: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/check_views.tcl)
-	$(VIEW_CHECK) --views $(VIEWS) --modes $(MODES) --corners ss tt ff --work $(VIEWS)/check
+	$(VIEW_CHECK) --views $(VIEWS) $(foreach grade,$(VIEW_GRADES),--grade $(grade) $(VIEW_PERIOD_$(grade)) "$(VIEW_MODES_$(grade))") \
+	  --corners $(VIEW_CORNERS) --work $(VIEWS)/check
 
-# die0_valid moves from M4 to M6, and the early clock-to-output of die0_ready
-# rises by 60 ps
+# die0_valid moves from M4 to M6, the early clock-to-output of die0_ready
+# rises by 60 ps, and the grade's rate A constraints are the base grade's
 views-check-bad: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/check_views.tcl)
 	rm -rf $(VIEWS)/damaged && mkdir -p $(VIEWS)/damaged
-	for file in $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_rate_a.sdc $(VIEW_SDC); do \
+	for file in $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_rate_a.sdc $(VIEW_SDC) \
+	  $(VIEWS)/$(DESIGN)_rate_a_g1125_ss.lib; do \
 	  ln -s $(abspath $$file) $(VIEWS)/damaged/; done
+	cp $(VIEWS)/$(DESIGN)_rate_a.sdc $(VIEWS)/damaged/$(DESIGN)_rate_a_g1125.sdc
 	sed '/^  PIN die0_valid$$/,/^  END die0_valid$$/ s/LAYER M4 ;/LAYER M6 ;/' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/damaged/$(DESIGN).lef
 	awk '/pin\("die0_ready"\)/ { state = 1 } state == 1 && /timing_type : rising_edge/ { state = 2 } \
 	  state == 2 && /values\(/ { state = 3 } \
@@ -278,11 +281,15 @@ views-check-bad: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/che
 	    $$0 = out line; if (/\);/) state = 4 } { print }' $(VIEWS)/$(DESIGN)_rate_a_ss.lib > $(VIEWS)/damaged/$(DESIGN)_rate_a_ss.lib
 	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/damaged/$(DESIGN).lef
 	! cmp -s $(VIEWS)/$(DESIGN)_rate_a_ss.lib $(VIEWS)/damaged/$(DESIGN)_rate_a_ss.lib
-	$(VIEW_CHECK) --views $(VIEWS)/damaged --modes rate_a --corners ss --work $(VIEWS)/damaged/check \
-	  > $(VIEWS)/damaged/check.txt 2>&1; test $$? -eq 1 || { cat $(VIEWS)/damaged/check.txt; exit 1; }
+	! cmp -s $(VIEWS)/$(DESIGN)_rate_a_g1125.sdc $(VIEWS)/damaged/$(DESIGN)_rate_a_g1125.sdc
+	$(VIEW_CHECK) --views $(VIEWS)/damaged --grade base $(VIEW_PERIOD_base) rate_a --grade 1125 $(VIEW_PERIOD_1125) rate_a_g1125 \
+	  --corners ss --work $(VIEWS)/damaged/check > $(VIEWS)/damaged/check.txt 2>&1; \
+	  test $$? -eq 1 || { cat $(VIEWS)/damaged/check.txt; exit 1; }
 	grep "^FAIL" $(VIEWS)/damaged/check.txt
 	grep -q "^FAIL pin die0_valid: .*M6.*M4" $(VIEWS)/damaged/check.txt
 	grep -q "^FAIL arc rate_a ss die0_ready clk_a early rise" $(VIEWS)/damaged/check.txt
+	grep -q "^FAIL clock rate_a_g1125: clk_a has a period of 1000.0 ps in $(DESIGN)_rate_a_g1125.sdc, not the grade's 888.9" \
+	  $(VIEWS)/damaged/check.txt
 	@echo "views-check-bad: the check rejects the damaged views"
 
 # sign-off of the routed block and the project's own checks

@@ -11,6 +11,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 SESSION = os.path.join(HERE, "check_views.tcl")
 EPSILON = 0.0005
+PERIOD_TOLERANCE = 0.05
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 
 failures = []
@@ -363,11 +364,13 @@ def read_flat(path):
     arcs = {}
     slews = {}
     clock_ports = {}
+    periods = {}
     with open(path) as stream:
         for line in stream:
             fields = line.split()
             if fields[0] == "clock":
                 clock_ports[fields[1]] = fields[2]
+                periods[fields[1]] = float(fields[3])
             elif fields[0] == "port":
                 values = [float(value) for value in fields[3:7]]
                 slews[fields[1]] = {("max", "rise"): values[0], ("max", "fall"): values[1],
@@ -379,25 +382,55 @@ def read_flat(path):
                 arcs[key] = worse(arcs[key], value) if key in arcs else value
             else:
                 fail(f"flat timing: unread line {line.strip()} in {path}")
-    return arcs, slews, clock_ports
+    return arcs, slews, clock_ports, periods
 
 
-def read_loads(path):
+def read_constraints(path):
     loads = {}
+    periods = {}
     with open(path) as stream:
         for line in stream:
             match = re.match(r"set_load -pin_load (\S+) \[get_ports (?:\{([^}]+)\}|(\S+))\]", line)
             if match:
                 for port in (match.group(2) or match.group(3)).split():
                     loads[port] = float(match.group(1))
-    return loads
+            match = re.match(r"create_clock -name (\S+) -period (\S+)", line)
+            if match:
+                periods[match.group(1)] = float(match.group(2))
+    return loads, periods
+
+
+# The grade sets the period of one clock. The hand-off constraints and the
+# flat timing must both show it, because a grade's models alone can equal the
+# base grade's.
+def check_periods(args, mode, period, flat_periods, handoff_periods):
+    handoff = f"{args.design}_{mode}.sdc"
+    for clock, value in sorted(handoff_periods.items()):
+        if clock not in flat_periods:
+            fail(f"clock {mode}: {clock} of {handoff} is not a clock in flat timing")
+        elif clock != args.graded_clock and abs(flat_periods[clock] - value) > PERIOD_TOLERANCE:
+            fail(f"clock {mode}: {clock} has a period of {value:.1f} ps in {handoff}, "
+                 f"{flat_periods[clock]:.1f} ps in flat timing")
+    for where, periods in (("flat timing", flat_periods), (handoff, handoff_periods)):
+        if args.graded_clock not in periods:
+            fail(f"clock {mode}: no clock {args.graded_clock} in {where}")
+        elif abs(periods[args.graded_clock] - period) > PERIOD_TOLERANCE:
+            fail(f"clock {mode}: {args.graded_clock} has a period of {periods[args.graded_clock]:.1f} ps in {where}, "
+                 f"not the grade's {period:.1f}")
 
 
 def check_timing(args, work):
     libraries = dict(args.corner_libs)
+    grade_of = {}
+    for name, period, modes in args.grade:
+        for mode in modes.split():
+            if mode in grade_of:
+                fail(f"timing {mode}: given for grade {grade_of[mode]} and grade {name}")
+            grade_of[mode] = name
+    periods = {name: float(period) for name, period, _ in args.grade}
     jobs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        for mode in args.modes:
+        for mode in grade_of:
             for corner in args.corners:
                 if corner not in libraries:
                     fail(f"timing {mode} {corner}: no libraries given for the corner")
@@ -414,19 +447,32 @@ def check_timing(args, work):
                     os.remove(out)
                 jobs[(mode, corner)] = pool.submit(run_session, args.tool, out, variables,
                                                    os.path.join(work, f"flat_{mode}_{corner}.log"))
+
+    grade_worst = {name: (0.0, None) for name in periods}
+    grade_compared = {name: 0 for name in periods}
+    grade_views = {name: 0 for name in periods}
+    periods_checked = set()
     for (mode, corner), job in jobs.items():
+        grade = grade_of[mode]
         error = job.result()
         if error:
             fail(f"timing {mode} {corner}: flat timing could not run, {error}")
             continue
-        flat, slews, clock_ports = read_flat(os.path.join(work, f"flat_{mode}_{corner}.txt"))
+        flat, slews, clock_ports, flat_periods = read_flat(os.path.join(work, f"flat_{mode}_{corner}.txt"))
         liberty = os.path.join(args.views, f"{args.design}_{mode}_{corner}.lib")
         if not os.path.exists(liberty):
             fail(f"timing {mode} {corner}: {liberty} is missing")
             continue
-        loads = read_loads(os.path.join(args.views, f"{args.design}_{mode}.sdc"))
+        constraints = os.path.join(args.views, f"{args.design}_{mode}.sdc")
+        if not os.path.exists(constraints):
+            fail(f"timing {mode} {corner}: {constraints} is missing")
+            continue
+        loads, handoff_periods = read_constraints(constraints)
         if not loads:
             fail(f"timing {mode} {corner}: no port load in the constraints of {mode}")
+        if mode not in periods_checked:
+            check_periods(args, mode, periods[grade], flat_periods, handoff_periods)
+            periods_checked.add(mode)
         modelled, skipped = liberty_arcs(liberty, slews, loads, set(clock_ports.values()))
         worst = (0.0, None)
         for key in sorted(set(flat) | set(modelled)):
@@ -444,10 +490,27 @@ def check_timing(args, work):
         compared = len(set(flat) & set(modelled))
         if not compared:
             fail(f"timing {mode} {corner}: no arc to compare")
+        grade_compared[grade] += compared
+        grade_views[grade] += 1
+        if worst[1] and abs(worst[0]) > abs(grade_worst[grade][0]):
+            grade_worst[grade] = (worst[0], (mode, corner) + worst[1])
         worst_text = f"{worst[0]:+.2f} ps at {' '.join(worst[1])}" if worst[1] else "none"
-        print(f"timing {mode} {corner}: {compared} arcs compared, {len(modelled)} in the Liberty, {len(flat)} in flat "
+        print(f"timing {mode} {corner}: {args.graded_clock} {flat_periods.get(args.graded_clock, 0.0):.1f} ps, "
+              f"{compared} arcs compared, {len(modelled)} in the Liberty, {len(flat)} in flat "
               f"timing, worst difference {worst_text}; not compared: "
               f"{', '.join(f'{count} {name}' for name, count in sorted(skipped.items())) or 'nothing'}", flush=True)
+
+    # worst arc of each grade
+    for name, period, modes in args.grade:
+        expected = len(modes.split()) * len(args.corners)
+        if not expected:
+            fail(f"grade {name}: no mode or corner to check")
+        elif grade_views[name] != expected:
+            fail(f"grade {name}: {grade_views[name]} of {expected} mode and corner views compared")
+        difference, key = grade_worst[name]
+        worst_text = f"{difference:+.2f} ps at {' '.join(key)}" if key else "none"
+        print(f"grade {name} ({args.graded_clock} {float(period):.1f} ps): {grade_views[name]} views, "
+              f"{grade_compared[name]} arcs compared, worst difference {worst_text}", flush=True)
 
 
 def main():
@@ -457,7 +520,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--outline", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
-    parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--grade", nargs=3, action="append", required=True, metavar=("NAME", "PERIOD", "MODES"),
+                        help="a speed grade, the period of the graded clock in ps, and its modes")
+    parser.add_argument("--graded-clock", required=True, help="the clock whose period the grade sets")
     parser.add_argument("--corners", nargs="+", required=True)
     parser.add_argument("--corner-libs", nargs=2, action="append", default=[], metavar=("CORNER", "LIBS"))
     parser.add_argument("--tolerance", type=float, required=True, help="ps")
