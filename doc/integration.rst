@@ -685,6 +685,27 @@ paths through them is an estimate.
      - ``flow/write_views.tcl``, one corner a session
      - each mode at ss, tt and ff
 
+The same layout is handed off at two speed grades, the base grade with rate A
+at 1.0 GHz and grade 1125 with rate A at 1.125 GHz (``clk_a`` 888.9 ps). The
+GDS, LEF, netlists and SPEF serve both. Grade 1125 has constraints and timing
+models of its own, named after the base grade's mode with ``_g1125`` added
+(``bistre_sc_rate_a_g1125.sdc``, ``bistre_sc_rate_b_g1125.sdc`` and
+``bistre_sc_scan_shift_g1125.sdc``, and ``bistre_sc_rate_a_g1125_ss.lib`` and
+so on at ss, tt and ff), so the views hold six constraint files and 18 models.
+The grade's constraints differ from the base grade's in the period and setup
+uncertainty of ``clk_a`` (26.7 ps). In rate A the setup uncertainty of
+``clk_core`` and the port delays that are fractions of the period change with
+them (400.005 ps on the die ports, 444.45 ps on the clock-controller handshake
+and 355.56 ps on the core scan ports). The port arcs do not depend on the period, so the grade's
+models carry the base grade's arcs, and the minimum period of ``clk_a`` is
+3.3 ps shorter, by the smaller uncertainty. ``make views-check`` checks
+both grades at ss, tt and ff, and holds ``clk_a`` at each grade's period in
+the handed-off constraints and in the flat timing. On release 1.2 the worst
+difference was +4.60 ps in both grades, at the rising setup arc of
+``die3_valid`` on ``clk_scan`` in scan shift at ss. ``make views-check-bad``
+also hands off the base grade's rate A constraints under the grade's name,
+and the check must fail on the period of ``clk_a``.
+
 GDS
 ~~~
 
