@@ -192,8 +192,17 @@ VIEW_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_tt = $(TT_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_ff = $(FF_LIBS) $(MACRO_LIBS)
 VIEW_SPEFS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+
+# speed grades on the one layout, each with its modes and the period of clk_a (ps)
+VIEW_GRADES := base 1125
+VIEW_MODES_base := $(MODES)
+VIEW_MODES_1125 := $(addsuffix _g1125,$(MODES))
+VIEW_PERIOD_base := 1000.0
+VIEW_PERIOD_1125 := 888.9
+VIEW_MODES := $(foreach grade,$(VIEW_GRADES),$(VIEW_MODES_$(grade)))
+
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_physical.v $(VIEW_SPEFS) \
-  $(foreach mode,$(MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
+  $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(DESIGN)_$(mode).sdc $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(mode)_$(corner).lib))
 
 .PHONY: views views-check views-check-bad clock-tree-report
 
@@ -231,14 +240,19 @@ $(VIEW_SDC)/environment.sdc: $(call content,$(wildcard constraints/*.sdc))
 
 # the constraints as closed, driving cells included, with the reference pins of the slow corner
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEWS)/$(DESIGN)_ss.spef $(call content,flow/write_views.tcl $(wildcard constraints/*.sdc))
+	@test -n "$(filter $*,$(VIEW_MODES))" || { echo "views: $* is not a mode of the views ($(VIEW_MODES))"; exit 1; }
 	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN)_ss.spef SDC=constraints/$*.sdc MODE=$* OUT_SDC=$@ \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_sdc.log 2>&1 || { tail -20 $(VIEWS)/$*_sdc.log; exit 1; }
 
 # one timing model for each mode and corner, named MODE_CORNER
+# The corner is the part after the last underscore, because a grade's mode
+# holds underscores of its own (rate_a_g1125_ss is rate_a_g1125 at ss).
 view_corner = $(lastword $(subst _, ,$(1)))
 view_mode = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 
 $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEFS) $(VIEW_SDC)/environment.sdc $(call content,flow/write_views.tcl)
+	@test -n "$(filter $(call view_corner,$*),$(VIEW_CORNERS))" -a -n "$(filter $(call view_mode,$*),$(VIEW_MODES))" || \
+	  { echo "views: $* is not MODE_CORNER of the views"; exit 1; }
 	LIBS="$(VIEW_LIBS_$(call view_corner,$*))" DB=$(VIEW_DB) SPEF=$(VIEWS)/$(DESIGN)_$(call view_corner,$*).spef \
 	  SDC=$(VIEW_SDC)/$(call view_mode,$*).sdc MODE=$(call view_mode,$*) CORNER=$(call view_corner,$*) LIB=$@ \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/$*_lib.log 2>&1 || { tail -20 $(VIEWS)/$*_lib.log; exit 1; }
@@ -247,18 +261,21 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEFS) $(VIEW_SDC)/environment.sdc $(call conte
 # The flat sessions run three at a time, on one thread each.
 VIEW_TOLERANCE := 10
 VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --outline $(OUTLINE) \
-  --tolerance $(VIEW_TOLERANCE) --tool "$(PNR) -no_init -exit -threads 1" --jobs 3 \
+  --tolerance $(VIEW_TOLERANCE) --tool "$(PNR) -no_init -exit -threads 1" --jobs 3 --graded-clock clk_a \
   --corner-libs ss "$(VIEW_LIBS_ss)" --corner-libs tt "$(VIEW_LIBS_tt)" --corner-libs ff "$(VIEW_LIBS_ff)"
 
 views-check: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/check_views.tcl)
-	$(VIEW_CHECK) --views $(VIEWS) --modes $(MODES) --corners ss tt ff --work $(VIEWS)/check
+	$(VIEW_CHECK) --views $(VIEWS) $(foreach grade,$(VIEW_GRADES),--grade $(grade) $(VIEW_PERIOD_$(grade)) "$(VIEW_MODES_$(grade))") \
+	  --corners $(VIEW_CORNERS) --work $(VIEWS)/check
 
-# die0_valid moves from M4 to M6, and the early clock-to-output of die0_ready
-# rises by 60 ps
+# die0_valid moves from M4 to M6, the early clock-to-output of die0_ready
+# rises by 60 ps, and the grade's rate A constraints are the base grade's
 views-check-bad: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/check_views.tcl)
 	rm -rf $(VIEWS)/damaged && mkdir -p $(VIEWS)/damaged
-	for file in $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_rate_a.sdc $(VIEW_SDC); do \
+	for file in $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_rate_a.sdc $(VIEW_SDC) \
+	  $(VIEWS)/$(DESIGN)_rate_a_g1125_ss.lib; do \
 	  ln -s $(abspath $$file) $(VIEWS)/damaged/; done
+	cp $(VIEWS)/$(DESIGN)_rate_a.sdc $(VIEWS)/damaged/$(DESIGN)_rate_a_g1125.sdc
 	sed '/^  PIN die0_valid$$/,/^  END die0_valid$$/ s/LAYER M4 ;/LAYER M6 ;/' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/damaged/$(DESIGN).lef
 	awk '/pin\("die0_ready"\)/ { state = 1 } state == 1 && /timing_type : rising_edge/ { state = 2 } \
 	  state == 2 && /values\(/ { state = 3 } \
@@ -267,11 +284,15 @@ views-check-bad: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/che
 	    $$0 = out line; if (/\);/) state = 4 } { print }' $(VIEWS)/$(DESIGN)_rate_a_ss.lib > $(VIEWS)/damaged/$(DESIGN)_rate_a_ss.lib
 	! cmp -s $(VIEWS)/$(DESIGN).lef $(VIEWS)/damaged/$(DESIGN).lef
 	! cmp -s $(VIEWS)/$(DESIGN)_rate_a_ss.lib $(VIEWS)/damaged/$(DESIGN)_rate_a_ss.lib
-	$(VIEW_CHECK) --views $(VIEWS)/damaged --modes rate_a --corners ss --work $(VIEWS)/damaged/check \
-	  > $(VIEWS)/damaged/check.txt 2>&1; test $$? -eq 1 || { cat $(VIEWS)/damaged/check.txt; exit 1; }
+	! cmp -s $(VIEWS)/$(DESIGN)_rate_a_g1125.sdc $(VIEWS)/damaged/$(DESIGN)_rate_a_g1125.sdc
+	$(VIEW_CHECK) --views $(VIEWS)/damaged --grade base $(VIEW_PERIOD_base) rate_a --grade 1125 $(VIEW_PERIOD_1125) rate_a_g1125 \
+	  --corners ss --work $(VIEWS)/damaged/check > $(VIEWS)/damaged/check.txt 2>&1; \
+	  test $$? -eq 1 || { cat $(VIEWS)/damaged/check.txt; exit 1; }
 	grep "^FAIL" $(VIEWS)/damaged/check.txt
 	grep -q "^FAIL pin die0_valid: .*M6.*M4" $(VIEWS)/damaged/check.txt
 	grep -q "^FAIL arc rate_a ss die0_ready clk_a early rise" $(VIEWS)/damaged/check.txt
+	grep -q "^FAIL clock rate_a_g1125: clk_a has a period of 1000.0 ps in $(DESIGN)_rate_a_g1125.sdc, not the grade's 888.9" \
+	  $(VIEWS)/damaged/check.txt
 	@echo "views-check-bad: the check rejects the damaged views"
 
 # sign-off of the routed block and the project's own checks
