@@ -11,6 +11,11 @@ if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
   set parasitics "routed parasitics"
   set ::clock_tree_built 1
+} elseif {[info exists ::env(GLOBAL_ROUTE)]} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  estimate_parasitics -global_routing
+  set parasitics "global route parasitics"
+  set ::clock_tree_built 1
 } else {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
   estimate_parasitics -placement
@@ -52,20 +57,21 @@ proc path_class {start end} {
   if {[string match ICG* $end_master]} {
     return "clock-gate enable"
   }
-  if {[regexp {count|counter|cnt|ptr} $end]} {
+  if {[regexp {count|counter|cnt|dropped|ptr} $end]} {
     return "counter"
   }
-  if {[regexp {grant|arb|credit|prio|winner|candidate|mask|u_arbiter} $end]} {
-    return "arbiter and credit loop"
-  }
-  if {[regexp {^u_xbar} $end] || [regexp {^u_xbar} $start]} {
+  if {[regexp {^u_xbar} $end] || ([regexp {^g_port} $start] && [regexp {^(g_bank|u_dirty)} $end])} {
     return "crossbar"
+  }
+  if {[regexp {grant|arb|credit|prio|winner|candidate|mask|slot|ready|reserved|queue_head|in_beats|skid|u_arbiter} $end]} {
+    return "arbiter and credit loop"
   }
   regexp {^([^./]+)} $end unit
   return "other ($unit)"
 }
 
-set paths [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+set slack_limit [expr {[info exists ::env(SLACK_MAX)] ? $::env(SLACK_MAX) : 0}]
+set paths [find_timing_paths -path_delay max -slack_max $slack_limit -group_path_count 200000 -endpoint_path_count 1 -unique_paths_to_endpoint]
 set count [dict create]
 set worst [dict create]
 set worst_path [dict create]
@@ -83,8 +89,8 @@ foreach path $paths {
 
 set report [open $::env(REPORT) w]
 puts $report "mode $::env(MODE) at $::env(CORNER), $parasitics, derates and uncertainty from [file tail $::env(SDC)]"
-puts $report [format "failing endpoints %d, worst %.1f ps, total %.1f ps" [llength $paths] \
-  [expr {[llength $paths] ? [worst_slack -max] : 0.0}] [expr {[total_negative_slack -max]}]]
+puts $report [format "endpoints below %s ps: %d, worst %.1f ps, total negative %.1f ps" $slack_limit [llength $paths] \
+  [worst_slack -max] [total_negative_slack -max]]
 if {[info exists ::env(DETAIL)]} {
   set detail [open $::env(DETAIL) w]
   close $detail
@@ -111,12 +117,12 @@ proc clock_terms {text start end} {
       set half required
       continue
     }
-    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]?\s*clock (\S+) \((rise|fall) edge\)} $line -> delay time clock dir]} {
+    if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+clock (\S+) \((rise|fall) edge\)} $line -> delay time clock dir]} {
       set edge($half) $time
       set clk($half) $clock
       continue
     }
-    if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]?\s*(\S+) \(} $line -> delay time pin]} {
+    if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+[v^]\s+(\S+) \(} $line -> delay time pin]} {
       # the register's clock pin, the last point of the clock path
       if {[regexp {/(CLK|CK|clk)$} $pin] && $at($half) eq ""} {
         set at($half) [expr {$time - $edge($half)}]
@@ -127,6 +133,9 @@ proc clock_terms {text start end} {
         lappend terms "$label $delay"
       }
     }
+  }
+  if {[regexp {clock network delay \(ideal\)} $text]} {
+    return "ideal clocks, [join $terms {, }]"
   }
   set launch [expr {$at(arrival) eq "" ? "port" : [format %.1f $at(arrival)]}]
   set capture [expr {$at(required) eq "" ? "port" : [format %.1f $at(required)]}]
