@@ -4,10 +4,11 @@ import re
 import sys
 from pathlib import Path
 
-MIN_PHASE_PS = 500
-
 parser = argparse.ArgumentParser()
 parser.add_argument("logs", type=Path)
+parser.add_argument("--grade", required=True)
+parser.add_argument("--period", type=float, required=True)
+parser.add_argument("--limit", type=int, required=True)
 parser.add_argument("--corners", nargs="+", required=True)
 parser.add_argument("--steps", nargs="+", type=int, required=True)
 parser.add_argument("--expect-pulse", action="store_true")
@@ -18,12 +19,14 @@ phases_pattern = re.compile(r"^PHASES (\w+) (\d+) (\w+): steady high (\d+) low (
 pulse_pattern = re.compile(r"^SWITCH PULSE \w+ \d+: (.+) phase of (\d+) ps")
 run_pattern = re.compile(r"^RUN \w+: partials (\d+) .* summaries (\d+) ")
 verdict_pattern = re.compile(r"^RATE SWITCH LAYOUT (PASS|FAIL) ")
+grade_pattern = re.compile(r"^GRADE \w+ \d+: clk_a period ([\d.]+) ps, shortest phase allowed (\d+) ps")
 
 header = ["corner", "phase (ps)", "mux high", "mux low", "leaf high", "leaf low", "switch pulse (ps)", "summaries",
           "other errors", "result"]
 rows = []
 failures = []
 pulses = {corner: 0 for corner in args.corners}
+any_pulse = {corner: [] for corner in args.corners}
 
 for corner in args.corners:
     for step in args.steps:
@@ -40,6 +43,7 @@ for corner in args.corners:
         summaries = "-"
         verdict = None
         errors = 0
+        bench_grade = None
         for line in lines:
             if match := phases_pattern.match(line):
                 probe = match.group(3)
@@ -50,10 +54,14 @@ for corner in args.corners:
                 summaries = match.group(2)
             elif match := verdict_pattern.match(line):
                 verdict = match.group(1)
+            elif match := grade_pattern.match(line):
+                bench_grade = (float(match.group(1)), int(match.group(2)))
             elif line.startswith("ERROR") and "phases under" not in line:
                 errors += 1
         if verdict is None or set(shortest) != {"mux_output", "leaf_clock"}:
             result = "no verdict"
+        elif bench_grade is None or abs(bench_grade[0] - args.period) > 0.05 or bench_grade[1] != args.limit:
+            result = f"ran at {bench_grade[0]} ps and {bench_grade[1]} ps" if bench_grade else "no grade line"
         elif verdict == "PASS" and exit_code == 0:
             result = "pass"
         elif verdict == "FAIL" and exit_code != 0:
@@ -61,13 +69,15 @@ for corner in args.corners:
         else:
             result = f"{verdict.lower()} with exit {exit_code}"
         under = [f"{probe} {level} {width} ps" for probe, widths in shortest.items()
-                 for level, width in zip(("high", "low"), widths) if width < MIN_PHASE_PS]
+                 for level, width in zip(("high", "low"), widths) if width < args.limit]
         if result != "pass":
-            reason = ", ".join(under) if under else result
+            reason = ", ".join(under) if under and result == "fail" else result
             if errors:
                 reason += f", {errors} other errors"
             failures.append(f"FAIL {corner} phase {step} ps: {reason}")
-        if pulse and min(pulse) < MIN_PHASE_PS and result == "fail":
+        if pulse:
+            any_pulse[corner].append(min(pulse))
+        if pulse and min(pulse) < args.limit and result == "fail":
             pulses[corner] += 1
         mux = shortest.get("mux_output", ("-", "-"))
         leaf = shortest.get("leaf_clock", ("-", "-"))
@@ -76,26 +86,35 @@ for corner in args.corners:
 
 widths = [max(len(row[i]) for row in rows + [header]) for i in range(len(header))]
 table = "\n".join("  ".join(cell.rjust(width) for cell, width in zip(row, widths)) for row in [header] + rows)
-if args.out:
-    args.out.write_text(table + "\n")
-print(table)
 
+summary = [f"grade {args.grade}: clk_a period {args.period:g} ps, shortest phase allowed {args.limit} ps, "
+           f"{len(args.steps)} steps a corner"]
 for corner in args.corners:
     corner_rows = [row for row in rows if row[0] == corner and row[2] != "-"]
     if corner_rows:
-        print(f"{corner}: shortest mux output high {min(int(row[2]) for row in corner_rows)} ps, "
-              f"low {min(int(row[3]) for row in corner_rows)} ps, leaf high {min(int(row[4]) for row in corner_rows)} ps, "
-              f"low {min(int(row[5]) for row in corner_rows)} ps, {pulses[corner]} of {len(args.steps)} steps with a switch pulse")
+        summary.append(f"grade {args.grade} {corner}: shortest mux output high {min(int(row[2]) for row in corner_rows)} ps, "
+                       f"low {min(int(row[3]) for row in corner_rows)} ps, leaf high {min(int(row[4]) for row in corner_rows)} ps, "
+                       f"low {min(int(row[5]) for row in corner_rows)} ps, "
+                       f"switch pulses at {len(any_pulse[corner])} of {len(args.steps)} steps"
+                       f"{f' (shortest {min(any_pulse[corner])} ps)' if any_pulse[corner] else ''}, "
+                       f"{sum(row[-1] != 'pass' for row in rows if row[0] == corner)} steps failing")
+    else:
+        summary.append(f"grade {args.grade} {corner}: no step gave figures")
 
 if args.expect_pulse:
     crashed = [row for row in rows if row[-1] not in ("pass", "fail")]
     survived = [corner for corner in args.corners if pulses[corner] == 0]
-    for row in crashed:
-        print(f"FAIL {row[0]} phase {row[1]} ps: {row[-1]}")
-    for corner in survived:
-        print(f"FAIL {corner}: the mutant made no switch pulse under {MIN_PHASE_PS} ps at any phase step")
-    sys.exit(1 if crashed or survived else 0)
+    problems = [f"FAIL {row[0]} phase {row[1]} ps: {row[-1]}" for row in crashed]
+    problems += [f"FAIL {corner}: the mutant made no switch pulse under {args.limit} ps at any phase step"
+                 for corner in survived]
+    verdict = (f"grade {args.grade}: the mutant fails as expected, with a switch pulse at every corner" if not problems
+               else f"grade {args.grade}: FAIL, the mutant did not fail as expected")
+else:
+    problems = failures
+    verdict = f"grade {args.grade}: pass" if not problems else f"grade {args.grade}: FAIL, {len(problems)} of {len(rows)} runs"
 
-for line in failures:
-    print(line)
-sys.exit(1 if failures else 0)
+report = [table, ""] + summary + problems + [verdict]
+if args.out:
+    args.out.write_text("\n".join(report) + "\n")
+print("\n".join(report))
+sys.exit(1 if problems else 0)

@@ -7,30 +7,41 @@ module rate_switch_layout_tb;
   import bistre_sc_tb_pkg::*;
   import bistre_sc_scoreboard_pkg::*;
 
-  localparam int MIN_PHASE_PS = 500;
   localparam realtime EXCHANGE_TAIL = 10.0;
   localparam int ROUNDING_PS = 2;
 
   int phase_ps;
   int sample_ps;
+  int min_phase_ps;
+  real clk_a_period_ps;
   string corner;
 
   initial begin
     if (!$value$plusargs("phase_ps=%d", phase_ps)) phase_ps = 0;
     if (!$value$plusargs("sample_ps=%d", sample_ps)) sample_ps = 200;
     if (!$value$plusargs("corner=%s", corner)) corner = "none";
+    if (!$value$plusargs("clk_a_period_ps=%f", clk_a_period_ps)) clk_a_period_ps = 1000.0;
+    if (!$value$plusargs("min_phase_ps=%d", min_phase_ps)) min_phase_ps = 500;
   end
 
   // clocks
-  // clk_b edges are placed on absolute times, so its 1.3333 ns period does not
-  // drift by the rounding of a half period to the 1 ps precision.
+  // The edges of clk_a and clk_b are placed on absolute times, so that a
+  // period such as 888.9 ps or 1333.3 ps does not drift by the rounding of
+  // each half period to the 1 ps precision. clk_a then has phases of 444 and
+  // 445 ps at speed grade 1125.
   logic clk_a = 1'b0;
   logic clk_b = 1'b0;
   logic clk_xs = 1'b0;
 
   initial begin
+    longint half_periods;
     #1.0;
-    forever #0.5 clk_a = ~clk_a;
+    half_periods = 0;
+    forever begin
+      half_periods++;
+      #(1.0 + half_periods * clk_a_period_ps / 2000.0 - $realtime);
+      clk_a = ~clk_a;
+    end
   end
 
   initial begin
@@ -230,7 +241,7 @@ module rate_switch_layout_tb;
         shortest_ps[p][level][window] = width;
         shortest_at[p][level][window] = $realtime;
       end
-      if (width < MIN_PHASE_PS) begin
+      if (width < min_phase_ps) begin
         short_phases++;
         if (short_phases <= 10) begin
           $display("FAIL %s phase %0d ps: %s %s phase of %0d ps ending at %0.3f ns (%s)", corner, phase_ps,
@@ -399,6 +410,8 @@ module rate_switch_layout_tb;
 
   task automatic finish_run();
     scoreboard.report("rate_switch_layout");
+    $display("GRADE %s %0d: clk_a period %0.1f ps, shortest phase allowed %0d ps", corner, phase_ps, clk_a_period_ps,
+             min_phase_ps);
     for (int p = 0; p < 2; p++) begin
       $display("PHASES %s %0d %s: steady high %0d low %0d exchange high %0d low %0d edges %0d", corner, phase_ps,
                probe_key[p], shortest_ps[p][1][0], shortest_ps[p][0][0],
@@ -424,7 +437,7 @@ module rate_switch_layout_tb;
       bench_error("too few clock edges measured");
     end
     if (short_phases != 0) begin
-      bench_error($sformatf("%0d phases under %0d ps", short_phases, MIN_PHASE_PS));
+      bench_error($sformatf("%0d phases under %0d ps", short_phases, min_phase_ps));
     end
     if (error_count == 0) begin
       $display("RATE SWITCH LAYOUT PASS %s %0d", corner, phase_ps);
