@@ -37,8 +37,10 @@ to ``build/checks``. Every check runs on at most two threads.
      - 500 ps phase, no lost or duplicated summary
      - ``rate-switch-bad``
    * - ``rate-switch-layout``
-     - the same on the routed netlist with SDF delays at SS and FF
-     - 500 ps phase, no lost or duplicated summary
+     - the same on the routed netlist with SDF delays at SS and FF, at both
+       speed grades
+     - half the ``clk_a`` period (500 ps, 444 ps at grade 1125), no lost or
+       duplicated summary
      - ``rate-switch-layout-bad``
    
 
@@ -617,23 +619,53 @@ are off, so a synchronizer of a clock crossing takes the value at its D pin at
 the edge and is never set to X.
 
 The die drivers, the home agent, the clock controller and the scoreboard of
-the top-level testbench drive the block. ``clk_a`` runs at 1.0 ns from 1 ns
-on, and ``clk_b`` at 1.3333 ns from ``phase_ps`` later. After reset, traffic
+the top-level testbench drive the block. ``clk_a`` runs from 1 ns on at the
+rate A period of the speed grade, which make reads from the grade's
+constraints, and ``clk_b`` at 1333.3 ps from ``phase_ps`` later. The edges of
+both clocks are placed on absolute times rounded to 1 ps, so a period does not
+drift by the rounding of each half period. At grade 1125 the phases of
+``clk_a`` are therefore 444 and 445 ps. After reset, traffic
 opens when ``die_reset`` falls, and the clock controller switches to rate B
 after 300 fabric cycles and back to rate A after 300 more. Up to eight snoops
 are issued a cycle, so valid is high on about 89% of the port cycles. The
 dies and the home act on copies of their clocks delayed by 200 ps, because at
-SS the readies settle up to 519 ps after the clock edge, after the falling
-edge at which the drivers sample them. Since the edges of the two clocks
-repeat every 4 ns at offsets 333 ps apart, the 20 steps of ``phase_ps`` (0 to
-950 ps) place the switches at relative phases about 17 ps apart.
+SS the readies settle up to 549 ps after the clock edge on L20, after the
+falling edge at which the drivers sample them. At grade 1125 that falling
+edge comes 644 ps after the clock edge.
+
+The 20 steps of ``phase_ps`` are spread evenly over one ``clk_a`` period and
+rounded to 1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - speed grade
+     - ``clk_a`` period (ps)
+     - shortest phase allowed (ps)
+     - ``phase_ps`` steps (ps)
+   * - base
+     - 1000.0
+     - 500
+     - 0 to 950, 50 apart
+   * - 1125
+     - 888.9
+     - 444
+     - 0 to 844, 44 or 45 apart
+
+At the base grade the edges of the two clocks repeat every 4 ns at offsets
+333 ps apart, so the 20 steps place the switches at relative phases about
+17 ps apart. At grade 1125 ``clk_b``'s period is 1.5 ``clk_a`` periods, and
+the edges repeat every 2.667 ns at offsets 444 ps apart. Steps 444 ps apart
+then give nearly the same relative phase, so the 20 steps cover 10
+relative phases 44 ps apart, each twice.
 
 Every high and low phase is measured in whole picoseconds at the rate mux
 output (``u_rate_mux.u_or/Y``) and at one leaf of the core tree, the clock
 pin of the rate sequencer's ``sel_b`` register (found in the netlist by
 ``tests/rate_switch_layout/probes.py``). A run fails when:
 
-* a phase at either point is under 500 ps, or a point is unknown,
+* a phase at either point is under the grade's shortest phase (half the
+  ``clk_a`` period in whole picoseconds), or a point is unknown,
 * the scoreboard finds a summary lost, duplicated or wrong, or a snoop is not
   completed,
 * a switch does not complete, or fewer than 100 edges are seen.
@@ -641,25 +673,106 @@ pin of the rate sequencer's ``sel_b`` register (found in the netlist by
 A phase from the request to 10 ns after the acknowledge that is more than
 2 ps shorter than every phase of the same level outside that window is
 reported as a switch pulse. ``tests/rate_switch_layout/phase_table.py`` reads
-the 40 logs and prints a row per corner and step.
+the 40 logs of a grade, checks that each run was made at that grade's period
+and limit, and prints a row per corner and step. It closes with the shortest
+high and low phases of each corner at both points, the steps with a switch
+pulse and the grade's verdict, which are also written to
+``build/checks/rate_switch_layout/good/GRADE/table.txt`` (``base`` or
+``g1125``). The SDF files are the same for both grades.
 
-.. code-block:: sh
+.. list-table::
+   :header-rows: 1
 
-   make rate-switch-layout
-   make rate-switch-layout-bad
+   * - target
+     - runs
+   * - ``rate-switch-layout``
+     - both grades, 80 runs; fails if either grade fails, and names it
+   * - ``rate-switch-layout-base``, ``rate-switch-layout-g1125``
+     - one grade, 40 runs
+   * - ``rate-switch-layout-bad``
+     - the mutant netlist at both grades; passes only if both fail as
+       expected
+   * - ``rate-switch-layout-base-bad``, ``rate-switch-layout-g1125-bad``
+     - the mutant netlist at one grade
 
 ``rate-switch-layout-bad`` runs a copy of the netlist in which
 ``tests/rate_switch_layout/mutate_mux.py`` ties the ``!b_on`` input of the
 cell that feeds ``u_rate_mux.a_meta`` to 1, the gate-level form of the RTL
-mutant. It passes only if every run ends with a verdict and each corner has a
-step that fails with a switch pulse under 500 ps.
+mutant. It passes only if every run ends with a verdict and, at each grade,
+each corner has a step that fails with a switch pulse under the grade's
+shortest phase.
 
-On L20 (release 1.2) no run showed a switch pulse, and every summary was
-delivered, 571 to 580 a run. The check still fails at every step of both
-corners on the low phase in steady rate A, 498 ps at SS and 499 ps at FF at
-the mux output. With the interlock removed, L20's netlist fails as
-expected, with low phases down to 53 ps at SS and 33 ps at FF and switch
-pulses at 10 of the 20 steps at each corner.
+On L20 (release 1.2) no run at either grade showed a switch pulse, and every
+summary was delivered, 570 to 580 a run, with no other error. The check still
+fails at every step of both corners and both grades on the low phase in
+steady rate A. At the base grade the mux output's low phase is 498 ps at SS
+and 499 ps at FF against 500 ps. At grade 1125 it is 441 ps at SS and 442 ps
+at FF against 444 ps, so the rate mux takes 2 to 3 ps from the shortest
+``clk_a`` phase at both grades. The leaf loses a further 7 ps at SS and 4 ps
+at FF. The table gives the shortest figures over the 20 steps.
+
+.. list-table:: Rate switch on L20's routed netlist at both speed grades
+   :header-rows: 1
+
+   * - netlist, grade
+     - corner
+     - mux output high / low (ps)
+     - leaf high / low (ps)
+     - switch pulse
+     - steps failing
+   * - L20, base (limit 500 ps)
+     - SS
+     - 501 / 498
+     - 508 / 490
+     - none
+     - 20 of 20
+   * - L20, base
+     - FF
+     - 500 / 499
+     - 504 / 495
+     - none
+     - 20 of 20
+   * - L20, 1125 (limit 444 ps)
+     - SS
+     - 445 / 441
+     - 452 / 434
+     - none
+     - 20 of 20
+   * - L20, 1125
+     - FF
+     - 444 / 442
+     - 448 / 438
+     - none
+     - 20 of 20
+   * - interlock removed, base
+     - SS
+     - 501 / 53
+     - 508 / 96
+     - at 10 of 20 steps, down to 53 ps
+     - 20 of 20
+   * - interlock removed, base
+     - FF
+     - 500 / 33
+     - 504 / 29
+     - at 10 of 20 steps, down to 29 ps
+     - 20 of 20
+   * - interlock removed, 1125
+     - SS
+     - 445 / 56
+     - 452 / 49
+     - at 20 of 20 steps, down to 49 ps
+     - 20 of 20
+   * - interlock removed, 1125
+     - FF
+     - 444 / 20
+     - 448 / 60
+     - at 20 of 20 steps, down to 20 ps
+     - 20 of 20
+
+With the interlock removed, L20's netlist fails as expected at both grades.
+At grade 1125 every step gives a switch pulse, a phase of 20 to 405 ps in
+the exchange, where the base grade has one at half the steps. At SS five of
+the grade's runs also lost or corrupted summaries (423 to 575 a run).
 
 In release 1.0 the rate mux's OR3x4 fell about 31 ps slower than it rose at
 SS, because its falling output passes a three-high PMOS stack, and so
@@ -670,7 +783,7 @@ that stage by an ECO on L13's database, and release 1.2 has it in the RTL
 (*Bistre-SC clock tree*, section Structure). The table gives the three
 structures that were built and simulated on the routed layout, and L20.
 
-.. list-table:: Shortest phases over the 20 steps at the mux output and the leaf
+.. list-table:: Shortest phases over the 20 steps at the mux output and the leaf, base grade
    :header-rows: 1
 
    * - attempt
