@@ -20,6 +20,9 @@ if {[info exists ::env(PDN_SCRIPT)]} {
   pdngen -ripup
   source $::env(PDN_SCRIPT)
   pdngen
+  if {[info exists ::env(GRID_DEF)]} {
+    write_def $::env(GRID_DEF)
+  }
 }
 
 # layer resistance per square

@@ -13,3 +13,7 @@ sdc = ["constraints/rate_b_g1125.sdc"]
 [[mode]]
 name = "scan_shift"
 sdc = ["constraints/scan_shift_g1125.sdc"]
+
+# the workload runs rate A at the grade's period
+[power]
+workload = "test=workload +period_ns=0.8889"
