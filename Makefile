@@ -7,6 +7,9 @@ export FLOW_HOME ?= /opt/orfs/flow
 RTL_DIR ?= rtl
 RTL_FILES = $(RTL_DIR)/bistre_sc_pkg.sv $(filter-out $(RTL_DIR)/bistre_sc_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 FLOW_SDC ?= constraints/flow.sdc
+# the files that the flow's constraints source
+FLOW_SDC_FILES = $(FLOW_SDC) $(addprefix constraints/,clocks.sdc grade_base.sdc grade_1125.sdc environment.sdc \
+  core_ports.sdc egress_ports.sdc resets.sdc egress_crossings.sdc)
 SIGNOFF_CONFIG ?= signoff/$(DESIGN).toml
 
 # A stage is redone when the content of a source input changes, not its date:
