@@ -7,14 +7,14 @@ SYNTH_VARS = SYNTH_OUT=$(abspath $(BUILD)/synth) SYNTH_THREADS=$(THREADS) \
   SYNTH_TECH_LEF=$(TECH_LEF) SYNTH_CELL_LEFS="$(CELL_LEFS) $(MACRO_LEFS)" \
   SYNTH_RTL="$(RTL_FILES)" SYNTH_SDC=$(FLOW_SDC)
 
-$(BUILD)/synth/bistre_sc.v: $(call content,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
+$(BUILD)/synth/bistre_sc.v: $(call content,$(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl)
 	@mkdir -p $(BUILD)/synth
 	rm -rf $(BUILD)/synth/stages
 	@echo "synthesis of $(words $(RTL_FILES)) files, log in $(BUILD)/synth/synth.log"
 	@$(SYNTH_VARS) $(SYNTHESIS) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	@grep -E "FLOW-040" $(BUILD)/synth/synth.log
 
-$(BUILD)/synth/count/bistre_sc.v: $(call content,$(RTL_FILES) $(FLOW_SDC) tools/synth.tcl)
+$(BUILD)/synth/count/bistre_sc.v: $(call content,$(RTL_FILES) $(FLOW_SDC_FILES) tools/synth.tcl)
 	@mkdir -p $(BUILD)/synth/count
 	@echo "synthesis with modules kept, for the count by unit"
 	@SYNTH_COUNT=1 $(SYNTH_VARS) $(SYNTHESIS) tools/synth.tcl > $(BUILD)/synth/count/synth.log 2>&1 || (tail -20 $(BUILD)/synth/count/synth.log; exit 1)
