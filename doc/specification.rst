@@ -265,6 +265,43 @@ Clocking
      - 300
      - port, test controller
 
+The table gives the base grade. The same layout is also signed off at speed
+grade 1125, for dies whose links run 12.5% faster, where rate A runs at
+1.125 GHz. Every other clock, and rate B, is the base grade's.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+
+   * - figure
+     - base grade
+     - grade 1125
+   * - ``clk_a`` and ``clk_core`` in rate A, period
+     - 1.000 ns
+     - 0.8889 ns
+   * - setup uncertainty in rate A
+     - 30 ps
+     - 26.7 ps
+   * - die ports in rate A, input and output delay (45%)
+     - 450 ps
+     - 400 ps
+   * - clock controller handshake in rate A (50%)
+     - 500 ps
+     - 444.45 ps
+   * - shortest ``clk_core`` phase in rate A
+     - 500 ps
+     - 444 ps
+   * - constraints of each mode
+     - ``constraints/MODE.sdc``
+     - ``constraints/MODE_g1125.sdc``
+   * - sign-off configuration
+     - ``signoff/bistre_sc.toml``
+     - ``signoff/bistre_sc_g1125.toml``
+
+Each mode's constraints take rate A's period and uncertainty from a grade
+file (``constraints/grade_base.sdc`` or ``grade_1125.sdc``), and the port
+budgets follow as shares of the period. The layout flow closes grade 1125,
+and the base grade has 111 ps more in rate A.
+
 Hold uncertainty is 8 ps on every clock. The rate mux has three LVT clock
 gates (``clk_a``, ``clk_b``, ``clk_scan``) and two SLVT OR cells, all
 instantiated in the wrapper's source. ``u_or_b_scan`` (OR2x2) joins the
@@ -470,6 +507,16 @@ global routing, which then aimed at 0 ps. L13 entered that repair at
 -2.2 ps and left it near +88 ps, and L14 entered at +5.0 ps and left at
 +8.7 ps. Synthesis also bars the delay cells (HB1xp67 to HB4xp67), which
 hold repair alone may use.
+
+The register block's 32-bit event counters and the ``dropped`` accumulator
+step byte by byte. The lowest byte adds the event, and each upper byte steps
+on a flag, registered a cycle ahead, that every bit below it is one, so no
+path ripples through the 32 bits. A plain 32-bit increment was a ripple of
+20 OR stages that missed grade 1125's period by 52 ps with ideal clocks
+(*T1* in *Bistre-SC runs*). The counters read the same values in every
+cycle as a plain count. Assertions in the source state the flags and the
+step, and a proof by induction holds them for every value (``make
+counter-proof``).
 
 Hold is repaired after the tree with a margin of 5 ps, the margin of the
 routed round, which repairs hold on the extracted layout in every mode at SS
