@@ -36,8 +36,9 @@ export MAX_ROUTING_LAYER = M7
 # placement
 export PLACE_DENSITY = 0.62
 # The pins are placed with the floorplan, so the flow skips its placement
-# without pins. Chains are stitched once the cells have their places.
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+# without pins. Chains are stitched and spare cells added once the cells have
+# their places.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 export SCAN_CHAINS_FILE = $(FLOW_BUILD)/scan_chains.txt
 export SCAN_CHAINS_CTS_FILE = $(FLOW_BUILD)/scan_chains_cts.txt
 export TNS_END_PERCENT = 100
