@@ -9,6 +9,8 @@ from pathlib import Path
 EXCLUDED = {"TAPCELL": "tap", "FILLER": "fill", "DECAP": "decap"}
 MACROS = ("fakeram", "fakeregfile")
 FOLLOWED = ("BUF", "HB", "INV")
+SPARES = re.compile(r"spare_\d+_\w+$")
+SPARE_OUTPUTS = ("Y", "QN")
 
 # origins in table order, each with the instance names that mark it
 ORIGINS = [
@@ -20,6 +22,7 @@ ORIGINS = [
     ("clock tree buffers", re.compile(r"(clkbuf_\S+|clkload\d+|cts_\S+|sram_clock_\d+_\w*buffer)$")),
     ("full adders split by the ECO", re.compile(r"_\d+__(carry|half_sum|sum)$")),
     ("scan", re.compile(r"(scan_|lockup)\S*$")),
+    ("spare cells", SPARES),
 ]
 
 
@@ -27,8 +30,9 @@ class DefError(Exception):
     pass
 
 
+# A spare cluster's own tie cells count with the spares.
 def origin(name, master):
-    if master.startswith("TIE"):
+    if master.startswith("TIE") and not SPARES.match(name):
         return "tie cells"
     for label, pattern in ORIGINS:
         if pattern and pattern.match(name):
@@ -203,6 +207,19 @@ def tie_figures(design):
     return dict(sorted(histogram.items())), ports
 
 
+def spare_figures(design):
+    kinds = {}
+    for name, (master, *_) in design["components"].items():
+        if not SPARES.match(name):
+            continue
+        family = re.sub(r"_ASAP7\w*$", "", master)
+        kind = kinds.setdefault(family, {"cells": 0} if master.startswith("TIE") else {"cells": 0, "wired": 0})
+        kind["cells"] += 1
+        if "wired" in kind and any((name, pin) in design["net_of"] for pin in SPARE_OUTPUTS):
+            kind["wired"] += 1
+    return dict(sorted(kinds.items()))
+
+
 def chain_figures(design):
     components = design["components"]
     nets = design["nets"]
@@ -280,7 +297,7 @@ def chain_figures(design):
     }
 
 
-def report(run, def_file, cells, total, set_aside, unplaced, ties, tie_ports, scan):
+def report(run, def_file, cells, total, set_aside, unplaced, ties, tie_ports, spares, scan):
     lines = [f"run {run}, {def_file}", ""]
     lines.append(f"{'placed cells by origin':36} {'cells':>8}")
     for label, count in cells.items():
@@ -299,6 +316,14 @@ def report(run, def_file, cells, total, set_aside, unplaced, ties, tie_ports, sc
         lines.append(f"  {loads:>3} {'pin' if loads == 1 else 'pins':30} {count:>8,}")
     if tie_ports:
         lines.append(f"  ports driven by tie cells: {tie_ports}")
+    lines.append("")
+
+    lines.append(f"{'spare cells by master':36} {'cells':>8} {'output wired':>13}")
+    if not spares:
+        lines.append("  none")
+    for master, kind in spares.items():
+        wired = f"{kind['wired']:>13,}" if "wired" in kind else ""
+        lines.append(f"  {master:34} {kind['cells']:>8,} {wired}".rstrip())
     lines.append("")
 
     routed = "not routed" if scan["routed_um"] is None else f"{scan['routed_um']:,.1f} um"
@@ -336,11 +361,12 @@ def main():
             raise DefError(f"{len(design['components'])} components read, {design['declared']} declared")
         cells, total, set_aside, unplaced = cell_figures(design)
         ties, tie_ports = tie_figures(design)
+        spares = spare_figures(design)
         scan = chain_figures(design)
     except DefError as error:
         sys.exit(f"layout_figures: {args.def_file}: {error}")
 
-    print(report(args.run, args.def_file, cells, total, set_aside, unplaced, ties, tie_ports, scan))
+    print(report(args.run, args.def_file, cells, total, set_aside, unplaced, ties, tie_ports, spares, scan))
     if args.json:
         figures = {
             "run": args.run,
@@ -351,6 +377,7 @@ def main():
             "not_placed": unplaced,
             "ties_by_pins": {str(loads): count for loads, count in ties.items()},
             "tie_ports": tie_ports,
+            "spares": spares,
             "scan": scan,
         }
         Path(args.json).write_text(json.dumps(figures, indent=2) + "\n")
