@@ -125,7 +125,9 @@ foreach site $sites {
     set row_y [expr {$level eq "low" ? $y : $y + $row_height}]
     set segment [on_row $rows $row_y $x $cluster_width]
     set cell [odb::dbInst_create $block [$db findMaster $master] "spare_${index}_tie$level"]
-    set net [odb::dbNet_create $block "spare_${index}_tie$level"]
+    # The tie net is not named like its cell, because a netlist reader can
+    # refuse a cell that has the name of a net.
+    set net [odb::dbNet_create $block "spare_${index}_$level"]
     [$cell findITerm $pin] connect $net
     $cell setOrient [lindex $segment 2]
     $cell setLocation [dict get $next $level] $row_y
