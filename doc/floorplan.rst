@@ -458,6 +458,77 @@ specification*, section Timing repair.
      - 0
      - 69
 
+Spare cells
+-----------
+
+The block carries 385 spare gates and flops for a later metal-only change,
+1.0% of the 38,251 placed cells of the routed layout. They are added after
+global placement by ``flow/spare_cells.tcl``, in 55 clusters on a square
+grid over the standard-cell rows. A grid point is dropped where its cluster
+would come within 6 um of an SRAM, which keeps the pin channels and the
+channels between the SRAMs clear, or within 2 um of the notch's placement
+blockage or the rate mux region. The pitch is the largest, in steps of
+0.1 um, that leaves room for 54 clusters, and comes to 14.4 um. Each
+cluster takes two adjacent rows about 2.3 um long. Legalization moves no
+spare by more than 1.8 um, and the clusters stay whole among the logic.
+
+.. list-table:: Spare cells, all LVT
+   :header-rows: 1
+
+   * - cell
+     - in a cluster
+     - in the block
+     - inputs tied
+   * - INVx2
+     - 2
+     - 110
+     - low
+   * - BUFx2
+     - 1
+     - 55
+     - low
+   * - NOR2x1
+     - 1
+     - 55
+     - low
+   * - DFFHQNx1
+     - 1
+     - 55
+     - low, clock included
+   * - NAND2x1
+     - 1
+     - 55
+     - high
+   * - AOI21x1 or AOI22x1, by turns
+     - 1
+     - 28 and 27
+     - high
+   * - TIELOx1 and TIEHIx1
+     - 1 of each
+     - 110
+     -
+
+Every input of a spare is tied to a tie cell of its own cluster, and every
+output is left open. The TIELOx1 drives seven pins and the TIEHIx1 five or
+six. The spare flops' clock pins are tied low, and no spare flop is a sink of
+a clock tree. The spare gates, their tie cells and the tie nets are set
+dont_touch, which keeps repair from sizing or removing the gates and from
+splitting the tie nets. The flops are left free of dont_touch, because the
+tree builder stops on a dont_touch flop (ODB-0370) even when its clock is
+tied. The cells are named ``spare_<cluster>_<kind>`` (``spare_12_nand2``,
+``spare_12_tielow``) and the tie nets ``spare_<cluster>_low`` and
+``spare_<cluster>_high``. ``make layout-figures`` counts the spares and
+their tie cells as an origin of their own and lists them by master, with the
+number whose output is wired.
+
+A metal-only change takes the nearest cluster to its logic. The inputs that
+it needs are taken off the tie net and joined to the change's nets, the
+output is joined to the loads, and only those nets are routed again. Every
+base layer stays as it is. An input of a NAND or AOI gate that the
+change does not use can stay on the tie high, and an unused NOR input on the
+tie low. A spare flop that is put to use needs its clock pin on a leaf net
+of its domain's tree, and the skew at that leaf must then be checked again.
+
 Cell count by unit
 ------------------
 
