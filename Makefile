@@ -313,9 +313,21 @@ FINAL_CHECK_VARS = SLVT_INPUT=$(BUILD)/final.def CTS_DEF=$(BUILD)/final.def SCAN
   SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt \
   CTS_SPEF_SS=$(abspath $(ECO_RESULTS)/6_final.spef) CTS_SPEF_FF=$(abspath $(ECO_RESULTS)/6_final.spef)
 
+# Both speed grades are signed off on the one layout, in two runs side by side
+# (about 20 GB together at 38,000 cells).
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_g1125.toml
+SIGNOFF_THREADS := 7
+
 signoff: $(BUILD)/final.def $(BUILD)/final.gds
-	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_FULL) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	@mkdir -p $(SIGNOFF_FULL)
+	status=0; pids=; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	  name=$$(basename $$config .toml); \
+	  signoff run $$config --out $(SIGNOFF_FULL)/$$name -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) \
+	    > $(SIGNOFF_FULL)/$$name.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in $(SIGNOFF_CONFIGS); do tail -n 12 $(SIGNOFF_FULL)/$$(basename $$config .toml).log; done; \
 	$(MAKE) -k --no-print-directory checks rate-switch-layout-bad views-check views-check-bad layout-figures \
 	  layout-figures-bad die-input-hold die-input-hold-bad \
 	  $(FINAL_CHECK_VARS) || status=1; \

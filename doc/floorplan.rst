@@ -292,15 +292,49 @@ under the notch (runs L12a and L13), which detailed routing clears.
 The sign-off command feeds each rail at points on its M9 straps 40 um apart,
 standing for the bumps above the block. ``scripts/power_sources.py`` writes
 them from the routed DEF into the sign-off configuration (``make
-power-sources``). The bumps lie on a checkerboard of 20 um tiles centred on
-the outline: each rail has a bump every 40 um in x and y, the VSS bumps
+power-sources``, ``signoff/layout.toml``). The bumps lie on a checkerboard of
+20 um tiles: each rail has a bump every 40 um in x and y, the VSS bumps
 20 um east and 20 um north of the VDD bumps, and each bump feeds the nearest
 strap of its rail. Bumps over the notch are left out, which leaves 12 on
 each rail.
 
-The feed points' offset was chosen once, for L12: the checkerboard is
-centred on the outline, so that no edge of the block is favoured. It was not
-moved to suit the worst spot.
+.. list-table:: Supply sources (M9 strap and height, um)
+   :header-rows: 1
+
+   * - rail
+     - columns (x)
+     - rows (y)
+     - left out
+   * - VDD
+     - 19.08, 61.08, 97.08, 139.08
+     - 19.24, 59.24, 99.24, 139.24
+     - the four over the notch (x 97 and 139, y 99 and 139)
+   * - VSS
+     - 40.08, 76.08, 118.08, 160.08
+     - 39.24, 79.24, 119.24, 159.24
+     - the four over the notch (x 118 and 160, y 119 and 159)
+
+No bump can stand over the notch, so the straps along the notch's west and
+south edges are fed from one side only, and the drop gathers there, at the
+record bank RAMs on the west edge and at the FIFO RAMs and their clock
+buffers on the south edge (``scripts/drop_map.py`` on sign-off's drop
+analysis, run L21 in *Bistre-SC runs*). The worst drop follows the distance
+from those spots to the nearest bump of the rail, because most of the
+resistance lies in the M8 and M9 mesh, which already has the widest straps
+and the least spacing that the rules allow (the flow's estimate lost 27% of
+the worst drop with the M8 and M9 resistance halved, and 1 to 4% with that
+of M5, M6, M7 or the vias halved). Up to release 1.2 the checkerboard was
+centred on the outline, which put the nearest VDD bumps 29 um from the west
+edge and 30 um from the south edge, and the nearest VSS bumps 8 and 10 um.
+VDD then carried the worst drop, 1.965% in release 1.2 and 2.137% at speed
+grade 1125. The checkerboard now stands 5 um east and 5 um north of that
+position, which brings the nearest VDD bumps to 23 and 25 um from those
+edges and the VSS bumps to 8 and 5 um, and keeps every bump on the block.
+With a larger offset VSS bumps fall off the east or north edge or over the
+notch. The chip's bump map must give the block this alignment, with VDD
+bumps centred at x = 19.02 + 40i um and y = 19.24 + 40j um in the block's
+coordinates and VSS bumps 20 um east and north of them. Each bump feeds the
+nearest strap of its rail, which the table gives.
 
 How the grid came to this (runs L10 to L13 in *Bistre-SC runs*); the last
 column is the flow's own estimate (``make grid-estimate``) with the SRAMs at
@@ -340,6 +374,16 @@ the specification's figures alone:
      - the grid of L13, on the layout rebuilt from the RTL
      - 1.965%
      - 1.09%
+     - not run
+   * - L21
+     - the grid of L13, at speed grade 1125 (93.74 mW), bumps centred
+     - 2.137%
+     - 1.16%
+     - not run
+   * - L21
+     - bumps moved 5 um east and north; base grade, then grade 1125
+     - 1.45%, 1.63%
+     - 1.55%, 1.64%
      - not run
 
 All are estimates, because most of the power is that of the abstract SRAM
