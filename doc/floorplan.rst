@@ -471,6 +471,7 @@ blockage or the rate mux region. The pitch is the largest, in steps of
 0.1 um, that leaves room for 54 clusters, and comes to 14.4 um. Each
 cluster takes two adjacent rows about 2.3 um long. Legalization moves no
 spare by more than 1.8 um, and the clusters stay whole among the logic.
+The spares and their tie cells take 48.1 um2, 0.7% of the cell area.
 
 .. list-table:: Spare cells, all LVT
    :header-rows: 1
