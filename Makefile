@@ -354,7 +354,7 @@ routed-image: $(BUILD)/final.def $(call content,scripts/layout_picture.py)
 LAYOUT_RUN ?= $(notdir $(BUILD))
 layout-figures: $(BUILD)/final.def $(call content,scripts/layout_figures.py)
 	@mkdir -p $(BUILD)/reports
-	$(PYTHON) scripts/layout_figures.py --def $< --run "$(LAYOUT_RUN)" --json $(BUILD)/reports/layout_figures.json \
+	$(PYTHON) scripts/layout_figures.py --def $< --run "$(LAYOUT_RUN)" --lef $(CELL_LEFS) --json $(BUILD)/reports/layout_figures.json \
 	  > $(BUILD)/reports/layout_figures.txt
 	cat $(BUILD)/reports/layout_figures.txt
 

@@ -30,6 +30,22 @@ class DefError(Exception):
     pass
 
 
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        master = None
+        for line in Path(path).read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                master = words[1]
+            elif master and len(words) >= 4 and words[0] == "SIZE" and words[2] == "BY":
+                sizes[master] = float(words[1]) * float(words[3].rstrip(";"))
+                master = None
+    if not sizes:
+        raise DefError("no cell size in the LEF files")
+    return sizes
+
+
 # A spare cluster's own tie cells count with the spares.
 def origin(name, master):
     if master.startswith("TIE") and not SPARES.match(name):
@@ -166,8 +182,9 @@ def read_def(path):
     return design
 
 
-def cell_figures(design):
+def cell_figures(design, sizes):
     counts = Counter()
+    areas = Counter()
     set_aside = Counter()
     unplaced = 0
     for name, (master, x, _) in design["components"].items():
@@ -179,12 +196,18 @@ def cell_figures(design):
         elif x is None:
             unplaced += 1
         else:
-            counts[origin(name, master)] += 1
+            label = origin(name, master)
+            counts[label] += 1
+            if sizes is not None:
+                if master not in sizes:
+                    raise DefError(f"no size for {master} of {name} in the LEF files")
+                areas[label] += sizes[master]
     table = {label: counts[label] for label, _ in ORIGINS}
+    area_table = {label: round(areas[label], 2) for label, _ in ORIGINS} if sizes is not None else None
     total = len(design["components"]) - sum(set_aside.values()) - unplaced
     if sum(table.values()) != total:
         raise DefError("origins do not add up to the placed total")
-    return table, total, dict(set_aside), unplaced
+    return table, area_table, total, dict(set_aside), unplaced
 
 
 def tie_figures(design):
@@ -297,12 +320,14 @@ def chain_figures(design):
     }
 
 
-def report(run, def_file, cells, total, set_aside, unplaced, ties, tie_ports, spares, scan):
+def report(run, def_file, cells, areas, total, set_aside, unplaced, ties, tie_ports, spares, scan):
     lines = [f"run {run}, {def_file}", ""]
-    lines.append(f"{'placed cells by origin':36} {'cells':>8}")
+    lines.append(f"{'placed cells by origin':36} {'cells':>8}" + (f" {'area um2':>10}" if areas else ""))
     for label, count in cells.items():
-        lines.append(f"  {label:34} {count:>8,}")
-    lines.append(f"  {'placed in all':34} {total:>8,}")
+        area = f" {areas[label]:>10,.1f}" if areas else ""
+        lines.append(f"  {label:34} {count:>8,}{area}")
+    area = f" {sum(areas.values()):>10,.1f}" if areas else ""
+    lines.append(f"  {'placed in all':34} {total:>8,}{area}")
     aside = ", ".join(f"{count:,} {kind}" for kind, count in sorted(set_aside.items()))
     lines.append(f"  not counted: {aside}")
     if unplaced:
@@ -346,6 +371,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--json")
     parser.add_argument("--run", default="unnamed")
+    parser.add_argument("--lef", nargs="+", help="cell LEF files, for the area of each origin")
     args = parser.parse_args()
 
     if not Path(args.def_file).is_file():
@@ -359,19 +385,21 @@ def main():
             raise DefError("no UNITS")
         if len(design["components"]) != design["declared"]:
             raise DefError(f"{len(design['components'])} components read, {design['declared']} declared")
-        cells, total, set_aside, unplaced = cell_figures(design)
+        sizes = read_sizes(args.lef) if args.lef else None
+        cells, areas, total, set_aside, unplaced = cell_figures(design, sizes)
         ties, tie_ports = tie_figures(design)
         spares = spare_figures(design)
         scan = chain_figures(design)
     except DefError as error:
         sys.exit(f"layout_figures: {args.def_file}: {error}")
 
-    print(report(args.run, args.def_file, cells, total, set_aside, unplaced, ties, tie_ports, spares, scan))
+    print(report(args.run, args.def_file, cells, areas, total, set_aside, unplaced, ties, tie_ports, spares, scan))
     if args.json:
         figures = {
             "run": args.run,
             "def": args.def_file,
             "cells": cells,
+            "area_um2": areas,
             "placed": total,
             "not_counted": set_aside,
             "not_placed": unplaced,
