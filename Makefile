@@ -142,7 +142,7 @@ ECO_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco
 ECO_HOLD_MARGIN := 5
 # The layout is signed off at both speed grades, so the round also times rate A
 # at grade 1125.
-ECO_MODES := $(MODES) rate_a_g1125
+ECO_MODES = $(MODES) rate_a_g1125
 ECO_VARS = DONT_USE_CELLS="$(DONT_USE)" SLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FF_LIBS) $(MACRO_LIBS)" MODES="$(ECO_MODES)" \
   SDC_DIR=constraints DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   FILL_CELLS="$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
