@@ -9,12 +9,98 @@ the same in both rates. The ``clk_xs`` tree hangs below the rate mux's
 clock tree step with LVT buffers only, and every SRAM clock pin hangs on the
 register tree.
 
-The figures below are from run L20 (*L20* in *Bistre-SC runs*), the routed
-layout of release 1.2, with the flow's own extraction of it. They are for
-rate A at the ss corner unless a table or sentence says otherwise. Figures
-of release 1.1 (*ECO1* in *Bistre-SC runs*) are named as such. Paths to and
-from the SRAMs rest on the abstract SRAM timing views, so every arrival and
-transition at an SRAM clock pin is an estimate.
+Release 1.3 is layout L22, and its clock figures are given in the section
+Release 1.3. The figures in the sections after it are from run L20 (*L20* in
+*Bistre-SC runs*), the routed layout of release 1.2, with the flow's own
+extraction of it. They are for rate A at the ss corner unless a table or
+sentence says otherwise. Figures of release 1.1 (*ECO1* in *Bistre-SC runs*)
+are named as such. Paths to and from the SRAMs rest on the abstract SRAM
+timing views, so every arrival and transition at an SRAM clock pin is an
+estimate.
+
+Release 1.3
+-----------
+
+L22 was built again from the RTL, and both trees were built by the same
+scripts and with the same builder options as in L20. Three changes reach the
+clocks:
+
+* The flow's constraints name speed grade 1125, so synthesis, the tree
+  stage and every repair step see ``clk_a`` and ``clk_core`` at 888.9 ps in
+  rate A (*L21* in *Bistre-SC runs*).
+* The 55 spare flops (*Bistre-SC floorplan*, section Spare cells) have their
+  clock pins tied low and are sinks of neither tree.
+* The routed round (``flow/eco.tcl``) times rate A at grade 1125 as well as
+  the base grade's three modes, so its hold repair sees both periods.
+
+The clock check ran on L22's final DEF and extraction with the base grade's
+constraints. The tree and its delays are the same at both grades, because
+the period does not enter the arrivals.
+
+.. list-table:: Insertion delay from the clock port and skew, run L22
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - sinks
+     - ss earliest (ps)
+     - ss latest (ps)
+     - ss skew (ps)
+     - ff latest (ps)
+     - ff skew (ps)
+   * - rate_a
+     - ``clk_core`` from ``clk_a``
+     - 10,164
+     - 238.2
+     - 321.1
+     - 40.5
+     - 177.7
+     - 23.0
+   * - rate_a, rate_b
+     - ``clk_xs``
+     - 301
+     - 152.3
+     - 193.5
+     - 20.2
+     - 110.8
+     - 11.6
+   * - rate_b
+     - ``clk_core`` from ``clk_b``
+     - 10,164
+     - 249.2
+     - 334.0
+     - 40.5
+     - 185.9
+     - 23.1
+   * - scan_shift
+     - ``clk_scan``, both trees
+     - 10,465
+     - 249.3
+     - 343.2
+     - 48.5
+     - 196.6
+     - 33.4
+
+Every row is within the limits of 350 ps and 80 ps. Against L20, the latest
+arrival at SS rose by 1.1 ps in rate A, 1.6 ps in rate B and 3.4 ps in scan
+shift, and the skew at SS rose from 27.6 to 40.5 ps on ``clk_core``, from
+10.6 to 20.2 ps on ``clk_xs`` and from 36.7 to 48.5 ps over both trees in
+scan shift. The clock network holds 565 buffers (``make layout-figures`` on
+L22's final DEF), against 475 in L20, and hold repair placed 2,314 buffers
+in all, against 1,949. The die inputs' hold slack at FF in rate A is
+8.8 ps at least and 26.7 ps in the median over the 1,032 die inputs (the
+die input hold report on L22). The causes of these differences were not
+analysed.
+
+The clock check itself fails on L22. In every mode and at both corners it
+finds 55 flop clock pins with no clock arrival. The check does not name
+them, but 55 is the number of spare flops, whose clock pins are tied low. The check takes the
+clock pin of every edge-triggered flop as a sink and fails one without an
+arrival (*Bistre-SC project checks*, section Clock skew and insertion
+delay), so it will fail on the spare flops until it leaves them out.
+
+The tables in the sections below remain L20's and were not measured again on
+L22. Only the figures of this section were measured on L22.
 
 Structure
 ---------
