@@ -223,6 +223,42 @@ where they ran.
      - 0
      - 11,387
      - *L20: scan outputs released and buffered*
+   * - T1
+     - L20 timed at grade 1125, routed and placed
+     - -36.7 (rate A, grade 1125, ss, own report); -51.9 placed
+     - -1,528.5
+     -
+     -
+     -
+     - 11,387
+     - *T1: release 1.2 timed at speed grade 1125*
+   * - L21a
+     - GDS after the ECO; sign-off slack and electrical of both grades
+     - +73.3 (grade 1125, own report); +65.8 at global route
+     - 0
+     - +5.0 before the ECO
+     - 13
+     - 0
+     - 11,405
+     - *L21: the layout closed at speed grade 1125*
+   * - L21b
+     - GDS after the ECO; sign-off power and drop of both grades
+     - +82.7 (grade 1125, own report); +74.0 at global route
+     - 0
+     - +5.0 before the ECO; 1,967 hold cells
+     - 24
+     - 0
+     - 11,430
+     - *L21: the layout closed at speed grade 1125*
+   * - L22
+     - GDS after the ECO; whole sign-off of both grades stopped at 27 minutes
+     - +73.6 (grade 1125, the round's report)
+     - 0
+     - sign-off -3.0 (scan shift, ff); 2,314 hold cells
+     - 14
+     - 0
+     - 11,496
+     - *L22: spare cells, and a hold miss left by the routed round*
 
 The sign-off figures of L5 are from a run that was stopped after 47 minutes,
 with its netlist unreadable to the sign-off command (see *L5 and L6*).
