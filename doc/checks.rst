@@ -10,8 +10,10 @@ fails when it cannot run: a missing file, tool or report section, a line it
 cannot parse, a crash or a time-out is never taken as a pass. Each check has a
 second target that feeds it a bad input and passes only if the check fails.
 
-The make targets are defined in ``tools/checks.mk``, and build output goes
-to ``build/checks``. Every check runs on at most two threads.
+The make targets are defined in ``tools/checks.mk`` and
+``tools/rate_gate.mk``, and build output goes to ``build/checks``. A check
+runs on at most two threads, except the routed rate switch, which runs three
+simulations of one thread each at a time.
 
 .. list-table::
    :header-rows: 1
@@ -64,7 +66,8 @@ failure and fails if any failed. ``make check`` runs three groups through
    * - group
      - runs
    * - ``check-function``
-     - the protocol model tests, the sign-off command's lock, design,
+     - the protocol model tests, ``counter-proof`` and
+       ``counter-proof-bad``, the sign-off command's lock, design,
        bench, coverage and mutants checks, the unit benches, the reset
        X-checks, and the simulation checks below
    * - ``check-flow``
@@ -369,6 +372,16 @@ With these tests the sign-off run of the mutants (``--only mutants``) caught
 rule for the scan test pin of a clock gate. Both former survivors were caught
 by ``+test=banks``, the first run to fail.
 
+That was release 1.2's RTL. The sign-off run of the mutants on the RTL of
+release 1.3, with its counters that carry through flags (section Counter
+proof), caught 30 of 30 drawn mutants and 18 of 20 in control logic, against
+bars of 85% and 70%. Both survivors lie in the step of the upper bytes of
+``bank_counter``. One inverts bit 20 of the counter of bank 0, kind 2, at
+the input of that step, and the other turns the step's increment of 1 into
+0. The testbench never counts past 255, so no run reaches those bytes. The
+bars allow the two, and the counter proof covers every value of those
+bytes.
+
 Latency figure
 ~~~~~~~~~~~~~~
 
@@ -420,6 +433,42 @@ last flop, the fault of layout L19 (*L19* in *Bistre-SC runs*). The copy
 must differ from the netlist in those lines alone, and the target passes
 only if the proof fails with its first difference at ``scan_out[3]``. It
 takes about a minute.
+
+Counter proof
+-------------
+
+The register block's 16 event counters (``bank_counter``, four kinds in each
+of the four banks) and the ``dropped`` accumulator are 32 bits wide and carry
+from byte to byte through registered flags (``rtl/config_regs.sv``). The flag
+of an upper byte is set one cycle ahead, while every bit below that byte is
+one, and the byte steps only on its flag, so that no path ripples through all
+32 bits. Assertions in the RTL hold each flag to that condition
+(``carry_flag``, ``dropped_flag_2``, ``dropped_flag_3``) and each counter to a
+plain count, its value in the last cycle plus its event or, for ``dropped``,
+plus the drop count (``counter_step``, ``dropped_step``).
+
+``make counter-proof`` proves these 67 assertions on the register block alone
+by k-induction at depth 5 (``tests/counter_proof/config_regs.sby``, SymbiYosys
+with the yices solver). The induction covers every value of every counter,
+including the carries into the upper bytes that the testbench never
+reaches. The
+script fails when fewer or more than 67 assertions remain after elaboration,
+so an assertion that elaboration drops is not lost silently.
+
+The proof deletes the two assertions of the response queue,
+``response_room`` and ``pop_only_valid``, because both rest on the
+requester's side of the handshake (``resp_pop`` only while ``resp_valid`` is
+high), and the proof leaves the block's inputs free. They stay in the RTL and
+are judged in its simulations.
+
+.. code-block:: sh
+
+   make counter-proof
+   make counter-proof-bad
+
+``counter-proof-bad`` runs the proof on a copy of the RTL in which the upper
+bytes of the bank counters step on every event without their flag. It passes
+only if the proof fails and names ``counter_step``.
 
 Floorplan and chain order
 -------------------------
@@ -473,8 +522,10 @@ Layout figures
 
 ``scripts/layout_figures.py`` reads a DEF and reports the placed cells by
 origin (logic from synthesis, tie cells, hold buffers, timing repair, clock
-tree buffers and scan buffers, known by their instance names), the tie cells
-by the number of pins they drive, and the scan-in wire. The scan-in wire is
+tree buffers, scan buffers, and the spare cells with their own tie cells,
+known by their instance names), the tie cells by the number of pins they
+drive, the spare cells by master with the number whose output is wired, and
+the scan-in wire. The scan-in wire is
 given as the routed length of every net on an SI pin and as the Manhattan
 length of the chain links, cell to cell, for the whole layout and for each
 chain. The script fails when a section of the DEF that it needs is missing
@@ -487,38 +538,88 @@ or cannot be parsed. It is a measurement with no limit.
 The target reads ``build/flow/final.def`` and writes
 ``build/flow/reports/layout_figures.txt`` and a JSON copy. Note that most
 nets on SI pins are also a flop's functional output net, so their routed
-length is not scan wire alone (10,160 of 10,349 in L20).
+length is not scan wire alone (10,160 of 10,349 in L20, 10,213 of 10,399 in
+L22).
 
-.. list-table:: Layout figures of release 1.1 (ECO1) and run L20
+.. list-table:: Layout figures of release 1.1 (ECO1), run L20 and run L22
    :header-rows: 1
 
    * - figure
      - release 1.1 (ECO1)
      - L20
+     - L22
    * - placed standard cells
      - 40,599
      - 37,448
+     - 38,314
    * - hold buffers
      - 4,507
      - 1,949
+     - 2,314
    * - clock tree buffers
      - 473
      - 475
+     - 565
    * - tie cells
      - 615
+     - 88
      - 88
    * - scan output buffers
      - 0
      - 16
+     - 16
+   * - spare cells and their tie cells
+     - 0
+     - 0
+     - 495 (385 and 110), no output wired
    * - scan-in wire, routed (um)
      - 78,279
      - 60,494
+     - 59,454
    * - chain links, Manhattan (um)
      - 31,261
      - 22,071
+     - 22,514
 
 Results
 -------
+
+Of the checks that ``make signoff`` runs on the routed layout, those in the
+table below ran on L22's final DEF and extraction, the layout of release
+1.3, with the variables that ``make signoff`` passes. ``scan-shift``,
+``scan-shift-broken`` and ``rate-switch-layout-bad`` were not run on L22,
+and this document gives no figures of the RTL rate switch or of
+``make check`` on the sources of release 1.3. The counter proof ran on the
+RTL of release 1.3.
+
+.. list-table:: Checks of release 1.3, layout L22
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``check-slvt``
+     - 1,509 SLVT of 38,314 standard cells (3.9%), 3,074 LVT, 33,731 RVT,
+       pass
+   * - ``check-clocks``
+     - fails in every mode and at both corners on 55 sinks with no clock
+       arrival, the number of spare flops, whose clock pins are tied low.
+       The other sinks give skew at most 40.5 ps (``clk_core`` in rates A
+       and B), 20.2 ps (``clk_xs``) and 48.5 ps (``clk_scan`` over both
+       trees), and latest arrivals of 321.1 ps (rate A), 334.0 ps (rate B)
+       and 343.2 ps (scan shift) at SS and 196.6 ps at FF, within the
+       limits (*Bistre-SC clock tree*, section Release 1.3)
+   * - ``rate-switch-layout``
+     - fails at every step of both corners at both grades on the low phase
+       in steady rate A, 498 ps at the mux output against 500 ps at the
+       base grade and 442 ps against 444 ps at grade 1125, with no switch
+       pulse and no other error (section Rate switch on the routed layout)
+   * - ``counter-proof``
+     - proof by k-induction passes
+   * - ``counter-proof-bad``
+     - fails at ``counter_step`` as expected
+   * - ``layout-figures``
+     - 38,314 placed standard cells, of which 495 are spare cells and
+       their tie cells, none with its output wired (section Layout figures)
 
 The checks of the routed layout ran on L20's final database, in the working
 copy of release 1.2, with the variables that ``make signoff`` passes
@@ -669,9 +770,9 @@ opens when ``die_reset`` falls, and the clock controller switches to rate B
 after 300 fabric cycles and back to rate A after 300 more. Up to eight snoops
 are issued a cycle, so valid is high on about 89% of the port cycles. The
 dies and the home act on copies of their clocks delayed by 200 ps, because at
-SS the readies settle up to 549 ps after the clock edge on L20, after the
-falling edge at which the drivers sample them. At grade 1125 that falling
-edge comes 644 ps after the clock edge.
+SS the readies settle up to 549 ps after the clock edge on L20 (529 ps on
+L22), after the falling edge at which the drivers sample them. At grade 1125
+that falling edge comes 644 ps after the clock edge.
 
 The 20 steps of ``phase_ps`` are spread evenly over one ``clk_a`` period and
 rounded to 1 ps:
@@ -741,6 +842,50 @@ cell that feeds ``u_rate_mux.a_meta`` to 1, the gate-level form of the RTL
 mutant. It passes only if every run ends with a verdict and, at each grade,
 each corner has a step that fails with a switch pulse under the grade's
 shortest phase.
+
+On L22 (release 1.3) no run at either grade showed a switch pulse, and every
+summary was delivered, 571 to 580 a run at the base grade and 570 to 580 at
+grade 1125, with no other error. The check fails at every step of both
+corners and both grades on the low phase in steady rate A, as on L20. At the
+base grade the mux output's low phase is 498 ps at SS and at FF against
+500 ps, and at grade 1125 it is 442 ps at both corners against 444 ps. The
+leaf's low phase is 495 ps at both corners at the base grade, and 439 ps at
+SS and 440 ps at FF at grade 1125. ``rate-switch-layout-bad`` was not run on
+L22.
+
+.. list-table:: Rate switch on L22's routed netlist at both speed grades
+   :header-rows: 1
+
+   * - netlist, grade
+     - corner
+     - mux output high / low (ps)
+     - leaf high / low (ps)
+     - switch pulse
+     - steps failing
+   * - L22, base (limit 500 ps)
+     - SS
+     - 501 / 498
+     - 504 / 495
+     - none
+     - 20 of 20
+   * - L22, base
+     - FF
+     - 501 / 498
+     - 503 / 495
+     - none
+     - 20 of 20
+   * - L22, 1125 (limit 444 ps)
+     - SS
+     - 444 / 442
+     - 447 / 439
+     - none
+     - 20 of 20
+   * - L22, 1125
+     - FF
+     - 444 / 442
+     - 447 / 440
+     - none
+     - 20 of 20
 
 On L20 (release 1.2) no run at either grade showed a switch pulse, and every
 summary was delivered, 570 to 580 a run, with no other error. The check still
