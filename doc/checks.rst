@@ -613,6 +613,12 @@ RTL of release 1.3.
        in steady rate A, 498 ps at the mux output against 500 ps at the
        base grade and 442 ps against 444 ps at grade 1125, with no switch
        pulse and no other error (section Rate switch on the routed layout)
+   * - ``views-check``
+     - every arc of the eighteen views of both grades within the tolerance,
+       worst +4.94 ps in each grade (``die0_valid``, ``clk_scan`` setup,
+       scan shift at ss), abstract as laid out, pass (*Bistre-SC
+       integration notes*, section Hand-off views). ``views-check-bad`` was
+       not run on L22
    * - ``counter-proof``
      - proof by k-induction passes
    * - ``counter-proof-bad``

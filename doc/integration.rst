@@ -4,18 +4,24 @@ Bistre-SC integration notes
 Bistre-SC is the socket snoop combiner of one home slice of the I/O die,
 hardened as one flat ASAP7 block, ``bistre_sc``, on an L-shaped outline. Its
 core runs on ``clk_core``, which the block's own glitch-free mux takes from
-``clk_a`` (rate A, 1.0 GHz) or ``clk_b`` (rate B, 750 MHz) as the chip clock
-controller requests, and its egress read side runs on ``clk_xs``
-(1.125 GHz). The ports and protocol are specified in *Bistre-SC interface*,
+``clk_a`` (rate A, 1.0 GHz at the base grade) or ``clk_b`` (rate B,
+750 MHz) as the chip clock controller requests, and its egress read side
+runs on ``clk_xs`` (1.125 GHz). The ports and protocol are specified in *Bistre-SC interface*,
 the design behind them in *Bistre-SC specification*, and the layout in
-*Bistre-SC floorplan*. Release 1.2 is layout L20 (*L20* in *Bistre-SC runs*), built again from
-the RTL. Release 1.0 was layout L13 (*L13* in *Bistre-SC runs*), and
-release 1.1 an ECO on L13's routed database that replaced the 50 full
-adders and the rate mux's output OR cell (*ECO1* in *Bistre-SC runs*),
-which builds from commit ``bf8dc9e``. The pins, keep-outs and grid given
-below for run L13 were not measured again on L20. L20 was made by the same
-floorplan, pin and grid scripts. Sign-off times the block at SS
-(0.63 V, 100 C) with 5% OCV for setup and hold, and at FF for hold.
+*Bistre-SC floorplan*. Release 1.3 is layout L22, which is L21 (*L21* in
+*Bistre-SC runs*) with the spare cells and the supply bumps offset by 5 um,
+built again from the RTL. The one layout is signed off at two speed grades,
+the base grade with rate A at 1.0 GHz and grade 1125 with rate A at
+1.125 GHz (*Bistre-SC specification*, section Clocking), and the flow closes
+grade 1125. Release 1.2 was layout L20 (*L20* in *Bistre-SC runs*), which
+builds from commit ``2e6acf8``. Release 1.0 was layout L13 (*L13* in
+*Bistre-SC runs*), and release 1.1 an ECO on L13's routed database that
+replaced the 50 full adders and the rate mux's output OR cell (*ECO1* in
+*Bistre-SC runs*), which builds from commit ``bf8dc9e``. The pins,
+keep-outs and grid given below for run L13 were not measured again on L20
+or L22, which were made by the same floorplan, pin and grid scripts.
+Sign-off times the block at SS (0.63 V, 100 C) with 5% OCV for setup and
+hold, and at FF for hold.
 
 Port budgets
 ------------
@@ -28,37 +34,45 @@ registers, which the constraints take at one reference register pin of the
 built tree (``bistre_sc_MODE.sdc`` names it). Every minimum delay is 0 ps,
 so the chip must hold each input until that edge, and must cover its own
 hold from a block output that changes from that edge on. Times are in ps.
+Rate B and scan shift are the same at both speed grades, and grade 1125
+changes rate A alone (``rate_a_g1125``, with ``clk_a`` at 888.9 ps).
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - direction
-     - ``rate_a``
+     - ``rate_a``, base grade
+     - ``rate_a_g1125``
      - ``rate_b``
      - ``scan_shift``
    * - ``dieN_valid``, ``dieN_data``
      - in
      - 450.0, ``clk_core``
+     - 400.005 (45% of 888.9), ``clk_core``
      - 599.985 (45% of 1333.3), ``clk_core``
      - 4000.0, ``clk_scan``
    * - ``dieN_ready``, ``die_reset``
      - out
      - 450.0, ``clk_core``
+     - 400.005, ``clk_core``
      - 599.985, ``clk_core``
      - 4000.0, ``clk_scan``
    * - ``ccu_rate_req``, ``ccu_fabric_rate``
      - in
      - 500.0, ``clk_core``
+     - 444.45 (50% of 888.9), ``clk_core``
      - 666.65 (50% of 1333.3), ``clk_core``
      - 4000.0, ``clk_scan``
    * - ``ccu_rate_ack``
      - out
      - 500.0, ``clk_core``
+     - 444.45, ``clk_core``
      - 666.65, ``clk_core``
      - 4000.0, ``clk_scan``
    * - ``egr_valid``, ``egr_data``, ``egr_reset``
      - out
+     - 400.0, ``clk_xs``
      - 400.0, ``clk_xs``
      - 400.0, ``clk_xs``
      - 4000.0, ``clk_scan``
@@ -66,15 +80,18 @@ hold from a block output that changes from that edge on. Times are in ps.
      - in
      - 450.0, ``clk_xs``
      - 450.0, ``clk_xs``
+     - 450.0, ``clk_xs``
      - 4000.0, ``clk_scan``
    * - ``scan_in[14:0]``, ``scan_out[14:0]``
      - in, out
      - 400.0, ``clk_core``
+     - 355.56 (40% of 888.9), ``clk_core``
      - 533.32 (40% of 1333.3), ``clk_core``
      - 4000.0, ``clk_scan``
    * - ``scan_in[15]``, ``scan_out[15]``
      - in, out
      - 355.56 (40% of 888.9), ``clk_xs``
+     - 355.56, ``clk_xs``
      - 355.56, ``clk_xs``
      - 4000.0, ``clk_scan``
    * - ``rst_core_n``, ``rst_xs_n``
@@ -82,8 +99,10 @@ hold from a block output that changes from that edge on. Times are in ps.
      - at most 800.0 to every register, clock latency ignored, no hold
      - as in ``rate_a``
      - as in ``rate_a``
+     - as in ``rate_a``
    * - ``scan_mode``, ``scan_en``
      - in
+     - held at 0
      - held at 0
      - held at 0
      - held at 1
@@ -113,7 +132,7 @@ Clocks
      - must run
      - may stop
    * - ``clk_a``
-     - 1.000
+     - 1.000, 0.8889 at grade 1125
      - PLL output A
      - in rate A, through every rate switch, and whenever ``rst_core_n`` is
        asserted
@@ -136,8 +155,10 @@ Clocks
      - whenever ``scan_mode`` is low, and it must be held low while
        ``scan_mode`` falls
 
-The setup uncertainty is 3% of each period (30, 40, 26.7 and 300 ps) and the
-hold uncertainty 8 ps on every clock.
+The setup uncertainty is 3% of each period, 30 ps on ``clk_a`` at the base
+grade and 26.7 ps at grade 1125, and 40, 26.7 and 300 ps on ``clk_b``,
+``clk_xs`` and ``clk_scan``. ``clk_core`` takes the uncertainty of the clock
+it runs on. The hold uncertainty is 8 ps on every clock.
 
 ``clk_core`` is not a port. The rate mux (``u_rate_mux``) has three LVT
 clock gates, for ``clk_a``, ``clk_b`` and ``clk_scan``. The ``clk_a`` gate
@@ -150,13 +171,14 @@ low, so ``clk_core`` stays low between the last pulse of one clock and the
 first of the other and every pulse is a whole high phase of its source. The
 ``clk_xs`` tree hangs below one OR cell of a ``clk_xs`` gate and a
 ``clk_scan`` gate. ``clk_core`` has no edges for about two cycles of each
-clock during a rate switch. In steady rate A the routed layout L20 gives
-``clk_core`` a low phase of 498 ps at SS and 499 ps at FF at the mux output
-for the 500 ps of ``clk_a``, because rise and fall delays differ on the
-clock path (*Bistre-SC project checks*, section Rate switch on the routed
-layout). The rate mux resets to ``clk_a``, and the core flops take their
-reset synchronously, so a core reset without ``clk_a`` leaves the block in
-an unknown state.
+clock during a rate switch. In steady rate A the routed layout of release
+1.3 (run L22) gives ``clk_core`` a low phase of 498 ps at the mux output at
+SS and at FF for the 500 ps phases of ``clk_a`` at the base grade, and of
+442 ps at both corners for the 444 and 445 ps phases at grade 1125, because
+rise and fall delays differ on the clock path (*Bistre-SC project checks*,
+section Rate switch on the routed layout). The rate mux resets to
+``clk_a``, and the core flops take their reset synchronously, so a core
+reset without ``clk_a`` leaves the block in an unknown state.
 
 Insertion delay and skew as built are given in *Bistre-SC clock tree*. The
 timing models carry the insertion of each clock, so a top that times the
@@ -430,7 +452,10 @@ each ``scan_out`` port is driven by a buffer of its own
 (``scan_out_buffer_N``, BUFx4) beside the chain's last flop. The last
 column counts every inversion from ``scan_in`` to ``scan_out``, as the
 gate-level scan shift bench traced it in the routed netlist of L20
-(*Bistre-SC project checks*, section Scan shift).
+(*Bistre-SC project checks*, section Scan shift). In release 1.3 (run L22)
+chains 0 to 13 hold 675 flops each, chain 14 holds 670 and chain 15 279,
+10,399 in all, as read from the final DEF. Their polarity was not traced
+again on L22. The spare flops are on no chain.
 The chains are stitched after global placement and ordered again after the
 clock tree, so that a shift path mostly joins flops of one clock leaf and
 the chain's ends lie nearest its scan ports. The final order of the flops
@@ -579,68 +604,86 @@ each rail every 6 um, running north to south over the L (27 straps for
 
 The block's static drop was judged with each rail fed at 12 points on its M9
 straps, which stand for the I/O die's bumps above the block. The bumps lie
-on a checkerboard of 20 um tiles centred on the outline. Each rail has a
-bump every 40 um in x and y, the ``VSS`` bumps 20 um east and 20 um north of
-the ``VDD`` bumps, and each bump feeds the nearest strap of its rail, so the
-feed points lie 36 to 42 um apart in x. Bumps over the notch are left out.
-``scripts/power_sources.py`` writes the points from the routed DEF into the
-sign-off configuration. Bumps placed otherwise change the drop.
+on a checkerboard of 20 um tiles. Each rail has a bump every 40 um in x and
+y, the ``VSS`` bumps 20 um east and 20 um north of the ``VDD`` bumps, and
+each bump feeds the nearest strap of its rail. Bumps over the notch are left
+out. Up to release 1.2 the checkerboard was centred on the outline. In
+release 1.3 it stands 5 um east and 5 um north of that position, which
+brings the ``VDD`` bumps nearer the notch's edges, where the drop gathers
+(*Bistre-SC floorplan*, section Power grid). ``scripts/power_sources.py``
+writes the points from the routed DEF into the sign-off configuration.
 
-.. list-table:: Feed points (um)
+.. list-table:: Feed points of release 1.3 (um)
    :header-rows: 1
 
    * - rail
      - x of the strap
      - y
    * - ``VDD``
-     - 13.08, 55.08
-     - 14.24, 54.24, 94.24, 134.24
+     - 19.08, 61.08
+     - 19.24, 59.24, 99.24, 139.24
    * - ``VDD``
-     - 91.08, 133.08
-     - 14.24, 54.24
+     - 97.08, 139.08
+     - 19.24, 59.24
    * - ``VSS``
-     - 34.08, 76.08
-     - 34.24, 74.24, 114.24, 154.24
+     - 40.08, 76.08
+     - 39.24, 79.24, 119.24, 159.24
    * - ``VSS``
-     - 112.08, 154.08
-     - 34.24, 74.24
+     - 118.08, 160.08
+     - 39.24, 79.24
+
+Power and drop
+~~~~~~~~~~~~~~
+
+The chip's bump map must give the block the alignment of release 1.3, with
+the ``VDD`` bumps centred at x = 19.02 + 40i um and y = 19.24 + 40j um in
+the block's coordinates and the ``VSS`` bumps 20 um east and 20 um north of
+them, none over the notch (*Bistre-SC floorplan*, section Power grid). The
+drop below holds only for that alignment. With the checkerboard centred on
+the outline, run L21 reached 2.137% on ``VDD`` at grade 1125, over the
+limit (*L21* in *Bistre-SC runs*).
 
 For the drop, sign-off adds the specification's 3 mW to the power that the
 Liberty view of each 256x64 RAM states, and takes the register files at
 their views' own power, which is above their specified 2 mW (128x64) and
 1.5 mW (64x64). Every SRAM is thus taken at its specified power or above.
 
-.. list-table:: Sign-off figures of run L20, estimates
+The power and drop of L22 are not given here, because its sign-off runs had
+not reported them. Run L21, the same layout without the spare cells, gave
+these with the bumps of release 1.3 (*L21* in *Bistre-SC runs*), all of
+them estimates.
+
+.. list-table:: Power and static drop of run L21 with the bumps of release 1.3, sign-off, estimates
    :header-rows: 1
 
    * - figure
-     - value
+     - base grade
+     - grade 1125
      - limit
    * - power
-     - 86.03 mW
+     - 86.28 mW
+     - 93.74 mW
      -
    * - static drop, ``VDD``
-     - 1.965% (13.8 mV), worst at ``sram_clock_21347_rclk_buffer``, a
-       buffer of the egress FIFO SRAMs' read clock near (108.2, 81.8), under
-       the notch's south edge beside the egress FIFO
+     - 1.45%
+     - 1.63%
      - 2%
    * - static drop, ``VSS``
-     - 1.09%; the place of the worst point was not read on L20 (on L13,
-       with 1.10%, it was egress FIFO SRAM 0)
+     - 1.55%
+     - 1.64%
      - 2%
 
 The drop is given against the 0.7 V supply. The limit of 2% applies to the
 block alone. The chip's grid and bumps add their own drop to the block's,
-so the chip's budget must allow for the block's 1.965% on ``VDD``, which
-is 0.7 mV inside the limit. The worst
-``VDD`` drop lies about 33 um from the nearest ``VDD`` feed point, because
-no bump stands over the notch.
+so the chip's budget must allow for the block's own. Release 1.2 (run L20)
+drew 86.03 mW at the base grade, with 1.965% on ``VDD`` and 1.09% on
+``VSS`` at the centred bumps.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into
-``build/flow/views`` from the final database of release 1.2
+``build/flow/views`` from the final database of release 1.3
 (``build/flow/results/asap7/bistre_sc/eco/6_final.odb``, the result of the
 flow's routed hold round, whose DEF is ``build/flow/final.def``). Each timing view is
 written in a session that has only its own corner's Liberty loaded, because
@@ -668,8 +711,8 @@ paths through them is an estimate.
      - ``flow/write_views.tcl``
      -
    * - ``bistre_sc_physical.v``
-     - routed netlist with the fill, tap and decap cells (57,524 in run
-       L20) and the supply connections
+     - routed netlist with the fill, tap and decap cells (57,469 in run
+       L22) and the supply connections
      - ``flow/write_views.tcl``
      -
    * - ``bistre_sc_CORNER.spef``
@@ -677,21 +720,28 @@ paths through them is an estimate.
      - one extraction in ``flow/write_views.tcl``, copied for each corner
      - ss, tt, ff
    * - ``bistre_sc_MODE.sdc``
-     - the mode's constraints as the block was closed
+     - the mode's constraints at the base grade, as read on the routed
+       database
      - ``flow/write_views.tcl``, at ss
      - rate_a, rate_b, scan_shift
+   * - ``bistre_sc_MODE_g1125.sdc``
+     - the mode's constraints at grade 1125, as read on the routed database
+     - ``flow/write_views.tcl``, at ss
+     - rate_a_g1125, rate_b_g1125, scan_shift_g1125
    * - ``bistre_sc_MODE_CORNER.lib``
-     - timing model of the block
+     - timing model of the block at the base grade
+     - ``flow/write_views.tcl``, one corner a session
+     - each mode at ss, tt and ff
+   * - ``bistre_sc_MODE_g1125_CORNER.lib``
+     - timing model of the block at grade 1125
      - ``flow/write_views.tcl``, one corner a session
      - each mode at ss, tt and ff
 
-The same layout is handed off at two speed grades, the base grade with rate A
-at 1.0 GHz and grade 1125 with rate A at 1.125 GHz (``clk_a`` 888.9 ps). The
-GDS, LEF, netlists and SPEF serve both. Grade 1125 has constraints and timing
-models of its own, named after the base grade's mode with ``_g1125`` added
-(``bistre_sc_rate_a_g1125.sdc``, ``bistre_sc_rate_b_g1125.sdc`` and
-``bistre_sc_scan_shift_g1125.sdc``, and ``bistre_sc_rate_a_g1125_ss.lib`` and
-so on at ss, tt and ff), so the views hold six constraint files and 18 models.
+The same layout is handed off at both speed grades. The GDS, LEF, netlists
+and SPEF serve both. Grade 1125 has constraints and timing models of its
+own, named after the base grade's mode with ``_g1125`` added
+(``bistre_sc_rate_a_g1125.sdc`` and ``bistre_sc_rate_a_g1125_ss.lib``, for
+example), so the views hold six constraint files and 18 models.
 The grade's constraints differ from the base grade's in the period and setup
 uncertainty of ``clk_a`` (26.7 ps). In rate A the setup uncertainty of
 ``clk_core`` and the port delays that are fractions of the period change with
@@ -700,9 +750,11 @@ and 355.56 ps on the core scan ports). The port arcs do not depend on the period
 models carry the base grade's arcs, and the minimum period of ``clk_a`` is
 3.3 ps shorter, by the smaller uncertainty. ``make views-check`` checks
 both grades at ss, tt and ff, and holds ``clk_a`` at each grade's period in
-the handed-off constraints and in the flat timing. On release 1.2 the worst
-difference was +4.60 ps in both grades, at the rising setup arc of
-``die3_valid`` on ``clk_scan`` in scan shift at ss. ``make views-check-bad``
+the handed-off constraints and in the flat timing. On release 1.3 (run L22)
+the worst difference was +4.94 ps in both grades, at the falling setup arc
+of ``die0_valid`` on ``clk_scan`` in scan shift at ss, and on release 1.2 it
+was +4.60 ps, at the rising setup arc of ``die3_valid``.
+``make views-check-bad``
 also hands off the base grade's rate A constraints under the grade's name,
 and the check must fail on the period of ``clk_a``.
 
@@ -715,6 +767,11 @@ and ``fakeregfile_64x64``, which are empty in the GDS, with no shape and no
 subcell, because the PDK gives these memories as LEF views only. The chip's
 GDS merge must put the memories' layouts in place of these three cells by
 name.
+
+The GDS and both netlists also contain the block's 385 spare gates and flops
+and their 110 tie cells, with every input tied and every output open, for a
+later metal-only change (*Bistre-SC floorplan*, section Spare cells). The
+spares drive nothing, so no arc of the timing models passes through them.
 
 Abstract
 ~~~~~~~~
@@ -838,62 +895,69 @@ The tolerance is 10 ps, 1% of the ``clk_a`` period and a third of its setup
 uncertainty, because the model tabulates each arc over slew and load and
 merges all paths of a port and clock into one value.
 
-On the views of L20 the abstract passed, with all 1,345 pins and the
+On the views of L22 the abstract passed, with all 1,345 pins and the
 outline of 168.048 x 168.48 um less the notch (x 84.024 to 168.048, y 84.24
-to 168.48), and every arc lies within the tolerance in all nine modes and
-corners.
+to 168.48), and every arc lies within the tolerance in all eighteen views,
+the three modes of each grade at ss, tt and ff. Each grade's nine views gave
+the same worst differences, because the port arcs do not depend on the
+period. The views of L20 passed too.
 
-.. list-table:: Views of release 1.2 (run L20)
+.. list-table:: Views of release 1.3 (run L22), both grades
    :header-rows: 1
 
    * - mode
      - corner
      - arcs
      - worst difference, Liberty less flat (ps)
-   * - rate_a
+   * - rate_a, rate_a_g1125
      - ss
      - 5,343
-     - +0.79 (``die1_ready``, ``clk_a`` late fall)
-   * - rate_a
+     - -0.77 (``scan_out[8]``, ``clk_a`` early fall)
+   * - rate_a, rate_a_g1125
      - tt
      - 5,343
-     - +0.56 (``die4_ready``, ``clk_a`` late rise)
-   * - rate_a
+     - +0.59 (``die_reset``, ``clk_a`` late rise)
+   * - rate_a, rate_a_g1125
      - ff
      - 5,343
-     - +0.42 (``die0_data[3]``, ``clk_a`` setup, rise)
-   * - rate_b
+     - +0.46 (``die0_data[3]``, ``clk_a`` setup, rise)
+   * - rate_b, rate_b_g1125
      - ss
      - 5,343
-     - +0.84 (``die1_ready``, ``clk_b`` late fall)
-   * - rate_b
+     - +0.76 (``die0_data[3]``, ``clk_b`` setup, rise)
+   * - rate_b, rate_b_g1125
      - tt
      - 5,343
-     - +0.63 (``die4_ready``, ``clk_b`` late rise)
-   * - rate_b
+     - +0.66 (``die_reset``, ``clk_b`` late rise)
+   * - rate_b, rate_b_g1125
      - ff
      - 5,343
-     - +0.47 (``die_reset``, ``clk_b`` late rise)
-   * - scan_shift
+     - +0.47 (``die5_ready``, ``clk_b`` late rise)
+   * - scan_shift, scan_shift_g1125
      - ss
      - 5,344
-     - +4.60 (``die3_valid``, ``clk_scan`` setup, rise)
-   * - scan_shift
+     - +4.94 (``die0_valid``, ``clk_scan`` setup, fall)
+   * - scan_shift, scan_shift_g1125
      - tt
      - 5,344
-     - +3.04 (``die3_valid`` setup, rise)
-   * - scan_shift
+     - +3.22 (``die0_valid`` setup, fall)
+   * - scan_shift, scan_shift_g1125
      - ff
      - 5,344
-     - +2.25 (``die3_valid`` setup, rise)
+     - +2.55 (``die0_valid`` hold, rise)
 
 The tables are checked only at the slew and load that the block was closed
 with. The flat timing uses the same timer as the models.
 
-``make views-check-bad`` runs the same check on a copy in which
-``die0_valid`` is moved from M4 to M6 and the early rising clock-to-output
-of ``die0_ready`` is raised by 60 ps, at rate A and ss, and expects it to
-fail with both reasons. On the views of L20 it failed with::
+``make views-check-bad`` runs the same check at ss on rate A of both grades,
+on a copy in which ``die0_valid`` is moved from M4 to M6, the early rising
+clock-to-output of ``die0_ready`` in the base grade's model is raised by
+60 ps, and grade 1125's rate A constraints are replaced by the base grade's.
+It expects the check to fail with all three reasons, the third as::
+
+    FAIL clock rate_a_g1125: clk_a has a period of 1000.0 ps in bistre_sc_rate_a_g1125.sdc, not the grade's 888.9
+
+On the views of L20 the first two read::
 
     FAIL pin die0_valid: the LEF has M6 at the west 0.000 166.368 0.084 166.392, the DEF M4 at the west 0.000 166.368 0.084 166.392
     FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 515.10 ps, flat 455.25 ps, off by +59.85 ps
@@ -930,12 +994,12 @@ is an estimate.
        the SRAM's own delays
    * - clock insertion and skew at the 20 SRAM clock pins
      - the clock pin capacitance of the Liberty views
-   * - power (86.03 mW in run L20)
+   * - power at both grades (section Power and drop)
      - most of it is the SRAMs' power, their views' own figures with 3 mW
        added for each 256x64 RAM
-   * - static drop (run L20)
+   * - static drop at both grades (section Power and drop)
      - the SRAM currents, and the supply bars and pin shapes of the LEF
-       views. Both worst points lie at or beside the egress FIFO SRAMs
+       views
    * - DRC and LVS of the block
      - the SRAM cells are empty in the GDS, so neither saw the memories'
        layouts, and the chip's checks after the merge are the first to see
@@ -950,7 +1014,8 @@ Sources and checks
 ------------------
 
 The port budgets, clock relations, rate switch, reset behaviour and scan
-sequence in these notes are taken from the constraints of the three modes,
+sequence in these notes are taken from the constraints of the three modes
+at both grades,
 the RTL of the rate mux, the rate sequencer, the reset controller, the
 egress FIFO and the top level, *Bistre-SC specification*, sections
 Clocking, Resets and Scan, *Bistre-SC interface*, and the top-level
@@ -960,7 +1025,7 @@ order of events rests on the RTL and on the testbench runs described in
 *Bistre-SC project checks*.
 
 The following were measured on the L13 database and hold for release 1.1,
-whose ECO kept them. They were not measured again on L20:
+whose ECO kept them. They were not measured again on L20 or L22:
 
 * ``scan_en`` on every scan enable, traced in the routed netlist,
 * the grid widths and pitches, from the special nets of the final DEF,
@@ -972,9 +1037,22 @@ whose ECO kept them. They were not measured again on L20:
   abstract, which OpenROAD also read,
 * the empty SRAM cells of the GDS and the equal SPEF files of the views.
 
-On L20 the chain lengths were read from the final DEF
-(``scripts/layout_figures.py``), and the views check above ran on the views
-of L20's final database with the abstract's pins and outline. In release
+On L22, the layout of release 1.3, the sign-off command's whole runs at
+both grades had not ended when these figures were taken, so neither their
+verdict nor the power and drop of L22 is given here. In both runs the slack
+check failed on hold in scan shift, from ``egr_credit`` to
+``u_fifo.credits[5]``, by 3.0 ps at FF and 0.6 ps at TT. The
+clock check, the SLVT share and the routed rate switch at both grades ran on
+L22's final DEF and extraction (*Bistre-SC project checks*, section
+Results), and the cell counts, spare cells and chain lengths were read from
+its final DEF (``scripts/layout_figures.py``). The views check passed on
+the views of L22 (section Check of the views), and ``views-check-bad`` was
+not run on them. The gate-level shift
+simulation and the trace of the chains' polarity were not run on L22.
+
+On L20 the chain lengths were read from the final DEF, and the views check
+above ran on the views of L20's final database with the abstract's pins and
+outline. In release
 1.1's whole sign-off run, in the clean ``make signoff`` of commit
 ``f1fec4d`` (*ECO1* in *Bistre-SC runs*), the workload gave 87.09 mW and a
 static drop of 1.93% on VDD and 1.10% on VSS at the same feed points as L13
