@@ -1015,9 +1015,8 @@ Sources and checks
 
 The port budgets, clock relations, rate switch, reset behaviour and scan
 sequence in these notes are taken from the constraints of the three modes
-at both grades,
-the RTL of the rate mux, the rate sequencer, the reset controller, the
-egress FIFO and the top level, *Bistre-SC specification*, sections
+at both grades, the RTL of the rate mux, the rate sequencer, the reset
+controller, the egress FIFO and the top level, *Bistre-SC specification*, sections
 Clocking, Resets and Scan, *Bistre-SC interface*, and the top-level
 testbench's port rules (*Bistre-SC testbench*, section Checking). The reset
 and rate switch behaviour was not simulated again for these notes, and the
@@ -1041,19 +1040,18 @@ On L22, the layout of release 1.3, the sign-off command's whole runs at
 both grades had not ended when these figures were taken, so neither their
 verdict nor the power and drop of L22 is given here. In both runs the slack
 check failed on hold in scan shift, from ``egr_credit`` to
-``u_fifo.credits[5]``, by 3.0 ps at FF and 0.6 ps at TT. The
-clock check, the SLVT share and the routed rate switch at both grades ran on
-L22's final DEF and extraction (*Bistre-SC project checks*, section
-Results), and the cell counts, spare cells and chain lengths were read from
-its final DEF (``scripts/layout_figures.py``). The views check passed on
-the views of L22 (section Check of the views), and ``views-check-bad`` was
-not run on them. The gate-level shift
-simulation and the trace of the chains' polarity were not run on L22.
+``u_fifo.credits[5]``, by 3.0 ps at FF and 0.6 ps at TT. The clock check,
+the SLVT share and the routed rate switch at both grades ran on L22's final
+DEF and extraction (*Bistre-SC project checks*, section Results), and the
+cell counts, spare cells and chain lengths were read from its final DEF
+(``scripts/layout_figures.py``). The views check passed on the views of L22
+(section Check of the views), and ``views-check-bad`` was not run on them.
+The gate-level shift simulation and the trace of the chains' polarity were
+not run on L22.
 
 On L20 the chain lengths were read from the final DEF, and the views check
 above ran on the views of L20's final database with the abstract's pins and
-outline. In release
-1.1's whole sign-off run, in the clean ``make signoff`` of commit
+outline. In release 1.1's whole sign-off run, in the clean ``make signoff`` of commit
 ``f1fec4d`` (*ECO1* in *Bistre-SC runs*), the workload gave 87.09 mW and a
 static drop of 1.93% on VDD and 1.10% on VSS at the same feed points as L13
 (87.06 mW, 1.93% and 1.10%). The sign-off command's whole run on L20 gave
