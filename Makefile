@@ -328,7 +328,7 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 12 $(SIGNOFF_FULL)/$$(basename $$config .toml).log; done; \
-	$(MAKE) -k --no-print-directory checks rate-switch-layout-bad views-check views-check-bad layout-figures \
+	$(MAKE) -k --no-print-directory checks rate-switch-layout-bad check-clocks-spare-bad views-check views-check-bad layout-figures \
 	  layout-figures-bad die-input-hold die-input-hold-bad \
 	  $(FINAL_CHECK_VARS) || status=1; \
 	exit $$status

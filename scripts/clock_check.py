@@ -90,11 +90,11 @@ def parse(mode, corner, text):
             except ValueError:
                 problems.append(f"unparsed line: {line}")
         elif fields[0] == "clock_report_end":
-            if len(fields) != 7:
+            if len(fields) != 8:
                 problems.append(f"unparsed line: {line}")
                 continue
             end = {"parasitics": fields[3], "sinks": int(fields[4]), "unclocked": int(fields[5]),
-                   "shared": int(fields[6])}
+                   "shared": int(fields[6]), "spares": int(fields[7])}
         elif fields[0].startswith("[ERROR") or fields[0] == "Error:":
             problems.append(line)
     if end is None:
@@ -171,7 +171,8 @@ def main():
             if end["shared"]:
                 failures.append(f"{mode} {corner}: {end['shared']} sink(s) reached by more than one clock")
             print(f"{mode:11} {corner:6} parasitics from {end['parasitics']}, {end['sinks']} sinks, "
-                  f"{end['unclocked']} unclocked, {end['shared']} with several clocks")
+                  f"{end['unclocked']} unclocked, {end['shared']} with several clocks, "
+                  f"{end['spares']} spare flops with a tied clock set aside")
 
     if failures:
         for failure in failures:

@@ -81,13 +81,28 @@ proc tree_depth {net} {
   return $depth
 }
 
+# Spare flops have their clock pin on a tie cell, so no clock reaches them.
+# They are set aside by name and tie; any other sink without a clock fails.
+proc spare_flop {pin} {
+  if {![regexp {^spare_\d+_flop/} [get_full_name $pin]]} {
+    return 0
+  }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  return [expr {[llength $driver] == 1 && [string match TIE* [get_property [get_cells -of_objects $driver] ref_name]]}]
+}
+
 set unclocked 0
 set shared 0
+set spares 0
 set rows [dict create]
 foreach pin [lsort -unique $sinks] {
   set clocks [get_property $pin clocks]
   if {[llength $clocks] == 0} {
-    incr unclocked
+    if {[spare_flop $pin]} {
+      incr spares
+    } else {
+      incr unclocked
+    }
     continue
   }
   if {[llength $clocks] > 1} {
@@ -136,4 +151,4 @@ foreach name [lsort [dict keys $rows]] {
   puts [format "clock_report %s %s %s %s %d %d %.1f %.1f %.1f" $mode $corner $name $port $count $direct \
     $early_min $late_min $late_max]
 }
-puts "clock_report_end $mode $corner $parasitics [llength $sinks] $unclocked $shared"
+puts "clock_report_end $mode $corner $parasitics [llength $sinks] $unclocked $shared $spares"
