@@ -18,7 +18,7 @@ SCAN_CHAINS ?= build/flow/scan_chains.txt
 
 checks: check-slvt check-clocks scan-shift rate-switch rate-switch-layout
 
-checks-bad: check-slvt-cases check-clocks-ideal check-clocks-tiny scan-shift-broken rate-switch-bad rate-switch-layout-bad
+checks-bad: check-slvt-cases check-clocks-ideal check-clocks-tiny check-clocks-spare-bad scan-shift-broken rate-switch-bad rate-switch-layout-bad
 
 $(CHECKS):
 	mkdir -p $@
@@ -34,6 +34,19 @@ check-slvt-cases: | $(CHECKS)
 check-clocks: | $(CHECKS)
 	$(CHECK_PYTHON) scripts/clock_check.py $(CTS_DEF) --out $(CHECKS)/clock --openroad $(CHECK_OPENROAD) \
 	  $(if $(CTS_SPEF_SS),--spef-ss $(CTS_SPEF_SS)) $(if $(CTS_SPEF_FF),--spef-ff $(CTS_SPEF_FF))
+
+# a spare flop renamed, so that its tied clock pin is an unclocked sink again
+check-clocks-spare-bad: | $(CHECKS)
+	@mkdir -p $(CHECKS)/clock_spare
+	sed 's/\bspare_0_flop\b/renamed_0_flop/g' $(CTS_DEF) > $(CHECKS)/clock_spare/final.def
+	! cmp -s $(CTS_DEF) $(CHECKS)/clock_spare/final.def
+	@if $(CHECK_PYTHON) scripts/clock_check.py $(CHECKS)/clock_spare/final.def --out $(CHECKS)/clock_spare/report \
+	  --openroad $(CHECK_OPENROAD) $(if $(CTS_SPEF_SS),--spef-ss $(CTS_SPEF_SS)) $(if $(CTS_SPEF_FF),--spef-ff $(CTS_SPEF_FF)) \
+	  --modes rate_a > $(CHECKS)/clock_spare/report.txt 2>&1; then \
+	  cat $(CHECKS)/clock_spare/report.txt; echo "check-clocks-spare-bad: the check passed a renamed spare flop"; exit 1; \
+	fi
+	grep "FAIL rate_a SS: 1 sink(s) with no clock arrival" $(CHECKS)/clock_spare/report.txt
+	@echo "check-clocks-spare-bad: fails as expected"
 
 # the placed database has ideal clocks, so the check must fail and say that no tree is built
 check-clocks-ideal: | $(CHECKS)
