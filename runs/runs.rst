@@ -259,6 +259,15 @@ where they ran.
      - 0
      - 11,496
      - *L22: spare cells, and a hold miss left by the routed round*
+   * - L23
+     - GDS after the ECO; whole sign-off of both grades, SIGNOFF PASS in both
+     - sign-off +82.9 (both grades); rate A ``clk_core`` +83.3 at grade 1125, +170.0 at the base grade
+     - 0
+     - sign-off +3.9 (scan shift, ff); 2,320 hold cells
+     - 14
+     - 0
+     - 11,497
+     - *L23: the routed round over every mode, signed off at both grades*
 
 The sign-off figures of L5 are from a run that was stopped after 47 minutes,
 with its netlist unreadable to the sign-off command (see *L5 and L6*).
@@ -272,10 +281,14 @@ L15 to L20 are the layouts of release 1.2, built from the RTL. Their hold
 column counts the hold cells of the final database, or of global route
 where the run stopped there.
 
-``runs/signoff.csv`` holds the main figures of layout L20 (name
-``bistre_sc``) for sign-off's record check. The sign-off command wrote them
-with ``--record`` in the whole run of the working copy on L20 (see *L20*),
-and the release run of commit ``2e6acf8`` found them unchanged (*Release
-1.2*).
-The figures of L13 and of the release 1.1 ECO are in *L13* and in *Release
-1.1*.
+T1 times release 1.2's layout at speed grade 1125, and L21 to L23 are the
+layouts of release 1.3, built from the RTL. From L21 on the flow's
+constraints name grade 1125, and the base grade is signed off on the same
+layout.
+
+``runs/signoff.csv`` holds the main figures of layout L23 for sign-off's
+record check, under the name ``bistre_sc`` for the base grade and
+``bistre_sc_g1125`` for grade 1125. The sign-off command wrote them with
+``--record`` in the whole runs of the working copy on L23 (see *L23*).
+Release 1.2's figures (layout L20) are in *Release 1.2*, and those of L13
+and of the release 1.1 ECO in *L13* and in *Release 1.1*.
