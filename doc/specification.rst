@@ -329,11 +329,13 @@ a ``clk_core`` low phase of 466 ps at SS and 483 ps at FF at the mux output
 cells as an ECO on L13's database (*ECO1* in *Bistre-SC runs*), and since
 release 1.2 the RTL holds them. This is a change to the RTL after its
 freeze, made because the layout showed the rate mux to miss its pulse
-limit. On layout L20 the low phase is 498 ps at SS and 499 ps at FF at the
-mux output and 490 ps at SS at the leaf, against 497 ps, 499 ps and 491 ps
-in release 1.1 (ECO1). The rate switch on the routed layout therefore still
-fails, although no switch shortens a phase (*Bistre-SC project checks*,
-section Rate switch on the routed layout).
+limit. On layout L23 (release 1.3) the low phase at the mux output is
+498 ps at SS and FF at the base grade, against 500 ps, and 442 ps at both
+corners at grade 1125, against 444 ps, and 495 ps and 439 ps at the leaf
+at SS (L20: 498 ps and 499 ps at the mux output at the base grade). The
+rate switch on the routed layout therefore still fails, although no switch
+shortens a phase (*Bistre-SC project checks*, section Rate switch on the
+routed layout).
 
 One clock tree is built below each output OR gate. Both rates share every
 buffer of the core tree, so its skew is the same in both rates, and only the
@@ -493,7 +495,8 @@ shorted that flop's output to the constant (*L19* in *Bistre-SC runs*).
 Timing repair
 -------------
 
-Setup repair aims at 60 ps of slack in the flow's constraints. Repair stops
+Setup repair aims at 60 ps of slack in the flow's constraints, which put
+rate A at grade 1125's period. Repair stops
 at its aim and gives back what lies above it, and sign-off came out 10 to
 12 ps above the flow's last figure on L13 and L14. Synthesis and every
 repair step share one list of barred cells. It holds the platform's weak
@@ -520,11 +523,13 @@ counter-proof``).
 
 Hold is repaired after the tree with a margin of 5 ps, the margin of the
 routed round, which repairs hold on the extracted layout in every mode at SS
-and FF. On L20 the flow's timing before that round came to +71.10 ps of
-setup and +5.04 ps of hold in the sign-off modes, and the round routed 162
-nets again. The flow's last setup figure on L20 is +70.40 ps at SS. These
-are estimates, since paths to and from the SRAMs rest on their abstract
-typical views.
+and FF, and also rate A at grade 1125. On L23 the round found nine hold
+misses in scan shift at FF, the worst -7.1 ps at the egress credit
+registers, added 32 hold buffers and routed 66 nets again. Sign-off then
+gave +82.9 ps of setup at both grades (the egress credit input on
+``clk_xs``), +83.3 ps on ``clk_core`` at grade 1125 and +170.0 ps at the
+base grade, and +3.9 ps of hold. These are estimates, since paths to and
+from the SRAMs rest on their abstract typical views.
 
 Each die data input (``dieN_data``, 1,024 pins) is buffered after the tree
 by an HB4xp67 RVT delay cell, which is kept from later repair. The input's
@@ -564,9 +569,16 @@ each 256x64, 2 mW for each 128x64 and 1.5 mW for each 64x64 macro, 26 mW
 together. Sign-off takes each register file at the power that its timing
 view states, which is above these figures, and each 256x64 RAM at its view's
 power with the 3 mW added. The grid is judged with feed points 40 um apart on each rail's
-M9 straps, which stand for the I/O die's bumps above the block. The
-floorplan, grid pitches and the placement of each unit are given in
-*Bistre-SC floorplan*.
+M9 straps, which stand for the I/O die's bumps above the block. No bump
+stands over the notch, so the drop gathers along its edges, and the bump
+array stands 5 um east and 5 um north of the checkerboard centred on the
+outline, which puts the nearest bumps of each rail 5 to 25 um from those
+edges. The chip's bump map must give the block that alignment. On layout
+L23 the workload draws 86.17 mW at the base grade and 93.63 mW at grade
+1125, and the worst drop is 1.45% on VDD and 1.54% on VSS at the base grade
+and 1.63% and 1.64% at grade 1125 (estimates, on the abstract SRAM models).
+The floorplan, grid pitches, supply sources and the placement of each unit
+are given in *Bistre-SC floorplan*.
 
 Size
 ----
@@ -575,45 +587,63 @@ The plan estimated 48,000 placed cells, of which 33,100 would come from
 synthesis and 14,900 from scan, timing repair and the clock trees. At the
 skid depth of 4, the largest of the accepted range, synthesis gives 32,485
 cells with the units kept apart for the count by unit, within 2% of its
-estimate. The flat netlist that layout L20 starts from holds 31,833
-standard cells and the 12 SRAMs (L13: 31,519 by the same count). Layout adds
-far fewer cells than planned, because each flop is swapped for its scan
-twin in place and scan adds only the 16 port buffers, and because the delay
-cells at the die inputs and the chain order after the tree leave few hold
-cells. Layout L20 places 37,448 standard cells and the 12 SRAMs.
+estimate. The flat netlist that layout L23 starts from holds 31,688
+standard cells and the 12 SRAMs (L20: 31,833). Layout adds far fewer cells
+than planned, because each flop is swapped for its scan twin in place and
+scan adds only the 16 port buffers, and because the delay cells at the die
+inputs and the chain order after the tree leave few hold cells. Layout L23,
+release 1.3's, places 38,320 standard cells and the 12 SRAMs, of which 495
+are spare cells and their tie cells.
 
 .. list-table:: Placed cells by origin
    :header-rows: 1
 
    * - origin
+     - L23
      - L20
      - release 1.1 (ECO1)
    * - logic from synthesis, after repair removed or merged some
+     - 31,057
      - 31,735
      - 31,203
    * - tie cells
      - 88
+     - 88
      - 615
    * - hold buffers
+     - 2,320
      - 1,949
      - 4,507
    * - timing repair (buffers on long nets and at the ports, remapped cells)
+     - 3,779
      - 3,185
      - 3,651
    * - clock tree buffers and SRAM clock buffers
+     - 565
      - 475
      - 473
    * - cells of the 50 full adders that the ECO split
      - 0
+     - 0
      - 150
    * - scan output buffers
      - 16
+     - 16
+     - 0
+   * - spare cells and their tie cells
+     - 495
+     - 0
      - 0
    * - placed in all, without tap, fill and decap cells
+     - 38,320
      - 37,448
      - 40,599
+   * - cell area (um2)
+     - 6,518.0
+     - 6,408.5
+     -
 
 Nothing is padded to reach the estimate, and no function is left out. The
 figures are counted from each layout's routed DEF by
-``scripts/layout_figures.py`` (``make layout-figures``), *L20* and *ECO1* in
-*Bistre-SC runs*.
+``scripts/layout_figures.py`` (``make layout-figures``), *L23*, *L20* and
+*ECO1* in *Bistre-SC runs*.
