@@ -36,10 +36,51 @@ Files
      - scan ports in the rate modes
    * - ``egress_crossings.sdc``
      - egress FIFO crossings between the core clock and ``clk_xs``
+   * - ``grade_base.sdc``, ``grade_1125.sdc``
+     - rate A's period and setup uncertainty at each speed grade
+   * - ``rate_a_g1125.sdc``, ``rate_b_g1125.sdc``, ``scan_shift_g1125.sdc``
+     - entry file of each mode at speed grade 1125
 
 The entry files locate their parts through ``info script``, so they can be
-read from any folder. The mode list and the crossing list for sign-off are
-in ``signoff/timing.toml``.
+read from any folder. The crossing list for sign-off is in
+``signoff/timing.toml``, and the mode list of each speed grade in its
+sign-off configuration (``signoff/bistre_sc.toml``,
+``signoff/bistre_sc_g1125.toml``).
+
+Speed grades
+------------
+
+``clocks.sdc`` sources the grade file that ``speed_grade`` names, and the
+base grade's file where it is unset. A grade file sets ``rate_a_period``
+and ``rate_a_setup_uncertainty``, which give ``clk_a``, ``clk_core`` in
+rate A and the core period of ``core_ports.sdc`` and ``scan_ports.sdc``, so
+the die ports, the handshake and the core scan ports keep their shares of
+the period. Each ``MODE_g1125.sdc`` sets ``speed_grade`` to 1125, sources
+the mode's entry file and unsets it again, so a later base file in the same
+session gets the base grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base grade
+     - grade 1125
+   * - ``clk_a`` period and setup uncertainty
+     - 1000.0, 30.0
+     - 888.9, 26.7
+   * - die ports in rate A (45%)
+     - 450.0
+     - 400.005
+   * - clock-controller handshake in rate A (50%)
+     - 500.0
+     - 444.45
+   * - core scan ports in rate A (40%)
+     - 400.0
+     - 355.56
+
+Rate B, ``clk_xs``, ``clk_scan`` and the egress budgets are the same at
+both grades. ``flow.sdc`` sets grade 1125, so the layout is closed at the
+faster grade.
 
 Clocks
 ------
@@ -54,8 +95,8 @@ Clocks
      - hold uncertainty
    * - ``clk_a``
      - port ``clk_a``
-     - 1000.0
-     - 30.0
+     - 1000.0 (888.9 at grade 1125)
+     - 30.0 (26.7)
      - 8.0
    * - ``clk_b``
      - port ``clk_b``
@@ -293,7 +334,8 @@ Disabled arcs and clocks on inner pins
 Layout flow
 -----------
 
-``flow.sdc`` times rate A, the tightest mode, together with scan shift.
+``flow.sdc`` times rate A at grade 1125, the tightest mode, together with
+scan shift.
 It differs from ``rate_a.sdc`` in these ways:
 
 * ``scan_en`` is left free, with a 4000 ps input delay on ``clk_scan``, so
