@@ -506,7 +506,7 @@ Spare cells
 -----------
 
 The block carries 385 spare gates and flops for a later metal-only change,
-1.0% of the 38,251 placed cells of the routed layout. They are added after
+1.0% of the 38,320 placed cells of release 1.3's routed layout (L23). They are added after
 global placement by ``flow/spare_cells.tcl``, in 55 clusters on a square
 grid over the standard-cell rows. A grid point is dropped where its cluster
 would come within 6 um of an SRAM, which keeps the pin channels and the
@@ -564,7 +564,11 @@ tied. The cells are named ``spare_<cluster>_<kind>`` (``spare_12_nand2``,
 ``spare_12_tielow``) and the tie nets ``spare_<cluster>_low`` and
 ``spare_<cluster>_high``. ``make layout-figures`` counts the spares and
 their tie cells as an origin of their own and lists them by master, with the
-number whose output is wired.
+number whose output is wired. The clock check sets aside a spare flop
+whose clock pin is on a tie cell, and fails on any other flop without a
+clock (*Bistre-SC project checks*). With the spares in, release 1.3's
+layout (L23) passed sign-off's placement, routing, DRC, LVS, equivalence
+and drop checks at both speed grades.
 
 A metal-only change takes the nearest cluster to its logic. The inputs that
 it needs are taken off the tie net and joined to the change's nets, the
