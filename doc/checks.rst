@@ -29,7 +29,8 @@ simulations of one thread each at a time.
    * - ``check-clocks``
      - skew and insertion delay at every flop and SRAM clock pin
      - 80 ps skew, 350 ps insertion
-     - ``check-clocks-ideal``, ``check-clocks-tiny``
+     - ``check-clocks-ideal``, ``check-clocks-tiny``,
+       ``check-clocks-spare-bad``
    * - ``scan-shift``
      - shift through all 16 chains at gate level
      - every chain, every bit
@@ -46,14 +47,15 @@ simulations of one thread each at a time.
      - ``rate-switch-layout-bad``
    
 
-``make checks`` runs the five checks and ``make checks-bad`` the six
+``make checks`` runs the five checks and ``make checks-bad`` the seven
 bad-input targets. Two more targets hold the placed layout to the
 floorplan (section Floorplan and chain order), and one counts the cells and
 scan wire of the routed layout (section Layout figures).
 
 ``make signoff`` runs the sign-off command on the block's configuration,
-then ``make checks``, ``rate-switch-layout-bad``, ``views-check``,
-``views-check-bad`` and ``layout-figures`` on the final layout
+then ``make checks``, ``rate-switch-layout-bad``,
+``check-clocks-spare-bad``, ``views-check``, ``views-check-bad`` and
+``layout-figures`` on the final layout
 (``build/flow/final.def``, its extraction in
 ``build/flow/results/asap7/bistre_sc/eco`` and the chain list
 ``build/flow/scan_chains_cts.txt``). It runs every target even after a
@@ -132,6 +134,12 @@ the mux. A row is a miss when:
   clock port and the sink, which means that no tree was built,
 * a sink has no arrival or is reached by two clocks.
 
+The 55 spare flops (*Bistre-SC floorplan*, section Spare cells) have their
+clock pins tied low by design. A flop named as a spare whose clock pin is
+driven by a tie cell is therefore set aside and counted in the report
+(``55 spare flops with a tied clock set aside``), and is not a sink. Any
+other flop without a clock arrival is still a miss.
+
 The ten-sink allowance covers the rate mux enable flops and the reset
 synchronizers, which are clocked straight from ``clk_a`` and ``clk_b``. The
 insertion limit is applied to every clock in every mode, so the scan-shift rows
@@ -154,7 +162,11 @@ no tree, and passes only if the check fails and names the missing tree.
 flops, 16 ``clk_xs`` flops and one two-clock SRAM (``scripts/clock_tiny_db.tcl``),
 and checks it after clock tree synthesis, where it must pass, before, where it
 must fail, and with eight buffers put in front of one flop's clock pin, where
-the skew limit must fail it.
+the skew limit must fail it. ``check-clocks-spare-bad`` renames one spare
+flop of the final DEF (``spare_0_flop``) and runs rate A, where the check
+must fail with::
+
+    FAIL rate_a SS: 1 sink(s) with no clock arrival
 
 The skew is taken without common path pessimism removal and without the OCV
 spread between early and late arrivals. Skew between clocks (for example
@@ -538,24 +550,24 @@ or cannot be parsed. It is a measurement with no limit.
 The target reads ``build/flow/final.def`` and writes
 ``build/flow/reports/layout_figures.txt`` and a JSON copy. Note that most
 nets on SI pins are also a flop's functional output net, so their routed
-length is not scan wire alone (10,160 of 10,349 in L20, 10,213 of 10,399 in
-L22).
+length is not scan wire alone (10,160 of 10,349 in L20, 10,214 of 10,399 in
+L23).
 
-.. list-table:: Layout figures of release 1.1 (ECO1), run L20 and run L22
+.. list-table:: Layout figures of release 1.1 (ECO1), run L20 and run L23
    :header-rows: 1
 
    * - figure
      - release 1.1 (ECO1)
      - L20
-     - L22
+     - L23
    * - placed standard cells
      - 40,599
      - 37,448
-     - 38,314
+     - 38,320
    * - hold buffers
      - 4,507
      - 1,949
-     - 2,314
+     - 2,320
    * - clock tree buffers
      - 473
      - 475
@@ -575,7 +587,7 @@ L22).
    * - scan-in wire, routed (um)
      - 78,279
      - 60,494
-     - 59,454
+     - 59,465
    * - chain links, Manhattan (um)
      - 31,261
      - 22,071
@@ -585,47 +597,63 @@ Results
 -------
 
 Of the checks that ``make signoff`` runs on the routed layout, those in the
-table below ran on L22's final DEF and extraction, the layout of release
-1.3, with the variables that ``make signoff`` passes. ``scan-shift``,
-``scan-shift-broken`` and ``rate-switch-layout-bad`` were not run on L22,
-and this document gives no figures of the RTL rate switch or of
-``make check`` on the sources of release 1.3. The counter proof ran on the
-RTL of release 1.3.
+table below ran on L23's final DEF and extraction, the layout of release
+1.3, with the variables that ``make signoff`` passes. The views checks ran
+on the views written from L23's final database. This document gives no
+figures of the RTL rate switch or of ``make check`` on the sources of
+release 1.3. The counter proof ran on the RTL of release 1.3.
 
-.. list-table:: Checks of release 1.3, layout L22
+.. list-table:: Checks of release 1.3, layout L23
    :header-rows: 1
 
    * - check
      - result
    * - ``check-slvt``
-     - 1,509 SLVT of 38,314 standard cells (3.9%), 3,074 LVT, 33,731 RVT,
+     - 1,508 SLVT of 38,320 standard cells (3.9%), 3,074 LVT, 33,738 RVT,
        pass
    * - ``check-clocks``
-     - fails in every mode and at both corners on 55 sinks with no clock
-       arrival, the number of spare flops, whose clock pins are tied low.
-       The other sinks give skew at most 40.5 ps (``clk_core`` in rates A
-       and B), 20.2 ps (``clk_xs``) and 48.5 ps (``clk_scan`` over both
-       trees), and latest arrivals of 321.1 ps (rate A), 334.0 ps (rate B)
-       and 343.2 ps (scan shift) at SS and 196.6 ps at FF, within the
-       limits (*Bistre-SC clock tree*, section Release 1.3)
+     - skew at most 40.5 ps (``clk_core`` in rates A and B), 20.2 ps
+       (``clk_xs``) and 48.5 ps (``clk_scan`` over both trees), latest
+       arrivals of 321.1 ps (rate A), 334.0 ps (rate B) and 343.2 ps (scan
+       shift) at SS and 196.6 ps at FF, 55 spare flops set aside in every
+       mode and corner, pass (*Bistre-SC clock tree*, section Release 1.3)
+   * - ``check-clocks-spare-bad``
+     - fails as expected on the renamed flop, with ``FAIL rate_a SS: 1
+       sink(s) with no clock arrival``
+   * - ``scan-shift``
+     - 16 chains, 10,399 flops, 129 to 525 bits checked a chain, 0
+       mismatches, pass
+   * - ``scan-shift-broken``
+     - trace and simulation fail as expected (chain 5 differs from the
+       list at position 99)
    * - ``rate-switch-layout``
      - fails at every step of both corners at both grades on the low phase
        in steady rate A, 498 ps at the mux output against 500 ps at the
        base grade and 442 ps against 444 ps at grade 1125, with no switch
        pulse and no other error (section Rate switch on the routed layout)
+   * - ``rate-switch-layout-bad``
+     - fails as expected at both grades, with switch pulses at both
+       corners, down to 30 ps at the base grade and 20 ps at grade 1125
    * - ``views-check``
      - every arc of the eighteen views of both grades within the tolerance,
        worst +4.94 ps in each grade (``die0_valid``, ``clk_scan`` setup,
        scan shift at ss), abstract as laid out, pass (*Bistre-SC
-       integration notes*, section Hand-off views). ``views-check-bad`` was
-       not run on L22
+       integration notes*, section Hand-off views)
+   * - ``views-check-bad``
+     - fails as expected with all three reasons
    * - ``counter-proof``
      - proof by k-induction passes
    * - ``counter-proof-bad``
      - fails at ``counter_step`` as expected
    * - ``layout-figures``
-     - 38,314 placed standard cells, of which 495 are spare cells and
+     - 38,320 placed standard cells, of which 495 are spare cells and
        their tie cells, none with its output wired (section Layout figures)
+
+On L22 the clock check failed in every mode and at both corners on 55 sinks
+with no clock arrival, the spare flops, with the same figures for the other
+sinks. The check has set aside the spare flops since then (section Clock
+skew and insertion delay). The sign-off command's whole runs on L23 gave
+SIGNOFF PASS at both grades (*L23* in *Bistre-SC runs*).
 
 The checks of the routed layout ran on L20's final database, in the working
 copy of release 1.2, with the variables that ``make signoff`` passes
@@ -849,17 +877,19 @@ mutant. It passes only if every run ends with a verdict and, at each grade,
 each corner has a step that fails with a switch pulse under the grade's
 shortest phase.
 
-On L22 (release 1.3) no run at either grade showed a switch pulse, and every
+On L23 (release 1.3) no run at either grade showed a switch pulse, and every
 summary was delivered, 571 to 580 a run at the base grade and 570 to 580 at
 grade 1125, with no other error. The check fails at every step of both
 corners and both grades on the low phase in steady rate A, as on L20. At the
 base grade the mux output's low phase is 498 ps at SS and at FF against
 500 ps, and at grade 1125 it is 442 ps at both corners against 444 ps. The
 leaf's low phase is 495 ps at both corners at the base grade, and 439 ps at
-SS and 440 ps at FF at grade 1125. ``rate-switch-layout-bad`` was not run on
-L22.
+SS and 440 ps at FF at grade 1125. With the interlock removed, L23's netlist
+fails as expected at both grades, with a switch pulse at both corners. At
+SS one run of the base grade and two of grade 1125 also gave other errors
+(3 to 11 a run).
 
-.. list-table:: Rate switch on L22's routed netlist at both speed grades
+.. list-table:: Rate switch on L23's routed netlist at both speed grades
    :header-rows: 1
 
    * - netlist, grade
@@ -868,29 +898,53 @@ L22.
      - leaf high / low (ps)
      - switch pulse
      - steps failing
-   * - L22, base (limit 500 ps)
+   * - L23, base (limit 500 ps)
      - SS
      - 501 / 498
      - 504 / 495
      - none
      - 20 of 20
-   * - L22, base
+   * - L23, base
      - FF
      - 501 / 498
      - 503 / 495
      - none
      - 20 of 20
-   * - L22, 1125 (limit 444 ps)
+   * - L23, 1125 (limit 444 ps)
      - SS
      - 444 / 442
      - 447 / 439
      - none
      - 20 of 20
-   * - L22, 1125
+   * - L23, 1125
      - FF
      - 444 / 442
      - 447 / 440
      - none
+     - 20 of 20
+   * - interlock removed, base
+     - SS
+     - 501 / 53
+     - 504 / 100
+     - at 8 of 20 steps, down to 53 ps
+     - 20 of 20
+   * - interlock removed, base
+     - FF
+     - 501 / 33
+     - 503 / 30
+     - at 9 of 20 steps, down to 30 ps
+     - 20 of 20
+   * - interlock removed, 1125
+     - SS
+     - 444 / 57
+     - 447 / 54
+     - at 17 of 20 steps, down to 54 ps
+     - 20 of 20
+   * - interlock removed, 1125
+     - FF
+     - 444 / 20
+     - 447 / 61
+     - at 20 of 20 steps, down to 20 ps
      - 20 of 20
 
 On L20 (release 1.2) no run at either grade showed a switch pulse, and every

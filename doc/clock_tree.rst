@@ -9,7 +9,7 @@ the same in both rates. The ``clk_xs`` tree hangs below the rate mux's
 clock tree step with LVT buffers only, and every SRAM clock pin hangs on the
 register tree.
 
-Release 1.3 is layout L22, and its clock figures are given in the section
+Release 1.3 is layout L23, and its clock figures are given in the section
 Release 1.3. The figures in the sections after it are from run L20 (*L20* in
 *Bistre-SC runs*), the routed layout of release 1.2, with the flow's own
 extraction of it. They are for rate A at the ss corner unless a table or
@@ -21,9 +21,10 @@ estimate.
 Release 1.3
 -----------
 
-L22 was built again from the RTL, and both trees were built by the same
-scripts and with the same builder options as in L20. Three changes reach the
-clocks:
+L23 is L22 with the routed hold round's mode list corrected (*L23* in
+*Bistre-SC runs*). Everything up to the routed database is L22's, which was
+built again from the RTL, and both trees were built by the same scripts and
+with the same builder options as in L20. Three changes reach the clocks:
 
 * The flow's constraints name speed grade 1125, so synthesis, the tree
   stage and every repair step see ``clk_a`` and ``clk_core`` at 888.9 ps in
@@ -31,13 +32,16 @@ clocks:
 * The 55 spare flops (*Bistre-SC floorplan*, section Spare cells) have their
   clock pins tied low and are sinks of neither tree.
 * The routed round (``flow/eco.tcl``) times rate A at grade 1125 as well as
-  the base grade's three modes, so its hold repair sees both periods.
+  the base grade's three modes, so its hold repair sees both periods. On L22
+  the round read rate A at grade 1125 alone and missed a hold path of scan
+  shift (*L22* in *Bistre-SC runs*). On L23 it added 32 hold buffers, where
+  L22's round added 26.
 
-The clock check ran on L22's final DEF and extraction with the base grade's
+The clock check ran on L23's final DEF and extraction with the base grade's
 constraints. The tree and its delays are the same at both grades, because
 the period does not enter the arrivals.
 
-.. list-table:: Insertion delay from the clock port and skew, run L22
+.. list-table:: Insertion delay from the clock port and skew, run L23
    :header-rows: 1
 
    * - mode
@@ -86,21 +90,23 @@ arrival at SS rose by 1.1 ps in rate A, 1.6 ps in rate B and 3.4 ps in scan
 shift, and the skew at SS rose from 27.6 to 40.5 ps on ``clk_core``, from
 10.6 to 20.2 ps on ``clk_xs`` and from 36.7 to 48.5 ps over both trees in
 scan shift. The clock network holds 565 buffers (``make layout-figures`` on
-L22's final DEF), against 475 in L20, and hold repair placed 2,314 buffers
+L23's final DEF), against 475 in L20, and hold repair placed 2,320 buffers
 in all, against 1,949. The die inputs' hold slack at FF in rate A is
-8.8 ps at least and 26.7 ps in the median over the 1,032 die inputs (the
-die input hold report on L22). The causes of these differences were not
-analysed.
+8.8 ps at least and 26.9 ps in the median over the 1,032 die inputs (the
+die input hold report on L23). The causes of these differences were not
+analysed. The sign-off runs of L23 give a clock skew of 42.0 ps at both
+grades.
 
-The clock check itself fails on L22. In every mode and at both corners it
-finds 55 flop clock pins with no clock arrival. The check does not name
-them, but 55 is the number of spare flops, whose clock pins are tied low. The check takes the
-clock pin of every edge-triggered flop as a sink and fails one without an
-arrival (*Bistre-SC project checks*, section Clock skew and insertion
-delay), so it will fail on the spare flops until it leaves them out.
+On L23 the clock check passes in every mode and at both corners. On L22 it
+failed in all of them on 55 flop clock pins with no clock arrival, the spare
+flops, because it took every flop clock pin as a sink. The check now sets
+aside a spare flop whose clock pin is driven by a tie cell, counts it, and
+still fails on any other sink without an arrival (*Bistre-SC project
+checks*, section Clock skew and insertion delay). The figures of the table
+are the same on L22 and L23.
 
 The tables in the sections below remain L20's and were not measured again on
-L22. Only the figures of this section were measured on L22.
+L23. Only the figures of this section were measured on L23.
 
 Structure
 ---------

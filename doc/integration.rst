@@ -8,18 +8,19 @@ core runs on ``clk_core``, which the block's own glitch-free mux takes from
 750 MHz) as the chip clock controller requests, and its egress read side
 runs on ``clk_xs`` (1.125 GHz). The ports and protocol are specified in *Bistre-SC interface*,
 the design behind them in *Bistre-SC specification*, and the layout in
-*Bistre-SC floorplan*. Release 1.3 is layout L22, which is L21 (*L21* in
-*Bistre-SC runs*) with the spare cells and the supply bumps offset by 5 um,
-built again from the RTL. The one layout is signed off at two speed grades,
-the base grade with rate A at 1.0 GHz and grade 1125 with rate A at
-1.125 GHz (*Bistre-SC specification*, section Clocking), and the flow closes
-grade 1125. Release 1.2 was layout L20 (*L20* in *Bistre-SC runs*), which
-builds from commit ``2e6acf8``. Release 1.0 was layout L13 (*L13* in
-*Bistre-SC runs*), and release 1.1 an ECO on L13's routed database that
+*Bistre-SC floorplan*. Release 1.3 is layout L23 (*L23* in *Bistre-SC
+runs*). L23 is L22 with a routed hold round that times every mode, where
+L22's round timed rate A at grade 1125 alone, and L22 is L21 with the spare
+cells and the supply bumps offset by 5 um, built again from the RTL. The one
+layout is signed off at two speed grades, the base grade with rate A at
+1.0 GHz and grade 1125 with rate A at 1.125 GHz (*Bistre-SC specification*,
+section Clocking), and the flow closes grade 1125. Release 1.2 was layout
+L20 (*L20* in *Bistre-SC runs*), which builds from commit ``2e6acf8``.
+Release 1.0 was layout L13 (*L13* in *Bistre-SC runs*), and release 1.1 an ECO on L13's routed database that
 replaced the 50 full adders and the rate mux's output OR cell (*ECO1* in
 *Bistre-SC runs*), which builds from commit ``bf8dc9e``. The pins,
 keep-outs and grid given below for run L13 were not measured again on L20
-or L22, which were made by the same floorplan, pin and grid scripts.
+or L23, which were made by the same floorplan, pin and grid scripts.
 Sign-off times the block at SS (0.63 V, 100 C) with 5% OCV for setup and
 hold, and at FF for hold.
 
@@ -172,7 +173,7 @@ first of the other and every pulse is a whole high phase of its source. The
 ``clk_xs`` tree hangs below one OR cell of a ``clk_xs`` gate and a
 ``clk_scan`` gate. ``clk_core`` has no edges for about two cycles of each
 clock during a rate switch. In steady rate A the routed layout of release
-1.3 (run L22) gives ``clk_core`` a low phase of 498 ps at the mux output at
+1.3 (run L23) gives ``clk_core`` a low phase of 498 ps at the mux output at
 SS and at FF for the 500 ps phases of ``clk_a`` at the base grade, and of
 442 ps at both corners for the 444 and 445 ps phases at grade 1125, because
 rise and fall delays differ on the clock path (*Bistre-SC project checks*,
@@ -422,7 +423,7 @@ inversion. The flops of the rate mux, the reset synchronizers and the data
 synchronizers are left off the chains. In functional operation ``scan_mode`` and
 ``scan_en`` must be held low.
 
-.. list-table:: Chains of run L20
+.. list-table:: Chains of release 1.3 (run L23)
    :header-rows: 1
 
    * - chains
@@ -432,12 +433,12 @@ synchronizers are left off the chains. In functional operation ``scan_mode`` and
      - ``scan_out`` against ``scan_in``
    * - 0 to 13
      - core
-     - 672
+     - 675
      - ``scan_in[k]``, ``scan_out[k]``
-     - true
+     - inverted
    * - 14
      - core
-     - 662
+     - 670
      - ``scan_in[14]``, ``scan_out[14]``
      - true
    * - 15
@@ -446,16 +447,17 @@ synchronizers are left off the chains. In functional operation ``scan_mode`` and
      - ``scan_in[15]``, ``scan_out[15]``
      - inverted
 
-The chains hold 10,349 flops. Each scan flop drives the next one from its
+The chains hold 10,399 flops. Each scan flop drives the next one from its
 inverting output, repair has put buffers and inverters on the chains, and
 each ``scan_out`` port is driven by a buffer of its own
 (``scan_out_buffer_N``, BUFx4) beside the chain's last flop. The last
 column counts every inversion from ``scan_in`` to ``scan_out``, as the
-gate-level scan shift bench traced it in the routed netlist of L20
-(*Bistre-SC project checks*, section Scan shift). In release 1.3 (run L22)
-chains 0 to 13 hold 675 flops each, chain 14 holds 670 and chain 15 279,
-10,399 in all, as read from the final DEF. Their polarity was not traced
-again on L22. The spare flops are on no chain.
+gate-level scan shift bench traced it in the routed netlist of L23
+(*Bistre-SC project checks*, section Scan shift). The polarity follows the
+chain length and the inverters on it, so a test program must take it from
+each release. In release 1.2 (run L20) chains 0 to 13 held 672 flops each
+and chain 14 662, 10,349 in all, and chains 0 to 14 were true. The spare
+flops are on no chain.
 The chains are stitched after global placement and ordered again after the
 clock tree, so that a shift path mostly joins flops of one clock leaf and
 the chain's ends lie nearest its scan ports. The final order of the flops
@@ -648,12 +650,10 @@ Liberty view of each 256x64 RAM states, and takes the register files at
 their views' own power, which is above their specified 2 mW (128x64) and
 1.5 mW (64x64). Every SRAM is thus taken at its specified power or above.
 
-The power and drop of L22 are not given here, because its sign-off runs had
-not reported them. Run L21, the same layout without the spare cells, gave
-these with the bumps of release 1.3 (*L21* in *Bistre-SC runs*), all of
-them estimates.
+The sign-off runs of L23 at both grades gave the figures below, all of
+them estimates (*L23* in *Bistre-SC runs*).
 
-.. list-table:: Power and static drop of run L21 with the bumps of release 1.3, sign-off, estimates
+.. list-table:: Power and static drop of release 1.3, L23's sign-off runs, estimates
    :header-rows: 1
 
    * - figure
@@ -661,15 +661,19 @@ them estimates.
      - grade 1125
      - limit
    * - power
-     - 86.28 mW
-     - 93.74 mW
+     - 86.17 mW
+     - 93.63 mW
+     -
+   * - of which the SRAMs
+     - 68.7 mW
+     - 74.2 mW
      -
    * - static drop, ``VDD``
      - 1.45%
      - 1.63%
      - 2%
    * - static drop, ``VSS``
-     - 1.55%
+     - 1.54%
      - 1.64%
      - 2%
 
@@ -712,7 +716,7 @@ paths through them is an estimate.
      -
    * - ``bistre_sc_physical.v``
      - routed netlist with the fill, tap and decap cells (57,469 in run
-       L22) and the supply connections
+       L23) and the supply connections
      - ``flow/write_views.tcl``
      -
    * - ``bistre_sc_CORNER.spef``
@@ -750,7 +754,7 @@ and 355.56 ps on the core scan ports). The port arcs do not depend on the period
 models carry the base grade's arcs, and the minimum period of ``clk_a`` is
 3.3 ps shorter, by the smaller uncertainty. ``make views-check`` checks
 both grades at ss, tt and ff, and holds ``clk_a`` at each grade's period in
-the handed-off constraints and in the flat timing. On release 1.3 (run L22)
+the handed-off constraints and in the flat timing. On release 1.3 (run L23)
 the worst difference was +4.94 ps in both grades, at the falling setup arc
 of ``die0_valid`` on ``clk_scan`` in scan shift at ss, and on release 1.2 it
 was +4.60 ps, at the rising setup arc of ``die3_valid``.
@@ -895,14 +899,14 @@ The tolerance is 10 ps, 1% of the ``clk_a`` period and a third of its setup
 uncertainty, because the model tabulates each arc over slew and load and
 merges all paths of a port and clock into one value.
 
-On the views of L22 the abstract passed, with all 1,345 pins and the
+On the views of L23 the abstract passed, with all 1,345 pins and the
 outline of 168.048 x 168.48 um less the notch (x 84.024 to 168.048, y 84.24
 to 168.48), and every arc lies within the tolerance in all eighteen views,
 the three modes of each grade at ss, tt and ff. Each grade's nine views gave
 the same worst differences, because the port arcs do not depend on the
 period. The views of L20 passed too.
 
-.. list-table:: Views of release 1.3 (run L22), both grades
+.. list-table:: Views of release 1.3 (run L23), both grades
    :header-rows: 1
 
    * - mode
@@ -957,10 +961,10 @@ It expects the check to fail with all three reasons, the third as::
 
     FAIL clock rate_a_g1125: clk_a has a period of 1000.0 ps in bistre_sc_rate_a_g1125.sdc, not the grade's 888.9
 
-On the views of L20 the first two read::
+On the views of L23 the first two read::
 
     FAIL pin die0_valid: the LEF has M6 at the west 0.000 166.368 0.084 166.392, the DEF M4 at the west 0.000 166.368 0.084 166.392
-    FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 515.10 ps, flat 455.25 ps, off by +59.85 ps
+    FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 464.53 ps, flat 405.00 ps, off by +59.53 ps
 
 Full adders
 ~~~~~~~~~~~
@@ -1024,7 +1028,7 @@ order of events rests on the RTL and on the testbench runs described in
 *Bistre-SC project checks*.
 
 The following were measured on the L13 database and hold for release 1.1,
-whose ECO kept them. They were not measured again on L20 or L22:
+whose ECO kept them. They were not measured again on L20 or L23:
 
 * ``scan_en`` on every scan enable, traced in the routed netlist,
 * the grid widths and pitches, from the special nets of the final DEF,
@@ -1036,18 +1040,50 @@ whose ECO kept them. They were not measured again on L20 or L22:
   abstract, which OpenROAD also read,
 * the empty SRAM cells of the GDS and the equal SPEF files of the views.
 
-On L22, the layout of release 1.3, the sign-off command's whole runs at
-both grades had not ended when these figures were taken, so neither their
-verdict nor the power and drop of L22 is given here. In both runs the slack
-check failed on hold in scan shift, from ``egr_credit`` to
-``u_fifo.credits[5]``, by 3.0 ps at FF and 0.6 ps at TT. The clock check,
-the SLVT share and the routed rate switch at both grades ran on L22's final
-DEF and extraction (*Bistre-SC project checks*, section Results), and the
-cell counts, spare cells and chain lengths were read from its final DEF
-(``scripts/layout_figures.py``). The views check passed on the views of L22
-(section Check of the views), and ``views-check-bad`` was not run on them.
-The gate-level shift simulation and the trace of the chains' polarity were
-not run on L22.
+On L23, the layout of release 1.3, the sign-off command's whole runs of
+the working copy gave SIGNOFF PASS at both grades, with 28 checks passed in
+each (*L23* in *Bistre-SC runs*). Slack on paths to and from the SRAMs is
+an estimate.
+
+.. list-table:: Sign-off of release 1.3, L23's sign-off runs
+   :header-rows: 1
+
+   * - figure
+     - base grade
+     - grade 1125
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - worst setup slack, SS
+     - +82.9 ps (``egr_credit`` to ``u_fifo.credits[2]``, ``clk_xs``)
+     - +82.9 ps, the same path
+   * - worst setup slack of ``clk_core`` paths in rate A, SS
+     - +170.0 ps
+     - +83.3 ps
+   * - worst hold slack, FF
+     - +3.9 ps (scan shift)
+     - +3.9 ps (scan shift)
+   * - worst hold slack in rate A and rate B, FF
+     - +8.3 ps
+     - +8.3 ps
+   * - clock skew, sign-off
+     - 42.0 ps
+     - 42.0 ps
+
+The whole runs on L22 were stopped after the slack check had failed in both
+on hold in scan shift, from ``egr_credit`` to ``u_fifo.credits[5]``, by
+3.0 ps at FF and 0.6 ps at TT. L22's routed hold round had timed rate A at
+grade 1125 alone and did not see that path. L23's round times every mode at
+SS and FF, and it added 32 hold buffers where L22's added 26 (*L22* and
+*L23* in *Bistre-SC runs*).
+
+The clock check, the SLVT share, the trace and gate-level shift simulation
+of all 16 chains, the die inputs' hold report, the routed rate switch at
+both grades and its bad netlist ran on L23's final DEF and extraction
+(*Bistre-SC project checks*, section Results), and the cell counts, spare
+cells and chain lengths were read from its final DEF
+(``scripts/layout_figures.py``). The views check and ``views-check-bad``
+ran on the views of L23's final database (section Check of the views).
 
 On L20 the chain lengths were read from the final DEF, and the views check
 above ran on the views of L20's final database with the abstract's pins and
