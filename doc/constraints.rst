@@ -167,7 +167,7 @@ Port budgets
 ------------
 
 Port delays count from the mean clock arrival at the registers, through
-``at_mean_arrival`` of the sign-off helper, which gives ``-clock`` alone
+``at_mean_arrival`` of the sign-off command's SDC procedures, which gives ``-clock`` alone
 before the tree and adds a ``-reference_pin`` after it. Every ``-min`` delay
 is 0. The ``-max`` delays follow the specification's limits.
 
