@@ -168,6 +168,27 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
 
+# release 1.4 sources
+# The released sources stay as they are, so that make rebuilds layout L23. The
+# DROP_PORTS change to the RTL and its tests stands in eco/ as patches, which
+# are applied to a copy of the project. design.json names the copy's files.
+ECO2_WORK := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_WORK)/src
+ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO2_COPIED := Makefile doc rtl tb model models tests tools scripts flow constraints signoff
+ECO2_SOURCES := $(shell find $(ECO2_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null)
+
+.PHONY: eco2-sources
+eco2-sources: $(ECO2_SRC)/patched
+
+$(ECO2_SRC)/patched: $(call content,$(ECO2_PATCHES) $(ECO2_SOURCES) design.json)
+	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
+	cp -r $(ECO2_COPIED) $(ECO2_SRC)/
+	sed 's|"$(ECO2_SRC)/|"|' design.json > $(ECO2_SRC)/design.json
+	for patch in $(ECO2_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; done
+	! find $(ECO2_SRC) -name '*.rej' | grep .
+	touch $@
+
 MODES := rate_a rate_b scan_shift
 
 # clock tree as built, rate A at ss and tt, with the routed parasitics
@@ -507,9 +528,13 @@ counter-proof-bad:
 SIGNOFF_OUT := build/signoff_ci
 CI_DEF := $(BUILD)/placed_gp.def
 
-.PHONY: check check-function check-flow check-own
+.PHONY: check check-function function-checks check-flow check-own
 
-check-function:
+# the sources' checks run in the patched copy
+check-function: $(ECO2_SRC)/patched
+	$(MAKE) -C $(ECO2_SRC) --no-print-directory function-checks SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT))
+
+function-checks:
 	$(MAKE) --no-print-directory model-tests counter-proof counter-proof-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 4
 	$(MAKE) --no-print-directory unit-benches reset-xcheck reset-xcheck-bad
