@@ -189,7 +189,65 @@ $(ECO2_SRC)/patched: $(call content,$(ECO2_PATCHES) $(ECO2_SOURCES) design.json)
 	! find $(ECO2_SRC) -name '*.rej' | grep .
 	touch $@
 
+# release 1.4: DROP_PORTS as a metal-only change on layout L23
+# The patch joins spare cells to the released netlist on L23's database. Its
+# nets are routed in a session of their own on M2 to M5, with every other wire
+# held as a fixed special wire, and the routes are spliced into the patched
+# DEF. The flow's final report and GDS stages then run as the variant eco2.
+ECO2_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco2
+ECO2_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+ECO2_ROUTE_ITERATIONS := 20
+
+.PHONY: eco2
+eco2: $(BUILD)/eco2.def $(BUILD)/eco2.gds $(BUILD)/eco2.v
+
+$(ECO2_WORK)/patched.def: $(BUILD)/final.def $(call content,flow/eco2.tcl)
+	@mkdir -p $(ECO2_WORK)
+	DB=$(ECO_RESULTS)/6_final.odb OUT_DEF=$@ ROUTE_LIST=$(ECO2_WORK)/route_list.txt $(PNR_RUN) flow/eco2.tcl \
+	  > $(ECO2_WORK)/patch.log 2>&1 || { tail -20 $(ECO2_WORK)/patch.log; rm -f $@; exit 1; }
+	grep "^eco2:" $(ECO2_WORK)/patch.log
+
+$(ECO2_WORK)/routed.def: $(ECO2_WORK)/patched.def $(call content,flow/eco2_route.tcl)
+	LEFS="$(ECO2_LEFS)" DEF=$< ROUTE_LIST=$(ECO2_WORK)/route_list.txt MIN_LAYER=M2 MAX_LAYER=M5 \
+	  END_ITER=$(ECO2_ROUTE_ITERATIONS) DRC_REPORT=$(ECO2_WORK)/route_drc.rpt OUT_DEF=$@ $(PNR_RUN) flow/eco2_route.tcl \
+	  > $(ECO2_WORK)/route.log 2>&1 || { tail -20 $(ECO2_WORK)/route.log; rm -f $@; exit 1; }
+	grep "^eco2 route:" $(ECO2_WORK)/route.log
+
+$(ECO2_WORK)/spliced.def: $(ECO2_WORK)/routed.def $(call content,scripts/eco2_splice.py)
+	$(PYTHON) scripts/eco2_splice.py --patched $(ECO2_WORK)/patched.def --routed $< \
+	  --route-list $(ECO2_WORK)/route_list.txt --out $@
+
+$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_WORK)/spliced.def $(call content,flow/eco2_read.tcl)
+	@rm -rf $(ECO2_RESULTS) && mkdir -p $(ECO2_RESULTS)
+	LEFS="$(ECO2_LEFS)" DEF=$< OUT_DB=$@ $(PNR_RUN) flow/eco2_read.tcl > $(ECO2_WORK)/read.log 2>&1 \
+	  || { tail -20 $(ECO2_WORK)/read.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+
+$(BUILD)/eco2.def: $(ECO2_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report
+	cp $(ECO2_RESULTS)/6_final.def $@
+	cp $(ECO2_RESULTS)/6_final.v $(BUILD)/eco2.v
+
+$(BUILD)/eco2.v: $(BUILD)/eco2.def
+
+$(BUILD)/eco2.gds: $(BUILD)/eco2.def
+	$(ORFS) FLOW_VARIANT=eco2 do-gds
+	cp $(ECO2_RESULTS)/6_final.gds $@
+
 MODES := rate_a rate_b scan_shift
+
+# the patched RTL's netlist, which sign-off compares the layout with
+ECO2_SYNTH := $(ECO2_WORK)/synth/synth/bistre_sc.v
+
+$(ECO2_SYNTH): $(ECO2_SRC)/patched
+	$(MAKE) --no-print-directory BUILD=$(ECO2_WORK)/synth RTL_DIR=$(ECO2_SRC)/rtl $@
+
+# the layout that the views, sign-off and the project's own checks take:
+# release 1.4, the patched L23
+LAYOUT_DEF := $(BUILD)/eco2.def
+LAYOUT_GDS := $(BUILD)/eco2.gds
+LAYOUT_NETLIST := $(BUILD)/eco2.v
+LAYOUT_RESULTS := $(ECO2_RESULTS)
 
 # clock tree as built, rate A at ss and tt, with the routed parasitics
 TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
@@ -197,9 +255,9 @@ FF_LIBS := $(subst _SS_,_FF_,$(SS_LIBS))
 
 clock-tree-report: $(BUILD)/reports/clock_tree_ss.txt $(BUILD)/reports/clock_tree_tt.txt
 
-$(BUILD)/reports/clock_tree_%.txt: $(BUILD)/final.def $(call content,flow/report_clock_tree.tcl)
+$(BUILD)/reports/clock_tree_%.txt: $(LAYOUT_DEF) $(call content,flow/report_clock_tree.tcl)
 	@mkdir -p $(BUILD)/reports
-	LIBS="$(if $(filter tt,$*),$(TT_LIBS),$(SS_LIBS)) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef \
+	LIBS="$(if $(filter tt,$*),$(TT_LIBS),$(SS_LIBS)) $(MACRO_LIBS)" DB=$(LAYOUT_RESULTS)/6_final.odb SPEF=$(LAYOUT_RESULTS)/6_final.spef \
 	  SDC=constraints/rate_a.sdc MODE=rate_a CORNER=$* REPORT=$@ $(PNR_RUN) flow/report_clock_tree.tcl \
 	  > $(BUILD)/reports/clock_tree_$*.log 2>&1 || { tail -20 $(BUILD)/reports/clock_tree_$*.log; exit 1; }
 	cat $@
@@ -210,7 +268,7 @@ $(BUILD)/reports/clock_tree_%.txt: $(BUILD)/final.def $(call content,flow/report
 # The kit has one set of extraction rules, so the three SPEF files are equal.
 VIEWS := $(BUILD)/views
 VIEW_SDC := $(VIEWS)/constraints
-VIEW_DB = $(ECO_RESULTS)/6_final.odb
+VIEW_DB = $(LAYOUT_RESULTS)/6_final.odb
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS_ss = $(SS_LIBS) $(MACRO_LIBS)
 VIEW_LIBS_tt = $(TT_LIBS) $(MACRO_LIBS)
@@ -232,18 +290,18 @@ VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v
 
 views: $(VIEW_FILES)
 
-$(VIEWS)/$(DESIGN).gds: $(BUILD)/final.gds
+$(VIEWS)/$(DESIGN).gds: $(LAYOUT_GDS)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).v: $(BUILD)/final.def $(call content,flow/write_views.tcl)
+$(VIEWS)/$(DESIGN).v: $(LAYOUT_DEF) $(call content,flow/write_views.tcl)
 	@mkdir -p $(VIEWS)
 	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) NETLIST=$@ PHYSICAL_NETLIST=$(VIEWS)/$(DESIGN)_physical.v \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/netlist.log 2>&1 || { tail -20 $(VIEWS)/netlist.log; exit 1; }
 
 $(VIEWS)/$(DESIGN)_physical.v: $(VIEWS)/$(DESIGN).v
 
-$(VIEWS)/$(DESIGN)_ss.spef: $(BUILD)/final.def $(call content,flow/write_views.tcl)
+$(VIEWS)/$(DESIGN)_ss.spef: $(LAYOUT_DEF) $(call content,flow/write_views.tcl)
 	@mkdir -p $(VIEWS)
 	LIBS="$(VIEW_LIBS_ss)" DB=$(VIEW_DB) RULES=$(PLATFORM_DIR)/rcx_patterns.rules OUT_SPEF=$@ \
 	  $(PNR_RUN) flow/write_views.tcl > $(VIEWS)/spef.log 2>&1 || { tail -20 $(VIEWS)/spef.log; exit 1; }
@@ -251,7 +309,7 @@ $(VIEWS)/$(DESIGN)_ss.spef: $(BUILD)/final.def $(call content,flow/write_views.t
 $(VIEWS)/$(DESIGN)_tt.spef $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ss.spef
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef: $(BUILD)/final.def $(call content,flow/abstract_lef.tcl)
+$(VIEWS)/$(DESIGN).lef: $(LAYOUT_DEF) $(call content,flow/abstract_lef.tcl)
 	@mkdir -p $(VIEWS)
 	DB=$(VIEW_DB) FLOORPLAN_SETTINGS=$(BUILD)/floorplan/floorplan.tcl LEF=$@ \
 	  $(PNR_RUN) flow/abstract_lef.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
@@ -284,7 +342,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEFS) $(VIEW_SDC)/environment.sdc $(call conte
 # the views against the layout, and the same check on a damaged copy
 # The flat sessions run three at a time, on one thread each.
 VIEW_TOLERANCE := 10
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(BUILD)/final.def --tech-lef $(TECH_LEF) --outline $(OUTLINE) \
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(LAYOUT_DEF) --tech-lef $(TECH_LEF) --outline $(OUTLINE) \
   --tolerance $(VIEW_TOLERANCE) --tool "$(PNR) -no_init -exit -threads 1" --jobs 3 --graded-clock clk_a \
   --corner-libs ss "$(VIEW_LIBS_ss)" --corner-libs tt "$(VIEW_LIBS_tt)" --corner-libs ff "$(VIEW_LIBS_ff)"
 
@@ -327,19 +385,20 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff power-sources routed-image grid-estimate layout-figures layout-figures-bad die-input-hold die-input-hold-bad
 
-power-sources: $(BUILD)/final.def
+power-sources: $(LAYOUT_DEF)
 	$(PYTHON) scripts/power_sources.py $< --config signoff/layout.toml
 
-FINAL_CHECK_VARS = SLVT_INPUT=$(BUILD)/final.def CTS_DEF=$(BUILD)/final.def SCAN_DEF=$(BUILD)/final.def \
+FINAL_CHECK_VARS = SLVT_INPUT=$(LAYOUT_DEF) CTS_DEF=$(LAYOUT_DEF) SCAN_DEF=$(LAYOUT_DEF) \
   SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt \
-  CTS_SPEF_SS=$(abspath $(ECO_RESULTS)/6_final.spef) CTS_SPEF_FF=$(abspath $(ECO_RESULTS)/6_final.spef)
+  CTS_SPEF_SS=$(abspath $(LAYOUT_RESULTS)/6_final.spef) CTS_SPEF_FF=$(abspath $(LAYOUT_RESULTS)/6_final.spef) \
+  RATE_GATE_NETLIST=$(abspath $(LAYOUT_NETLIST)) RATE_GATE_RESULTS=$(abspath $(LAYOUT_RESULTS))
 
 # Both speed grades are signed off on the one layout, in two runs side by side
 # (about 20 GB together at 38,000 cells).
 SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_g1125.toml
 SIGNOFF_THREADS := 7
 
-signoff: $(BUILD)/final.def $(BUILD)/final.gds
+signoff: $(LAYOUT_DEF) $(LAYOUT_GDS) $(ECO2_SYNTH) $(ECO2_SRC)/patched
 	@mkdir -p $(SIGNOFF_FULL)
 	status=0; pids=; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -357,30 +416,30 @@ signoff: $(BUILD)/final.def $(BUILD)/final.gds
 # the flow's static drop estimate, with the SRAMs at the specification's power
 # alone; sign-off adds that power to the abstract SRAM views' own
 GRID_WORK ?= $(BUILD)/reports/grid_estimate
-grid-estimate: $(BUILD)/final.def $(call content,flow/grid_estimate.tcl)
+grid-estimate: $(LAYOUT_DEF) $(call content,flow/grid_estimate.tcl)
 	@mkdir -p $(GRID_WORK)
-	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=signoff/layout.toml \
+	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(LAYOUT_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=signoff/layout.toml \
 	  REPORT=$(GRID_WORK).txt WORK=$(GRID_WORK) $(PNR_RUN) flow/grid_estimate.tcl \
 	  > $(GRID_WORK).log 2>&1 || { tail -20 $(GRID_WORK).log; exit 1; }
 	cat $(GRID_WORK).txt
 
 # small picture of the routed block: units coloured, SRAMs dark, wires light
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
-routed-image: $(BUILD)/final.def $(call content,scripts/layout_picture.py)
+routed-image: $(LAYOUT_DEF) $(call content,scripts/layout_picture.py)
 	@mkdir -p doc/images
 	$(LAYOUT_PYTHON) scripts/layout_picture.py $< doc/images/layout.png --floorplan $(BUILD)/floorplan/floorplan.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # cells by origin, tie cells by fanout and the scan-in wire of the routed block
 LAYOUT_RUN ?= $(notdir $(BUILD))
-layout-figures: $(BUILD)/final.def $(call content,scripts/layout_figures.py)
+layout-figures: $(LAYOUT_DEF) $(call content,scripts/layout_figures.py)
 	@mkdir -p $(BUILD)/reports
 	$(PYTHON) scripts/layout_figures.py --def $< --run "$(LAYOUT_RUN)" --lef $(CELL_LEFS) --json $(BUILD)/reports/layout_figures.json \
 	  > $(BUILD)/reports/layout_figures.txt
 	cat $(BUILD)/reports/layout_figures.txt
 
 # the same report on a copy of the DEF without its nets
-layout-figures-bad: $(BUILD)/final.def $(call content,scripts/layout_figures.py)
+layout-figures-bad: $(LAYOUT_DEF) $(call content,scripts/layout_figures.py)
 	@mkdir -p $(BUILD)/reports
 	sed '/^NETS /,/^END NETS/d' $< > $(BUILD)/reports/no_nets.def
 	$(PYTHON) scripts/layout_figures.py --def $(BUILD)/reports/no_nets.def > $(BUILD)/reports/no_nets.txt 2>&1; \
@@ -389,10 +448,10 @@ layout-figures-bad: $(BUILD)/final.def $(call content,scripts/layout_figures.py)
 	@echo "layout-figures-bad: fails as expected"
 
 # hold slack at the die inputs at FF, each mode, and its distribution
-HOLD_DB ?= $(ECO_RESULTS)/6_final.odb
-HOLD_SPEF ?= $(ECO_RESULTS)/6_final.spef
+HOLD_DB ?= $(LAYOUT_RESULTS)/6_final.odb
+HOLD_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
 HOLD_WORK ?= $(BUILD)/reports/die_input_hold
-die-input-hold: $(BUILD)/final.def $(call content,scripts/die_input_hold.tcl)
+die-input-hold: $(LAYOUT_DEF) $(call content,scripts/die_input_hold.tcl)
 	@mkdir -p $(HOLD_WORK)
 	@for mode in $(MODES); do \
 	  LIBS="$(FF_LIBS) $(MACRO_LIBS)" DB=$(HOLD_DB) SPEF=$(HOLD_SPEF) SDC=constraints/$$mode.sdc MODE=$$mode CORNER=ff \
@@ -406,8 +465,8 @@ die-input-hold: $(BUILD)/final.def $(call content,scripts/die_input_hold.tcl)
 # constraints (CLASS_GRADE=_g1125, or empty for the base grade); CLASS_SPEF=
 # empty times a placed database with placement parasitics
 CLASS_GRADE ?= _g1125
-CLASS_DB ?= $(ECO_RESULTS)/6_final.odb
-CLASS_SPEF ?= $(ECO_RESULTS)/6_final.spef
+CLASS_DB ?= $(LAYOUT_RESULTS)/6_final.odb
+CLASS_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
 CLASS_WORK ?= $(BUILD)/reports/path_classes$(CLASS_GRADE)
 .PHONY: path-classes
 path-classes: $(call content,scripts/path_classes.tcl)
@@ -421,7 +480,7 @@ path-classes: $(call content,scripts/path_classes.tcl)
 	done
 
 # the same report with the die inputs' budgets taken out of the constraints
-die-input-hold-bad: $(BUILD)/final.def $(call content,scripts/die_input_hold.tcl)
+die-input-hold-bad: $(LAYOUT_DEF) $(call content,scripts/die_input_hold.tcl)
 	@rm -rf $(HOLD_WORK)/bad && mkdir -p $(HOLD_WORK)/bad
 	cp -r constraints $(HOLD_WORK)/bad/
 	sed -i '/die\*_valid die\*_data/d' $(HOLD_WORK)/bad/constraints/core_ports.sdc

@@ -14,22 +14,21 @@ sdc = ["constraints/rate_b.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
-# release 1.3's own goals, at the base grade
-# Setup keeps 5% of the rate A period. Speed grade 1125 is closed on the same
-# layout, so its cost is bounded against release 1.2's figures (6408.5 um2,
-# 337,228 um, 86.03 mW): 5% more cell area and wire, 3% more power.
+# release 1.4's own goals, at the base grade
+# The patch adds no cell, so the cell area stays release 1.3's (6,518.0 um2).
+# Wire and power may grow by 1% over release 1.3's 339,967 um and 86.17 mW.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.050
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6728.9
+max = 6518.1
 
 [[goal]]
 figure = "wire_length_um"
-max = 354089
+max = 343367
 
 [[goal]]
 figure = "power_mw"
-max = 88.61
+max = 87.03
