@@ -168,8 +168,12 @@ Header types, in bits 3:0:
      - none
 
 A configuration packet on ports 1 to 7, a header with a reserved type, and a
-partial with a reserved state code are dropped and counted in ``DROPPED``.
-None of these carries beats, whatever its bit 51.
+partial with a reserved state code are dropped, counted in ``DROPPED`` and
+flagged for their port in ``DROP_PORTS``. None of these carries beats,
+whatever its bit 51. A packet is dropped in the cycle in which its header
+stands at the head of its port. That is the cycle after the edge that
+transferred the header if the port held no earlier flit, and later if
+earlier flits were still waiting.
 
 Partial response header:
 
@@ -377,10 +381,51 @@ cleared by a core reset. Unmapped addresses read as zero and ignore writes.
      - read
      - 0x0
      - protocol errors in bank b
+   * - 0x50
+     - ``DROP_PORTS``
+     - read, write 1 to clear
+     - 0x0
+     - bit p set when die port p drops a packet (p = 0 to 7)
 
 While ``CTRL`` enable is 0, partials wait at their port heads. A configuration
 packet on port 0 behind a waiting partial also waits, so enable must be set
 again from a point where port 0 holds no partial.
+
+A configuration packet is accepted in the cycle in which its header stands
+at the head of port 0 and the register block takes it. A write is taken in
+its first cycle there, and a read waits while two read responses are queued
+for the egress. The access follows in the next cycle. A write takes effect
+at the end of that cycle, and a read takes the register values in it.
+
+``DROP_PORTS`` is new in release 1.4. Bit p is set by every packet that
+port p drops, the events that ``DROPPED`` counts, and stays set until a core
+reset or a write to 0x50 with bit p set clears it. A drop sets its bit at
+the end of its cycle, one cycle before ``DROPPED`` counts it, so every drop
+that a read of ``DROPPED`` includes has set its bit before that read. The
+outcomes where a drop on port p meets an access to ``DROP_PORTS`` are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - drop on port p
+     - access
+     - outcome
+   * - in the cycle in which a read is accepted
+     - read
+     - the read returns bit p set
+   * - in the cycle after a read is accepted
+     - read
+     - the read returns bit p as it was before the drop
+   * - in the cycle in which a write with bit p set is accepted
+     - write
+     - the write clears bit p
+   * - in the cycle after a write with bit p set is accepted (its access
+       cycle)
+     - write
+     - bit p stays set, because the set takes precedence over the clear
+   * - in the same cycle as drops on other ports
+     - none
+     - each port sets its own bit
 
 Rate switch
 -----------
