@@ -234,6 +234,37 @@ cycles. The read side runs at 1.125 GHz and sends one word a cycle when
 credits allow, which is 1.125 words per core cycle at rate A and 1.5 at
 rate B, so the FIFO does not limit a stream of dataless summaries.
 
+Registers
+---------
+
+The register block takes configuration packets from the head of port 0, and
+the drop events of the ports and the repeat, stale, freed and protocol
+events of the banks. Every access waits one cycle in a request register. A
+write takes effect at the end of the cycle after it is accepted, and a read
+takes the values of that cycle, after every earlier write and counted event
+and before any later write. Read responses wait in a two-entry queue for the
+egress arbiter, and a read is accepted only when the queue has room for it
+and for a read still in the request register. Each event is registered once
+before it is counted, and ``DROPPED`` adds the drops of all eight ports in
+one cycle. The registers are given in *Bistre-SC interface*, section
+Registers.
+
+``DROP_PORTS`` (0x50) is release 1.4's register. Its eight flags take the
+ports' drop signals without the event register, and a flag is therefore set
+one cycle before ``DROPPED`` counts the drop. A write clears the flags of its
+set bits at the end of its access cycle, and a drop in that cycle keeps its
+flag set. Release 1.3 has no register at 0x50. The address reads as zero
+there and ignores writes, as every unmapped address does.
+
+Release 1.4 is a metal-only change on release 1.3's layout L23
+(*Bistre-SC integration notes*, section Release 1.4). The flags are eight
+of L23's spare flops, and the gates that set, clear and read them are its
+spare gates. No cell is added or moved. The spare flops have no scan, and
+the flags are therefore on no chain. The sources of release 1.3 stay as
+released, which lets the build still make L23. The change to the RTL is a
+patch in ``eco/`` that ``make eco2-sources`` applies to a copy of the
+project.
+
 Clocking
 --------
 
