@@ -9,9 +9,11 @@ core runs on ``clk_core``, which the block's own glitch-free mux takes from
 runs on ``clk_xs`` (1.125 GHz). The ports and protocol are specified in *Bistre-SC interface*,
 the design behind them in *Bistre-SC specification*, and the layout in
 *Bistre-SC floorplan*. Release 1.3 is layout L23 (*L23* in *Bistre-SC
-runs*). L23 is L22 with a routed hold round that times every mode, where
-L22's round timed rate A at grade 1125 alone, and L22 is L21 with the spare
-cells and the supply bumps offset by 5 um, built again from the RTL. The one
+runs*), and release 1.4 adds the register ``DROP_PORTS`` to it as a
+metal-only change (section Release 1.4). L23 is L22 with a routed hold
+round that times every mode, where L22's round timed rate A at grade 1125
+alone, and L22 is L21 with the spare cells and the supply bumps offset by
+5 um, built again from the RTL. The one
 layout is signed off at two speed grades, the base grade with rate A at
 1.0 GHz and grade 1125 with rate A at 1.125 GHz (*Bistre-SC specification*,
 section Clocking), and the flow closes grade 1125. Release 1.2 was layout
@@ -286,6 +288,40 @@ keeps the line and its state, and sends both again in every newer epoch of
 the snoop, until the home has received the summary, because a retry discards
 the line of the older epoch.
 
+Dropped packets
+---------------
+
+A die port drops a header with a reserved type, a partial with a reserved
+state code and a configuration packet on ports 1 to 7 (*Bistre-SC
+interface*, section Die ports). A dropped partial leaves its record open,
+and the snoop does not complete until the home retries it. ``DROPPED``
+counts the drops of the whole block. In release 1.4 ``DROP_PORTS`` (0x50)
+also flags each port that has dropped a packet since its bit was last
+cleared. Release 1.3 has no ``DROP_PORTS``, and there ``DROPPED`` shows
+only that some port has dropped a packet.
+
+Firmware finds a die that sends reserved packets by configuration packets
+on port 0:
+
+#. It reads ``DROPPED`` at intervals. A rise shows that some port has
+   dropped a packet since the last read.
+#. It reads ``DROP_PORTS`` and writes the value read back to 0x50. The write
+   clears only the bits that the read returned, and a port whose first drop
+   comes after the read keeps its bit.
+#. After a further interval it reads ``DROP_PORTS`` again. A port whose bit
+   is set again is still sending reserved packets, and its die is fenced.
+
+The block cannot close a single port, because ``CTRL`` enable holds the
+partials of every port. The die is therefore fenced by the chip, outside
+the block. The home then leaves the die out of the expected mask of every
+new snoop. It retries each outstanding snoop whose expected mask holds the
+die with a newer epoch and a mask without it, because that record would
+otherwise wait for the die. A fence that stops the die inside a line leaves
+the port waiting for the rest of the line's beats, and the port would take
+the die's next flits as those beats. Configuration packets reach the
+registers on port 0 alone, and fencing die 0 therefore ends the firmware's
+access to the registers.
+
 Resets
 ------
 
@@ -490,6 +526,22 @@ Scan shift). Capture and at-speed test are not.
 gate's latch, up to 5 ns, and can meet the first ``clk_a`` or ``clk_xs``
 pulse and leave a short phase on either tree.
 
+Release 1.4 puts eight spare flops (DFFHQNx1, without scan) to use as the
+``DROP_PORTS`` flags, and they stay off the chains. This is a weakness for
+test. Scan can neither load nor observe the flags, so faults in them and in
+the gates that set and clear them are left to a functional test over port 0
+(a drop on each port, a read and a clear). A test program must treat the
+flags as unknown in capture. The routed netlist of L23 holds 10,510 flops
+(cells whose master starts with DFF or SDF):
+
+* 10,399 scan flops on the 16 chains,
+* 56 flops of the rate mux, the reset controller and the synchronizers,
+  which are off the chains by design,
+* the 55 spare flops.
+
+The eight flags are 0.08% of these flops. With them, 64 of the 10,463 flops
+in use in release 1.4 (0.6%) are off the chains.
+
 Outline and notch
 -----------------
 
@@ -682,6 +734,22 @@ block alone. The chip's grid and bumps add their own drop to the block's,
 so the chip's budget must allow for the block's own. Release 1.2 (run L20)
 drew 86.03 mW at the base grade, with 1.965% on ``VDD`` and 1.09% on
 ``VSS`` at the centred bumps.
+
+Release 1.4
+-----------
+
+Release 1.4 adds ``DROP_PORTS`` (*Bistre-SC interface*, section Registers)
+as a metal-only change on L23. Every cell stays where L23 placed it, and
+the new logic is made of the spare gates and flops that L23 carries, 385 in
+55 clusters (*Bistre-SC floorplan*, section Spare cells). Only the masks of
+M1 to M5 and V1 to V4 are made again. For the chip, the block's change
+therefore lies below M6, and its base layers and every layer from V5 up,
+M6 to M9 included, are those of release 1.3. The ports are those of release
+1.3.
+
+The sources as released still build L23. The changes to the RTL and the
+tests stand as patches in ``eco/``, which ``make eco2-sources`` applies to
+a copy of the project in ``build/flow/eco2/src``.
 
 Hand-off views
 --------------
@@ -1026,6 +1094,10 @@ testbench's port rules (*Bistre-SC testbench*, section Checking). The reset
 and rate switch behaviour was not simulated again for these notes, and the
 order of events rests on the RTL and on the testbench runs described in
 *Bistre-SC project checks*.
+
+The section Dropped packets rests on the change to the RTL and on
+*Bistre-SC interface*, section Registers. The flop counts of section Scan
+were read from the routed netlist of L23.
 
 The following were measured on the L13 database and hold for release 1.1,
 whose ECO kept them. They were not measured again on L20 or L23:
