@@ -50,7 +50,7 @@
       "+test=banks",
       "+test=retries",
       "+test=pointers",
-      "+test=config",
+      "+test=config,drop_ports,counters",
       "+test=credits",
       "+test=resets",
       "+test=rateswitch",
