@@ -103,12 +103,26 @@ $(MUTANT_WORK)/early_read_release.f: $(BENCH_LIST) rtl/reset_ctrl.sv
 	@! cmp -s rtl/reset_ctrl.sv $(MUTANT_WORK)/early_read_release/reset_ctrl.sv || { echo "mutant: the read release was not found"; exit 1; }
 	sed 's|^rtl/reset_ctrl.sv|$(MUTANT_WORK)/early_read_release/reset_ctrl.sv|' $< > $@
 
+# DROP_PORTS mutants of release 1.4, made on the patched register block: bit 2's clear term left out,
+# a drop that loses against the clear in its cycle, the register read at 0x54, bits 31:8 not zero
+DROP_MUTANTS := drop_clear_bit drop_loses drop_address drop_upper
+DROP_EDIT_drop_clear_bit := s/(drop_ports & ~drop_ports_clear)/(drop_ports \& ~(drop_ports_clear \& ~4))/
+DROP_EDIT_drop_loses := s/drop_ports <= ev_drop | (drop_ports & ~drop_ports_clear);/drop_ports <= (ev_drop | drop_ports) \& ~drop_ports_clear;/
+DROP_EDIT_drop_address := s/ADDR_DROP_PORTS\[7:2\]: read_data/ADDR_DROP_PORTS[7:2] + 1: read_data/
+DROP_EDIT_drop_upper := s/{(32 - NUM_PORTS).(0), drop_ports}/{drop_ports, drop_ports, drop_ports, drop_ports}/
+
+$(addprefix $(MUTANT_WORK)/,$(addsuffix .f,$(DROP_MUTANTS))): $(MUTANT_WORK)/%.f: $(BENCH_LIST) rtl/config_regs.sv
+	@mkdir -p $(MUTANT_WORK)/$*
+	sed '$(DROP_EDIT_$*)' rtl/config_regs.sv > $(MUTANT_WORK)/$*/config_regs.sv
+	@test $$(diff rtl/config_regs.sv $(MUTANT_WORK)/$*/config_regs.sv | grep -c '^>') = 1 || { echo "mutant: $* did not change one line"; exit 1; }
+	sed 's|^rtl/config_regs.sv|$(MUTANT_WORK)/$*/config_regs.sv|' $< > $@
+
 $(MUTANT_WORK)/%/verilator/Vbistre_sc_tb: $(MUTANT_WORK)/%.f $(wildcard tb/*.sv rtl/*.sv models/*.sv)
 	$(BENCH_VERILATE) +define+SYNTHESIS -f $< -Mdir $(@D) > $(MUTANT_WORK)/$*/verilate.log 2>&1 || { tail -20 $(MUTANT_WORK)/$*/verilate.log; exit 1; }
 
-bench-mutants: $(MUTANT_WORK)/read_pointer_reset/verilator/Vbistre_sc_tb $(MUTANT_WORK)/early_read_release/verilator/Vbistre_sc_tb
+bench-mutants: $(foreach mutant,read_pointer_reset early_read_release $(DROP_MUTANTS),$(MUTANT_WORK)/$(mutant)/verilator/Vbistre_sc_tb)
 	@for run in "read_pointer_reset:banks:no partial taken" "early_read_release:resets:egr_reset fell" \
-	  "early_read_release:banks:egr_reset fell"; do \
+	  "early_read_release:banks:egr_reset fell" $(foreach mutant,$(DROP_MUTANTS),"$(mutant):drop_ports:read of 0x50"); do \
 	  mutant=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; message=$${rest#*:}; \
 	  for simulator in simulator verilator; do \
 	    log=$(MUTANT_WORK)/$$mutant/$${test}_$$simulator.log; \
