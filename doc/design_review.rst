@@ -4,10 +4,12 @@ Design review
 The plan was reviewed against the requirements before design work started,
 and again later on a second reading of the plan and the requirements. Later
 findings came from layout runs: DR-18 to DR-20 changed the grid, DR-21 the
-rate mux's OR stage and DR-22 the cells that the flow may use. Each finding
-below was shown with a failing case and fixed in the plan, in the interface,
-in the RTL or in the flow. The last column names the test or run that covers it.
-Bench runs are named by their ``+test`` argument.
+rate mux's OR stage and DR-22 the cells that the flow may use. DR-23 and
+DR-24 belong to release 1.4, which adds the register ``DROP_PORTS``. Each
+finding below was shown with a failing case and fixed in the plan, in the
+interface, in the RTL, in the flow or in the testbench. The last column names
+the test or run that covers it. Bench tests are named by their ``+test``
+argument.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +216,73 @@ Bench runs are named by their ``+test`` argument.
        repair now aims at +60 ps.
      - views check (L20: passes, worst difference 4.60 ps, in scan shift);
        sign-off slack on L20
+   * - DR-23
+     - Firmware reads ``DROP_PORTS``, finds bit p set and writes 1 to clear
+       it. If port p drops again in the cycle in which that write clears, a
+       register that lets the clear win loses the new drop. With the clear
+       given priority, the ``drop_ports`` test reads 0x10 where 0x19 is
+       expected, because the drops of ports 0 and 3 in the write's access
+       cycle are lost.
+     - minor
+     - The drop wins: a drop in the cycle in which a write clears its bit
+       leaves the bit set. The testbench predicts this from the cycles in
+       which the ports transfer the drop and the write.
+     - ``drop_ports`` (drops from one cycle before to two cycles after a
+       clearing write); bench mutant ``drop_loses``; model cases
+   * - DR-24
+     - Release 1.3's testbench never counted past 255, so two control
+       mutants in the increment of the counters' third byte (``FREED`` of
+       banks 0 and 3) survived sign-off's mutant check, and a third byte that
+       stepped wrongly would have passed every run.
+     - minor
+     - The ``counters`` test takes every bank counter and ``DROPPED`` past
+       0x1_0000 and 0x1_0100, ``FREED`` in banks 0 and 3 alone, in about
+       300,000 cycles. ``FREED`` of banks 1 and 2 above 0xFFFF and every
+       bit from 24 up are left to the counter proof.
+     - ``counters``; ``make counter-proof``
+
+Release 1.4 testbench
+---------------------
+
+The change to release 1.4 is made on the released layout, so the testbench
+and the reference model of release 1.3 stay as they are and their change
+stands in a patch that make applies to a copy of the project. The patch adds
+the tests ``drop_ports`` and ``counters`` and changes an expected value only
+where ``DROP_PORTS`` changes it. Sign-off takes at most twelve runs, so the
+``config`` run of ``design.json`` became ``+test=config,drop_ports,counters``.
+Its ``config`` part draws the same stimulus as in release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 44 30
+
+   * - file
+     - change
+     - reason
+   * - ``tb/bistre_sc_scoreboard_pkg.sv``
+     - ``DROP_PORTS`` in the register model: a drop sets its bit, a write to
+       0x50 clears the drops transferred up to its own cycle, a read at 0x50
+       returns the bits and sees the drops of its own cycle
+     - release 1.3 expected 0 at 0x50, which the end-of-test read checks
+   * - ``tb/bistre_sc_tb.sv``
+     - tests ``drop_ports`` and ``counters``; ``+test`` takes a list of
+       tests, seeded from the first, with the registers read after each; the
+       watchdog waits a further 1 ms when ``counters`` runs
+     - the new register and the counters' upper bytes need tests, and the
+       run count is capped at twelve
+   * - ``tb/README.rst``
+     - the new tests, the rule by which ``DROP_PORTS`` is predicted, and the
+       bytes that the tests do not reach
+     - the testbench document follows the testbench
+   * - ``tests/unit/config_regs_tb.sv``
+     - ``DROP_PORTS`` in the unit bench's model, set at the edge of each
+       drop and cleared one edge after the write's acceptance
+     - its random reads reach 0x50 and expected 0
+   * - ``model/bistre_sc_model.py``
+     - ``DROP_PORTS`` in the reference model, and in ``cycle`` the drops of a
+       cycle set their bits ahead of port 0's register access
+     - the model holds every register of the interface
+   * - ``tests/model/test_ingress_and_registers.py``
+     - cases for ``DROP_PORTS``: each port and kind of drop, gathering bits,
+       clears, the same-cycle rules, the unmapped neighbours and both resets
+     - the model's new register needs its own cases
