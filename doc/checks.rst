@@ -329,7 +329,8 @@ variable ``VERIFY_DIR``).
        8 of the design, in the simulator
      - ``random-start-bad``
    * - ``bench-mutants``
-     - two mutants of the RTL in both simulators, each of which must fail
+     - two mutants of the RTL and four of release 1.4's ``DROP_PORTS``
+       change in both simulators, each of which must fail
      - the mutants are the bad input
    * - ``latency-figure``
      - ``+test=latency`` with the egress FIFO write probe, in both simulators
@@ -393,6 +394,38 @@ the input of that step, and the other turns the step's increment of 1 into
 0. The testbench never counts past 255, so no run reaches those bytes. The
 bars allow the two, and the counter proof covers every value of those
 bytes.
+
+Release 1.4's register ``DROP_PORTS`` is an RTL patch that make applies to a
+copy of the project, and the function checks run in that copy. There
+``bench-mutants`` also makes four mutants of the patched register block, and
+``+test=drop_ports`` must kill each in both simulators with a read of 0x50
+that differs from the testbench's prediction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - effect at the ports
+     - error that kills it
+   * - ``drop_clear_bit``: the clear term of bit 2 left out
+     - a write of 1 to bit 2 clears nothing
+     - 0x1D read where 0x19 is expected, after a write of 0xFF
+   * - ``drop_loses``: the clear wins over a drop in the write's access cycle
+     - a drop in the cycle after the write's transfer is lost
+     - 0x10 read where 0x19 is expected, the drops of ports 0 and 3 lost
+   * - ``drop_address``: the register read at 0x54
+     - 0x50 reads as zero
+     - 0x00 read where 0x03 is expected
+   * - ``drop_upper``: the read data repeats the eight bits four times
+     - bits 31:8 are not zero
+     - 0x03030303 read where 0x03 is expected
+
+The sign-off run of the mutants on the patched copy, with ``drop_ports``
+and ``counters`` in the ``config`` run, caught 30 of 30 drawn mutants and 20
+of 20 in control logic. The two survivors of release 1.3 were caught by that
+run, because ``counters`` carries ``FREED`` of banks 0 and 3 past 0x1_0000.
+So was the one mutant drawn in the new register (bit 0 of ``drop_ports``
+stuck at 0).
 
 Latency figure
 ~~~~~~~~~~~~~~
@@ -462,8 +495,10 @@ plus the drop count (``counter_step``, ``dropped_step``).
 ``make counter-proof`` proves these 67 assertions on the register block alone
 by k-induction at depth 5 (``tests/counter_proof/config_regs.sby``, SymbiYosys
 with the yices solver). The induction covers every value of every counter,
-including the carries into the upper bytes that the testbench never
-reaches. The
+including the carries into the upper bytes. The testbench of release 1.3
+never counts past 255. Release 1.4's ``counters`` test carries every counter
+past 0x1_0000 except ``FREED`` of banks 1 and 2, but no counter reaches bit
+24. The
 script fails when fewer or more than 67 assertions remain after elaboration,
 so an assertion that elaboration drops is not lost silently.
 
