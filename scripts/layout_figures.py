@@ -232,15 +232,21 @@ def tie_figures(design):
 
 def spare_figures(design):
     kinds = {}
+    clusters = {}
     for name, (master, *_) in design["components"].items():
         if not SPARES.match(name):
             continue
         family = re.sub(r"_ASAP7\w*$", "", master)
         kind = kinds.setdefault(family, {"cells": 0} if master.startswith("TIE") else {"cells": 0, "wired": 0})
         kind["cells"] += 1
-        if "wired" in kind and any((name, pin) in design["net_of"] for pin in SPARE_OUTPUTS):
+        if "wired" not in kind:
+            continue
+        cluster = clusters.setdefault(int(name.split("_")[1]), {"cells": 0, "wired": 0})
+        cluster["cells"] += 1
+        if any((name, pin) in design["net_of"] for pin in SPARE_OUTPUTS):
             kind["wired"] += 1
-    return dict(sorted(kinds.items()))
+            cluster["wired"] += 1
+    return dict(sorted(kinds.items())), dict(sorted(clusters.items()))
 
 
 def chain_figures(design):
@@ -343,12 +349,19 @@ def report(run, def_file, cells, areas, total, set_aside, unplaced, ties, tie_po
         lines.append(f"  ports driven by tie cells: {tie_ports}")
     lines.append("")
 
-    lines.append(f"{'spare cells by master':36} {'cells':>8} {'output wired':>13}")
-    if not spares:
+    # a spare is used when its output is wired
+    kinds, clusters = spares
+    lines.append(f"{'spare cells by master':36} {'cells':>8} {'used':>8} {'left':>8}")
+    if not kinds:
         lines.append("  none")
-    for master, kind in spares.items():
-        wired = f"{kind['wired']:>13,}" if "wired" in kind else ""
-        lines.append(f"  {master:34} {kind['cells']:>8,} {wired}".rstrip())
+    for master, kind in kinds.items():
+        used = f"{kind['wired']:>8,} {kind['cells'] - kind['wired']:>8,}" if "wired" in kind else ""
+        lines.append(f"  {master:34} {kind['cells']:>8,} {used}".rstrip())
+    lines.append("")
+    used = {index: cluster for index, cluster in clusters.items() if cluster["wired"]}
+    lines.append(f"spare clusters used: {len(used)} of {len(clusters)}, gates and flops used and left")
+    for index, cluster in used.items():
+        lines.append(f"  cluster {index:<28} {cluster['wired']:>8,} {cluster['cells'] - cluster['wired']:>8,}")
     lines.append("")
 
     routed = "not routed" if scan["routed_um"] is None else f"{scan['routed_um']:,.1f} um"
@@ -405,7 +418,7 @@ def main():
             "not_placed": unplaced,
             "ties_by_pins": {str(loads): count for loads, count in ties.items()},
             "tie_ports": tie_ports,
-            "spares": spares,
+            "spares": {"by_master": spares[0], "by_cluster": spares[1]},
             "scan": scan,
         }
         Path(args.json).write_text(json.dumps(figures, indent=2) + "\n")
