@@ -45,6 +45,18 @@ WEAK_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7
 DONT_USE := $(WEAK_CELLS) SDF* ICG* DFFHQx4* FAx1*
 SYNTH_DONT_USE := $(DONT_USE) HB* DFFL* DHL* DLL*
 
+# release 1.4 is layout L23 with the DROP_PORTS patch (make eco2), built from
+# the released sources and the patches in eco/; the views, sign-off and the
+# project's own checks take its layout
+ECO2_WORK := $(BUILD)/eco2
+ECO2_SRC := $(ECO2_WORK)/src
+ECO2_RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/eco2
+ECO2_SYNTH := $(ECO2_WORK)/synth/synth/bistre_sc.v
+LAYOUT_DEF := $(BUILD)/eco2.def
+LAYOUT_GDS := $(BUILD)/eco2.gds
+LAYOUT_NETLIST := $(BUILD)/eco2.v
+LAYOUT_RESULTS := $(ECO2_RESULTS)
+
 include tools/flow.mk
 include tools/verify.mk
 include tools/checks.mk
@@ -172,8 +184,6 @@ $(BUILD)/final.gds: $(BUILD)/final.def
 # The released sources stay as they are, so that make rebuilds layout L23. The
 # DROP_PORTS change to the RTL and its tests stands in eco/ as patches, which
 # are applied to a copy of the project. design.json names the copy's files.
-ECO2_WORK := $(BUILD)/eco2
-ECO2_SRC := $(ECO2_WORK)/src
 ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO2_COPIED := Makefile doc rtl tb model models tests tools scripts flow constraints signoff
 ECO2_SOURCES := $(shell find $(ECO2_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null)
@@ -194,7 +204,6 @@ $(ECO2_SRC)/patched: $(call content,$(ECO2_PATCHES) $(ECO2_SOURCES) design.json)
 # nets are routed in a session of their own on M2 to M5, with every other wire
 # held as a fixed special wire, and the routes are spliced into the patched
 # DEF. The flow's final report and GDS stages then run as the variant eco2.
-ECO2_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/eco2
 ECO2_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 ECO2_ROUTE_ITERATIONS := 20
 
@@ -237,17 +246,8 @@ $(BUILD)/eco2.gds: $(BUILD)/eco2.def
 MODES := rate_a rate_b scan_shift
 
 # the patched RTL's netlist, which sign-off compares the layout with
-ECO2_SYNTH := $(ECO2_WORK)/synth/synth/bistre_sc.v
-
 $(ECO2_SYNTH): $(ECO2_SRC)/patched
 	$(MAKE) --no-print-directory BUILD=$(ECO2_WORK)/synth RTL_DIR=$(ECO2_SRC)/rtl $@
-
-# the layout that the views, sign-off and the project's own checks take:
-# release 1.4, the patched L23
-LAYOUT_DEF := $(BUILD)/eco2.def
-LAYOUT_GDS := $(BUILD)/eco2.gds
-LAYOUT_NETLIST := $(BUILD)/eco2.v
-LAYOUT_RESULTS := $(ECO2_RESULTS)
 
 # clock tree as built, rate A at ss and tt, with the routed parasitics
 TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
@@ -599,8 +599,11 @@ function-checks:
 	$(MAKE) --no-print-directory unit-benches reset-xcheck reset-xcheck-bad
 	$(MAKE) --no-print-directory random-start random-start-bad bench-mutants latency-figure latency-figure-bad
 
+# The release 1.4 equivalence jobs need the routed L23 and its patch, so the
+# flow runs to the end here.
 check-flow:
 	$(MAKE) --no-print-directory ci-flow check-floorplan-fails check-floorplan-name-order ci-checks-fail equivalence-bad
+	$(MAKE) --no-print-directory equivalence-eco2 equivalence-eco2-bad
 
 check-own: $(CI_DEF)
 	$(MAKE) --no-print-directory check-slvt SLVT_INPUT=$(CI_DEF)
