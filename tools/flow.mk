@@ -104,3 +104,78 @@ equivalence-bad: $(EQUIVALENCE_BAD_DIR)/job.yaml
 	@echo "equivalence-bad: fails as expected"
 
 .PHONY: equivalence equivalence-bad
+
+# release 1.4: the patched layout with its scan ports against the patched RTL,
+# with the chains as reordered after the tree and the patched RTL's synthesis
+# as hints
+ECO2_EQUIVALENCE_DIR := $(BUILD)/eco2/equivalence
+ECO2_EQUIVALENCE_BAD_DIR := $(BUILD)/eco2/equivalence_bad
+
+$(ECO2_EQUIVALENCE_DIR)/reference.v: $(ECO2_SRC)/patched
+	@mkdir -p $(ECO2_EQUIVALENCE_DIR)
+	$(SYNTHESIS) ref --top bistre_sc $(foreach lib,$(SS_LIBS) $(MACRO_LIBS),--lib $(lib)) \
+	  --findings $(ECO2_EQUIVALENCE_DIR)/findings.txt -o $@ $(patsubst $(RTL_DIR)/%,$(ECO2_SRC)/rtl/%,$(RTL_FILES))
+
+$(ECO2_EQUIVALENCE_DIR)/reference_scan.v: $(ECO2_EQUIVALENCE_DIR)/reference.v $(LAYOUT_DEF) $(call content,scripts/scan_reference.py)
+	$(PYTHON) scripts/scan_reference.py --reference $< --chains $(BUILD)/scan_chains_cts.txt --out $@ \
+	  > $(ECO2_EQUIVALENCE_DIR)/scan_outputs.txt || { rm -f $@; exit 1; }
+	cat $(ECO2_EQUIVALENCE_DIR)/scan_outputs.txt
+
+$(ECO2_EQUIVALENCE_DIR)/layout_scan.v: $(LAYOUT_DEF) $(call content,scripts/write_netlist.tcl)
+	@mkdir -p $(ECO2_EQUIVALENCE_DIR)
+	DB=$(LAYOUT_RESULTS)/6_final.odb OUT=$@ $(PNR_RUN) scripts/write_netlist.tcl > $(ECO2_EQUIVALENCE_DIR)/netlist.log 2>&1 \
+	  || { tail -20 $(ECO2_EQUIVALENCE_DIR)/netlist.log; exit 1; }
+	grep -q "^ output \[15:0\] scan_out;$$" $@
+
+define eco2_equivalence_job
+	@rm -rf $(1)/inputs
+	mkdir -p $(1)/inputs
+	cp $(ECO2_EQUIVALENCE_DIR)/reference_scan.v $(ECO2_EQUIVALENCE_DIR)/reference.v.boxes $(1)/inputs/
+	cp $(2) $(1)/inputs/netlist.v
+	cp -r $(dir $(ECO2_SYNTH))stages $(1)/inputs/stages
+	@( echo "input_paths:"; \
+	  echo "  - ['inputs/reference_scan.v', 'inputs/reference.v.boxes']"; \
+	  echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"; \
+	  echo "verilog_design1_top: 'bistre_sc'"; \
+	  echo "verilog_design2_top: 'bistre_sc'"; \
+	  echo "liberty_files: [$(foreach lib,$(SS_LIBS) $(MACRO_LIBS),'$(lib)',)]" | sed 's/,]/]/'; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk_a', 'clk_b', 'clk_xs', 'clk_scan']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "hints: ['inputs/stages']"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 900"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'" ) > $(1)/job.yaml
+endef
+
+$(ECO2_EQUIVALENCE_DIR)/job.yaml: $(ECO2_EQUIVALENCE_DIR)/reference_scan.v $(ECO2_EQUIVALENCE_DIR)/layout_scan.v $(ECO2_SYNTH) \
+  $(call content,tools/flow.mk)
+	$(call eco2_equivalence_job,$(ECO2_EQUIVALENCE_DIR),$(ECO2_EQUIVALENCE_DIR)/layout_scan.v)
+
+equivalence-eco2: $(ECO2_EQUIVALENCE_DIR)/job.yaml
+	cd $(realpath $(ECO2_EQUIVALENCE_DIR)) && $(EQUIVALENCE) --config job.yaml
+
+# the same job on a patch whose bit 3 is never cleared: the hold gate's clear
+# input is left on its cluster's tie
+$(ECO2_EQUIVALENCE_BAD_DIR)/no_clear.v: $(ECO2_EQUIVALENCE_DIR)/layout_scan.v
+	@mkdir -p $(ECO2_EQUIVALENCE_BAD_DIR)
+	sed 's/\.A2(drop_ports_keep_n_3)/.A2(spare_25_high)/' $< > $@
+	test "$$(diff $< $@ | grep -c '^[<>]')" -eq 2
+
+$(ECO2_EQUIVALENCE_BAD_DIR)/job.yaml: $(ECO2_EQUIVALENCE_DIR)/reference_scan.v $(ECO2_EQUIVALENCE_BAD_DIR)/no_clear.v $(ECO2_SYNTH) \
+  $(call content,tools/flow.mk)
+	$(call eco2_equivalence_job,$(ECO2_EQUIVALENCE_BAD_DIR),$(ECO2_EQUIVALENCE_BAD_DIR)/no_clear.v)
+
+equivalence-eco2-bad: $(ECO2_EQUIVALENCE_BAD_DIR)/job.yaml
+	rm -f $(ECO2_EQUIVALENCE_BAD_DIR)/run.txt
+	cd $(realpath $(ECO2_EQUIVALENCE_BAD_DIR)) && $(EQUIVALENCE) --config job.yaml > run.txt 2>&1; \
+	  test $$? -eq 1 || { tail -20 run.txt; echo "equivalence-eco2-bad: no difference proved"; exit 1; }
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(ECO2_EQUIVALENCE_BAD_DIR)/run.txt
+	grep "Found difference" $(ECO2_EQUIVALENCE_BAD_DIR)/run.txt | head -3
+	@echo "equivalence-eco2-bad: fails as expected"
+
+.PHONY: equivalence-eco2 equivalence-eco2-bad
