@@ -218,7 +218,8 @@ $(ECO2_WORK)/patched.def: $(BUILD)/final.def $(call content,flow/eco2.tcl)
 
 $(ECO2_WORK)/routed.def: $(ECO2_WORK)/patched.def $(call content,flow/eco2_route.tcl)
 	LEFS="$(ECO2_LEFS)" DEF=$< ROUTE_LIST=$(ECO2_WORK)/route_list.txt MIN_LAYER=M2 MAX_LAYER=M5 \
-	  END_ITER=$(ECO2_ROUTE_ITERATIONS) DRC_REPORT=$(ECO2_WORK)/route_drc.rpt OUT_DEF=$@ $(PNR_RUN) flow/eco2_route.tcl \
+	  END_ITER=$(ECO2_ROUTE_ITERATIONS) REPAIR_PASSES=3 DRC_REPORT=$(ECO2_WORK)/route_drc.rpt OUT_DEF=$@ \
+	  $(PNR_RUN) flow/eco2_route.tcl \
 	  > $(ECO2_WORK)/route.log 2>&1 || { tail -20 $(ECO2_WORK)/route.log; rm -f $@; exit 1; }
 	grep "^eco2 route:" $(ECO2_WORK)/route.log
 
@@ -228,9 +229,27 @@ $(ECO2_WORK)/spliced.def: $(ECO2_WORK)/routed.def $(call content,scripts/eco2_sp
 
 $(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_WORK)/spliced.def $(call content,flow/eco2_read.tcl)
 	@rm -rf $(ECO2_RESULTS) && mkdir -p $(ECO2_RESULTS)
-	LEFS="$(ECO2_LEFS)" DEF=$< OUT_DB=$@ $(PNR_RUN) flow/eco2_read.tcl > $(ECO2_WORK)/read.log 2>&1 \
-	  || { tail -20 $(ECO2_WORK)/read.log; exit 1; }
+	LEFS="$(ECO2_LEFS)" DEF=$< OUT_DB=$@ DRC_REPORT=$(ECO2_WORK)/layout_drc.rpt $(PNR_RUN) flow/eco2_read.tcl \
+	  > $(ECO2_WORK)/read.log 2>&1 || { tail -20 $(ECO2_WORK)/read.log; rm -f $@; exit 1; }
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+
+# the same routing without its repair passes leaves faults that the check
+# of the spliced layout must find
+ECO2_BAD := $(ECO2_WORK)/no_repair
+.PHONY: eco2-route-check-bad
+eco2-route-check-bad: $(ECO2_WORK)/patched.def
+	@rm -rf $(ECO2_BAD) && mkdir -p $(ECO2_BAD)
+	LEFS="$(ECO2_LEFS)" DEF=$< ROUTE_LIST=$(ECO2_WORK)/route_list.txt MIN_LAYER=M2 MAX_LAYER=M5 \
+	  END_ITER=$(ECO2_ROUTE_ITERATIONS) REPAIR_PASSES=0 DRC_REPORT=$(ECO2_BAD)/route_drc.rpt OUT_DEF=$(ECO2_BAD)/routed.def \
+	  $(PNR_RUN) flow/eco2_route.tcl > $(ECO2_BAD)/route.log 2>&1 || { tail -20 $(ECO2_BAD)/route.log; exit 1; }
+	$(PYTHON) scripts/eco2_splice.py --patched $< --routed $(ECO2_BAD)/routed.def \
+	  --route-list $(ECO2_WORK)/route_list.txt --out $(ECO2_BAD)/spliced.def
+	LEFS="$(ECO2_LEFS)" DEF=$(ECO2_BAD)/spliced.def OUT_DB=$(ECO2_BAD)/spliced.odb DRC_REPORT=$(ECO2_BAD)/layout_drc.rpt \
+	  $(PNR_RUN) flow/eco2_read.tcl > $(ECO2_BAD)/read.log 2>&1; \
+	  test $$? -ne 0 || { echo "eco2-route-check-bad: the check passed the unrepaired layout"; exit 1; }
+	grep -q "routing faults in the spliced layout" $(ECO2_BAD)/read.log
+	grep -m2 "srcs:" $(ECO2_BAD)/layout_drc.rpt
+	@echo "eco2-route-check-bad: fails as expected"
 
 $(BUILD)/eco2.def: $(ECO2_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco2 do-6_report

@@ -51,6 +51,13 @@ proc hold_wire {net} {
 
 set held 0
 set shapes 0
+set off_net [dict create]
+set spare_pins [dict create]
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || $name in $full} {
@@ -59,12 +66,18 @@ foreach net [$block getNets] {
   incr shapes [hold_wire $net]
   if {[dict exists $branches $name]} {
     lassign [dict get $branches $name] new_inst new_pin old_inst old_pin
+    set others {}
     foreach iterm [$net getITerms] {
       set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
       if {$pin ne [list $new_inst $new_pin] && $pin ne [list $old_inst $old_pin]} {
+        dict set off_net [join $pin /] $name
+        lappend others [list [distance [$block findInst $new_inst] [$iterm getInst]] $iterm]
         $iterm disconnect
+      } elseif {$pin eq [list $old_inst $old_pin]} {
+        set joined $iterm
       }
     }
+    dict set spare_pins $name [concat [list $joined] [lmap entry [lsort -integer -index 0 $others] {lindex $entry 1}]]
     if {[llength [$net getITerms]] != 2} {
       error "branch of $name: [llength [$net getITerms]] pins, not 2"
     }
@@ -75,8 +88,82 @@ foreach net [$block getNets] {
 }
 puts "eco2 route: $held nets held, $shapes shapes, [llength $full] nets routed whole, [dict size $branches] branches"
 
+# faults that are the layout's: between two nets, or between a net and a pin
+# that is on no net in the layout either
+# A branch net's wires touch its other pins, which are off the net in this
+# session only, so those faults are left out.
+proc real_faults {report} {
+  global off_net
+  set faulty {}
+  set file [open $report]
+  set text [read $file]
+  close $file
+  foreach {all sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+    set nets {}
+    set pins {}
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source]} {
+        lappend nets [string range $source 4 end]
+      } elseif {[string match iterm:* $source]} {
+        lappend pins [string range $source 6 end]
+      }
+    }
+    set nets [lsort -unique $nets]
+    if {[llength $nets] == 1} {
+      set net [lindex $nets 0]
+      set own 1
+      foreach pin $pins {
+        if {![dict exists $off_net $pin] || [dict get $off_net $pin] ne $net} {
+          set own 0
+        }
+      }
+      if {$own} {
+        continue
+      }
+    }
+    lappend faulty {*}$nets
+  }
+  return [lsort -unique $faulty]
+}
+
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
 global_route -verbose
-detailed_route -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
-  -output_drc $::env(DRC_REPORT) -droute_end_iter $::env(END_ITER) -verbose 1
+set route_options [list -bottom_routing_layer $::env(MIN_LAYER) -top_routing_layer $::env(MAX_LAYER) \
+  -droute_end_iter $::env(END_ITER) -verbose 1 -skip_antennas]
+detailed_route {*}$route_options -output_drc $::env(DRC_REPORT)
+
+# The router stops once its count stops falling, which the faults above keep
+# high. Nets of the patch in a fault of the layout lose their wires and are
+# routed again, up to REPAIR_PASSES times: a branch from its next nearest old
+# pin, a whole net with another seed.
+set routed_nets [concat $full [dict keys $branches]]
+for {set pass 1} {$pass <= $::env(REPAIR_PASSES)} {incr pass} {
+  set again {}
+  foreach name [real_faults $::env(DRC_REPORT)] {
+    if {$name in $routed_nets} {
+      lappend again $name
+    }
+  }
+  puts "eco2 route: pass $pass, [llength $again] nets in faults of the layout: $again"
+  if {$again eq ""} {
+    break
+  }
+  foreach name $again {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {[dict exists $spare_pins $name] && [llength [dict get $spare_pins $name]] > 1} {
+      set pins [dict get $spare_pins $name]
+      set old [lindex $pins 0]
+      dict set off_net [join [list [[$old getInst] getName] [[$old getMTerm] getName]] /] $name
+      $old disconnect
+      [lindex $pins 1] connect $net
+      dict set spare_pins $name [lrange $pins 1 end]
+      puts "eco2 route: $name branches from [[[lindex $pins 1] getInst] getName] now"
+    }
+  }
+  detailed_route {*}$route_options -or_seed $pass -output_drc $::env(DRC_REPORT)
+}
 write_def $::env(OUT_DEF)
