@@ -93,9 +93,17 @@ scan shift. The clock network holds 565 buffers (``make layout-figures`` on
 L23's final DEF), against 475 in L20, and hold repair placed 2,320 buffers
 in all, against 1,949. The die inputs' hold slack at FF in rate A is
 8.8 ps at least and 26.9 ps in the median over the 1,032 die inputs (the
-die input hold report on L23). The causes of these differences were not
-analysed. The sign-off runs of L23 give a clock skew of 42.0 ps at both
-grades.
+die input hold report on L23). The sign-off runs of L23 give a clock skew of
+42.0 ps at both grades.
+
+The 101 clock buffers that L22 and L23 have beyond L21b are the tree
+builder's own (*CB1* in *Bistre-SC runs*). For the same sinks and options it
+built the core tree one level shallower, with no BUFx16f below the OR cell,
+which drives the trunk itself, and cut the same flops into 439 smaller
+leaves where L21b had 331, for 2% more buffer area. The spare cells were the
+only change between the two builds, but on L21a's netlist the same clusters
+left the count as it was, so they set the change off without costing the
+buffers themselves. The other differences against L20 were not analysed.
 
 On L23 the clock check passes in every mode and at both corners. On L22 it
 failed in all of them on 55 flop clock pins with no clock arrival, the spare

@@ -517,7 +517,7 @@ cluster takes two adjacent rows about 2.3 um long. Legalization moves no
 spare by more than 1.8 um, and the clusters stay whole among the logic.
 The spares and their tie cells take 48.1 um2, 0.7% of the cell area.
 
-.. list-table:: Spare cells, all LVT
+.. list-table:: Spare cells, the gates and tie cells LVT and the flops RVT
    :header-rows: 1
 
    * - cell
@@ -570,6 +570,9 @@ clock (*Bistre-SC project checks*). With the spares in, release 1.3's
 layout (L23) passed sign-off's placement, routing, DRC, LVS, equivalence
 and drop checks at both speed grades.
 
+The flops were placed as LVT cells and leave the flow as RVT, like the
+block's other flops.
+
 A metal-only change takes the nearest cluster to its logic. The inputs that
 it needs are taken off the tie net and joined to the change's nets, the
 output is joined to the loads, and only those nets are routed again. Every
@@ -577,6 +580,57 @@ base layer stays as it is. An input of a NAND or AOI gate that the
 change does not use can stay on the tie high, and an unused NOR input on the
 tie low. A spare flop that is put to use needs its clock pin on a leaf net
 of its domain's tree, and the skew at that leaf must then be checked again.
+
+Release 1.4 builds ``DROP_PORTS`` this way on L23 (``make eco2``,
+``flow/eco2.tcl``). It takes 74 spares in 16 clusters near the register
+block and the port heads, and leaves 311 for later changes. Each of the
+eight flags uses one cluster for its flop, the flop's inverter, the write
+data inverter, the clear NAND, the hold AOI and the reset NOR. An AOI and an
+inverter in another cluster put the flag on the read data net of its bit,
+and the address, write and reset decode takes the clusters' remaining gates.
+The cells are those that give the least wire to the nets that they join, the
+drop nets counted six times over, because the drop counter's paths run
+through them. Each flag flop is clocked from the nearest sink of an ungated
+``clk_core`` leaf, the tree that clocks the drop counter, 0.7 to 2.4 um
+away.
+
+.. list-table:: Spare cells taken by release 1.4 (``make layout-figures``)
+   :header-rows: 1
+
+   * - cell
+     - in the block
+     - used
+     - left
+   * - INVx2
+     - 110
+     - 27
+     - 83
+   * - NAND2x1
+     - 55
+     - 12
+     - 43
+   * - NOR2x1
+     - 55
+     - 11
+     - 44
+   * - AOI21x1 and AOI22x1
+     - 55
+     - 16 (7 and 9)
+     - 39
+   * - DFFHQNx1
+     - 55
+     - 8
+     - 47
+   * - BUFx2
+     - 55
+     - 0
+     - 55
+
+Clusters 7, 8, 9, 11, 12, 13, 14, 16, 17, 18, 19, 23, 24, 25, 30 and 31 are
+used. An AOI22 that serves as an AOI21 keeps its B2 input on the tie high.
+The nets of the patch are routed on M2 to M5 alone, every other wire held
+where it is, so M6 to M9 and the vias from V5 up are release 1.3's (*ECO2* in
+*Bistre-SC runs*).
 
 Cell count by unit
 ------------------
