@@ -218,7 +218,7 @@ $(ECO2_WORK)/patched.def: $(BUILD)/final.def $(call content,flow/eco2.tcl)
 
 $(ECO2_WORK)/routed.def: $(ECO2_WORK)/patched.def $(call content,flow/eco2_route.tcl)
 	LEFS="$(ECO2_LEFS)" DEF=$< ROUTE_LIST=$(ECO2_WORK)/route_list.txt MIN_LAYER=M2 MAX_LAYER=M5 \
-	  END_ITER=$(ECO2_ROUTE_ITERATIONS) REPAIR_PASSES=3 DRC_REPORT=$(ECO2_WORK)/route_drc.rpt OUT_DEF=$@ \
+	  END_ITER=$(ECO2_ROUTE_ITERATIONS) REPAIR_PASSES=6 DRC_REPORT=$(ECO2_WORK)/route_drc.rpt OUT_DEF=$@ \
 	  $(PNR_RUN) flow/eco2_route.tcl \
 	  > $(ECO2_WORK)/route.log 2>&1 || { tail -20 $(ECO2_WORK)/route.log; rm -f $@; exit 1; }
 	grep "^eco2 route:" $(ECO2_WORK)/route.log
@@ -428,7 +428,7 @@ signoff: $(LAYOUT_DEF) $(LAYOUT_GDS) $(ECO2_SYNTH) $(ECO2_SRC)/patched
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 12 $(SIGNOFF_FULL)/$$(basename $$config .toml).log; done; \
 	$(MAKE) -k --no-print-directory checks rate-switch-layout-bad check-clocks-spare-bad views-check views-check-bad layout-figures \
-	  layout-figures-bad die-input-hold die-input-hold-bad \
+	  layout-figures-bad die-input-hold die-input-hold-bad eco2-route-check-bad \
 	  $(FINAL_CHECK_VARS) || status=1; \
 	exit $$status
 

@@ -33,7 +33,7 @@ set taps {
   addr_n_7    _08930_  {u_regs.access[55]$_DFFE_PP_}    QN
   write_n     _08931_  {u_regs.access[56]$_DFFE_PP_}    QN
   valid_n     _10368_  {u_regs.access_valid$_SDFF_PP0_} QN
-  reset_n     net6261  rebuffer6707                     Y
+  reset_n     _19083_  _40260_                          Y
   read_0      _23377_  _44554_                          Y
   read_n_1    _23415_  _44592_                          Y
   read_n_2    _23425_  _44602_                          Y
@@ -122,10 +122,7 @@ proc join_pin {inst_name pin role} {
   }
   set net [net_for $role]
   if {![dict exists $new_nets [$net getName]]} {
-    if {[dict exists $branches [$net getName]]} {
-      error "eco2: [$net getName] would gain two pins"
-    }
-    dict set branches [$net getName] [list $inst_name $pin]
+    dict lappend branches [$net getName] [list $inst_name $pin]
   }
   $iterm connect $net
 }
@@ -202,13 +199,15 @@ foreach {bit flop q_inverter data_inverter clear_gate hold_gate reset_gate read_
 
 # clocks
 # Each flag flop takes the nearest sink of an ungated clk_core leaf, the tree
-# that clocks the drop counter, one flop a leaf.
+# that clocks the drop counter, one flop a leaf. Before the tree is built,
+# the flops join the drop counter's clock net.
 set counter_leaf [[[$block findInst {u_regs.drop_count[0]$_SDFF_PP0_}] findITerm CLK] getNet]
-regexp {__[0-9]+_$} [$counter_leaf getName] root_suffix
 set leaves {}
-foreach net [$block getNets] {
-  if {[string match "clknet_leaf_*$root_suffix" [$net getName]]} {
-    lappend leaves $net
+if {[regexp {^clknet_leaf_.*(__[0-9]+_)$} [$counter_leaf getName] all root_suffix]} {
+  foreach net [$block getNets] {
+    if {[string match "clknet_leaf_*$root_suffix" [$net getName]]} {
+      lappend leaves $net
+    }
   }
 }
 proc distance {a b} {
@@ -218,6 +217,11 @@ proc distance {a b} {
 }
 foreach {bit flop_name q_inverter data_inverter clear_gate hold_gate reset_gate read_gate read_inverter} $bits {
   set flop [$block findInst $flop_name]
+  if {$leaves eq ""} {
+    dict set net_of clock_$bit $counter_leaf
+    join_pin $flop_name CLK clock_$bit
+    continue
+  }
   set best ""
   foreach leaf $leaves {
     if {[dict exists $branches [$leaf getName]]} {
@@ -251,7 +255,13 @@ foreach name [lsort [concat [dict keys $new_nets] [dict keys $tie_nets]]] {
     incr routed
   }
 }
-dict for {name pin} $branches {
+dict for {name pins} $branches {
+  if {[llength $pins] != 1} {
+    puts "eco2: $name gains [llength $pins] pins, which the routing session does not take"
+    set unroutable 1
+    continue
+  }
+  set pin [lindex $pins 0]
   set net [$block findNet $name]
   set new_inst [$block findInst [lindex $pin 0]]
   set best ""
@@ -270,4 +280,18 @@ dict for {name pin} $branches {
 close $list
 puts "eco2: [dict size $new_nets] new or rewired nets, [dict size $tie_nets] tie nets, $routed routed whole, [dict size $branches] branches"
 
-write_def $::env(OUT_DEF)
+# A placed database is patched for the equivalence job alone. Its netlist
+# names each flag flop after its register, because the equivalence checker
+# pairs registers by name.
+if {[info exists ::env(NETLIST)]} {
+  foreach {bit flop q_inverter data_inverter clear_gate hold_gate reset_gate read_gate read_inverter} $bits {
+    [$block findInst $flop] rename "u_regs.drop_ports\[$bit\]\$_SDFF_PP0_"
+  }
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $::env(NETLIST)
+}
+if {[info exists unroutable] && [info exists ::env(OUT_DEF)]} {
+  error "eco2: a net gains more than one pin"
+}
+if {[info exists ::env(OUT_DEF)]} {
+  write_def $::env(OUT_DEF)
+}

@@ -23,6 +23,7 @@ close $list
 # Wires become special wires of their own net: held nets are then fixed for
 # the router, and a branch net's own wires don't block its branch.
 proc hold_wire {net} {
+  global pin_vias
   set wire [$net getWire]
   if {$wire eq "NULL"} {
     return 0
@@ -40,6 +41,9 @@ proc hold_wire {net} {
       }
       set box [$via getBBox]
       odb::dbSBox_create $swire $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      if {[[$via getBottomLayer] getName] eq "M1"} {
+        dict lappend pin_vias [$net getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
     } else {
       odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
     }
@@ -52,6 +56,7 @@ proc hold_wire {net} {
 set held 0
 set shapes 0
 set off_net [dict create]
+set pin_vias [dict create]
 set spare_pins [dict create]
 proc distance {a b} {
   lassign [$a getLocation] ax ay
@@ -98,7 +103,7 @@ proc real_faults {report} {
   set file [open $report]
   set text [read $file]
   close $file
-  foreach {all sources} [regexp -all -inline {srcs:([^\n]*)} $text] {
+  foreach {all sources} [regexp -all -inline {type: [^\n]*\n\s*srcs:([^\n]*)} $text] {
     set nets {}
     set pins {}
     foreach source [regexp -all -inline {\S+} $sources] {
@@ -109,7 +114,7 @@ proc real_faults {report} {
       }
     }
     set nets [lsort -unique $nets]
-    if {[llength $nets] == 1} {
+    if {[llength $nets] == 1 && ![string match "*type: Open*" $all]} {
       set net [lindex $nets 0]
       set own 1
       foreach pin $pins {
@@ -124,6 +129,39 @@ proc real_faults {report} {
     lappend faulty {*}$nets
   }
   return [lsort -unique $faulty]
+}
+
+# A branch's via on a pin must keep clear of the net's old vias on M1, which
+# the router takes as its own net's and the drawn rules do not: cuts side by
+# side 18 nm apart (V1.S.1), and 30 nm corner to corner (V1.S.2 to V1.S.4
+# ask 23 to 30 nm).
+proc crowded_vias {name} {
+  global block pin_vias
+  set cut [[[ord::get_db_tech] findLayer V1] getWidth]
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL" || ![dict exists $pin_vias $name]} {
+    return 0
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  set shape [odb::dbShape]
+  while {[$shapes next $shape]} {
+    if {![$shape isVia] || [[[$shape getTechVia] getBottomLayer] getName] ne "M1"} {
+      continue
+    }
+    set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+    set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+    foreach old [dict get $pin_vias $name] {
+      lassign $old x1 y1 x2 y2
+      set dx [expr {abs(($x1 + $x2) / 2 - $x) - $cut}]
+      set dy [expr {abs(($y1 + $y2) / 2 - $y) - $cut}]
+      if {($dx < 0 && $dy < 18) || ($dy < 0 && $dx < 18) || ($dx >= 0 && $dy >= 0 && hypot($dx, $dy) < 30)} {
+        puts "eco2 route: $name has a pin via at ($x $y), $dx and $dy nm from the cut of its old via at ([expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}])"
+        return 1
+      }
+    }
+  }
+  return 0
 }
 
 set_routing_layers -signal $::env(MIN_LAYER)-$::env(MAX_LAYER)
@@ -144,7 +182,12 @@ for {set pass 1} {$pass <= $::env(REPAIR_PASSES)} {incr pass} {
       lappend again $name
     }
   }
-  puts "eco2 route: pass $pass, [llength $again] nets in faults of the layout: $again"
+  foreach name [dict keys $branches] {
+    if {$name ni $again && [crowded_vias $name]} {
+      lappend again $name
+    }
+  }
+  puts "eco2 route: pass $pass, [llength $again] nets in faults of the layout or with crowded pin vias: $again"
   if {$again eq ""} {
     break
   }
@@ -164,6 +207,30 @@ for {set pass 1} {$pass <= $::env(REPAIR_PASSES)} {incr pass} {
       puts "eco2 route: $name branches from [[[lindex $pins 1] getInst] getName] now"
     }
   }
-  detailed_route {*}$route_options -or_seed $pass -output_drc $::env(DRC_REPORT)
+  # A pin that the router can't reach is given up for the next one.
+  while {[catch {detailed_route {*}$route_options -or_seed $pass -output_drc $::env(DRC_REPORT)} message]} {
+    if {![regexp {No access point for (\S+)/(\S+) } $message all inst pin]} {
+      error $message
+    }
+    set moved 0
+    dict for {name pins} $spare_pins {
+      set current [lindex $pins 0]
+      if {[[$current getInst] getName] eq $inst && [[$current getMTerm] getName] eq $pin && [llength $pins] > 1} {
+        $current disconnect
+        [lindex $pins 1] connect [$block findNet $name]
+        dict set spare_pins $name [lrange $pins 1 end]
+        puts "eco2 route: $name branches from [[[lindex $pins 1] getInst] getName] now, $inst/$pin has no access"
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      error $message
+    }
+  }
+}
+foreach name [dict keys $branches] {
+  if {$::env(REPAIR_PASSES) > 0 && [crowded_vias $name]} {
+    error "eco2 route: $name still has crowded pin vias after $::env(REPAIR_PASSES) passes"
+  }
 }
 write_def $::env(OUT_DEF)
