@@ -479,6 +479,43 @@ must differ from the netlist in those lines alone, and the target passes
 only if the proof fails with its first difference at ``scan_out[3]``. It
 takes about a minute.
 
+Equivalence of the release 1.4 patch
+------------------------------------
+
+``make equivalence-eco2`` proves the placed netlist with the ``DROP_PORTS``
+patch and its scan ports equal to the patched RTL (the sources of
+``make eco2-sources``). ``flow/eco2.tcl`` puts the patch that ``make eco2``
+puts on L23 onto the placed database, where the flag flops are clocked from
+the drop counter's clock net because no tree is built yet. The written
+netlist names each flag flop after its register
+(``u_regs.drop_ports[N]``), because the checker pairs registers by name and
+finds no relation for the spare flops under their own names. The reference
+is built from the patched RTL as in ``make equivalence``, with the chain
+list of the placed database, and the patched RTL's synthesis serves as
+hints. The job takes about 30 s on eight threads.
+
+``make equivalence-eco2-bad`` runs the same job on a copy in which bit 3's
+hold gate has its clear input on the cluster's tie high, so that the bit is
+never cleared. The checker then finds no relation between the registers and
+ends without a proof (exit 2) once its 300 s are spent, rather than with a
+difference, so the target passes on exit 1 or 2 and fails on a proof. The
+routed netlist of release 1.4 is compared with the patched RTL by sign-off's
+equiv and rtl checks.
+
+Routing of the release 1.4 patch
+--------------------------------
+
+``make eco2`` routes the patch's nets in a session of their own, which holds
+every other wire. Two checks guard the result. Each via that a joined net's
+branch puts on a pin must keep the drawn V1 spacing to the net's old vias on
+M1 (18 nm side by side, 30 nm corner to corner), which the router takes for
+its own net's and does not check. A branch that breaks it, or that is in a
+router fault, is routed again from its next nearest old pin, and the stage
+fails if a crowded via is left after six passes. The spliced layout must
+then pass the router's own check (``detailed_route -check_only``) with no
+marker, as L23 does. ``make eco2-route-check-bad`` routes without the
+repair passes, and the check must fail on that layout.
+
 Counter proof
 -------------
 
