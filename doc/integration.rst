@@ -740,8 +740,9 @@ Release 1.4
 
 Release 1.4 adds ``DROP_PORTS`` (*Bistre-SC interface*, section Registers)
 as a metal-only change on L23. Every cell stays where L23 placed it, and
-the new logic is made of the spare gates and flops that L23 carries, 385 in
-55 clusters (*Bistre-SC floorplan*, section Spare cells). Only the masks of
+the new logic is made of 74 of the 385 spare gates and flops that L23
+carries, in 16 of its 55 clusters (*Bistre-SC floorplan*, section Spare
+cells). Only the masks of
 M1 to M5 and V1 to V4 are made again. For the chip, the block's change
 therefore lies below M6, and its base layers and every layer from V5 up,
 M6 to M9 included, are those of release 1.3. The ports are those of release
@@ -755,9 +756,9 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into
-``build/flow/views`` from the final database of release 1.3
-(``build/flow/results/asap7/bistre_sc/eco/6_final.odb``, the result of the
-flow's routed hold round, whose DEF is ``build/flow/final.def``). Each timing view is
+``build/flow/views`` from the final database of release 1.4
+(``build/flow/results/asap7/bistre_sc/eco2/6_final.odb``, L23 with the
+``DROP_PORTS`` patch, whose DEF is ``build/flow/eco2.def``). Each timing view is
 written in a session that has only its own corner's Liberty loaded, because
 with several corners loaded every view takes the slow clock-to-output. The
 SRAMs have a typical view only, which every corner uses, so the timing of
@@ -840,10 +841,11 @@ subcell, because the PDK gives these memories as LEF views only. The chip's
 GDS merge must put the memories' layouts in place of these three cells by
 name.
 
-The GDS and both netlists also contain the block's 385 spare gates and flops
-and their 110 tie cells, with every input tied and every output open, for a
-later metal-only change (*Bistre-SC floorplan*, section Spare cells). The
-spares drive nothing, so no arc of the timing models passes through them.
+The GDS and both netlists also contain the block's spare gates and flops
+and their 110 tie cells. Release 1.4 uses 74 of the 385 spares. The other
+311 have every input tied and every output open, for a later metal-only
+change (*Bistre-SC floorplan*, section Spare cells), and drive nothing, so
+no arc of the timing models passes through them.
 
 Abstract
 ~~~~~~~~

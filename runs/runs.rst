@@ -268,6 +268,15 @@ where they ran.
      - 0
      - 11,497
      - *L23: the routed round over every mode, signed off at both grades*
+   * - CB1
+     - no build; the clock trees of L21b and L22 compared from their final DEFs and flow logs
+     -
+     -
+     -
+     -
+     -
+     -
+     - *CB1: the clock buffers of L21b and L22*
 
 The sign-off figures of L5 are from a run that was stopped after 47 minutes,
 with its netlist unreadable to the sign-off command (see *L5 and L6*).
