@@ -9,14 +9,28 @@ the same in both rates. The ``clk_xs`` tree hangs below the rate mux's
 clock tree step with LVT buffers only, and every SRAM clock pin hangs on the
 register tree.
 
-Release 1.3 is layout L23, and its clock figures are given in the section
-Release 1.3. The figures in the sections after it are from run L20 (*L20* in
+Release 1.4 is L23 with the ``DROP_PORTS`` patch, whose clock changes are
+given in the section Release 1.4. Release 1.3 is layout L23, and its clock
+figures are given in the section Release 1.3. The figures in the sections after it are from run L20 (*L20* in
 *Bistre-SC runs*), the routed layout of release 1.2, with the flow's own
 extraction of it. They are for rate A at the ss corner unless a table or
 sentence says otherwise. Figures of release 1.1 (*ECO1* in *Bistre-SC runs*)
 are named as such. Paths to and from the SRAMs rest on the abstract SRAM
 timing views, so every arrival and transition at an SRAM clock pin is an
 estimate.
+
+Release 1.4
+-----------
+
+The patch adds no clock cell and moves none (*ECO2* in *Bistre-SC runs*).
+Its eight flag flops are clocked from the nearest sink of eight ungated
+``clk_core`` leaves, the tree that clocks the drop counter, 0.7 to 2.4 um
+from that sink, so each of those leaves gains one sink and a short branch
+of wire. The clock check ran on release 1.4's final DEF and extraction in
+the clean run of commit ``c613e35``: ``clk_core`` has 10,172 sinks in rate
+A (10,164 on L23), 47 spare flops with a tied clock are set aside (55 on
+L23), and every row of the table in the section Release 1.3 is the same to
+0.1 ps. Sign-off gives a clock skew of 42.0 ps at both grades, as on L23.
 
 Release 1.3
 -----------
