@@ -268,6 +268,15 @@ where they ran.
      - 0
      - 11,497
      - *L23: the routed round over every mode, signed off at both grades*
+   * - ECO2
+     - metal-only patch on L23 to GDS; whole sign-off of both grades, SIGNOFF PASS in both (release 1.4)
+     - sign-off +82.9 (base grade); +82.6 at grade 1125 (``clk_core``, drop counter)
+     - 0
+     - sign-off +3.9 (scan shift, ff); 2,320 hold cells
+     - not run (the patch's nets are routed in a session of their own)
+     - 0
+     - 11,497
+     - *ECO2: DROP_PORTS on the spare cells of L23*
    * - CB1
      - no build; the clock trees of L21b and L22 compared from their final DEFs and flow logs
      -
@@ -294,6 +303,10 @@ T1 times release 1.2's layout at speed grade 1125, and L21 to L23 are the
 layouts of release 1.3, built from the RTL. From L21 on the flow's
 constraints name grade 1125, and the base grade is signed off on the same
 layout.
+
+ECO2 is release 1.4, the ``DROP_PORTS`` patch on L23's final database. Its
+row gives the released attempt D; attempts A to C2 are in its record
+(*ECO2*), and the release run in *Release 1.4*.
 
 ``runs/signoff.csv`` holds the main figures of layout L23 for sign-off's
 record check, under the name ``bistre_sc`` for the base grade and
