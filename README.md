@@ -27,7 +27,8 @@ grade) and `signoff/bistre_sc_g1125.toml` (grade 1125), in all three modes
 (rate_a, rate_b, scan_shift) with the release bars and the `[frozen]` table
 (cells added, removed, resized or moved: 0; M6 to M9 and V5 to V9
 unchanged; 145 nets routed again). The release record is *Release 1.4* in
-*Bistre-SC runs*.
+*Bistre-SC runs*. The commits after `c613e35` add that record, this README
+and the documents, and change no source.
 
 Earlier releases carry no tags; they are named by commit:
 
