@@ -57,6 +57,40 @@ LAYOUT_GDS := $(BUILD)/eco2.gds
 LAYOUT_NETLIST := $(BUILD)/eco2.v
 LAYOUT_RESULTS := $(ECO2_RESULTS)
 
+# SHAPE=rect lays out the derivative Bistre-SC-R, a rectangle with the L's
+# west edge, from its own floorplan generator and hooks.
+SHAPE ?= l
+ifeq ($(SHAPE),rect)
+FLOORPLAN_GENERATOR := flow/rect/floorplan.py
+FLOORPLAN_ARGS = --height $(word 2,$(OUTLINE))
+FLOW_CONFIG := flow/rect/config.mk
+SHAPE_FILES := flow/floorplan.py flow/rect/config.mk flow/rect/pins.tcl flow/rect/post_floorplan.tcl
+LAYOUT_DEF := $(BUILD)/final.def
+LAYOUT_GDS := $(BUILD)/final.gds
+LAYOUT_NETLIST := $(BUILD)/final.v
+LAYOUT_RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/eco
+LAYOUT_IMAGE := doc/images/layout_rect.png
+PLACEMENT_IMAGE := doc/images/placement_rect.png
+SIGNOFF_CONFIG := signoff/$(DESIGN)_r.toml
+CHECK_FLOORPLAN := scripts/check_floorplan_rect.py
+SIGNOFF_CONFIGS := signoff/$(DESIGN)_r.toml signoff/$(DESIGN)_r_g1125.toml
+SIGNOFF_INPUTS = $(LAYOUT_DEF) $(LAYOUT_GDS) $(BUILD)/synth/bistre_sc.v
+OWN_CHECKS := checks rate-switch-layout-bad views-check views-check-bad layout-figures layout-figures-bad \
+  die-input-hold die-input-hold-bad
+else
+FLOORPLAN_GENERATOR := flow/floorplan.py
+FLOORPLAN_ARGS = $(if $(OUTLINE),--outline $(OUTLINE))
+FLOW_CONFIG := flow/config.mk
+SHAPE_FILES :=
+LAYOUT_IMAGE := doc/images/layout.png
+PLACEMENT_IMAGE := doc/images/placement.png
+SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_g1125.toml
+CHECK_FLOORPLAN := scripts/check_floorplan.py
+SIGNOFF_INPUTS = $(LAYOUT_DEF) $(LAYOUT_GDS) $(ECO2_SYNTH) $(ECO2_SRC)/patched
+OWN_CHECKS := checks rate-switch-layout-bad check-clocks-spare-bad views-check views-check-bad layout-figures \
+  layout-figures-bad die-input-hold die-input-hold-bad eco2-route-check-bad
+endif
+
 include tools/flow.mk
 include tools/verify.mk
 include tools/checks.mk
@@ -65,7 +99,7 @@ include tools/rate_gate.mk
 ORFS_WORK := $(abspath $(BUILD))
 RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 REPORTS := $(ORFS_WORK)/reports/asap7/$(DESIGN)/base
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(ORFS_WORK) FLOW_BUILD=$(abspath $(BUILD)) PROJECT_DIR=$(CURDIR) FLOW_SDC=$(abspath $(FLOW_SDC)) \
   NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" $(PNR_VARS) \
   -o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
@@ -84,9 +118,9 @@ $(BUILD)/synth/unit_cells.txt: $(BUILD)/synth/count/bistre_sc.v $(call content,f
 # OUTLINE= sizes it from the netlist again.
 OUTLINE ?= 168.048 168.480
 
-$(BUILD)/floorplan/floorplan.mk: $(BUILD)/synth/bistre_sc.v $(call content,flow/floorplan.py)
+$(BUILD)/floorplan/floorplan.mk: $(BUILD)/synth/bistre_sc.v $(call content,$(FLOORPLAN_GENERATOR) $(filter %.py,$(SHAPE_FILES)))
 	@mkdir -p $(BUILD)/floorplan
-	$(PYTHON) flow/floorplan.py --netlist $< --lef $(CELL_LEFS) $(MACRO_LEFS) $(if $(OUTLINE),--outline $(OUTLINE)) \
+	$(PYTHON) $(FLOORPLAN_GENERATOR) --netlist $< --lef $(CELL_LEFS) $(MACRO_LEFS) $(FLOORPLAN_ARGS) \
 	  --make $@ --tcl $(BUILD)/floorplan/floorplan.tcl --report $(BUILD)/floorplan/floorplan.txt
 
 $(RESULTS)/1_2_yosys.v: $(BUILD)/synth/bistre_sc.v
@@ -97,7 +131,7 @@ $(RESULTS)/1_2_yosys.v: $(BUILD)/synth/bistre_sc.v
 floorplan: $(BUILD)/floorplan.def
 
 $(BUILD)/floorplan.def: $(RESULTS)/1_2_yosys.v $(BUILD)/floorplan/floorplan.mk \
-  $(call content,flow/config.mk flow/pins.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl)
+  $(call content,flow/config.mk flow/pins.tcl flow/post_floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl $(SHAPE_FILES))
 	rm -f $(RESULTS)/1_synth.odb $(RESULTS)/2_*
 	$(ORFS) floorplan
 	DB=$(RESULTS)/2_floorplan.odb OUT=$@ $(PNR_RUN) flow/write_def.tcl
@@ -262,6 +296,14 @@ $(BUILD)/eco2.gds: $(BUILD)/eco2.def
 	$(ORFS) FLOW_VARIANT=eco2 do-gds
 	cp $(ECO2_RESULTS)/6_final.gds $@
 
+# Bistre-SC-R, the derivative in a rectangle, from the patched copy's RTL
+# Its stages are the L's rules, run in a build folder of its own with SHAPE=rect.
+RECT_BUILD := build/rect
+RECT_MAKE = $(MAKE) --no-print-directory SHAPE=rect BUILD=$(RECT_BUILD) CHECKS=$(RECT_BUILD)/checks RTL_DIR=$(ECO2_SRC)/rtl
+
+rect-%: $(ECO2_SRC)/patched
+	$(RECT_MAKE) $*
+
 MODES := rate_a rate_b scan_shift
 
 # the patched RTL's netlist, which sign-off compares the layout with
@@ -412,12 +454,12 @@ FINAL_CHECK_VARS = SLVT_INPUT=$(LAYOUT_DEF) CTS_DEF=$(LAYOUT_DEF) SCAN_DEF=$(LAY
   CTS_SPEF_SS=$(abspath $(LAYOUT_RESULTS)/6_final.spef) CTS_SPEF_FF=$(abspath $(LAYOUT_RESULTS)/6_final.spef) \
   RATE_GATE_NETLIST=$(abspath $(LAYOUT_NETLIST)) RATE_GATE_RESULTS=$(abspath $(LAYOUT_RESULTS))
 
-# Both speed grades are signed off on the one layout, in two runs side by side
-# (about 20 GB together at 38,000 cells).
-SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_g1125.toml
+# Both speed grades of a layout are signed off side by side (about 20 GB
+# together at 38,000 cells), and then the layout's own checks run.
 SIGNOFF_THREADS := 7
 
-signoff: $(LAYOUT_DEF) $(LAYOUT_GDS) $(ECO2_SYNTH) $(ECO2_SRC)/patched
+.PHONY: signoff-pair l-flow-checks
+signoff-pair: $(SIGNOFF_INPUTS)
 	@mkdir -p $(SIGNOFF_FULL)
 	status=0; pids=; \
 	for config in $(SIGNOFF_CONFIGS); do \
@@ -427,9 +469,21 @@ signoff: $(LAYOUT_DEF) $(LAYOUT_GDS) $(ECO2_SYNTH) $(ECO2_SRC)/patched
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 12 $(SIGNOFF_FULL)/$$(basename $$config .toml).log; done; \
-	$(MAKE) -k --no-print-directory checks rate-switch-layout-bad check-clocks-spare-bad views-check views-check-bad layout-figures \
-	  layout-figures-bad die-input-hold die-input-hold-bad eco2-route-check-bad \
-	  $(FINAL_CHECK_VARS) || status=1; \
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(FINAL_CHECK_VARS) || status=1; \
+	exit $$status
+
+# release 1.4's layout is frozen, so its flow checks and the equivalence of
+# its patch run here rather than in make check
+l-flow-checks:
+	$(MAKE) --no-print-directory ci-flow check-floorplan-fails check-floorplan-name-order ci-checks-fail equivalence-bad
+	$(MAKE) --no-print-directory equivalence-eco2 equivalence-eco2-bad
+
+# release 1.4's layout and then Bistre-SC-R's, each with its two grades
+signoff: $(ECO2_SRC)/patched
+	status=0; \
+	$(MAKE) -k --no-print-directory l-flow-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-pair || status=1; \
+	$(MAKE) --no-print-directory rect-signoff-pair || status=1; \
 	exit $$status
 
 # the flow's static drop estimate, with the SRAMs at the specification's power
@@ -446,7 +500,7 @@ grid-estimate: $(LAYOUT_DEF) $(call content,flow/grid_estimate.tcl)
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
 routed-image: $(LAYOUT_DEF) $(call content,scripts/layout_picture.py)
 	@mkdir -p doc/images
-	$(LAYOUT_PYTHON) scripts/layout_picture.py $< doc/images/layout.png --floorplan $(BUILD)/floorplan/floorplan.tcl \
+	$(LAYOUT_PYTHON) scripts/layout_picture.py $< $(LAYOUT_IMAGE) --floorplan $(BUILD)/floorplan/floorplan.tcl \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 
 # cells by origin, tie cells by fanout and the scan-in wire of the routed block
@@ -513,7 +567,7 @@ die-input-hold-bad: $(LAYOUT_DEF) $(call content,scripts/die_input_hold.tcl)
 REPORT_VARS = LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(RESULTS)/3_place.odb \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4
 
-$(BUILD)/reports/placement.txt: $(BUILD)/placed.def $(call content,flow/report_placement.tcl flow/image.tcl scripts/check_floorplan.py)
+$(BUILD)/reports/placement.txt: $(BUILD)/placed.def $(call content,flow/report_placement.tcl flow/image.tcl $(CHECK_FLOORPLAN))
 	@mkdir -p $(BUILD)/reports doc/images
 	for mode in $(MODES); do \
 	  extra=; [ $$mode = rate_a ] && extra=CONGESTION=$(BUILD)/reports/congestion; \
@@ -521,12 +575,12 @@ $(BUILD)/reports/placement.txt: $(BUILD)/placed.def $(call content,flow/report_p
 	    DETAIL=$(BUILD)/reports/paths_$$mode.txt $(PNR_RUN) flow/report_placement.tcl \
 	    > $(BUILD)/reports/placement_$$mode.log 2>&1 || exit 1; \
 	done
-	$(PYTHON) scripts/check_floorplan.py --after-repair --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	$(PYTHON) $(CHECK_FLOORPLAN) --after-repair --def $< --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --settings $(BUILD)/floorplan/floorplan.tcl --config flow/config.mk --chains $(BUILD)/scan_chains.txt \
 	  > $(BUILD)/reports/floorplan_check.txt || true
 	cat $(BUILD)/reports/setup_*.txt $(BUILD)/reports/floorplan_check.txt > $@
 	grep -A30 "Final congestion report" $(BUILD)/reports/placement_rate_a.log >> $@ || echo "congestion report missing" >> $@
-	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=doc/images/placement.png openroad -no_init -exit flow/image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$(abspath $<) IMAGE=$(PLACEMENT_IMAGE) openroad -no_init -exit flow/image.tcl
 	cat $@
 
 CHECK_VARS = LIBS="$(SS_LIBS) $(MACRO_LIBS)" FLOORPLAN_SETTINGS=$(BUILD)/floorplan/floorplan.tcl
@@ -542,7 +596,7 @@ ci-flow: $(BUILD)/placed_gp.def
 	$(MAKE) --no-print-directory check-floorplan
 
 check-floorplan: $(BUILD)/placed_gp.def
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/placed_gp.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	$(PYTHON) $(CHECK_FLOORPLAN) --def $(BUILD)/placed_gp.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --settings $(BUILD)/floorplan/floorplan.tcl --config flow/config.mk --chains $(BUILD)/scan_chains.txt
 
 # the floorplan check on a bad layout
@@ -563,7 +617,7 @@ check-floorplan-fails:
 check-floorplan-name-order: $(BUILD)/placed_gp.def
 	$(PYTHON) tests/cases/name_order_chains.py --def $(BUILD)/placed_gp.def --chains $(BUILD)/scan_chains.txt \
 	  --out $(BUILD)/name_order
-	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/name_order/placed_gp.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	$(PYTHON) $(CHECK_FLOORPLAN) --def $(BUILD)/name_order/placed_gp.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
 	  --settings $(BUILD)/floorplan/floorplan.tcl --config flow/config.mk --chains $(BUILD)/name_order/scan_chains.txt \
 	  > $(BUILD)/name_order/check.txt; test $$? -eq 1
 	grep "um long against an estimate of" $(BUILD)/name_order/check.txt | head -3
@@ -606,7 +660,7 @@ counter-proof-bad:
 SIGNOFF_OUT := build/signoff_ci
 CI_DEF := $(BUILD)/placed_gp.def
 
-.PHONY: check check-function function-checks check-flow check-own
+.PHONY: check check-function function-checks check-flow check-own own-placed-checks
 
 # the sources' checks run in the patched copy
 check-function: $(ECO2_SRC)/patched
@@ -618,13 +672,14 @@ function-checks:
 	$(MAKE) --no-print-directory unit-benches reset-xcheck reset-xcheck-bad
 	$(MAKE) --no-print-directory random-start random-start-bad bench-mutants latency-figure latency-figure-bad
 
-# The release 1.4 equivalence jobs need the routed L23 and its patch, so the
-# flow runs to the end here.
-check-flow:
-	$(MAKE) --no-print-directory ci-flow check-floorplan-fails check-floorplan-name-order ci-checks-fail equivalence-bad
-	$(MAKE) --no-print-directory equivalence-eco2 equivalence-eco2-bad
+# The flow checks place Bistre-SC-R, from the patched copy's RTL.
+check-flow: $(ECO2_SRC)/patched
+	$(RECT_MAKE) ci-flow ci-checks-fail equivalence-bad
 
-check-own: $(CI_DEF)
+check-own: $(ECO2_SRC)/patched
+	$(RECT_MAKE) own-placed-checks
+
+own-placed-checks: $(CI_DEF)
 	$(MAKE) --no-print-directory check-slvt SLVT_INPUT=$(CI_DEF)
 	$(MAKE) --no-print-directory check-slvt-cases check-clocks-tiny rate-switch rate-switch-bad
 	$(MAKE) --no-print-directory check-clocks-ideal PLACED_DEF=$(CI_DEF)
