@@ -65,10 +65,10 @@ FLOORPLAN_GENERATOR := flow/rect/floorplan.py
 FLOORPLAN_ARGS = --height $(word 2,$(OUTLINE))
 FLOW_CONFIG := flow/rect/config.mk
 SHAPE_FILES := flow/floorplan.py flow/rect/config.mk flow/rect/pins.tcl flow/rect/post_floorplan.tcl
-LAYOUT_DEF := $(BUILD)/final.def
-LAYOUT_GDS := $(BUILD)/final.gds
-LAYOUT_NETLIST := $(BUILD)/final.v
-LAYOUT_RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/eco
+LAYOUT_DEF := $(BUILD)/rect.def
+LAYOUT_GDS := $(BUILD)/rect.gds
+LAYOUT_NETLIST := $(BUILD)/rect.v
+LAYOUT_RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/shift
 LAYOUT_IMAGE := doc/images/layout_rect.png
 PLACEMENT_IMAGE := doc/images/placement_rect.png
 SIGNOFF_CONFIG := signoff/$(DESIGN)_r.toml
@@ -213,6 +213,48 @@ $(BUILD)/final.v: $(BUILD)/final.def
 $(BUILD)/final.gds: $(BUILD)/final.def
 	$(ORFS) FLOW_VARIANT=eco do-gds
 	cp $(ECO_RESULTS)/6_final.gds $@
+
+ifeq ($(SHAPE),rect)
+# Bistre-SC-R: the last hold misses mended by delay cells
+# The routed round leaves a few endpoints short of its margin (RSZ-0064), and
+# a second round in scan shift alone left the same one. Each such pin gets delay
+# cells of its own on the round's extracted database, as the variant shift.
+SHIFT_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/shift
+
+$(SHIFT_RESULTS)/6_1_fill.odb: $(BUILD)/final.def $(call content,flow/rect/hold_fix.tcl flow/rect/hold_short.tcl)
+	@rm -rf $(SHIFT_RESULTS) && mkdir -p $(SHIFT_RESULTS)/lists $(BUILD)/reports
+	for mode in $(ECO_MODES); do \
+	  LIBS="$(FF_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
+	    CHECK=hold ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) REPORT=$(SHIFT_RESULTS)/lists/hold_$$mode.txt \
+	    $(PNR_RUN) flow/rect/hold_short.tcl > $(SHIFT_RESULTS)/lists/hold_$$mode.log 2>&1 || exit 1; \
+	done
+	for mode in $(ECO_MODES); do \
+	  LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(ECO_RESULTS)/6_final.odb SPEF=$(ECO_RESULTS)/6_final.spef SDC=constraints/$$mode.sdc \
+	    CHECK=setup HOLD_LISTS="$(SHIFT_RESULTS)/lists/hold_*.txt" REPORT=$(SHIFT_RESULTS)/lists/setup_$$mode.txt \
+	    $(PNR_RUN) flow/rect/hold_short.tcl > $(SHIFT_RESULTS)/lists/setup_$$mode.log 2>&1 || exit 1; \
+	done
+	$(ECO_VARS) DB=$(ECO_RESULTS)/6_final.odb HOLD_CELL=HB1xp67_ASAP7_75t_R OUT_DB=$@ \
+	  HOLD_LISTS="$(SHIFT_RESULTS)/lists/hold_*.txt" SETUP_LISTS="$(SHIFT_RESULTS)/lists/setup_*.txt" \
+	  $(PNR_RUN) flow/rect/hold_fix.tcl > $(BUILD)/reports/hold_fix.log 2>&1 || { tail -20 $(BUILD)/reports/hold_fix.log; exit 1; }
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(SHIFT_RESULTS)/6_1_fill.sdc
+	grep "^hold fix:" $(BUILD)/reports/hold_fix.log
+
+$(BUILD)/rect.def: $(SHIFT_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=shift do-6_report
+	cp $(SHIFT_RESULTS)/6_final.def $@
+	cp $(SHIFT_RESULTS)/6_final.v $(BUILD)/rect.v
+
+$(BUILD)/rect.v: $(BUILD)/rect.def
+
+$(BUILD)/rect.gds: $(BUILD)/rect.def
+	$(ORFS) FLOW_VARIANT=shift do-gds
+	cp $(SHIFT_RESULTS)/6_final.gds $@
+
+endif
+
+# the signed-off layout of the shape: release 1.4's patched L, or Bistre-SC-R
+.PHONY: layout
+layout: $(LAYOUT_DEF) $(LAYOUT_GDS) $(LAYOUT_NETLIST)
 
 # release 1.4 sources
 # The released sources stay as they are, so that make rebuilds layout L23. The
@@ -469,8 +511,13 @@ signoff-pair: $(SIGNOFF_INPUTS)
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for config in $(SIGNOFF_CONFIGS); do tail -n 12 $(SIGNOFF_FULL)/$$(basename $$config .toml).log; done; \
-	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(FINAL_CHECK_VARS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# the layout's own checks
+.PHONY: own-checks
+own-checks: $(SIGNOFF_INPUTS)
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(FINAL_CHECK_VARS)
 
 # release 1.4's layout is frozen, so its flow checks and the equivalence of
 # its patch run here rather than in make check
