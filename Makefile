@@ -554,7 +554,7 @@ routed-image: $(LAYOUT_DEF) $(call content,scripts/layout_picture.py)
 LAYOUT_RUN ?= $(notdir $(BUILD))
 layout-figures: $(LAYOUT_DEF) $(call content,scripts/layout_figures.py)
 	@mkdir -p $(BUILD)/reports
-	$(PYTHON) scripts/layout_figures.py --def $< --run "$(LAYOUT_RUN)" --lef $(CELL_LEFS) --json $(BUILD)/reports/layout_figures.json \
+	$(PYTHON) scripts/layout_figures.py --def $< --run "$(LAYOUT_RUN)" --lef $(CELL_LEFS) $(MACRO_LEFS) --json $(BUILD)/reports/layout_figures.json \
 	  > $(BUILD)/reports/layout_figures.txt
 	cat $(BUILD)/reports/layout_figures.txt
 

@@ -11,12 +11,14 @@ MACROS = ("fakeram", "fakeregfile")
 FOLLOWED = ("BUF", "HB", "INV")
 SPARES = re.compile(r"spare_\d+_\w+$")
 SPARE_OUTPUTS = ("Y", "QN")
+# height of the kit's one site, for the area of the rows
+ROW_HEIGHT_UM = 0.27
 
 # origins in table order, each with the instance names that mark it
 ORIGINS = [
     ("logic from synthesis", None),
     ("tie cells", None),
-    ("hold buffers", re.compile(r"hold\d+$")),
+    ("hold buffers", re.compile(r"hold(_fix_)?\d+$")),
     ("timing repair", re.compile(
         r"(rebuffer|split|wire|max_cap|max_length|input|output|remap|load_slew|fanout|clone|place|gate_clone)\d+$")),
     ("clock tree buffers", re.compile(r"(clkbuf_\S+|clkload\d+|cts_\S+|sram_clock_\d+_\w*buffer)$")),
@@ -70,8 +72,8 @@ def statements(path):
                 if words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
                     section = words[0]
                     yield section, "HEADER", words, number
-                elif words[0] == "UNITS":
-                    yield None, "UNITS", words, number
+                elif words[0] in ("UNITS", "ROW"):
+                    yield None, words[0], words, number
                 continue
             if stripped.startswith("END ") and not pending:
                 section = None
@@ -121,11 +123,19 @@ def wire_length(tokens):
 
 
 def read_def(path):
-    design = {"dbu": None, "components": {}, "pins": {}, "nets": {}, "net_of": {}, "routed": {}, "sections": set()}
+    design = {"dbu": None, "components": {}, "pins": {}, "nets": {}, "net_of": {}, "routed": {}, "sections": set(),
+              "row_sites": []}
     components = design["components"]
     for section, text, words, number in statements(path):
         if text == "UNITS":
             design["dbu"] = float(words[3])
+            continue
+        if text == "ROW":
+            match = re.search(r"DO (\d+) BY (\d+) STEP (\d+) (\d+)", " ".join(words))
+            if not match:
+                raise DefError(f"line {number}: cannot read row '{' '.join(words)[:80]}'")
+            columns, rows, step_x, _ = (int(value) for value in match.groups())
+            design["row_sites"].append(columns * rows * step_x)
             continue
         if text == "HEADER":
             design["sections"].add(section)
@@ -208,6 +218,21 @@ def cell_figures(design, sizes):
     if sum(table.values()) != total:
         raise DefError("origins do not add up to the placed total")
     return table, area_table, total, dict(set_aside), unplaced
+
+
+def utilization_figures(design, sizes, cell_area):
+    if sizes is None or not design["row_sites"]:
+        return None
+    rows = sum(design["row_sites"]) / design["dbu"] * ROW_HEIGHT_UM
+    macros = 0.0
+    for name, (master, _, _) in design["components"].items():
+        if master.startswith(MACROS):
+            if master not in sizes:
+                raise DefError(f"no size for {master} of {name} in the LEF files")
+            macros += sizes[master]
+    return {"rows_um2": round(rows, 1), "cells_um2": round(cell_area, 1), "macros_um2": round(macros, 1),
+            "cells_pct": round(100 * cell_area / rows, 1),
+            "with_macros_pct": round(100 * (cell_area + macros) / (rows + macros), 1)}
 
 
 def tie_figures(design):
@@ -326,7 +351,7 @@ def chain_figures(design):
     }
 
 
-def report(run, def_file, cells, areas, total, set_aside, unplaced, ties, tie_ports, spares, scan):
+def report(run, def_file, cells, areas, total, set_aside, unplaced, utilization, ties, tie_ports, spares, scan):
     lines = [f"run {run}, {def_file}", ""]
     lines.append(f"{'placed cells by origin':36} {'cells':>8}" + (f" {'area um2':>10}" if areas else ""))
     for label, count in cells.items():
@@ -339,6 +364,15 @@ def report(run, def_file, cells, areas, total, set_aside, unplaced, ties, tie_po
     if unplaced:
         lines.append(f"  not placed: {unplaced:,}")
     lines.append("")
+
+    # The rows leave out the SRAMs and their halos, so the second figure adds
+    # the SRAMs to both sides.
+    if utilization:
+        lines.append(f"{'utilization of the rows':36} {utilization['cells_pct']:>7.1f}%"
+                     f"  ({utilization['cells_um2']:,.1f} of {utilization['rows_um2']:,.1f} um2)")
+        lines.append(f"{'  with the SRAMs':36} {utilization['with_macros_pct']:>7.1f}%"
+                     f"  ({utilization['macros_um2']:,.1f} um2 of SRAMs)")
+        lines.append("")
 
     lines.append(f"{'tie cells by pins driven':36} {'cells':>8}")
     if not ties:
@@ -400,13 +434,14 @@ def main():
             raise DefError(f"{len(design['components'])} components read, {design['declared']} declared")
         sizes = read_sizes(args.lef) if args.lef else None
         cells, areas, total, set_aside, unplaced = cell_figures(design, sizes)
+        utilization = utilization_figures(design, sizes, sum(areas.values()) if areas else 0.0)
         ties, tie_ports = tie_figures(design)
         spares = spare_figures(design)
         scan = chain_figures(design)
     except DefError as error:
         sys.exit(f"layout_figures: {args.def_file}: {error}")
 
-    print(report(args.run, args.def_file, cells, areas, total, set_aside, unplaced, ties, tie_ports, spares, scan))
+    print(report(args.run, args.def_file, cells, areas, total, set_aside, unplaced, utilization, ties, tie_ports, spares, scan))
     if args.json:
         figures = {
             "run": args.run,
@@ -416,6 +451,7 @@ def main():
             "placed": total,
             "not_counted": set_aside,
             "not_placed": unplaced,
+            "utilization": utilization,
             "ties_by_pins": {str(loads): count for loads, count in ties.items()},
             "tie_ports": tie_ports,
             "spares": {"by_master": spares[0], "by_cluster": spares[1]},
