@@ -357,6 +357,12 @@ clock tree synthesis, with ``::clock_tree_built`` set to 1 and before timing
 repair, so that the port budgets take their reference pins from the built
 tree.
 
+The derivative Bistre-SC-R (*Bistre-SC floorplan*, section Bistre-SC-R) is
+timed and laid out with these files unchanged. No constraint names a
+coordinate, an edge or the notch, and each port budget counts from the mean
+clock arrival of the built tree (section Port budgets) rather than from a
+fixed latency, so the rectangle needed no change. The same mode files serve both grades of both layouts.
+
 Checks
 ------
 

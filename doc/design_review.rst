@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work started,
 and again later on a second reading of the plan and the requirements. Later
 findings came from layout runs: DR-18 to DR-20 changed the grid, DR-21 the
 rate mux's OR stage and DR-22 the cells that the flow may use. DR-23 and
-DR-24 belong to release 1.4, which adds the register ``DROP_PORTS``. Each
+DR-24 belong to release 1.4, which adds the register ``DROP_PORTS``, and
+RD-1 to RD-5 (section Bistre-SC-R) to the rectangular derivative. Each
 finding below was shown with a failing case and fixed in the plan, in the
 interface, in the RTL, in the flow or in the testbench. The last column names
 the test or run that covers it. Bench tests are named by their ``+test``
@@ -286,3 +287,69 @@ Its ``config`` part draws the same stimulus as in release 1.3.
      - cases for ``DROP_PORTS``: each port and kind of drop, gathering bits,
        clears, the same-cycle rules, the unmapped neighbours and both resets
      - the model's new register needs its own cases
+
+Bistre-SC-R
+-----------
+
+The plan of the derivative Bistre-SC-R, release 1.4's function in a
+rectangle with the L's west edge signed off at both grades beside release
+1.4, was read against its budgets and limits before the work. Each finding
+was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - RD-1
+     - ``make check`` already took 33 minutes against the 20-minute aim and
+       ran the L's flow to routing for the patch equivalence. A second
+       synthesis, placement, early run and equivalence with its bad input
+       would add to that.
+     - serious
+     - The L's flow checks, the patch equivalence and its bad input run in
+       ``make signoff`` (``l-flow-checks``), where sign-off's equiv check
+       also compares the L's routed netlist. ``make check`` places the
+       derivative only.
+     - CI's measured time in the run records and the README
+   * - RD-2
+     - The L's generator sets the notch from the width and every hook
+       reads it, so a rectangle would force edits to the scripts that build
+       L23, and the SHA-256 guard of L23 runs only in ``make signoff``.
+     - serious
+     - Every script that builds L23 stays as it is. The derivative's
+       generator and hooks are new files in ``flow/rect/``, chosen by
+       ``SHAPE=rect``, which import or source the L's unchanged scripts.
+     - L23's and the patched DEF's SHA-256 in the clean run
+   * - RD-3
+     - Goals at release 1.4's own power and wire (86.19 and 93.65 mW,
+       341,338 um) fail on build-to-build spread (L21b drew 86.28 and
+       93.74 mW), and the patched RTL has 249 more cells. A +5 ps hold goal
+       on top needs more hold cells than L23's routed round reached.
+     - serious
+     - Goals at release 1.4's figures plus 1% (87.05 and 94.59 mW,
+       344,751 um, 6,583 um2). Hold's 5 ps is an aim of the flow, reached
+       by the routed round or with the endpoints named, not a goal.
+     - sign-off goals of ``bistre_sc_r`` and ``bistre_sc_r_g1125``; *R2*
+   * - RD-4
+     - Two sign-off pairs (about 130 minutes), two sets of own checks (80)
+       and two layouts make about 3.7 hours a clean run, and with closure
+       runs and ``make check`` a working session is spent before a trial.
+     - serious
+     - The derivative is closed with its own pair and ``--only`` runs. The
+       clean run of all four configurations, the pairs one after the
+       other, is the release's own session, started at its beginning.
+     - the release record's run times
+   * - RD-5
+     - A rate A ``clk_core`` path has 107.8 ps more budget at 1.0 GHz than
+       at 1.125 GHz, so any layout at +1 ps at grade 1125 clears +50 ps at
+       the base grade and would meet a base-grade goal alone against
+       release 1.4's +82.6 ps.
+     - serious
+     - Setup at least +50 ps at both grades.
+     - sign-off goals of both derivative configurations
+

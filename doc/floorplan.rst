@@ -827,3 +827,172 @@ Open items
 - Every die data input still carries one hold cell after its delay cell
   (about 1,250 in L19), because the input's hold check pays the derate of
   both clock paths (*Bistre-SC timing constraints*, section Port budgets).
+
+Bistre-SC-R
+-----------
+
+Bistre-SC-R is the derivative for an I/O die floorplan that places the
+inter-socket link controller away from the home slices and gives each slice
+a rectangle. Its function is release 1.4's, and the function, testbench and
+constraints are shared with the L. Only the outline, floorplan, pins, grid
+placement, clock trees and closure are its own. ``make SHAPE=rect`` selects
+its floorplan generator, ``flow/rect/floorplan.py``, and its hooks in
+``flow/rect/``, and ``make rect-TARGET`` runs any stage of the flow for it
+in ``build/rect``. The generator imports the L's generator for its
+constants, LEF and netlist readers and grid rounding, and the hooks source
+the L's unchanged pin, floorplan and scan scripts and then change only what
+the rectangle changes. The L's scripts read a notch, so the rectangle's
+settings give them an empty one at the northeast corner. The L's pin script
+then puts the egress pins on that corner, and the rectangle's pin hook
+places them again on the east edge. The L's floorplan hook draws a keep-out
+of no area there, which the rectangle's hook removes again.
+
+.. image:: images/placement_rect.png
+   :width: 300
+
+.. image:: images/layout_rect.png
+   :width: 300
+
+The first picture is the placement density of run R2, the second the
+routed layout of run R3 in the colours of the L's picture (*R2* and *R3* in
+*Bistre-SC runs*).
+
+Outline
+~~~~~~~
+
+The rectangle keeps the L's west edge, 168.480 um, so that the socket
+fabric's channel to the die ports is unchanged. Its width is the least on
+the grid of two sites at which the core, 1.08 um inside the die as in the
+L, holds the placed area at 52% or less. The placed area is counted as for
+the L, with every flop at its scan size.
+
+.. list-table:: Outline from the derivative's synthesis
+   :header-rows: 1
+
+   * - quantity
+     - value
+   * - standard cells after synthesis
+     - 31,937 cells, 5,170.0 um2
+   * - DFFHQN flops to be swapped to SDFH
+     - 10,443, adding 761.3 um2
+   * - twelve SRAMs
+     - 4,868.9 um2
+   * - area to place
+     - 10,800.1 um2
+   * - die
+     - 127.116 x 168.480 um, 21,416.5 um2
+   * - core (1.08 um margin)
+     - 20,782.7 um2, utilization 52.0%
+
+No placement or routing blockage is drawn. The outline is not frozen, so
+an RTL change of the derivative resizes it.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+Data flow from the west edge to the east edge: the ingress column, the
+allocator and crossbar, the record banks and their merge logic, the dirty
+buffer, and the egress FIFO with its read side against the east edge. The
+rectangle is as tall as the L but 41 um narrower, which leaves no room for
+the L's row of four dirty-buffer RAMs along the south edge. The two
+dirty-buffer pairs therefore stand in the southeast and northeast corners,
+one lane each, and the two FIFO pairs are stacked between them at the
+middle of the east edge, so the 256-bit read path from either lane to the
+FIFO is about as long as in the L. The record banks stand in two columns at
+mid-height, where the eight ports reach them over equal distances, 17.5 um
+west of the dirty buffer's pin channel, which holds the egress arbiter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - slots, lower left (um) and orientation
+     - pin channel
+   * - ``fakeregfile_128x64``, banks 0 to 3
+     - (47.769, 84.144) R0, (47.769, 50.544) R0, (61.161, 84.144) R0,
+       (61.161, 50.544) R0
+     - 5.0 um west of each column
+   * - ``fakeregfile_64x64``, egress FIFO
+     - (104.274, 53.712) R0, (112.634, 53.712) MY, (104.274, 86.784) R0,
+       (112.634, 86.784) MY
+     - 5.0 um outside each back-to-back pair; the east one runs to the
+       core's edge
+   * - ``fakeram_256x64``, dirty buffer lanes 0 and 1
+     - (87.048, 1.104) R0, (103.768, 1.104) MY, (87.048, 125.376) R0,
+       (103.768, 125.376) MY
+     - 5.5 um outside each back-to-back pair
+
+The bank columns start on the M4 pitch below the middle of the core and
+step down that pitch until both edges of the SRAM grid's 2 um halo lie
+between two rails. A halo edge on a rail left that rail's segment beside
+the bank without a via to the straps (PDN-0257, run R1). The banks' pins
+lie on M3 tracks as in the L. The rate mux region stands at the centroid of
+the clock sinks of the first placement, (41.948, 83.398) um, 0.330 and 0.495
+of the box (*R1*).
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layers
+     - placement
+   * - ``dieN_valid``, ``dieN_data``, ``dieN_ready``, ``die_reset``
+     - west
+     - M4 and M6 in turn
+     - the L's: the same positions, layers and pitch
+   * - ``egr_valid``, ``egr_reset``, ``egr_data``, ``egr_credit``,
+       ``clk_xs``, ``rst_xs_n``
+     - east
+     - M4 and M6 in turn
+     - 261 pins from y 124.8 down to 43.7, beside the FIFO and its read
+       side; ``clk_xs``, ``rst_xs_n`` and ``egr_credit`` at the middle,
+       the data bits in descending order from the north
+   * - ``clk_a``, ``clk_b``, ``clk_scan``
+     - south
+     - M5
+     - at x 40.9, 41.9 and 42.9, below the rate mux
+   * - ``rst_core_n``, ``ccu_*``, ``scan_*``
+     - south
+     - M5
+     - the L's order between x 36 and 39.4, with ``rst_xs_n``'s place left
+       empty
+
+The egress port, its clock and its reset leave by the east edge, where the
+link controller's channel meets the rectangle, next to the FIFO's read
+side and the egress output registers. The clock controller handshake, the
+core reset and the scan ports stay on the south edge beside the rate mux
+and its sequencer, as in the L, and the rate clocks enter directly below
+the mux.
+
+Grid and bumps
+~~~~~~~~~~~~~~
+
+The grid is the L's, built by the same script over the rectangle: signals
+on M1 to M7, the M8 and M9 mesh with the block's pins on M9, and the SRAM
+grids over the macros. The feed points stand for the I/O die's bumps at the
+L's alignment, 40 um apart on each rail, and cover the whole rectangle,
+with 12 on each rail (``make rect-power-sources``, ``signoff/layout_r.toml``).
+
+.. list-table:: Supply sources of Bistre-SC-R (M9 strap and height, um)
+   :header-rows: 1
+
+   * - rail
+     - columns (x)
+     - rows (y)
+   * - VDD
+     - 19.08, 61.08, 97.08
+     - 19.24, 59.24, 99.24, 139.24
+   * - VSS
+     - 40.08, 76.08, 118.08
+     - 39.24, 79.24, 119.24, 159.24
+
+Spare cells
+~~~~~~~~~~~
+
+The L's script places 54 clusters of the L's kinds at a 14.6 um pitch (the
+L: 55 at 14.4 um), 378 gates and flops, 1.0% of the 38,475 placed cells of
+run R3. All are unused.

@@ -1,7 +1,7 @@
-# The L's pin plan serves the die ports, clocks, resets, clock controller and
-# scan. The rectangle's settings give it an empty notch at the northeast
-# corner, so the egress pins that it puts on the notch's edges land on that
-# corner and are placed again on the east edge below.
+# The L's pin plan serves the die ports and the rate clocks. The rectangle's
+# settings give it an empty notch at the northeast corner, so the egress pins
+# that it puts on the notch's edges land on that corner and are placed again
+# on the east edge below, as are the south edge's other pins.
 source $::env(FLOW_DIR)/pins.tcl
 
 # egress, clk_xs and rst_xs_n on the east edge, beside the FIFO's read side
@@ -23,4 +23,18 @@ foreach name $east {
   }
   set y [expr {$y - $step}]
   incr index
+}
+
+# resets, clock controller and scan east of the rate clocks
+# The L's span for these pins, from 36 um to the rate mux, is only 3.4 um wide
+# in the rectangle, so they take a span as long as the L's (33 um) east of
+# the clock pins instead, in the same order.
+set south [lsearch -all -inline -not -exact $south rst_xs_n]
+set south_west [expr {$mux_x + 2.5}]
+set south_east [expr {$south_west + 33.0}]
+set step [expr {($south_east - $south_west) / [llength $south]}]
+set x [expr {$south_west + $step / 2.0}]
+foreach name $south {
+  place_pin -pin_name $name -layer M5 -location [list [on_track $x 0.012 0.048] 0] -force_to_die_boundary
+  set x [expr {$x + $step}]
 }
