@@ -52,15 +52,13 @@ bad-input targets. Two more targets hold the placed layout to the
 floorplan (section Floorplan and chain order), and one counts the cells and
 scan wire of the routed layout (section Layout figures).
 
-``make signoff`` runs the sign-off command on the block's configuration,
-then ``make checks``, ``rate-switch-layout-bad``,
-``check-clocks-spare-bad``, ``views-check``, ``views-check-bad`` and
-``layout-figures`` on the final layout
-(``build/flow/final.def``, its extraction in
-``build/flow/results/asap7/bistre_sc/eco`` and the chain list
-``build/flow/scan_chains_cts.txt``). It runs every target even after a
-failure and fails if any failed. ``make check`` runs three groups through
-``scripts/run_checks.sh``:
+Two layouts are checked: release 1.4's patched L and the derivative
+Bistre-SC-R (*Bistre-SC floorplan*, section Bistre-SC-R). Release 1.4's
+layout is frozen, so ``make check`` places only the derivative, and the
+L's flow checks run in ``make signoff``. ``make rect-TARGET`` runs any
+target below on the derivative, in ``build/rect``.
+
+``make check`` runs three groups through ``scripts/run_checks.sh``:
 
 .. list-table::
    :header-rows: 1
@@ -68,376 +66,68 @@ failure and fails if any failed. ``make check`` runs three groups through
    * - group
      - runs
    * - ``check-function``
-     - the protocol model tests, ``counter-proof`` and
-       ``counter-proof-bad``, the sign-off command's lock, design,
-       bench, coverage and mutants checks, the unit benches, the reset
-       X-checks, and the simulation checks below
+     - in the patched copy of the sources: the protocol model tests,
+       ``counter-proof`` and ``counter-proof-bad``, the sign-off command's
+       lock, design, bench, coverage and mutants checks, the unit benches,
+       the reset X-checks, and the simulation checks below
    * - ``check-flow``
-     - the flow through global placement with its gate checks, the
-       equivalence of the placed netlist, the sign-off command's early
-       check and ``check-floorplan`` (``ci-flow``), then
-       ``check-floorplan-fails``, ``check-floorplan-name-order``,
-       ``ci-checks-fail`` and ``equivalence-bad``
+     - the derivative through global placement with its gate checks, the
+       equivalence of its placed netlist with the scan ports against the
+       patched RTL, the sign-off command's early check of
+       ``bistre_sc_r`` and its floorplan check (``ci-flow``), then
+       ``ci-checks-fail``, ``equivalence-bad`` and
+       ``check-floorplan-rect-bad`` on the derivative
    * - ``check-own``
-     - ``check-slvt`` on the placed DEF, ``check-slvt-cases``,
-       ``check-clocks-tiny``, ``rate-switch``, ``rate-switch-bad``,
-       ``check-clocks-ideal``, ``scan-shift`` and ``scan-shift-broken``
-       on the placed DEF
+     - on the derivative's placed DEF: ``check-slvt``,
+       ``check-slvt-cases``, ``check-clocks-tiny``, ``rate-switch``,
+       ``rate-switch-bad``, ``check-clocks-ideal``, ``scan-shift`` and
+       ``scan-shift-broken``
 
-SLVT share
-----------
+``make signoff`` first runs release 1.4's flow checks (``l-flow-checks``):
+the L's flow through global placement with its gate checks, the
+equivalence of its placed netlist against the released RTL, its early
+check and floorplan check, ``check-floorplan-fails``,
+``check-floorplan-name-order``, ``ci-checks-fail``, ``equivalence-bad``,
+and the equivalence of the release 1.4 patch with its bad inputs. It then
+signs off each layout in turn (``signoff-pair``): the sign-off command on
+the layout's two configurations side by side, then the layout's own checks
+(``own-checks``): ``make checks``, ``rate-switch-layout-bad``,
+``views-check``, ``views-check-bad``, ``layout-figures``,
+``layout-figures-bad``, ``die-input-hold`` and ``die-input-hold-bad``, and
+for the L also ``check-clocks-spare-bad`` and ``eco2-route-check-bad``.
+The own checks read the layout's final DEF, its extraction and its chain
+list after the tree (``build/flow/eco2.def`` with
+``build/flow/scan_chains_cts.txt`` for the L, ``build/rect/rect.def`` with
+``build/rect/scan_chains_cts.txt`` for the derivative). Every target runs
+even after a failure, and the run fails if any failed.
 
-``scripts/check_slvt.py`` counts the instances of a gate-level netlist or of
-the COMPONENTS section of a DEF by threshold voltage, from the ASAP7 cell name
-suffix (``_R``, ``_L``, ``_SL``). Tap, filler and decap cells carry no logic
-and are counted apart, and SRAMs are listed but not counted. The SLVT share of
-the remaining cells must not exceed 25% (*Bistre-SC requirements*, Targets).
-
-.. code-block:: sh
-
-   make check-slvt SLVT_INPUT=build/flow/placed.def
-
-The DEF parser fails when the component count differs from the count that the
-section declares, and the netlist parser fails on a cell instance that is not
-written on one line with its name. The bad-input cases are generated at run
-time by ``tests/cases/slvt_cases.py`` from a short table of cell counts: 26%
-SLVT (netlist and DEF) must fail, exactly 25% must pass, and a short
-COMPONENTS section, an empty module, a split instance line and a missing file
-must fail.
-
-The check reads cell names only. A cell whose suffix is wrong in the netlist
-is counted under that suffix.
-
-Clock skew and insertion delay
-------------------------------
-
-``scripts/clock_check.py`` runs ``scripts/clock_report.tcl`` in OpenROAD once
-for each mode and corner: rate A, rate B and scan shift, each at SS and FF.
-A session reads the database (a DEF with the platform and SRAM LEFs, or an odb
-that OpenROAD can read),
-the Liberty files of its corner (the SRAMs' typical view at both corners), and
-the mode's SDC from ``constraints/`` with ``clock_tree_built`` set and every
-clock propagated. SPEF is read when given, and parasitics are otherwise
-estimated from placement.
-
-The sinks are the clock pins of edge-triggered flops and every clock pin of an
-SRAM. Each sink is assigned to the one clock that reaches it in the mode. For
-each clock the report gives the number of sinks, the earliest early arrival,
-the latest late arrival and the skew, which is the spread of the late rise
-arrivals over the sinks. The arrival of ``clk_core`` counts from the clock port
-that feeds the rate mux in that mode, so it is the full insertion delay through
-the mux. A row is a miss when:
-
-* the skew exceeds 80 ps,
-* the latest arrival exceeds 350 ps (the 320 ps plan is reported, not judged),
-* more than ten sinks of the clock have no buffer or inverter between their
-  clock port and the sink, which means that no tree was built,
-* a sink has no arrival or is reached by two clocks.
-
-The 55 spare flops (*Bistre-SC floorplan*, section Spare cells) have their
-clock pins tied low by design. A flop named as a spare whose clock pin is
-driven by a tie cell is therefore set aside and counted in the report
-(``55 spare flops with a tied clock set aside``), and is not a sink. Any
-other flop without a clock arrival is still a miss.
-
-The ten-sink allowance covers the rate mux enable flops and the reset
-synchronizers, which are clocked straight from ``clk_a`` and ``clk_b``. The
-insertion limit is applied to every clock in every mode, so the scan-shift rows
-are judged as strictly as the rate rows.
-
-OpenSTA passes no rising edge through an ICG whose SE is held at 1. In scan
-shift, where ``scan_en`` is 1 by case analysis, every register behind a clock
-gate would then have no arrival. The report session therefore takes the case
-analysis off ``scan_en`` in that mode. The clock network does not depend on
-it.
-
-.. code-block:: sh
-
-   make check-clocks CTS_DEF=build/flow/cts.def \
-     CTS_SPEF_SS=... CTS_SPEF_FF=...
-
-``check-clocks-ideal`` runs the check on the placed database, whose clocks have
-no tree, and passes only if the check fails and names the missing tree.
-``check-clocks-tiny`` builds a small database with the rate mux cells, 48 core
-flops, 16 ``clk_xs`` flops and one two-clock SRAM (``scripts/clock_tiny_db.tcl``),
-and checks it after clock tree synthesis, where it must pass, before, where it
-must fail, and with eight buffers put in front of one flop's clock pin, where
-the skew limit must fail it. ``check-clocks-spare-bad`` renames one spare
-flop of the final DEF (``spare_0_flop``) and runs rate A, where the check
-must fail with::
-
-    FAIL rate_a SS: 1 sink(s) with no clock arrival
-
-The skew is taken without common path pessimism removal and without the OCV
-spread between early and late arrivals. Skew between clocks (for example
-between ``clk_core`` and ``clk_xs`` in the rate modes) is not judged, because
-those clocks are asynchronous. In scan shift ``clk_scan`` drives both trees, so
-the skew between the trees is part of that row. Clock slew is not checked here.
-
-Scan shift
-----------
-
-The scan chains are traced and then simulated at gate level.
-
-``tests/scan_shift/write_netlist.tcl`` writes a netlist from the placed DEF
-without tap and filler cells. ``tests/scan_shift/trace_chains.py`` follows
-each ``scan_out[i]`` back through buffers and inverters, from the QN pin of
-each SDFH flop to its SI pin, until it reaches ``scan_in[i]``. The chain must
-match the flop list written by the stitching step, in order, every SE pin must
-come from ``scan_en`` without inversion, and every SDFH flop must sit on a
-chain. The trace writes each chain's length and its inversion from
-``scan_in`` to ``scan_out`` (one for each flop and for each inverter) for the
-testbench.
-
-``tests/scan_shift/scan_shift_tb.sv`` holds ``scan_mode`` and ``scan_en`` high,
-keeps ``clk_a``, ``clk_b`` and ``clk_xs`` low and toggles ``clk_scan`` at
-100 MHz. Four setup pulses are given first, because the scan gate of the rate
-mux opens only once ``scan_mode`` has passed its two-flop synchronizer. A
-random pattern of the longest chain's length plus 128 bits is then shifted into
-every chain, and each ``scan_out`` is compared with the pattern, delayed by the
-chain length from the list and inverted as traced, after every clock. An
-unknown output is a mismatch.
-
-The simulation uses the PDK's cell models without specify blocks. The PDK has
-models for RVT cells only, so ``tests/scan_shift/cell_models.py`` makes
-run-time copies for LVT and SLVT in ``build/checks/scan_shift/cells`` with the
-suffix changed. The SRAMs use the project's models.
-
-.. code-block:: sh
-
-      make scan-shift SCAN_DEF=build/flow/final.def \
-     SCAN_CHAINS=build/flow/scan_chains_cts.txt
-
-The stitch after global placement writes ``build/flow/scan_chains.txt``,
-which the check reads on a placed DEF (the default, as in ``make check``).
-After the clock tree, ``flow/scan_reorder.tcl`` orders the flops of each
-chain again and writes ``build/flow/scan_chains_cts.txt``, so a check on
-the tree's or the final layout must read that list, as ``make signoff``
-does.
-
-``scan-shift-broken`` moves the SI pin of flop 100 of chain 5 to the SI net of
-flop 99 (``tests/scan_shift/break_chain.py``), so that the chain skips one
-flop. Both the trace and the simulation must fail.
-
-The check covers shift only. Capture, the functional path through the D pin,
-and shift timing are not covered, and the clock tree's delays are absent from
-the simulation.
-
-Rate switch
------------
-
-``tests/rate_switch/rate_switch_tb.sv`` is a top-level testbench of the RTL.
-It resets the block with both clocks running, opens traffic once
-``die_reset`` falls, and switches from rate A to rate B and back eight times,
-with stays of 600 to 699 fabric cycles chosen at random, so that the switches
-meet ``clk_a`` and ``clk_b`` in different phase relations. Each switch follows
-the four-phase exchange of *Bistre-SC interface*, section Rate switch. The
-testbench's clock controller moves its own fabric clock, which clocks the die
-drivers, only after ``ccu_rate_ack`` has changed, and only while both clocks
-are low.
-
-All eight die ports are driven from the fabric clock. A snoop is issued with a
-random expected mask, requester and states, and a quarter of them carry a
-line from one of their dies. A new snoop is issued only if every die in its
-mask holds no more than 12 flits, and at most 108 snoops are outstanding, the
-home's limit of *Bistre-SC interface*. Valid is held high whenever a die has a
-flit (99% of the cycles in the run below). The home agent returns one credit
-for each word taken.
-
-Two more runs of the same testbench cover the cases that *Bistre-SC
-specification*, section Clocking, settles for a core reset during a switch and
-for changes of ``scan_mode``:
-
-* ``+reset_in_switch`` asserts ``rst_core_n`` at each of seven steps of the
-  exchange, in both directions: the request seen, the sequencer draining, the
-  select changed, both gates closed, the new gate open, ``ccu_rate_ack``
-  changed, and ``ccu_fabric_rate`` changed with the readies still low. Each
-  step is taken 13, 290 and 610 ps after it is seen in the design, with
-  pulses of 1 ns (the interface's minimum) and 6 ns, 84 resets in all. At
-  each reset the dies drop their queues, the home forgets its outstanding
-  snoops, and the clock controller moves the fabric back to ``clk_a`` and
-  lowers ``ccu_fabric_rate`` and ``ccu_rate_req``. A round trip A to B to A
-  follows the last case.
-* ``+scan_mode_change`` raises ``scan_mode`` on ``clk_a`` and on ``clk_b``,
-  once with both resets asserted 3.7 ns earlier and once in mid-traffic with
-  the dies and the home held, each with ``clk_scan`` stopped and running (eight
-  entries). After 86 ns the test controller stops ``clk_scan`` low, asserts
-  both resets, lowers ``scan_mode`` 3.1 ns later and releases the resets 10 ns
-  after that.
-
-The testbench fails when:
-
-* a high or low phase of ``dut.clk_core`` is under 500 ps, or ``clk_core`` is
-  unknown, from the first rising edge after reset on,
-* a phase of ``dut.clk_xs_tree`` is under 440 ps (whole phases of the
-  bench's 444 ps ``clk_xs``, less picosecond rounding), or it is unknown,
-* a summary arrives for a snoop that is not outstanding (duplicated, unknown,
-  or sent before a core reset), or its requester, mask, merged state, line
-  flag, acknowledgment count or line data differs,
-* a snoop has no summary at the end (lost),
-* the flits that a die counts as sent, on the fabric clock, differ from the
-  transfers seen on ``clk_core``,
-* no flit is sent in the 20 cycles before a switch, or either rate delivers no
-  summary,
-* after a core reset, ``die_reset`` does not fall within 400 cycles,
-  ``ccu_rate_ack`` is not low, a ``clk_core`` rising edge in the 170 cycles
-  after the release is not a ``clk_a`` edge, a ready does not rise, or a port
-  that holds a flit sends none in the first cycle in which its ready is high,
-* ``clk_core`` has an edge in scan mode while ``clk_scan`` is stopped, or
-  fewer than eight edges in 80 ns while it runs.
-
-.. code-block:: sh
-
-   make rate-switch
-
-The same testbench runs in the simulator and in Verilator. ``rate-switch-bad``
-runs three faults in both and passes only if all six runs fail. With
-``+early_fabric`` the clock controller moves the fabric clock and
-``ccu_fabric_rate`` right after the request, before ``ccu_rate_ack``. A mutant
-copy of the rate mux, made at run time in ``build/checks/rate_switch/mutant``,
-drops the term that holds the ``clk_a`` enable off while ``clk_b``'s is on.
-With ``+scan_exit_clocked`` the test controller lowers ``scan_mode`` 0.3 ns
-after a rising edge of a running ``clk_scan``, which the specification
-forbids.
-
-The testbench times the RTL with zero-delay cells, so it checks the mux's
-sequence and not the cells' delays. An early fabric move loses and duplicates
-transfers while the readies are still high. A duplicated partial alone is
-dropped as a repeat and changes no summary, so the transfer count is the
-measure that sees it, while a lost or duplicated beat shows as a corrupted
-line or a lost summary. The steps of a switch are found through the
-sequencer's state and the mux's enables, so the reset run depends on those
-names. ``clk_scan`` runs at a fixed phase to ``clk_a`` (0.23 ns), so the scan
-runs meet one phase relation only. ``rst_xs_n`` during a switch is covered by
-the top testbench's ``rateswitch`` run, not here.
-
-Simulation checks
------------------
-
-Three more checks run the top testbench (*Bistre-SC testbench*) and are
-defined in ``tools/verify.mk``. Their output goes to ``build/verify`` (the
-variable ``VERIFY_DIR``).
-
-.. list-table::
+.. list-table:: Where the L's checks run
    :header-rows: 1
 
-   * - target
-     - runs
-     - bad input (target)
-   * - ``random-start``
-     - ``+test=resets`` from an X start and from two-state random starts 1 to
-       8 of the design, in the simulator
-     - ``random-start-bad``
-   * - ``bench-mutants``
-     - two mutants of the RTL and four of release 1.4's ``DROP_PORTS``
-       change in both simulators, each of which must fail
-     - the mutants are the bad input
-   * - ``latency-figure``
-     - ``+test=latency`` with the egress FIFO write probe, in both simulators
-     - ``latency-figure-bad``
-
-Random start
-~~~~~~~~~~~~
-
-The RTL's concurrent assertions are disabled until their module has seen its
-reset low at a clock edge, through a flag that exists only where
-``SYNTHESIS`` is not defined. Before that, the synchronized reset that
-``disable iff`` reads may start high, and an assertion would judge a random
-state. The flag is declared with the value zero, and the two-state starts
-leave it there: start 3, which fires the unqualified check below, passes with
-the flag. A run passes on exit status 0 with
-``BENCH PASS`` last, because a failed assertion does not change the bench's
-own verdict. ``random-start-bad`` runs a copy of the RTL in which the egress
-FIFO's overflow check has its plain ``disable iff (!wr_rst_n)`` again, and
-passes only if some start fails.
-
-Mutants
-~~~~~~~
-
-The sign-off run of the netlist mutants left two survivors in the egress
-reset logic, which ``bench-mutants`` reproduces as patched copies of the RTL
-made at run time in ``build/verify/mutants``. Both are compiled with
-``SYNTHESIS`` defined, so that the RTL's assertions drop out as they do in
-the netlist, and each must end in ``BENCH FAIL`` with the bench's own error.
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - effect at the ports
-     - run and error that kill it
-   * - bit 2 of the reset value of the first flop of the write side's read
-       pointer synchronizer inverted (``u_fifo.u_rd_gray_sync.meta``)
-     - the converted read pointer is 7 in the first cycle after the write
-       side's release, so the FIFO shows no room in the fourth cycle, and the
-       arbiter starts no record in it
-     - ``+test=banks``: after the egress reset in the single-bank stream, the
-       ports take no partial in the fourth cycle of the resumed stream
-   * - the read side's release no longer waits for the write side
-       (``rd_release_n`` stuck at 1 after the reset synchronizer)
-     - ``egr_reset`` falls two ``clk_core`` cycles early, before the write
-       side leaves reset
-     - ``+test=resets`` and ``+test=banks``: ``egr_reset`` falls three or four
-       ``clk_core`` edges after the release, where five is the earliest
-
-With these tests the sign-off run of the mutants (``--only mutants``) caught
-30 of 30 drawn mutants and 20 of 20 in control logic, one set aside by its
-rule for the scan test pin of a clock gate. Both former survivors were caught
-by ``+test=banks``, the first run to fail.
-
-That was release 1.2's RTL. The sign-off run of the mutants on the RTL of
-release 1.3, with its counters that carry through flags (section Counter
-proof), caught 30 of 30 drawn mutants and 18 of 20 in control logic, against
-bars of 85% and 70%. Both survivors lie in the step of the upper bytes of
-``bank_counter``. One inverts bit 20 of the counter of bank 0, kind 2, at
-the input of that step, and the other turns the step's increment of 1 into
-0. The testbench never counts past 255, so no run reaches those bytes. The
-bars allow the two, and the counter proof covers every value of those
-bytes.
-
-Release 1.4's register ``DROP_PORTS`` is an RTL patch that make applies to a
-copy of the project, and the function checks run in that copy. There
-``bench-mutants`` also makes four mutants of the patched register block, and
-``+test=drop_ports`` must kill each in both simulators with a read of 0x50
-that differs from the testbench's prediction.
-
-.. list-table::
-   :header-rows: 1
-
-   * - mutant
-     - effect at the ports
-     - error that kills it
-   * - ``drop_clear_bit``: the clear term of bit 2 left out
-     - a write of 1 to bit 2 clears nothing
-     - 0x1D read where 0x19 is expected, after a write of 0xFF
-   * - ``drop_loses``: the clear wins over a drop in the write's access cycle
-     - a drop in the cycle after the write's transfer is lost
-     - 0x10 read where 0x19 is expected, the drops of ports 0 and 3 lost
-   * - ``drop_address``: the register read at 0x54
-     - 0x50 reads as zero
-     - 0x00 read where 0x03 is expected
-   * - ``drop_upper``: the read data repeats the eight bits four times
-     - bits 31:8 are not zero
-     - 0x03030303 read where 0x03 is expected
-
-The sign-off run of the mutants on the patched copy, with ``drop_ports``
-and ``counters`` in the ``config`` run, caught 30 of 30 drawn mutants and 20
-of 20 in control logic. The two survivors of release 1.3 were caught by that
-run, because ``counters`` carries ``FREED`` of banks 0 and 3 past 0x1_0000.
-So was the one mutant drawn in the new register (bit 0 of ``drop_ports``
-stuck at 0).
-
-Latency figure
-~~~~~~~~~~~~~~
-
-``tb/fifo_write_probe.sv`` is bound into ``egress_fifo`` and records the time
-of every write. In the ``latency`` run each isolated snoop is measured from the
-rising edge that transfers its last header, or for a record with a line its
-last beat, to the first FIFO write after it, in ``clk_core`` cycles. The run
-prints the worst figure of each kind and fails on one over nine.
-``latency-figure-bad`` runs the same with ``+fifo_cycle_bound=5`` and passes
-only if the run fails on the figure. The probe cannot be used in the sign-off
-runs, whose netlists have no ``egress_fifo`` module.
+   * - check
+     - up to release 1.4
+     - now
+   * - L's flow to global placement, gate checks, early check, floorplan
+       check and its bad inputs
+     - ``make check``
+     - ``make signoff`` (``l-flow-checks``)
+   * - equivalence of the L's placed netlist against the released RTL, and
+       ``equivalence-bad``
+     - ``make check``
+     - ``make signoff`` (``l-flow-checks``)
+   * - equivalence of the release 1.4 patch and its bad inputs
+     - ``make check``
+     - ``make signoff`` (``l-flow-checks``)
+   * - SLVT share, ideal-clock check and scan shift on a placed DEF
+     - ``make check``, on the L
+     - ``make check``, on the derivative; on both final layouts in
+       ``make signoff``
+   * - function checks in the patched copy
+     - ``make check``
+     - ``make check``
+   * - sign-off of both grades and the own checks on the final layout
+     - ``make signoff``
+     - ``make signoff``, each layout in turn
 
 Equivalence of the placed netlist
 ---------------------------------
@@ -478,6 +168,13 @@ last flop, the fault of layout L19 (*L19* in *Bistre-SC runs*). The copy
 must differ from the netlist in those lines alone, and the target passes
 only if the proof fails with its first difference at ``scan_out[3]``. It
 takes about a minute.
+
+``make rect-equivalence`` and ``make rect-equivalence-bad``, which
+``make check`` runs, do the same for Bistre-SC-R: its placed netlist with
+the scan ports, stitched by its own chain list, against the patched RTL,
+with the derivative's synthesis as hints. Both took 3.6 minutes together on
+four threads beside a sign-off run. The proof was EQUIVALENT, and the bad
+input ended NOT-EQUIVALENT with its difference at ``scan_out[3]``.
 
 Equivalence of the release 1.4 patch
 ------------------------------------
