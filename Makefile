@@ -61,6 +61,7 @@ include tools/flow.mk
 include tools/verify.mk
 include tools/checks.mk
 include tools/rate_gate.mk
+include tools/eco2_equivalence.mk
 
 ORFS_WORK := $(abspath $(BUILD))
 RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
