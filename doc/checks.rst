@@ -502,6 +502,20 @@ difference, so the target passes on exit 1 or 2 and fails on a proof. The
 routed netlist of release 1.4 is compared with the patched RTL by sign-off's
 equiv and rtl checks.
 
+``make equivalence-eco2-different`` runs the same job on a copy in which bit
+5's read gate has its select input on the cluster's tie high, so that the
+flag is returned in bit 5 of every register read, not only at 0x50. The
+checker proves this copy different (exit 1) in about 2 minutes on four
+threads, with the difference at bit 37 of the first egress FIFO SRAM's write
+data (``u_fifo.g_ram[0].u_ram.u_macro.wdata_in[37]``), which carries bit 5 of
+the read data. The target passes only on that verdict at that point, and a
+run past 300 s fails it. A fault of a flag's next state, such as bit 3 never
+cleared or the drops of ports 3 and 4 crossed at their hold gates, shows at a
+port only in a read of 0x50 that follows the right drops and writes. The
+checker's runs reached no such sequence within 300 s (for bit 3 also with the
+reset named), and a read of bit 0 with the wrong polarity was left undecided
+too. A decode that answers at 0x60 instead of 0x50 was proved different.
+
 Routing of the release 1.4 patch
 --------------------------------
 
