@@ -524,7 +524,7 @@ own-checks: $(SIGNOFF_INPUTS)
 # its patch run here rather than in make check
 l-flow-checks:
 	$(MAKE) --no-print-directory ci-flow check-floorplan-fails check-floorplan-name-order ci-checks-fail equivalence-bad
-	$(MAKE) --no-print-directory equivalence-eco2 equivalence-eco2-bad
+	$(MAKE) --no-print-directory equivalence-eco2 equivalence-eco2-bad equivalence-eco2-different
 
 # release 1.4's layout and then Bistre-SC-R's, each with its two grades
 signoff: $(ECO2_SRC)/patched

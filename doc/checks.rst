@@ -88,7 +88,8 @@ the L's flow through global placement with its gate checks, the
 equivalence of its placed netlist against the released RTL, its early
 check and floorplan check, ``check-floorplan-fails``,
 ``check-floorplan-name-order``, ``ci-checks-fail``, ``equivalence-bad``,
-and the equivalence of the release 1.4 patch with its bad inputs. It then
+and the equivalence of the release 1.4 patch with its two bad inputs
+(``equivalence-eco2-bad`` and ``equivalence-eco2-different``). It then
 signs off each layout in turn (``signoff-pair``): the sign-off command on
 the layout's two configurations side by side, then the layout's own checks
 (``own-checks``): ``make checks``, ``rate-switch-layout-bad``,
