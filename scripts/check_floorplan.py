@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from collections import defaultdict
@@ -29,6 +30,22 @@ REGIONS = {
     "dirty lanes and free list": (0.21, 0.0, 0.47, 0.33),
     "egress read side": (0.81, 0.25, 1.0, 0.5),
 }
+
+# the rectangle's regions
+RECT_REGIONS = {
+    "ingress": (0.0, 0.0, 0.28, 1.0),
+    "allocator and crossbar": (0.28, 0.6, 0.38, 0.76),
+    "merge logic": (0.28, 0.24, 0.57, 0.74),
+    "egress arbiter": (0.57, 0.22, 0.79, 0.74),
+    "dirty lanes and free list": (0.43, 0.74, 0.68, 0.93),
+    "egress read side": (0.78, 0.26, 1.0, 0.74),
+}
+
+# die port plan, in bands of 130 pins under the north end, with M4 and M6 in
+# turn, each on its own tracks (offset, pitch)
+DIE_PORT_MARGIN = 2.0
+DIE_PORT_TRACKS = (("M4", 0.012, 0.048), ("M6", 0.016, 0.064))
+DIE_RESET_DEPTH = 1.0
 
 failures = []
 
@@ -159,6 +176,60 @@ def tour_estimate(points):
     return total
 
 
+def on_track(value, offset, pitch):
+    return offset + math.floor((value - offset) / pitch + 0.5) * pitch
+
+
+def pin_at(pins, dbu, name):
+    layer, x, y = pins.get(name, (None, None, None))
+    if x is None:
+        fail(f"pin {name} is missing or not placed")
+        return None
+    return layer, x / dbu, y / dbu
+
+
+# The rectangle has no notch, and a routing blockage may only cover an SRAM's
+# own pins (the record banks' M5 strips over their pin column).
+def check_rectangle(design, dbu, notch, macros):
+    if len(design["die"]) != 4:
+        fail("die area is a polygon, not a rectangle")
+    if (notch[2] - notch[0]) * (notch[3] - notch[1]) > 0:
+        fail(f"settings give the rectangle a notch of {notch[2] - notch[0]:.3f} x {notch[3] - notch[1]:.3f} um")
+    for kind, box in design["blockages"]:
+        box = [value / dbu for value in box]
+        if kind != "PLACEMENT" and any(covers(macro_box, box) for _, macro_box, _, _ in macros.values()):
+            continue
+        where = "placement" if kind == "PLACEMENT" else f"routing on {kind}"
+        fail(f"{where} blocked from ({box[0]:.2f}, {box[1]:.2f}) to ({box[2]:.2f}, {box[3]:.2f})")
+
+
+# die ports and die_reset against the pin plan's rule
+def check_die_port_plan(pins, dbu, height):
+    expected = {"die_reset": ("M4", on_track(height - DIE_RESET_DEPTH, *DIE_PORT_TRACKS[0][1:]))}
+    band = (height - 2 * DIE_PORT_MARGIN) / 8
+    for port in range(8):
+        names = [f"die{port}_valid"] + [f"die{port}_data[{bit}]" for bit in range(127, -1, -1)] + [f"die{port}_ready"]
+        step = band / len(names)
+        for index, name in enumerate(names):
+            layer, offset, pitch = DIE_PORT_TRACKS[index % 2]
+            y = height - DIE_PORT_MARGIN - port * band - step / 2 - index * step
+            expected[name] = (layer, on_track(y, offset, pitch))
+    for name, (layer, y) in expected.items():
+        placed = pin_at(pins, dbu, name)
+        if placed and (placed[0] != layer or abs(placed[2] - y) > 0.5 / dbu):
+            fail(f"{name} at y {placed[2]:.3f} on {placed[0]}, not at y {y:.3f} on {layer} as the pin plan puts it")
+
+
+def check_east_edge(pins, dbu, width, band, tolerance):
+    names = ["egr_valid", "egr_reset"] + [f"egr_data[{bit}]" for bit in range(256)]
+    for name in names + ["clk_xs", "rst_xs_n", "egr_credit"]:
+        placed = pin_at(pins, dbu, name)
+        if placed and not (placed[0] in ("M4", "M6") and placed[1] >= width - tolerance
+                           and band[0] <= placed[2] <= band[1]):
+            fail(f"{name} at ({placed[1]:.2f}, {placed[2]:.2f}) on {placed[0]}, "
+                 f"not on the east edge in the egress band on M4 or M6")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -183,7 +254,12 @@ def main():
     if not dbu or "die" not in design:
         fail("DEF has no UNITS or DIEAREA")
         sys.exit(1)
-    for key in ("width", "height", "notch", "core", "utilization"):
+    shape = settings.get("shape", "l")
+    if shape not in ("l", "rect"):
+        fail(f"floorplan shape {shape} is neither l nor rect")
+        sys.exit(1)
+    keys = ("width", "height", "notch", "core", "utilization") + (("egress_band",) if shape == "rect" else ())
+    for key in keys:
         if key not in settings:
             fail(f"floorplan settings lack {key}")
             sys.exit(1)
@@ -205,10 +281,12 @@ def main():
 
     # notch keep-out
     notch_box = notch
-    blocked = {kind for kind, box in design["blockages"] if covers([v / dbu for v in box], notch_box)}
-    for layer in ["PLACEMENT"] + [f"M{index}" for index in range(1, 10)]:
-        if layer not in blocked:
-            fail(f"notch not blocked on {layer}")
+    if shape == "l":
+        blocked = {kind for kind, box in design["blockages"] if covers([v / dbu for v in box], notch_box)}
+        for layer in ["PLACEMENT"] + [f"M{index}" for index in range(1, 10)]:
+            if layer not in blocked:
+                fail(f"notch not blocked on {layer}")
+    regions = REGIONS if shape == "l" else RECT_REGIONS
 
     cell_area = 0.0
     cell_count = 0
@@ -246,24 +324,34 @@ def main():
         cell_area += w * h
         cell_count += 1
         slvt_count += master.endswith("_SL")
-        for region, share in REGIONS.items():
+        for region, share in regions.items():
             if share[0] * width <= centre[0] < share[2] * width and share[1] * height <= centre[1] < share[3] * height:
                 region_area[region] += w * h
     if unknown:
         fail(f"no LEF size for {', '.join(sorted(unknown))}")
 
+    # outline of the rectangle
+    if shape == "rect":
+        check_rectangle(design, dbu, notch, macros)
+
     # utilization
-    core_l = (core[2] - core[0]) * (core[3] - core[1]) - (core[2] - notch[0]) * (core[3] - notch[1])
-    utilization = (cell_area + macro_area) / core_l
-    print(f"utilization over the L  {utilization:.1%} (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
-          f"core L {core_l:.0f} um2)")
+    if shape == "l":
+        core_l = (core[2] - core[0]) * (core[3] - core[1]) - (core[2] - notch[0]) * (core[3] - notch[1])
+        utilization = (cell_area + macro_area) / core_l
+        print(f"utilization over the L  {utilization:.1%} (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+              f"core L {core_l:.0f} um2)")
+    else:
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        utilization = (cell_area + macro_area) / core_area
+        print(f"utilization of the core {utilization:.1%} (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+              f"core {core_area:.0f} um2)")
     if not args.after_repair and abs(utilization - TARGET_UTILIZATION) > UTILIZATION_TOLERANCE:
         fail(f"utilization {utilization:.1%} is more than {UTILIZATION_TOLERANCE:.0%} from {TARGET_UTILIZATION:.0%}")
     slvt = slvt_count / cell_count if cell_count else 0.0
     print(f"SLVT cells              {slvt:.1%} of {cell_count}")
     if slvt > SLVT_LIMIT:
         fail(f"SLVT at {slvt:.1%} of the cells, over {SLVT_LIMIT:.0%}")
-    for region, share in REGIONS.items():
+    for region, share in regions.items():
         box = (share[0] * width, share[1] * height, share[2] * width, share[3] * height)
         free = (box[2] - box[0]) * (box[3] - box[1])
         for master, macro_box, _, _ in macros.values():
@@ -302,20 +390,12 @@ def main():
     # pin sides
     pins = design["pins"]
     tolerance = 0.5
-
-    def pin_at(name):
-        layer, x, y = pins.get(name, (None, None, None))
-        if x is None:
-            fail(f"pin {name} is missing or not placed")
-            return None
-        return layer, x / dbu, y / dbu
-
     order = []
     for port in range(8):
         names = [f"die{port}_valid", f"die{port}_ready"] + [f"die{port}_data[{bit}]" for bit in range(128)]
         ys = []
         for name in names:
-            placed = pin_at(name)
+            placed = pin_at(pins, dbu, name)
             if placed is None:
                 continue
             layer, x, y = placed
@@ -328,20 +408,27 @@ def main():
         if lower[1] >= upper[0]:
             fail("die port groups are not in port order from the north")
             break
-    egress = ["egr_valid", "egr_reset"] + [f"egr_data[{bit}]" for bit in range(256)]
-    for name in egress:
-        placed = pin_at(name)
-        if placed and not (notch[0] <= placed[1] <= width and notch[1] - tolerance <= placed[2] <= notch[1]):
-            fail(f"{name} at ({placed[1]:.2f}, {placed[2]:.2f}), not on the notch's south edge")
-    for name in ("egr_credit", "clk_xs"):
-        placed = pin_at(name)
-        if placed and not (notch[0] - tolerance <= placed[1] <= notch[0] and notch[1] <= placed[2] <= height):
-            fail(f"{name} at ({placed[1]:.2f}, {placed[2]:.2f}), not on the notch's west edge")
+    if shape == "l":
+        egress = ["egr_valid", "egr_reset"] + [f"egr_data[{bit}]" for bit in range(256)]
+        for name in egress:
+            placed = pin_at(pins, dbu, name)
+            if placed and not (notch[0] <= placed[1] <= width and notch[1] - tolerance <= placed[2] <= notch[1]):
+                fail(f"{name} at ({placed[1]:.2f}, {placed[2]:.2f}), not on the notch's south edge")
+        for name in ("egr_credit", "clk_xs"):
+            placed = pin_at(pins, dbu, name)
+            if placed and not (notch[0] - tolerance <= placed[1] <= notch[0] and notch[1] <= placed[2] <= height):
+                fail(f"{name} at ({placed[1]:.2f}, {placed[2]:.2f}), not on the notch's west edge")
+    else:
+        check_die_port_plan(pins, dbu, height)
+        band = [float(value) for value in settings["egress_band"].split()]
+        check_east_edge(pins, dbu, width, band, tolerance)
     south = ["clk_a", "clk_b", "clk_scan", "rst_core_n", "rst_xs_n", "ccu_rate_req", "ccu_rate_ack",
              "ccu_fabric_rate", "scan_mode", "scan_en"]
+    if shape == "rect":
+        south.remove("rst_xs_n")
     south += [f"scan_in[{index}]" for index in range(CHAINS)] + [f"scan_out[{index}]" for index in range(CHAINS)]
     for name in south:
-        placed = pin_at(name)
+        placed = pin_at(pins, dbu, name)
         if placed and placed[2] > tolerance:
             fail(f"{name} at y {placed[2]:.2f}, not on the south edge")
 
