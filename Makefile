@@ -624,6 +624,31 @@ check-floorplan-name-order: $(BUILD)/placed_gp.def
 	test -z "$$(grep '^FAIL' $(BUILD)/name_order/check.txt | grep -v 'um long against an estimate of')"
 	@echo "check_floorplan rejects chains stitched in name order"
 
+# the rectangle's check on a damaged copy of its placed design and settings
+RECT_BAD := $(BUILD)/floorplan_rect_bad
+.PHONY: check-floorplan-rect-bad
+check-floorplan-rect-bad: $(BUILD)/placed_gp.def $(call content,tests/cases/floorplan_rect_bad.py tests/cases/name_order_chains.py)
+	@test "$(SHAPE)" = rect || { echo "check-floorplan-rect-bad: the rectangle's case, run as make rect-check-floorplan-rect-bad"; exit 1; }
+	@rm -rf $(RECT_BAD)
+	$(PYTHON) tests/cases/floorplan_rect_bad.py --def $(BUILD)/placed_gp.def --settings $(BUILD)/floorplan/floorplan.tcl \
+	  --chains $(BUILD)/scan_chains.txt --out $(RECT_BAD)
+	$(PYTHON) $(CHECK_FLOORPLAN) --def $(RECT_BAD)/placed_gp.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --settings $(RECT_BAD)/floorplan.tcl --config flow/config.mk --chains $(RECT_BAD)/scan_chains.txt \
+	  > $(RECT_BAD)/check.txt; test $$? -eq 1
+	grep -q "^FAIL egr_data\[0\] at (.*) on M5, not on the east edge in the egress band" $(RECT_BAD)/check.txt
+	grep -q "^FAIL rst_xs_n at (.*) on M5, not on the east edge in the egress band" $(RECT_BAD)/check.txt
+	grep -q "^FAIL die3_data\[64\] at y .* as the pin plan puts it" $(RECT_BAD)/check.txt
+	grep -q "u_ram_low.u_macro is placed E, not R0 or MY" $(RECT_BAD)/check.txt
+	grep -q "^FAIL placement blocked from (20.00, 60.00)" $(RECT_BAD)/check.txt
+	grep -q "^FAIL routing on M3 blocked from (70.00, 140.00)" $(RECT_BAD)/check.txt
+	grep -q "^FAIL settings give the rectangle a notch of 10.000 x 10.000 um" $(RECT_BAD)/check.txt
+	grep -q "^FAIL chain 0 is .* um long against an estimate of" $(RECT_BAD)/check.txt
+	! grep -q "^FAIL chain [1-9]" $(RECT_BAD)/check.txt
+	! grep -q "^FAIL routing on M5" $(RECT_BAD)/check.txt
+	! grep -q "^FAIL die port groups" $(RECT_BAD)/check.txt
+	grep "^FAIL" $(RECT_BAD)/check.txt | grep -v "lies in the notch"
+	@echo "check_floorplan rejects the damaged rectangle"
+
 # the gate checks on a bad constraint
 ci-checks-fail: $(BUILD)/placed_gp.def
 	$(CHECK_VARS) DB=$(RESULTS)/3_3_place_gp.odb SDC=tests/cases/ci_bad.sdc $(PNR_RUN) flow/ci_checks.tcl \
@@ -674,7 +699,7 @@ function-checks:
 
 # The flow checks place Bistre-SC-R, from the patched copy's RTL.
 check-flow: $(ECO2_SRC)/patched
-	$(RECT_MAKE) ci-flow ci-checks-fail equivalence-bad
+	$(RECT_MAKE) ci-flow ci-checks-fail equivalence-bad check-floorplan-rect-bad
 
 check-own: $(ECO2_SRC)/patched
 	$(RECT_MAKE) own-placed-checks
