@@ -853,9 +853,8 @@ of no area there, which the rectangle's hook removes again.
 .. image:: images/layout_rect.png
    :width: 300
 
-The first picture is the placement density of run R2, the second the
-routed layout of run R3 in the colours of the L's picture (*R2* and *R3* in
-*Bistre-SC runs*).
+The first picture is the placement density of run R3, the second its
+routed layout in the colours of the L's picture (*R3* in *Bistre-SC runs*).
 
 Outline
 ~~~~~~~
@@ -921,6 +920,47 @@ west of the dirty buffer's pin channel, which holds the egress arbiter.
      - (87.048, 1.104) R0, (103.768, 1.104) MY, (87.048, 125.376) R0,
        (103.768, 125.376) MY
      - 5.5 um outside each back-to-back pair
+
+Other units are not fenced. The floorplan check reports the local
+utilization of each region, here from run R3's placement (``make
+rect-place``).
+
+.. list-table:: Regions of Bistre-SC-R
+   :header-rows: 1
+
+   * - region
+     - place
+     - contents
+     - local utilization, R3
+   * - ingress
+     - x 0 to 35.6
+     - eight die port slices, die0 at the north, and the dirty lanes' data
+       registers
+     - 47.7%
+   * - allocator and crossbar
+     - x 35.6 to 48.3, y 101.1 to 128.0
+     - at the north end of the west bank column's pin channel
+     - 55.1%
+   * - merge logic
+     - x 35.6 to 72.5, y 40.4 to 124.7
+     - bank pipelines around and between the bank columns
+     - 37.8%
+   * - egress arbiter
+     - x 72.5 to 100.4, y 37.1 to 124.7
+     - completion queues and arbiter, between the banks and the FIFO
+     - 57.8%
+   * - dirty lanes and free list
+     - x 54.7 to 86.4, y 124.7 to 156.7
+     - west of the northeast dirty-buffer pair
+     - 31.2%
+   * - egress read side
+     - x 99.2 to 127.1, y 43.8 to 124.7
+     - ``clk_xs`` logic and output registers around the FIFO pairs
+     - 20.9%
+
+The register block lies south of the banks (x 36 to 82, y 16 to 53) in no
+region of the table. Over the whole core, cells and SRAMs fill 53.4% after
+placement and repair.
 
 The bank columns start on the M4 pitch below the middle of the core and
 step down that pitch until both edges of the SRAM grid's 2 um halo lie
