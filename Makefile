@@ -77,6 +77,11 @@ SIGNOFF_CONFIGS := signoff/$(DESIGN)_r.toml signoff/$(DESIGN)_r_g1125.toml
 SIGNOFF_INPUTS = $(LAYOUT_DEF) $(LAYOUT_GDS) $(BUILD)/synth/bistre_sc.v
 OWN_CHECKS := checks rate-switch-layout-bad views-check views-check-bad layout-figures layout-figures-bad \
   die-input-hold die-input-hold-bad
+# The bump array starts 4.08 um inside the west edge, so that four VDD columns
+# reach the east edge's FIFO read side (the L's alignment left its read clock
+# buffers 26 um from the nearest VDD column and dropped 2.31%, run R3).
+POWER_CONFIG := signoff/layout_r.toml
+BUMP_OFFSET := --offset -9.478 5.0
 else
 FLOORPLAN_GENERATOR := flow/floorplan.py
 FLOORPLAN_ARGS = $(if $(OUTLINE),--outline $(OUTLINE))
@@ -89,6 +94,8 @@ CHECK_FLOORPLAN := scripts/check_floorplan.py
 SIGNOFF_INPUTS = $(LAYOUT_DEF) $(LAYOUT_GDS) $(ECO2_SYNTH) $(ECO2_SRC)/patched
 OWN_CHECKS := checks rate-switch-layout-bad check-clocks-spare-bad views-check views-check-bad layout-figures \
   layout-figures-bad die-input-hold die-input-hold-bad eco2-route-check-bad
+POWER_CONFIG := signoff/layout.toml
+BUMP_OFFSET :=
 endif
 
 include tools/flow.mk
@@ -490,7 +497,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff power-sources routed-image grid-estimate layout-figures layout-figures-bad die-input-hold die-input-hold-bad
 
 power-sources: $(LAYOUT_DEF)
-	$(PYTHON) scripts/power_sources.py $< --config signoff/layout.toml
+	$(PYTHON) scripts/power_sources.py $< --config $(POWER_CONFIG) $(BUMP_OFFSET)
 
 FINAL_CHECK_VARS = SLVT_INPUT=$(LAYOUT_DEF) CTS_DEF=$(LAYOUT_DEF) SCAN_DEF=$(LAYOUT_DEF) \
   SCAN_CHAINS=$(BUILD)/scan_chains_cts.txt \

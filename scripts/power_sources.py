@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import re
 import sys
 from pathlib import Path
@@ -53,21 +54,24 @@ def die_box(def_path):
     return min(xs), min(ys), max(xs), max(ys)
 
 
-def feed_points(straps, box, index):
+def feed_points(straps, box, index, offset):
     # bumps at the centres of 20 um tiles, the tiles centred on the outline and
-    # moved by BUMP_OFFSET;
-    # a rail's bumps are 40 um apart, VSS one tile east and north of VDD
+    # moved by the offset;
+    # a rail's bumps are 40 um apart, VSS one tile east and north of VDD, and
+    # each rail's array starts at its first bump on the block
     tile = BUMP_PITCH / 2
     x_low, y_low, x_high, y_high = box
-    x0 = x_low + ((x_high - x_low) % tile) / 2 + tile / 2 + index * tile + BUMP_OFFSET[0]
-    y0 = y_low + ((y_high - y_low) % tile) / 2 + tile / 2 + index * tile + BUMP_OFFSET[1]
+    x0 = x_low + ((x_high - x_low) % tile) / 2 + tile / 2 + index * tile + offset[0]
+    y0 = y_low + ((y_high - y_low) % tile) / 2 + tile / 2 + index * tile + offset[1]
+    x0 -= BUMP_PITCH * math.floor((x0 - x_low) / BUMP_PITCH)
+    y0 -= BUMP_PITCH * math.floor((y0 - y_low) / BUMP_PITCH)
     columns = sorted({x for x, _, _ in straps})
     pitch = min((b - a for a, b in zip(columns, columns[1:])), default=BUMP_PITCH)
     points = []
     x = x0
     while x < x_high:
         strap_x = min(columns, key=lambda column: abs(column - x))
-        if abs(strap_x - x) <= pitch / 2:
+        if abs(strap_x - x) <= pitch / 2 + 1e-6:
             y = y0
             while y < y_high:
                 if any(sx == strap_x and bottom <= y <= top for sx, bottom, top in straps):
@@ -81,6 +85,8 @@ def main():
     parser = argparse.ArgumentParser(description="signoff feed points on the M9 straps, one bump pitch apart")
     parser.add_argument("def_file")
     parser.add_argument("--config", required=True, help="sign-off configuration whose [power] table is rewritten")
+    parser.add_argument("--offset", nargs=2, type=float, default=BUMP_OFFSET, metavar=("X", "Y"),
+                        help="shift of the bump array from the outline-centred checkerboard, um")
     args = parser.parse_args()
 
     straps = read_straps(args.def_file)
@@ -89,7 +95,7 @@ def main():
     for index, net in enumerate(NETS):
         if not straps[net]:
             sys.exit(f"power_sources: no {LAYER} straps on {net}")
-        points = feed_points(straps[net], box, index)
+        points = feed_points(straps[net], box, index, args.offset)
         if not points:
             sys.exit(f"power_sources: no feed point lands on {net}")
         items = ", ".join(f'["{LAYER}", {x:.3f}, {y:.3f}]' for x, y in points)
