@@ -32,11 +32,17 @@ def run_session(tool, out, variables, log):
 
 
 # outline
+# The L's notch is the northeast quarter. The rectangle has none, so its
+# notch is an empty box at the northeast corner.
 
 def l_outline(width, height):
     notch_x, notch_y = round(width / 2, 4), round(height / 2, 4)
     polygon = [(0, 0), (width, 0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0, height)]
     return polygon, (notch_x, notch_y, width, height)
+
+
+def rect_outline(width, height):
+    return [(0, 0), (width, 0), (width, height), (0, height)], (width, height, width, height)
 
 
 def same_polygon(first, second):
@@ -55,6 +61,17 @@ def edges_of(width, height):
     return [("west", 0, 0, 0, height), ("south", 0, 0, width, 0), ("east", width, 0, width, notch_y),
             ("notch south", notch_x, notch_y, width, notch_y), ("notch west", notch_x, notch_y, notch_x, height),
             ("north", 0, height, notch_x, height)]
+
+
+def rect_edges(width, height):
+    return [("west", 0, 0, 0, height), ("south", 0, 0, width, 0), ("east", width, 0, width, height),
+            ("north", 0, height, width, height)]
+
+
+SHAPES = {
+    "l": {"noun": "the L", "polygon": "the L polygon", "outline": l_outline, "edges": edges_of},
+    "rect": {"noun": "the rectangle", "polygon": "an OVERLAP polygon", "outline": rect_outline, "edges": rect_edges},
+}
 
 
 def edge_of(rect, edges):
@@ -136,10 +153,14 @@ def overlaps(first, second):
 
 def check_abstract(args, work):
     width, height = args.outline
-    polygon, notch = l_outline(width, height)
-    edges = edges_of(width, height)
+    shape = SHAPES[args.shape]
+    polygon, notch = shape["outline"](width, height)
+    edges = shape["edges"](width, height)
     lef = os.path.join(args.views, f"{args.design}.lef")
-    print(f"abstract {lef}: outline {width} x {height} um less the notch x {notch[0]} to {width}, y {notch[1]} to {height}")
+    if args.shape == "l":
+        print(f"abstract {lef}: outline {width} x {height} um less the notch x {notch[0]} to {width}, y {notch[1]} to {height}")
+    else:
+        print(f"abstract {lef}: outline {width} x {height} um, a rectangle")
 
     die, def_pins = read_def(args.def_file)
     if len(die) == 2:
@@ -148,17 +169,20 @@ def check_abstract(args, work):
         else:
             print("  the DEF's DIEAREA is the bounding box, a rectangle")
     elif not same_polygon(die, polygon):
-        fail(f"outline: the DEF's DIEAREA polygon {die} is not the L")
+        fail(f"outline: the DEF's DIEAREA polygon {die} is not {shape['noun']}")
 
     with open(lef) as stream:
         text = stream.read()
     overlap = re.search(r"LAYER OVERLAP ;\s*POLYGON ([-\d.\s]+);", text)
-    if not overlap:
+    # The rectangle's SIZE is its outline, so it needs no OVERLAP polygon.
+    if not overlap and args.shape == "rect":
+        print("  the LEF's SIZE is the outline, with no OVERLAP polygon")
+    elif not overlap:
         fail("outline: the LEF has no OVERLAP polygon")
     else:
         values = [float(value) for value in overlap.group(1).split()]
         if not same_polygon(list(zip(values[0::2], values[1::2])), polygon):
-            fail(f"outline: the LEF's OVERLAP polygon {values} is not the L")
+            fail(f"outline: the LEF's OVERLAP polygon {values} is not {shape['noun']}")
 
     out = os.path.join(work, "abstract.txt")
     log = os.path.join(work, "abstract.log")
@@ -172,7 +196,7 @@ def check_abstract(args, work):
             if re.search(r"ERROR|WARNING", line) and "undefined layer (OVERLAP)" not in line:
                 fail(f"abstract: reading gave {line.strip()}")
             elif "undefined layer (OVERLAP)" in line:
-                print("  note: the technology LEF has no OVERLAP layer, so the reader dropped the L polygon")
+                print(f"  note: the technology LEF has no OVERLAP layer, so the reader dropped {shape['polygon']}")
 
     lef_pins = {}
     obstructions = {}
@@ -219,7 +243,8 @@ def check_abstract(args, work):
     print(f"  {len(def_pins)} DEF pins, {len(lef_pins)} LEF pins, {len(signal_pins)} of them signals")
 
     # obstructions
-    l_rects = [(0, 0, width, notch[1]), (0, notch[1], notch[0], height)]
+    outline_rects = [rect for rect in ((0, 0, width, notch[1]), (0, notch[1], notch[0], height))
+                     if rect[2] > rect[0] and rect[3] > rect[1]]
     for layer, rects in sorted(obstructions.items()):
         for rect in rects:
             if overlaps(rect, notch):
@@ -248,15 +273,22 @@ def check_abstract(args, work):
                 access.append((reach[0] - 0.1, reach[1] - 0.1, reach[2] + 0.1, reach[3] + 0.1))
         open_area = 0.0
         stray = []
-        for region in l_rects:
+        for region in outline_rects:
             for hole in uncovered(region, rects):
                 open_area += (hole[2] - hole[0]) * (hole[3] - hole[1])
-                if not any(hole[0] >= box[0] - EPSILON and hole[1] >= box[1] - EPSILON and
-                           hole[2] <= box[2] + EPSILON and hole[3] <= box[3] + EPSILON for box in access):
+                if any(hole[0] >= box[0] - EPSILON and hole[1] >= box[1] - EPSILON and
+                       hole[2] <= box[2] + EPSILON and hole[3] <= box[3] + EPSILON for box in access):
+                    continue
+                # Pins less than two pitches apart share one opening, which
+                # their boxes must cover together.
+                near = [box for box in access if overlaps(box, hole)]
+                if any(piece[2] - piece[0] > EPSILON and piece[3] - piece[1] > EPSILON
+                       for piece in uncovered(hole, near)):
                     stray.append(hole)
         if stray:
             fail(f"obstruction on {layer} leaves {len(stray)} openings away from the pins, the first {stray[0]}")
-        print(f"  {layer}: {len(rects)} obstruction rectangles, {open_area:.3f} um2 of the L left open for pin access")
+        print(f"  {layer}: {len(rects)} obstruction rectangles, {open_area:.3f} um2 of {shape['noun']} left open "
+              "for pin access")
     if obstructions.get("M9"):
         print(f"  M9: {len(obstructions['M9'])} obstruction rectangles")
 
@@ -520,6 +552,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--outline", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--shape", choices=sorted(SHAPES), default="l",
+                        help="l, the release with its notch in the northeast quarter, or rect, the derivative")
     parser.add_argument("--grade", nargs=3, action="append", required=True, metavar=("NAME", "PERIOD", "MODES"),
                         help="a speed grade, the period of the graded clock in ps, and its modes")
     parser.add_argument("--graded-clock", required=True, help="the clock whose period the grade sets")
