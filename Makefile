@@ -77,6 +77,14 @@ SIGNOFF_CONFIGS := signoff/$(DESIGN)_r.toml signoff/$(DESIGN)_r_g1125.toml
 SIGNOFF_INPUTS = $(LAYOUT_DEF) $(LAYOUT_GDS) $(BUILD)/synth/bistre_sc.v
 OWN_CHECKS := checks rate-switch-layout-bad views-check views-check-bad layout-figures layout-figures-bad \
   die-input-hold die-input-hold-bad
+# views: the rectangle's abstract, its width from the floorplan settings
+VIEW_ABSTRACT := flow/rect/abstract_lef.tcl
+VIEW_OUTLINE = --shape rect --outline $(shell sed -n 's/^set ::floorplan(width) //p' $(BUILD)/floorplan/floorplan.tcl) \
+  $(word 2,$(OUTLINE))
+VIEW_BAD_PIN := egr_valid
+VIEW_BAD_ARC := egr_valid clk_xs
+VIEW_BAD_OUTLINE = awk '/^  SIZE / { width = $$2; height = $$4 } /^  END$$/ { printf "    LAYER OVERLAP ;\n      POLYGON 0 0 %s 0 %s %.3f %.3f %.3f %.3f %s 0 %s ;\n", \
+  width, width, height / 2, width / 2, height / 2, width / 2, height, height } { print }'
 else
 FLOORPLAN_GENERATOR := flow/floorplan.py
 FLOORPLAN_ARGS = $(if $(OUTLINE),--outline $(OUTLINE))
@@ -89,6 +97,12 @@ CHECK_FLOORPLAN := scripts/check_floorplan.py
 SIGNOFF_INPUTS = $(LAYOUT_DEF) $(LAYOUT_GDS) $(ECO2_SYNTH) $(ECO2_SRC)/patched
 OWN_CHECKS := checks rate-switch-layout-bad check-clocks-spare-bad views-check views-check-bad layout-figures \
   layout-figures-bad die-input-hold die-input-hold-bad eco2-route-check-bad
+# views: the L's abstract and frozen outline
+VIEW_ABSTRACT := flow/abstract_lef.tcl
+VIEW_OUTLINE = --outline $(OUTLINE)
+VIEW_BAD_PIN := die0_valid
+VIEW_BAD_ARC := die0_ready clk_a
+VIEW_BAD_OUTLINE :=
 endif
 
 include tools/flow.mk
@@ -370,10 +384,10 @@ $(VIEWS)/$(DESIGN)_ss.spef: $(LAYOUT_DEF) $(call content,flow/write_views.tcl)
 $(VIEWS)/$(DESIGN)_tt.spef $(VIEWS)/$(DESIGN)_ff.spef: $(VIEWS)/$(DESIGN)_ss.spef
 	cp $< $@
 
-$(VIEWS)/$(DESIGN).lef: $(LAYOUT_DEF) $(call content,flow/abstract_lef.tcl)
+$(VIEWS)/$(DESIGN).lef: $(LAYOUT_DEF) $(call content,$(VIEW_ABSTRACT))
 	@mkdir -p $(VIEWS)
 	DB=$(VIEW_DB) FLOORPLAN_SETTINGS=$(BUILD)/floorplan/floorplan.tcl LEF=$@ \
-	  $(PNR_RUN) flow/abstract_lef.tcl > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
+	  $(PNR_RUN) $(VIEW_ABSTRACT) > $(VIEWS)/lef.log 2>&1 || { tail -20 $(VIEWS)/lef.log; exit 1; }
 
 $(VIEW_SDC)/environment.sdc: $(call content,$(wildcard constraints/*.sdc))
 	@mkdir -p $(VIEW_SDC)
@@ -403,7 +417,7 @@ $(VIEWS)/$(DESIGN)_%.lib: $(VIEW_SPEFS) $(VIEW_SDC)/environment.sdc $(call conte
 # the views against the layout, and the same check on a damaged copy
 # The flat sessions run three at a time, on one thread each.
 VIEW_TOLERANCE := 10
-VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(LAYOUT_DEF) --tech-lef $(TECH_LEF) --outline $(OUTLINE) \
+VIEW_CHECK = $(PYTHON) scripts/check_views.py --def $(LAYOUT_DEF) --tech-lef $(TECH_LEF) $(VIEW_OUTLINE) \
   --tolerance $(VIEW_TOLERANCE) --tool "$(PNR) -no_init -exit -threads 1" --jobs 3 --graded-clock clk_a \
   --corner-libs ss "$(VIEW_LIBS_ss)" --corner-libs tt "$(VIEW_LIBS_tt)" --corner-libs ff "$(VIEW_LIBS_ff)"
 
@@ -411,16 +425,17 @@ views-check: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/check_v
 	$(VIEW_CHECK) --views $(VIEWS) $(foreach grade,$(VIEW_GRADES),--grade $(grade) $(VIEW_PERIOD_$(grade)) "$(VIEW_MODES_$(grade))") \
 	  --corners $(VIEW_CORNERS) --work $(VIEWS)/check
 
-# die0_valid moves from M4 to M6, the early clock-to-output of die0_ready
-# rises by 60 ps, and the grade's rate A constraints are the base grade's
+# One pin moves from M4 to M6, the early clock-to-output of one output rises
+# by 60 ps, and the grade's rate A constraints are the base grade's. The
+# rectangle's abstract also gets the L's OVERLAP polygon.
 views-check-bad: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/check_views.tcl)
 	rm -rf $(VIEWS)/damaged && mkdir -p $(VIEWS)/damaged
 	for file in $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_ss.spef $(VIEWS)/$(DESIGN)_rate_a.sdc $(VIEW_SDC) \
 	  $(VIEWS)/$(DESIGN)_rate_a_g1125_ss.lib; do \
 	  ln -s $(abspath $$file) $(VIEWS)/damaged/; done
 	cp $(VIEWS)/$(DESIGN)_rate_a.sdc $(VIEWS)/damaged/$(DESIGN)_rate_a_g1125.sdc
-	sed '/^  PIN die0_valid$$/,/^  END die0_valid$$/ s/LAYER M4 ;/LAYER M6 ;/' $(VIEWS)/$(DESIGN).lef > $(VIEWS)/damaged/$(DESIGN).lef
-	awk '/pin\("die0_ready"\)/ { state = 1 } state == 1 && /timing_type : rising_edge/ { state = 2 } \
+	sed '/^  PIN $(VIEW_BAD_PIN)$$/,/^  END $(VIEW_BAD_PIN)$$/ s/LAYER M4 ;/LAYER M6 ;/' $(VIEWS)/$(DESIGN).lef$(if $(VIEW_BAD_OUTLINE), | $(VIEW_BAD_OUTLINE)) > $(VIEWS)/damaged/$(DESIGN).lef
+	awk '/pin\("$(word 1,$(VIEW_BAD_ARC))"\)/ { state = 1 } state == 1 && /timing_type : rising_edge/ { state = 2 } \
 	  state == 2 && /values\(/ { state = 3 } \
 	  state == 3 { line = $$0; out = ""; \
 	    while (match(line, /-?[0-9]+(\.[0-9]+)?/)) { out = out substr(line, 1, RSTART - 1) sprintf("%.2f", substr(line, RSTART, RLENGTH) + 60); line = substr(line, RSTART + RLENGTH) } \
@@ -432,8 +447,9 @@ views-check-bad: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/che
 	  --corners ss --work $(VIEWS)/damaged/check > $(VIEWS)/damaged/check.txt 2>&1; \
 	  test $$? -eq 1 || { cat $(VIEWS)/damaged/check.txt; exit 1; }
 	grep "^FAIL" $(VIEWS)/damaged/check.txt
-	grep -q "^FAIL pin die0_valid: .*M6.*M4" $(VIEWS)/damaged/check.txt
-	grep -q "^FAIL arc rate_a ss die0_ready clk_a early rise" $(VIEWS)/damaged/check.txt
+	grep -q "^FAIL pin $(VIEW_BAD_PIN): .*M6.*M4" $(VIEWS)/damaged/check.txt
+	grep -q "^FAIL arc rate_a ss $(VIEW_BAD_ARC) early rise" $(VIEWS)/damaged/check.txt
+	$(if $(VIEW_BAD_OUTLINE),grep -q "^FAIL outline: the LEF's OVERLAP polygon .* is not the rectangle" $(VIEWS)/damaged/check.txt)
 	grep -q "^FAIL clock rate_a_g1125: clk_a has a period of 1000.0 ps in $(DESIGN)_rate_a_g1125.sdc, not the grade's 888.9" \
 	  $(VIEWS)/damaged/check.txt
 	@echo "views-check-bad: the check rejects the damaged views"
