@@ -562,7 +562,7 @@ signoff: $(ECO2_SRC)/patched
 GRID_WORK ?= $(BUILD)/reports/grid_estimate
 grid-estimate: $(LAYOUT_DEF) $(call content,flow/grid_estimate.tcl)
 	@mkdir -p $(GRID_WORK)
-	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(LAYOUT_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=signoff/layout.toml \
+	LIBS="$(SS_LIBS) $(MACRO_LIBS)" DB=$(LAYOUT_RESULTS)/6_final.odb SDC=constraints/rate_a.sdc CONFIG=$(POWER_CONFIG) \
 	  REPORT=$(GRID_WORK).txt WORK=$(GRID_WORK) $(PNR_RUN) flow/grid_estimate.tcl \
 	  > $(GRID_WORK).log 2>&1 || { tail -20 $(GRID_WORK).log; exit 1; }
 	cat $(GRID_WORK).txt
@@ -779,7 +779,7 @@ own-placed-checks: $(CI_DEF)
 	$(MAKE) --no-print-directory check-slvt SLVT_INPUT=$(CI_DEF)
 	$(MAKE) --no-print-directory check-slvt-cases check-clocks-tiny rate-switch rate-switch-bad
 	$(MAKE) --no-print-directory check-clocks-ideal PLACED_DEF=$(CI_DEF)
-	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_DEF=$(CI_DEF)
+	$(MAKE) --no-print-directory scan-shift scan-shift-broken SCAN_DEF=$(CI_DEF) SCAN_CHAINS=$(BUILD)/scan_chains.txt
 
 check:
 	@bash scripts/run_checks.sh check-function check-flow check-own

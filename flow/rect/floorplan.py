@@ -16,12 +16,11 @@ M4_PITCH = l_plan.M4_PITCH
 MACROS = l_plan.MACROS
 snap = l_plan.snap
 
-# The rate mux stands at the centroid of the clock sinks in the first placement
-# of the rectangle, as shares of the box.
+# The rate mux stands at the centroid of the clock sinks of the rectangle's
+# first placement (run R1), as shares of the box.
 RATE_MUX_SHARE = (0.33, 0.495)
 
-# The dirty-buffer pairs fill the east corners, and the FIFO pairs stand
-# between them, so both are this far from the east edge of the core.
+# pin channel between the east FIFO pair and the core's east edge
 EAST_CHANNEL = 5.0
 
 # halo of the SRAM grid in flow/pdn.tcl
