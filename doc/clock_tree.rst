@@ -10,7 +10,8 @@ clock tree step with LVT buffers only, and every SRAM clock pin hangs on the
 register tree.
 
 Release 1.4 is L23 with the ``DROP_PORTS`` patch, whose clock changes are
-given in the section Release 1.4. Release 1.3 is layout L23, and its clock
+given in the section Release 1.4, and the trees of the derivative
+Bistre-SC-R in the section Bistre-SC-R. Release 1.3 is layout L23, and its clock
 figures are given in the section Release 1.3. The figures in the sections after it are from run L20 (*L20* in
 *Bistre-SC runs*), the routed layout of release 1.2, with the flow's own
 extraction of it. They are for rate A at the ss corner unless a table or
@@ -31,6 +32,75 @@ the clean run of commit ``c613e35``: ``clk_core`` has 10,172 sinks in rate
 A (10,164 on L23), 47 spare flops with a tied clock are set aside (55 on
 L23), and every row of the table in the section Release 1.3 is the same to
 0.1 ps. Sign-off gives a clock skew of 42.0 ps at both grades, as on L23.
+
+Bistre-SC-R
+-----------
+
+The derivative's trees (*Bistre-SC floorplan*, section Bistre-SC-R) are
+built by the same scripts and builder options as the L's, from its own
+placement, with the rate mux region at the centroid of the clock sinks
+(41.9, 83.4 um). The SRAM clock pins hang on the register tree next to them
+as on the L, and the 54 spare flops have their clock pins tied low. The
+clock check ran on run R3's final DEF and extraction with the base grade's
+constraints (*R3* in *Bistre-SC runs*).
+
+.. list-table:: Insertion delay from the clock port and skew, run R3
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - sinks
+     - ss earliest (ps)
+     - ss latest (ps)
+     - ss skew (ps)
+     - ff latest (ps)
+     - ff skew (ps)
+   * - rate_a
+     - ``clk_core`` from ``clk_a``
+     - 10,172
+     - 236.3
+     - 296.6
+     - 16.3
+     - 172.2
+     - 13.0
+   * - rate_a, rate_b
+     - ``clk_xs``
+     - 301
+     - 183.6
+     - 228.2
+     - 12.4
+     - 130.6
+     - 8.7
+   * - rate_b
+     - ``clk_core`` from ``clk_b``
+     - 10,172
+     - 248.5
+     - 311.0
+     - 16.3
+     - 181.4
+     - 13.0
+   * - scan_shift
+     - ``clk_scan``, both trees
+     - 10,473
+     - 246.8
+     - 327.0
+     - 33.2
+     - 189.2
+     - 21.6
+
+Every row is within the limits of 350 ps and 80 ps. Against L23 the core
+tree arrives 24.5 ps earlier at its latest sink in rate A and its skew is
+16.3 ps against 40.5 ps. The rectangle has no inner corner for the banks'
+and egress paths to turn, but the causes within the tree builder were not
+analysed. The
+``clk_xs`` tree starts at the rate mux region, 85 um from the ``clk_xs``
+pin on the east edge, so it arrives 34.7 ps later than the L's (228.2
+against 193.5 ps), which the skew over both trees in scan shift (33.2 ps
+against 48.5 ps) still allows. The mean insertion below the OR cells after
+the tree stage was 175.3 ps on ``clk_core`` and 102.7 ps on ``clk_xs``.
+The clock network holds 505 buffers (565 on L23). Sign-off gives a clock
+skew of 32.4 ps at both grades and a clock slew of 38.9 ps at most. The
+tree report (``make rect-clock-tree-report``) was not run.
 
 Release 1.3
 -----------

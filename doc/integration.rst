@@ -752,6 +752,119 @@ The sources as released still build L23. The changes to the RTL and the
 tests stand as patches in ``eco/``, which ``make eco2-sources`` applies to
 a copy of the project in ``build/flow/eco2/src``.
 
+Bistre-SC-R
+-----------
+
+Bistre-SC-R is the derivative for an I/O die floorplan that gives each home
+slice a rectangle and places the inter-socket link controller away from the
+slices. Its function, ports, registers, protocol limits, clocks, resets,
+scan and port budgets are release 1.4's, and the notes above apply to it
+unless this section says otherwise. It is a layout of its own, built from
+the patched sources (*Bistre-SC floorplan*, section Bistre-SC-R), and is
+signed off at both grades with ``signoff/bistre_sc_r.toml`` and
+``signoff/bistre_sc_r_g1125.toml``. Its figures are from run R3 (*R3* in
+*Bistre-SC runs*).
+
+Outline
+~~~~~~~
+
+The block is a rectangle of 127.116 x 168.480 um (21,416.5 um2), with the
+L's west edge. No part of it is reserved, and it has no notch, no placement
+blockage and no routing blockage. Standard cells stand at least 1.08 um
+inside every edge. The abstract obstructs M1 to M8 over the rectangle,
+except a channel from each signal pin to its edge, as for the L.
+
+Pins against the L
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - release 1.4 (L)
+     - Bistre-SC-R
+   * - ``dieN_valid``, ``dieN_data``, ``dieN_ready``, ``die_reset``
+     - west edge, M4 and M6 in turn, die0 at the north
+     - the same: positions, layers and pitch unchanged
+   * - ``egr_valid``, ``egr_reset``, ``egr_data[255:0]``
+     - notch's south edge, M5, x 86.17 to 165.90, drawn inside the L
+     - east edge, M4 and M6 in turn, from ``egr_valid`` at y 124.62 down
+       to ``egr_data[0]`` at y 43.88, ``egr_data[255]`` first
+   * - ``clk_xs``, ``egr_credit``
+     - notch's west edge, M4, y 85.26 and 86.75
+     - east edge, middle of the egress pins: ``clk_xs`` at y 84.25 (M4),
+       ``egr_credit`` at y 83.63 (M4)
+   * - ``rst_xs_n``
+     - south edge, M5, among the resets
+     - east edge, y 83.92 (M6), between ``clk_xs`` and ``egr_credit``
+   * - ``clk_a``, ``clk_b``, ``clk_scan``
+     - south edge, M5, x 70.4, 71.4 and 72.4
+     - south edge, M5, x 40.96, 41.96 and 42.97
+   * - ``rst_core_n``, ``ccu_*``, ``scan_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - south edge, M5, x 36 to 68.9
+     - south edge, M5, in the same order, x 44.89 to 77.00
+
+The east pins stand on the die's edge, 0.042 um (M4) and 0.035 um (M6)
+from x = 127.116, where the L's egress pins stood inside the notch. The
+abstract gives every pin's layer and rectangle.
+
+Bumps, power and drop
+~~~~~~~~~~~~~~~~~~~~~
+
+The chip's bump map must give the derivative its own alignment, which
+differs from the L's: ``VDD`` bumps centred at x = 4.08 + 40i um and
+y = 19.24 + 40j um in the block's coordinates and ``VSS`` bumps 20 um east
+and 20 um north of them. Each bump feeds the nearest M9 strap of its rail,
+which puts four ``VDD`` columns on the straps at x 7.08, 43.08, 85.08 and
+121.08 um and three ``VSS`` columns at 22.08, 64.08 and 106.08 um, with
+the rows at y 19.24 to 139.24 um (``VDD``) and 39.24 to 159.24 um
+(``VSS``), 16 and 12 points (``signoff/layout_r.toml``, *Bistre-SC
+floorplan*, section Bistre-SC-R). The east ``VDD`` column stands 3 um west
+of its bumps, which lie at the block's east edge. At the L's alignment the
+rectangle has no ``VDD`` column within 26 um of the FIFO's read side, and
+sign-off read 2.31% on ``VDD`` at the base grade and 2.45% at grade 1125
+(*R3* in *Bistre-SC runs*).
+
+.. list-table:: Power and static drop of Bistre-SC-R, R3's sign-off runs, estimates
+   :header-rows: 1
+
+   * - figure
+     - base grade
+     - grade 1125
+     - limit
+   * - power
+     - 86.27 mW
+     - 93.74 mW
+     -
+   * - of which the SRAMs
+     - 68.7 mW
+     - 74.2 mW
+     -
+   * - static drop, ``VDD``
+     - 1.50%
+     - 1.59%
+     - 2%
+   * - static drop, ``VSS``
+     - 1.64%
+     - 1.76%
+     - 2%
+
+The worst points of both rails lie at the FIFO SRAMs' read and write clock
+buffers in the channel east of the FIFO, at (123.4, 79.7) um. The drop is
+given against the 0.7 V supply, and sign-off takes the SRAMs at the same
+power as for the L. The limit of 2% applies to the block
+alone, and the chip's own drop adds to it.
+
+Hand-off views of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make rect-views`` writes the same set of views as ``make views`` (section
+Hand-off views) from the derivative's final database into
+``build/rect/views``, at both grades, and ``make rect-views-check`` holds
+them to its layout. The abstract is written by ``flow/rect/abstract_lef.tcl``
+with the rectangle as its outline.
+
 Hand-off views
 --------------
 
