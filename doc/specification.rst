@@ -611,6 +611,13 @@ and 1.63% and 1.64% at grade 1125 (estimates, on the abstract SRAM models).
 The floorplan, grid pitches, supply sources and the placement of each unit
 are given in *Bistre-SC floorplan*.
 
+The same function is also laid out as Bistre-SC-R, a rectangle of
+127.116 x 168.480 um with the L's west edge, for an I/O die floorplan that
+gives each home slice a rectangle. Its die ports stand where the L's stand,
+its egress port, ``clk_xs`` and ``rst_xs_n`` leave by the east edge, and its
+grid is the L's over the rectangle with a bump alignment of its own. Its
+floorplan is given in *Bistre-SC floorplan*, section Bistre-SC-R.
+
 Size
 ----
 
