@@ -37,11 +37,13 @@ on ``3_place.odb`` with rate A's constraints of each grade:
      - not read
      - 24.5%, 4 (M6)
 
-The rectangle is shorter from the die ports to the egress than the L, whose
-dirty and egress paths turn the inner corner, and R1 placed with positive
-slack at grade 1125 where L23 started 73 ps short. The placement picture
-showed ingress in the west third, the banks' logic around the bank columns,
-and empty rows only at the north and south ends of the ingress column.
+R1 placed with positive slack at grade 1125 where L23's placement started
+73 ps short. The placement picture showed the ingress in the west third,
+the banks' logic around the bank columns, and the lowest density along the
+north and south edges of the west half. The worst paths at grade 1125 were
+bank registers (``reserved``) and the egress arbiter's word registers,
+spread over the middle of the block, with no class of path pulled across
+the die.
 
 The 10,554 flops and clock gates of R1 have their centroid at (41.9, 83.3)
 um, 0.330 and 0.495 of the box, 4 um west of the guessed rate mux. The
