@@ -40,10 +40,9 @@ on ``3_place.odb`` with rate A's constraints of each grade:
 R1 placed with positive slack at grade 1125 where L23's placement started
 73 ps short. The placement picture showed the ingress in the west third,
 the banks' logic around the bank columns, and the lowest density along the
-north and south edges of the west half. The worst paths at grade 1125 were
-bank registers (``reserved``) and the egress arbiter's word registers,
-spread over the middle of the block, with no class of path pulled across
-the die.
+north and south edges of the west half. The worst endpoint at grade 1125
+was a bank register (``g_bank[1].u_bank.reserved[3]``); the other paths of
+the report were not read.
 
 The 10,554 flops and clock gates of R1 have their centroid at (41.9, 83.3)
 um, 0.330 and 0.495 of the box, 4 um west of the guessed rate mux. The
