@@ -1013,9 +1013,14 @@ Grid and bumps
 
 The grid is the L's, built by the same script over the rectangle: signals
 on M1 to M7, the M8 and M9 mesh with the block's pins on M9, and the SRAM
-grids over the macros. The feed points stand for the I/O die's bumps at the
-L's alignment, 40 um apart on each rail, and cover the whole rectangle,
-with 12 on each rail (``make rect-power-sources``, ``signoff/layout_r.toml``).
+grids over the macros. The feed points stand for the I/O die's bumps, 40 um
+apart on each rail, and cover the whole rectangle,
+with 16 on ``VDD`` and 12 on ``VSS`` (``make rect-power-sources``,
+``signoff/layout_r.toml``). The array starts 4.08 um inside the west edge,
+not at the L's alignment, so that four ``VDD`` columns span the block and
+the FIFO's read side at the east edge has a column 2.4 um from its clock
+buffers. At the L's alignment the east 26 um had no ``VDD`` column and the
+drop reached 2.31% there (*R3* in *Bistre-SC runs*).
 
 .. list-table:: Supply sources of Bistre-SC-R (M9 strap and height, um)
    :header-rows: 1
@@ -1024,15 +1029,28 @@ with 12 on each rail (``make rect-power-sources``, ``signoff/layout_r.toml``).
      - columns (x)
      - rows (y)
    * - VDD
-     - 19.08, 61.08, 97.08
+     - 7.08, 43.08, 85.08, 121.08
      - 19.24, 59.24, 99.24, 139.24
    * - VSS
-     - 40.08, 76.08, 118.08
+     - 22.08, 64.08, 106.08
      - 39.24, 79.24, 119.24, 159.24
 
 Spare cells
 ~~~~~~~~~~~
 
 The L's script places 54 clusters of the L's kinds at a 14.6 um pitch (the
-L: 55 at 14.4 um), 378 gates and flops, 1.0% of the 38,475 placed cells of
+L: 55 at 14.4 um), 378 gates and flops, 1.0% of the 38,467 placed cells of
 run R3. All are unused.
+
+Open items of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The L's pin and floorplan scripts are sourced with an empty notch, so
+  they draw the L's egress pins on the northeast corner and a keep-out of no
+  area, which the rectangle's hooks then replace and remove. A change to
+  the L's scripts reaches the derivative through them.
+- The bump alignment is the derivative's own, and its east ``VDD`` column
+  is fed from bumps at the block's east edge (section Grid and bumps).
+- The register block lies in none of the floorplan check's regions.
+- The ``clk_xs`` tree starts at the rate mux region, 85 um from its pin on
+  the east edge (*Bistre-SC clock tree*, section Bistre-SC-R).
