@@ -277,6 +277,33 @@ where they ran.
      - 0
      - 11,497
      - *ECO2: DROP_PORTS on the spare cells of L23*
+   * - R1
+     - placement of Bistre-SC-R, the derivative in a rectangle
+     - +17.6 (placement parasitics, rate A at grade 1125)
+     - 0
+     -
+     - 4 (placement estimate)
+     -
+     -
+     - *R1: first placement of Bistre-SC-R*
+   * - R2
+     - GDS, with the routed round and the delay-cell stage tried on it; not signed off
+     - +68.1 (routed round, every mode)
+     - 0
+     - -0.4 at one scan-in pin after the round (scan shift, ff, one mode a session); +5.4 after the delay cell
+     - 16 (M6)
+     - 0
+     -
+     - *R2: Bistre-SC-R routed, and its last hold miss*
+   * - R3
+     - GDS; whole sign-off of both grades, SIGNOFF PASS in both with the derivative's bump alignment
+     - sign-off +95.4 (base grade, egress credit on ``clk_xs``); +86.1 at grade 1125 (rate A ``clk_core``)
+     - 0
+     - sign-off +6.2 (scan shift, ff); 1,927 hold cells
+     - 0
+     - 0
+     - 11,393
+     - *R3: Bistre-SC-R closed*
    * - CB1
      - no build; the clock trees of L21b and L22 compared from their final DEFs and flow logs
      -
@@ -307,6 +334,12 @@ layout.
 ECO2 is release 1.4, the ``DROP_PORTS`` patch on L23's final database. Its
 row gives the released attempt D; attempts A to C2 are in its record
 (*ECO2*), and the release run in *Release 1.4*.
+
+R1 to R3 are the layouts of Bistre-SC-R, the derivative of release 1.4 in a
+rectangle (*Bistre-SC floorplan*, section Bistre-SC-R), built from the
+patched sources with ``make rect-layout``. The L's runs are unaffected by
+them, and a clean build of the L from this work reproduced L23's final DEF
+and the patched DEF with the SHA-256 values of *Release 1.4*.
 
 ``runs/signoff.csv`` holds the main figures of layout L23 for sign-off's
 record check, under the name ``bistre_sc`` for the base grade and

@@ -6,9 +6,12 @@ for each snoop and sends the summary, with any dirty line, to the global
 home. It is one flat ASAP7 block, `bistre_sc`, with four record banks,
 a dirty-line buffer and a two-clock egress FIFO in twelve SRAMs. Its core
 runs at rate A or at 750 MHz (rate B), with the egress on a 1.125 GHz link
-clock and a scan shift mode, all on one L-shaped layout. One layout is
-signed off at two speed grades: the base grade, with rate A at 1.0 GHz,
-and grade 1125, with rate A at 1.125 GHz.
+clock and a scan shift mode, all on one layout. Each layout is signed off
+at two speed grades: the base grade, with rate A at 1.0 GHz, and grade
+1125, with rate A at 1.125 GHz. Two layouts of the same function are kept:
+release 1.4's L-shaped block, whose notch holds the inter-socket link
+controller, and Bistre-SC-R, a derivative in a rectangle with the L's west
+edge for an I/O die floorplan that gives each home slice a rectangle.
 
 ## Status
 
@@ -20,15 +23,28 @@ of M1 to M5 and V1 to V4 are made again (*ECO2* in *Bistre-SC runs*). The
 released sources still build L23, and the change to the RTL and its tests
 stands in `eco/` as patches that make applies to a copy of the project
 (`make eco2-sources`). A clean `make signoff SIGNOFF_FLAGS=--release` of
-commit `c613e35` rebuilt L23 from the RTL (final DEF SHA-256 `0a24963b…`, the
-released one), put the patch on it, and the sign-off command gave
-**SIGNOFF PASS** on both configurations, `signoff/bistre_sc.toml` (base
-grade) and `signoff/bistre_sc_g1125.toml` (grade 1125), in all three modes
-(rate_a, rate_b, scan_shift) with the release bars and the `[frozen]` table
-(cells added, removed, resized or moved: 0; M6 to M9 and V5 to V9
-unchanged; 145 nets routed again). The release record is *Release 1.4* in
-*Bistre-SC runs*. The commits after `c613e35` add that record, this README
-and the documents, and change no source.
+commit `c613e35` rebuilt L23 from the RTL, put the patch on it, and the
+sign-off command gave **SIGNOFF PASS** on both configurations,
+`signoff/bistre_sc.toml` (base grade) and `signoff/bistre_sc_g1125.toml`
+(grade 1125), in all three modes (rate_a, rate_b, scan_shift) with the
+release bars and the `[frozen]` table (cells added, removed, resized or
+moved: 0; M6 to M9 and V5 to V9 unchanged; 145 nets routed again). The
+release record is *Release 1.4* in *Bistre-SC runs*. Every script that
+builds L23 and its patch is unchanged since, and a clean build of commit
+`9c0d8a2` gave L23's final DEF and the patched DEF with the released
+SHA-256 values (`0a24963b…` and `676ff4f8…`).
+
+Bistre-SC-R, the derivative in a rectangle of 127.116 x 168.480 um at 52%
+starting utilization, is closed as layout R3 (*R3* in *Bistre-SC runs*),
+which `make rect-layout` rebuilds from a clean clone to the same final DEF
+(SHA-256 `0adde8cc…`). Whole sign-off runs of the working copy at commit
+`4510f92`, on R3's database and with `--record`, gave **SIGNOFF PASS** on
+`signoff/bistre_sc_r.toml` and `signoff/bistre_sc_r_g1125.toml`, three
+modes each, with the derivative's goals, and its own checks pass but for
+the pending item. It is not yet a release: release 1.5 is the clean `make
+signoff` of all four configurations from one checkout, the two layouts one
+after the other, which has not run. `runs/signoff.csv` holds release 1.3's
+figures for the L and R3's for the derivative.
 
 Earlier releases carry no tags; they are named by commit:
 
@@ -41,20 +57,21 @@ Earlier releases carry no tags; they are named by commit:
 - Release 1.0 is commit `3d119c5`, layout L13 (`make final` there).
 
 The design is nevertheless **not signed off**, because one of the project's
-own checks misses its target at both grades. It stands in
+own checks misses its target at both grades on both layouts. It stands in
 `signoff/pending` under a key of the project's own:
 
 | item | figure | cause |
 |---|---|---|
-| `rate_switch_layout` | `clk_core` low phase at the rate mux output in steady rate A 498 ps at SS and FF against 500 ps (base grade), 442 ps at SS and FF against 444 ps (grade 1125); 495 ps and 439 ps at the leaf | `clk_a` has phases of exactly half its period, so every delay from the port to the mux output would need equal rise and fall values to 1 ps at both corners; three structures of the mux stage missed, and the tree lengthens the high phase by another 3 ps by the leaf |
+| `rate_switch_layout` | `clk_core` low phase at the rate mux output in steady rate A: release 1.4 498 ps at SS and FF against 500 ps (base grade), 442 ps against 444 ps (grade 1125), at the leaf 495 and 439 ps; Bistre-SC-R 498 ps against 500 ps, 441 ps against 444 ps, at the leaf 492 and 436 ps (SS) | `clk_a` has phases of exactly half its period, so every delay from the port to the mux output would need equal rise and fall values to 1 ps at both corners; three structures of the mux stage missed, and the tree lengthens the high phase by another 3 to 6 ps by the leaf |
 
-The frozen outline is a bounding box of 168.048 x 168.480 um (28,313 um2)
-with the north-east notch of 84.024 x 84.240 um taken out, which leaves an
-L of 21,235 um2.
+### Release 1.4, the L
 
-The figures below come from the clean run of commit `c613e35` on the
-patched L23, unless the run column names another. Layout, timing, drop and
-power figures rest on the abstract SRAM models, so they are estimates.
+The L's bounding box is 168.048 x 168.480 um (28,313 um2) with the
+north-east notch of 84.024 x 84.240 um taken out, which leaves an L of
+21,235 um2. The figures below come from the clean run of commit `c613e35`
+on the patched L23, unless the run column names another. Layout, timing,
+drop and power figures rest on the abstract SRAM models, so they are
+estimates.
 
 | target | limit | base grade | grade 1125 | run |
 |---|---|---|---|---|
@@ -109,8 +126,11 @@ Weaknesses that stand, besides the pending item:
   the routed one, and names the flag flops after their registers in the
   compared copy. On the routed netlist the checker found no relation
   between the registers within 25 minutes; sign-off's equiv and rtl checks
-  compare the routed netlist. On its bad input (bit 3 never cleared) the
-  checker ends without a proof rather than with a difference.
+  compare the routed netlist. On its first bad input (bit 3 never
+  cleared) the checker ends without a proof rather than with a difference;
+  its second (bit 5's read gate left unselected) is proved different
+  (`make equivalence-eco2-different`). These jobs now run in `make
+  signoff`, not in `make check`.
 - Sign-off's DRC deck runs on 58 of the die's 289 windows a draw. On
   release 1.4's layout it passed on the release run's draw and on two more
   (`--seed 2` and `--seed 3`); the other windows were not checked by the
@@ -139,6 +159,73 @@ routed-image`, build of commit `c613e35`): ingress blue, crossbar orange,
 record banks green, dirty buffer purple, egress red, registers yellow,
 clocks and resets teal, SRAMs dark grey, wires light grey.
 
+### Bistre-SC-R
+
+Bistre-SC-R has release 1.4's function, built from the patched sources and
+synthesized afresh, so the eight `DROP_PORTS` flops are scan flops on its
+chains. Its floorplan, pins, grid placement, trees and closure are its own
+(*Bistre-SC floorplan*, section Bistre-SC-R; *R1* to *R3* in *Bistre-SC
+runs*). The figures below come from run R3 and the whole sign-off runs of
+commit `4510f92`'s working copy; they too are estimates where they rest
+on the SRAM models.
+
+| target | limit | base grade | grade 1125 | run |
+|---|---|---|---|---|
+| setup, three modes, SS/TT/FF with OCV (release goal: at least +50 ps at both grades) | met | +95.4 ps (egress credit on `clk_xs`) | +86.1 ps (`clk_core`) | sign-off slack, goals |
+| hold, three modes, FF (flow aim: 5 ps) | met | +6.2 ps (scan shift) | +6.2 ps | sign-off slack |
+| cell area (release goal) | at most 6,583 um2 | 6,523.6 um2 | the same layout | sign-off goals |
+| wire length (release goal) | at most 344,751 um | 342,205 um | the same layout | sign-off goals |
+| power (release goals) | at most 87.05 and 94.59 mW | 86.27 mW | 93.74 mW | sign-off power, goals |
+| static IR drop per rail, at the derivative's bump alignment | at most 2% | VDD 1.50%, VSS 1.64% | VDD 1.59%, VSS 1.76% | sign-off ir |
+| outline | at most 21,600 um2 | 127.116 x 168.480 um, 21,416.5 um2 | the same layout | sign-off goals |
+| starting utilization | 52% | 52.0% of the core (cells at scan size and SRAMs) | | floorplan generator |
+| slew, capacitance, fanout | met | met | met | sign-off electrical |
+| DRC, LVS, routing | clean | clean (DRC deck on 45 of the 221 windows) | the same layout | sign-off |
+| skew in every domain and mode | at most 80 ps | 32.4 ps by sign-off, 33.2 ps at most by the clock check (scan shift, SS) | the same tree | sign-off clocks, `make rect-check-clocks` |
+| insertion delay through the mux | at most 350 ps | 327.0 ps at most (scan shift, SS); 296.6 ps in rate A | the same tree | `make rect-check-clocks` |
+| SLVT share of cells | at most 25% | 2.9% | the same layout | `make rect-check-slvt` |
+| spare cells | about 1% of the placed cells | 378 gates and flops in 54 clusters, 1.0%, all unused | | `make rect-layout-figures` |
+| rate switch on the routed netlist, shortest phase | half the rate A period | 498 ps (open) | 441 ps against 444 ps (open) | `rate-switch-layout` |
+| hand-off timing models against flat timing | within 10 ps | 3.95 ps | 3.95 ps | `make rect-views-check` |
+| routed netlist against the patched RTL | equivalent | equivalent | | sign-off equiv and rtl |
+| placed netlist, scan ports included, against the patched RTL | equivalent | equivalent | | `make rect-equivalence` (in `make check`) |
+| line and branch coverage, mutants (all, control) | 90%; 26 of 30, 14 of 20 | 98.2%, 98.7%; 30 of 30, 20 of 20 | | sign-off coverage, mutants |
+| scan shift through all 16 chains | pass | pass, 10,407 flops, the `DROP_PORTS` flops among them | | scan shift check |
+| placed cells | about 40,500 | 38,467 | | `make rect-layout-figures` |
+
+Release 1.4 against Bistre-SC-R (*R3* in *Bistre-SC runs* has the full
+tables):
+
+| figure | release 1.4 (L) | Bistre-SC-R |
+|---|---|---|
+| outline | L of 21,235 um2 in a 168.048 x 168.480 um box | rectangle of 21,416.5 um2 |
+| setup, base grade / grade 1125 | +82.9 / +82.6 ps | +95.4 / +86.1 ps |
+| hold, FF | +3.9 ps | +6.2 ps |
+| power, base grade / grade 1125 | 86.19 / 93.65 mW | 86.27 / 93.74 mW |
+| wire, cell area | 341,338 um, 6,518.0 um2 | 342,205 um, 6,523.6 um2 |
+| drop, base grade / grade 1125 (worst rail) | 1.54% / 1.64% | 1.64% / 1.76% |
+| sign-off skew, latest insertion (clock check) | 42.0 ps, 343.2 ps | 32.4 ps, 327.0 ps |
+
+Weaknesses of the derivative, besides the pending item:
+
+- The routed round again left one scan-in pin short of its 5 ps margin in
+  R2 (RSZ-0064), and a stage of delay cells (`flow/rect/hold_fix.tcl`)
+  stands behind it. In R3 the round reached the margin and the stage added
+  nothing.
+- The chip's bump map must give the derivative its own bump alignment
+  (*Bistre-SC integration notes*, section Bistre-SC-R), which differs from
+  the L's. At the L's alignment the derivative drops 2.31% on VDD at the
+  base grade and 2.45% at grade 1125.
+- Sign-off's DRC deck ran on 45 of the derivative's 221 windows in each run.
+- `make check` proves the derivative's placed netlist with its scan ports;
+  its routed netlist is compared by sign-off's equiv and rtl checks with
+  `scan_en` at 0.
+
+![routed layout of Bistre-SC-R](doc/images/layout_rect.png)
+
+The picture shows R3's routed DEF (`make rect-routed-image`), in the
+colours of the L's picture.
+
 ## Building and testing
 
 The required tool is the installed sign-off command, `signoff`, which judges
@@ -155,39 +242,49 @@ It applies the patches in `eco/` to a copy of the project and runs there the
 reference-model tests, the counter proof and its bad input, sign-off's
 function checks (lock, design, bench, coverage, mutants), the unit benches,
 the four-state reset check, and the random-start, mutant and latency runs of
-the testbench, all on the patched sources. It then runs the flow through
-global placement with its gate checks, the equivalence check of the placed
-netlist with its scan ports against the released RTL, the same check with
-the `DROP_PORTS` patch on the placed netlist against the patched RTL, each
-with its bad input, the early sign-off run on the placed layout, the
-floorplan check with its chain order check, and the project's own checks
-with a bad input for each. It took 33 minutes on 8 cores from a clean
-checkout of commit `c613e35`, beside a sign-off run.
+the testbench, all on the patched sources. It then places Bistre-SC-R
+through global placement with its gate checks, proves its placed netlist
+with the scan ports equal to the patched RTL (and a copy with a scan output
+tied off different), runs the early sign-off run on the placed layout and
+the floorplan check with its damaged-rectangle input, and the project's own
+checks on the placed layout with a bad input for each. Release 1.4's layout
+is frozen, so its flow checks, the equivalence of its placed netlist and of
+its patch, and their bad inputs run in `make signoff` (*Bistre-SC project
+checks* lists where each check runs). It took 16 minutes on 8 cores from a
+clean checkout of commit `4510f92` (`.ci/run` with an empty environment),
+against 33 minutes for release 1.4's `make check`.
+
+`make signoff` rebuilds both layouts from a clean checkout and runs, in
+turn, release 1.4's flow checks, the whole sign-off of both grades side by
+side on release 1.4's layout and its own checks, and then the same on
+Bistre-SC-R's layout (the rate switch with the layout's delays at both
+grades, the views check, the layout figures and the hold slack at the die
+inputs among the own checks). `SIGNOFF_FLAGS=--record` renews
+`runs/signoff.csv`, `--release` applies the release bars. Release 1.4's
+clean run of two configurations took 111 minutes; four take about 3.7 hours.
 
 Other targets: `make final` builds layout L23, release 1.3's layout, and its
 GDS. `make eco2` puts the `DROP_PORTS` patch on it and writes release 1.4's
 DEF, netlist and GDS (`build/flow/eco2.def`, `eco2.v`, `eco2.gds`); `make
 eco2-sources` builds the patched copy of the sources, and `make
 eco2-route-check-bad` shows the layout check of the patch failing on a
-routing without its repair passes. `make views` builds the hand-off views of
-both grades from release 1.4's database (GDS, LEF, Liberty for each mode at
-SS, TT and FF, netlists with and without physical cells, SPEF, SDC), and
-`make views-check` holds them to the layout. `make signoff` rebuilds from a
-clean checkout, runs the whole sign-off of both grades side by side on
-release 1.4's layout and then the own checks on its database, the rate
-switch with the layout's delays at both grades, the views check, the layout
-figures and the hold slack at the die inputs among them (111
-minutes for commit `c613e35`, of which 6 for the layouts and 65 for the two
-sign-off runs; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
-`--release` applies the release bars). `make path-classes` groups the failing setup endpoints
-by class at a grade's constraints, `make layout-figures` counts the placed
-cells and their area by origin, the spare cells used and left by master and
-cluster, the hold and tie cells and the scan-in wire of the routed DEF, `make
-die-input-hold` reports the hold slack at the die inputs at FF in each mode,
-`make grid-estimate` the flow's static drop estimate, `make power-sources`
-writes the supply sources, `make routed-image` the layout picture, and `make
-model` the protocol models, which need the `rumur` package. A stage is
-redone when the content of one of its inputs changes, not its date.
+routing without its repair passes. `make rect-TARGET` runs any target on
+Bistre-SC-R in `build/rect` (`make rect-layout` builds its DEF, netlist and
+GDS, `build/rect/rect.def`, `rect.v`, `rect.gds`). `make views` builds the
+hand-off views of both grades from release 1.4's database (GDS, LEF,
+Liberty for each mode at SS, TT and FF, netlists with and without physical
+cells, SPEF, SDC), `make rect-views` those of Bistre-SC-R, and `make
+views-check` and `make rect-views-check` hold them to their layouts. `make
+path-classes` groups the failing setup endpoints by class at a grade's
+constraints, `make layout-figures` counts the placed cells and their area
+by origin, the utilization, the spare cells used and left by master and
+cluster, the hold and tie cells and the scan-in wire of the routed DEF,
+`make die-input-hold` reports the hold slack at the die inputs at FF in
+each mode, `make grid-estimate` the flow's static drop estimate, `make
+power-sources` writes the supply sources, `make routed-image` the layout
+picture, and `make model` the protocol models, which need the `rumur`
+package. A stage is redone when the content of one of its inputs changes,
+not its date. Make calls must not run side by side on one build folder.
 
 ## Documents
 
