@@ -181,9 +181,9 @@ on the SRAM models.
 | starting utilization | 52% | 52.0% of the core (cells at scan size and SRAMs) | | floorplan generator |
 | slew, capacitance, fanout | met | met | met | sign-off electrical |
 | DRC, LVS, routing | clean | clean (DRC deck on 45 of the 221 windows) | the same layout | sign-off |
-| skew in every domain and mode | at most 80 ps | 32.4 ps by sign-off, 33.2 ps at most by the clock check (scan shift, SS) | the same tree | sign-off clocks, `make rect-check-clocks` |
-| insertion delay through the mux | at most 350 ps | 327.0 ps at most (scan shift, SS); 296.6 ps in rate A | the same tree | `make rect-check-clocks` |
-| SLVT share of cells | at most 25% | 2.9% | the same layout | `make rect-check-slvt` |
+| skew in every domain and mode | at most 80 ps | 32.4 ps by sign-off, 33.2 ps at most by the clock check (scan shift, SS) | the same tree | sign-off clocks, `make rect-own-checks` |
+| insertion delay through the mux | at most 350 ps | 327.0 ps at most (scan shift, SS); 296.6 ps in rate A | the same tree | `make rect-own-checks` (clock check) |
+| SLVT share of cells | at most 25% | 2.9% | the same layout | `make rect-own-checks` (SLVT check) |
 | spare cells | about 1% of the placed cells | 378 gates and flops in 54 clusters, 1.0%, all unused | | `make rect-layout-figures` |
 | rate switch on the routed netlist, shortest phase | half the rate A period | 498 ps (open) | 441 ps against 444 ps (open) | `rate-switch-layout` |
 | hand-off timing models against flat timing | within 10 ps | 3.95 ps | 3.95 ps | `make rect-views-check` |
