@@ -304,6 +304,15 @@ where they ran.
      - 0
      - 11,393
      - *R3: Bistre-SC-R closed*
+   * - REL15
+     - no build beyond the clean rebuilds; release runs of ECO2 and R3 in clean checkouts, SIGNOFF PASS on all four configurations with the release bars (release 1.5)
+     - sign-off +82.9 / +82.6 (ECO2), +95.4 / +86.1 (R3), base grade / grade 1125
+     - 0
+     - sign-off +3.9 (ECO2), +6.2 (R3)
+     - not run
+     - 0
+     - 11,497 (ECO2), 11,393 (R3)
+     - *Release 1.5*
    * - CB1
      - no build; the clock trees of L21b and L22 compared from their final DEFs and flow logs
      -
@@ -331,6 +340,9 @@ layouts of release 1.3, built from the RTL. From L21 on the flow's
 constraints name grade 1125, and the base grade is signed off on the same
 layout.
 
+REL15 is the release run of release 1.5, both layouts signed off from clean
+checkouts (*Release 1.5*).
+
 ECO2 is release 1.4, the ``DROP_PORTS`` patch on L23's final database. Its
 row gives the released attempt D; attempts A to C2 are in its record
 (*ECO2*), and the release run in *Release 1.4*.
@@ -341,9 +353,11 @@ patched sources with ``make rect-layout``. The L's runs are unaffected by
 them, and a clean build of the L from this work reproduced L23's final DEF
 and the patched DEF with the SHA-256 values of *Release 1.4*.
 
-``runs/signoff.csv`` holds the main figures of layout L23 for sign-off's
-record check, under the name ``bistre_sc`` for the base grade and
-``bistre_sc_g1125`` for grade 1125. The sign-off command wrote them with
-``--record`` in the whole runs of the working copy on L23 (see *L23*).
-Release 1.2's figures (layout L20) are in *Release 1.2*, and those of L13
-and of the release 1.1 ECO in *L13* and in *Release 1.1*.
+``runs/signoff.csv`` holds the main figures of release 1.4's layout (L23
+with the patch) under the names ``bistre_sc`` (base grade) and
+``bistre_sc_g1125`` (grade 1125), written with ``--record`` by whole runs in
+a clean checkout of commit ``4096fdf`` (*Release 1.5*), and those of
+Bistre-SC-R's layout R3 under ``bistre_sc_r`` and ``bistre_sc_r_g1125``,
+written by the ``--record`` runs of *R3*. Layout L23's own figures, before
+the patch, are in *L23*; release 1.2's (layout L20) in *Release 1.2*, and
+those of L13 and of the release 1.1 ECO in *L13* and in *Release 1.1*.

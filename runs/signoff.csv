@@ -6,14 +6,14 @@ bistre_sc,core_area_um2,27590.5
 bistre_sc,die_area_um2,28312.7
 bistre_sc,excepted_endpoints,140
 bistre_sc,exceptions,25
-bistre_sc,hold_slack_ns,0.003896
+bistre_sc,hold_slack_ns,0.003934
 bistre_sc,max_delays_ns,0.8
 bistre_sc,period_ns,1
-bistre_sc,power_mw,86.1726
+bistre_sc,power_mw,86.1883
 bistre_sc,setup_slack_ns,0.082874
-bistre_sc,synth_cells,31688
-bistre_sc,timed_endpoints,66130
-bistre_sc,wire_length_um,339967
+bistre_sc,synth_cells,31937
+bistre_sc,timed_endpoints,66154
+bistre_sc,wire_length_um,341338
 bistre_sc_g1125,bench_partials_per_kcycle,4000
 bistre_sc_g1125,bench_summaries_per_kcycle,1000
 bistre_sc_g1125,cell_area_um2,6517.97
@@ -21,14 +21,14 @@ bistre_sc_g1125,core_area_um2,27590.5
 bistre_sc_g1125,die_area_um2,28312.7
 bistre_sc_g1125,excepted_endpoints,140
 bistre_sc_g1125,exceptions,25
-bistre_sc_g1125,hold_slack_ns,0.003896
+bistre_sc_g1125,hold_slack_ns,0.003934
 bistre_sc_g1125,max_delays_ns,0.8
 bistre_sc_g1125,period_ns,0.8889
-bistre_sc_g1125,power_mw,93.633
-bistre_sc_g1125,setup_slack_ns,0.082874
-bistre_sc_g1125,synth_cells,31688
-bistre_sc_g1125,timed_endpoints,66130
-bistre_sc_g1125,wire_length_um,339967
+bistre_sc_g1125,power_mw,93.6507
+bistre_sc_g1125,setup_slack_ns,0.082595
+bistre_sc_g1125,synth_cells,31937
+bistre_sc_g1125,timed_endpoints,66154
+bistre_sc_g1125,wire_length_um,341338
 bistre_sc_r,bench_partials_per_kcycle,4000
 bistre_sc_r,bench_summaries_per_kcycle,1000
 bistre_sc_r,cell_area_um2,6523.63

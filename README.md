@@ -41,10 +41,16 @@ which `make rect-layout` rebuilds from a clean clone to the same final DEF
 `4510f92`, on R3's database and with `--record`, gave **SIGNOFF PASS** on
 `signoff/bistre_sc_r.toml` and `signoff/bistre_sc_r_g1125.toml`, three
 modes each, with the derivative's goals, and its own checks pass but for
-the pending item. It is not yet a release: release 1.5 is the clean `make
-signoff` of all four configurations from one checkout, the two layouts one
-after the other, which has not run. `runs/signoff.csv` holds release 1.3's
-figures for the L and R3's for the derivative.
+the pending item. Release 1.5 is the commit that adds *Release 1.5* in *Bistre-SC runs*
+(the one after `4096fdf`, whose sources and layouts it leaves unchanged):
+release runs with `--release` in clean checkouts of `4096fdf` gave
+**SIGNOFF PASS** on all four configurations, `bistre_sc` and
+`bistre_sc_g1125` on release 1.4's layout and `bistre_sc_r` and
+`bistre_sc_r_g1125` on R3, with the two layouts run side by side in two
+checkouts rather than one after the other in one `make signoff`, which has
+not run to its end. `runs/signoff.csv` holds release 1.4's figures, written
+with `--record` in that clean checkout, and R3's. Figures under *Release
+1.4, the L* belong to release 1.4's layout, those under *Bistre-SC-R* to R3.
 
 Earlier releases carry no tags; they are named by commit:
 
