@@ -75,8 +75,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN)_r.toml
 CHECK_FLOORPLAN := scripts/check_floorplan.py
 SIGNOFF_CONFIGS := signoff/$(DESIGN)_r.toml signoff/$(DESIGN)_r_g1125.toml
 SIGNOFF_INPUTS = $(LAYOUT_DEF) $(LAYOUT_GDS) $(BUILD)/synth/bistre_sc.v
-OWN_CHECKS := checks rate-switch-layout-bad views-check views-check-bad layout-figures layout-figures-bad \
-  die-input-hold die-input-hold-bad
+OWN_CHECKS := checks rate-switch-layout-bad views-check views-check-bad top-route top-route-bad layout-figures \
+  layout-figures-bad die-input-hold die-input-hold-bad
 # The bump array starts 4.08 um inside the west edge, so that four VDD columns
 # reach the east edge's FIFO read side (the L's alignment left its read clock
 # buffers 26 um from the nearest VDD column and dropped 2.31%, run R3).
@@ -503,6 +503,31 @@ views-check-bad: $(VIEW_FILES) $(call content,scripts/check_views.py scripts/che
 	grep -q "^FAIL clock rate_a_g1125: clk_a has a period of 1000.0 ps in $(DESIGN)_rate_a_g1125.sdc, not the grade's 888.9" \
 	  $(VIEWS)/damaged/check.txt
 	@echo "views-check-bad: the check rejects the damaged views"
+
+# a router at a top level reaches every signal pin of the hand-off LEF
+# The block stands 8.64 um inside the top's die, the least common multiple of
+# the kit's track pitches, so its pins stay on the top's tracks. The bad input
+# is the same LEF with the obstructions' design-rule width taken out, which
+# the router must then space as wide metal.
+TOP_ROUTE := $(VIEWS)/top_route
+TOP_ROUTE_RUN = TECH_LEF=$(TECH_LEF) SITE_LEF=$(firstword $(CELL_LEFS)) BLOCK=$(DESIGN) MARGIN=8.64 \
+  TRACKS=$(PLATFORM_DIR)/openRoad/make_tracks.tcl $(PNR) -no_init -exit -threads 2 flow/top_route.tcl
+
+.PHONY: top-route top-route-bad
+top-route: $(VIEWS)/$(DESIGN).lef $(call content,flow/top_route.tcl)
+	@mkdir -p $(TOP_ROUTE)/good
+	BLOCK_LEF=$(VIEWS)/$(DESIGN).lef REPORT=$(TOP_ROUTE)/good/report.txt WORK=$(TOP_ROUTE)/good $(TOP_ROUTE_RUN) \
+	  > $(TOP_ROUTE)/good/log 2>&1; status=$$?; cat $(TOP_ROUTE)/good/report.txt; exit $$status
+
+top-route-bad: $(VIEWS)/$(DESIGN).lef $(call content,flow/top_route.tcl)
+	@mkdir -p $(TOP_ROUTE)/bad
+	sed 's/ DESIGNRULEWIDTH [0-9.]* ;/ ;/' $< > $(TOP_ROUTE)/bad/$(DESIGN).lef
+	! cmp -s $< $(TOP_ROUTE)/bad/$(DESIGN).lef
+	BLOCK_LEF=$(TOP_ROUTE)/bad/$(DESIGN).lef REPORT=$(TOP_ROUTE)/bad/report.txt WORK=$(TOP_ROUTE)/bad $(TOP_ROUTE_RUN) \
+	  > $(TOP_ROUTE)/bad/log 2>&1; test $$? -eq 1 || { tail -20 $(TOP_ROUTE)/bad/log; exit 1; }
+	cat $(TOP_ROUTE)/bad/report.txt
+	grep -q "^FAIL top route" $(TOP_ROUTE)/bad/report.txt
+	@echo "top-route-bad: the router can't reach the pins cleanly without the design-rule width"
 
 # sign-off of the routed block and the project's own checks
 # The whole run takes most of an hour and much memory, so it is not part of CI.

@@ -94,8 +94,13 @@ signs off each layout in turn (``signoff-pair``): the sign-off command on
 the layout's two configurations side by side, then the layout's own checks
 (``own-checks``): ``make checks``, ``rate-switch-layout-bad``,
 ``views-check``, ``views-check-bad``, ``layout-figures``,
-``layout-figures-bad``, ``die-input-hold`` and ``die-input-hold-bad``, and
-for the L also ``check-clocks-spare-bad`` and ``eco2-route-check-bad``.
+``layout-figures-bad``, ``die-input-hold`` and ``die-input-hold-bad``, for
+the L also ``check-clocks-spare-bad`` and ``eco2-route-check-bad``, and for
+the derivative also ``top-route`` and ``top-route-bad``, a router at a top
+level that must reach every signal pin of the hand-off LEF with no
+violation and no open net, and fail on the LEF without its obstructions'
+design-rule width (*Bistre-SC integration notes*, section Hand-off views of
+the derivative).
 The own checks read the layout's final DEF, its extraction and its chain
 list after the tree (``build/flow/eco2.def`` with
 ``build/flow/scan_chains_cts.txt`` for the L, ``build/rect/rect.def`` with

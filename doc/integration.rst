@@ -865,6 +865,34 @@ Hand-off views) from the derivative's final database into
 them to its layout. The abstract is written by ``flow/rect/abstract_lef.tcl``
 with the rectangle as its outline.
 
+The abstract's obstructions on M1 to M8 carry each layer's minimum width as
+their design-rule width (``DESIGNRULEWIDTH``), so a router at the top spaces
+its wires to them as to minimum-width metal. Without it the router takes
+them as wide metal and keeps the kit's wide-metal spacing of 0.072 um,
+which the channels (one pitch wider than a pin on each side) do not leave.
+The minimum width is true at the edges: the abstract script stops if a
+supply shape wider than its layer's minimum stands within 0.5 um of the
+outline, and on R3 the nearest stands about 1 um inside (the end of an M5
+strap at the south edge); the block's signal wires are of minimum width.
+``make rect-top-route`` routes a top level to the LEF: the block alone,
+8.64 um inside a die of its own (a common multiple of the kit's track
+pitches, so the pins stay on the top's tracks), with one top port for each
+of its 1,343 signal pins, routed on M2 to M7. On R3's LEF the router left no
+violation and no open net; the same LEF without the design-rule width gave
+4,591 violations at the block's edge, wide-metal and end-of-line spacing to
+the obstructions (``make rect-top-route-bad``). The supply pins are not
+routed by this probe.
+
+Release 1.4's LEF, as written by ``make views``, fails the same probe
+(``make top-route``, not among the L's own checks): 4,612 violations, wide-metal
+and end-of-line spacing to the obstructions at the west edge's channels and
+shorts at the notch on M6 and M7, with every net routed. It is left as
+released. The derivative's remedy can't be taken over as it is, because the
+egress FIFO SRAMs end 0.032 um below the notch's south edge, so a minimum
+design-rule width over the whole L would hide the SRAMs' own spacing there.
+A chip that routes to the L's pins must keep the wide-metal spacing to its
+obstructions, or take a LEF with design-rule widths set away from the SRAMs.
+
 Hand-off views
 --------------
 

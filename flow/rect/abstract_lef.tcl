@@ -55,6 +55,64 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# wide metal near the outline
+# The obstructions below carry each layer's minimum width as their design-rule
+# width, so that a router at the top keeps the minimum spacing to them rather
+# than the wide-metal spacing of the kit's spacing tables (0.072 um on M4 to
+# M7), which the channels, one pitch wider than a pin on each side, do not
+# leave. That holds only if no wider metal stands near the outline: no supply
+# shape and no SRAM obstruction or pin wider than its layer's minimum may
+# come closer than 0.5 um to an edge.
+set guard [expr {round(0.5 * $dbu)}]
+set blocked_layers {M1 M2 M3 M4 M5 M6 M7 M8}
+proc check_wide {what layer x0 y0 x1 y1} {
+  upvar guard guard width width height height dbu dbu blocked_layers blocked_layers
+  if {$layer eq "NULL" || [$layer getName] ni $blocked_layers} {
+    return
+  }
+  set narrow [expr {min($x1 - $x0, $y1 - $y0)}]
+  set gap [expr {min($x0, $y0, $width - $x1, $height - $y1)}]
+  if {$narrow > [$layer getWidth] && $gap < $guard} {
+    puts "abstract: $what of width [expr {double($narrow) / $dbu}] um on [$layer getName] stands\
+      [expr {double($gap) / $dbu}] um from the outline, so the obstructions can't take the minimum width"
+    exit 1
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        check_wide "a [$net getName] shape" [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set transform [$inst getTransform]
+  set shapes [lmap box [$master getObstructions] {list $box obstruction}]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[lmap box [$mpin getGeometry] {list $box "pin [$mterm getName]"}]
+    }
+  }
+  foreach item $shapes {
+    lassign $item box kind
+    if {[$box isVia]} {
+      continue
+    }
+    set rect [$box getBox]
+    $transform apply $rect
+    check_wide "[$inst getName]'s $kind" [$box getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+  }
+}
+
 # obstructions
 # As on the L, M1 to M8 are blocked, M8 for the supply mesh, and M9 holds the
 # supply pins alone. The SIZE is the outline, so no OVERLAP polygon is needed.
@@ -64,7 +122,8 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7 M8} {
   if {[dict exists $channels $layer]} {
     set region [odb::subtractSet $region [odb::orSets [dict get $channels $layer]]]
   }
-  append obstructions "    LAYER $layer ;\n"
+  set rule [expr {double([[[[ord::get_db] getTech] findLayer $layer] getWidth]) / $dbu}]
+  append obstructions [format "    LAYER %s DESIGNRULEWIDTH %.3f ;\n" $layer $rule]
   foreach rect [odb::getRectangles $region] {
     set corners [lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] {expr {double($value) / $dbu}}]
     append obstructions [format "      RECT %.3f %.3f %.3f %.3f ;\n" {*}$corners]
