@@ -305,7 +305,7 @@ where they ran.
      - 11,393
      - *R3: Bistre-SC-R closed*
    * - REL15
-     - no build beyond the clean rebuilds; release runs of ECO2 and R3 in clean checkouts, SIGNOFF PASS on all four configurations with the release bars (release 1.5)
+     - no build beyond the clean rebuilds; one ``make signoff`` of ECO2 and R3 in a clean checkout, SIGNOFF PASS on all four configurations with the release bars (release 1.5)
      - sign-off +82.9 / +82.6 (ECO2), +95.4 / +86.1 (R3), base grade / grade 1125
      - 0
      - sign-off +3.9 (ECO2), +6.2 (R3)
@@ -340,8 +340,8 @@ layouts of release 1.3, built from the RTL. From L21 on the flow's
 constraints name grade 1125, and the base grade is signed off on the same
 layout.
 
-REL15 is the release run of release 1.5, both layouts signed off from clean
-checkouts (*Release 1.5*).
+REL15 is the release run of release 1.5, both layouts signed off by one
+``make signoff`` in a clean checkout of commit ``f5dca7a`` (*Release 1.5*).
 
 ECO2 is release 1.4, the ``DROP_PORTS`` patch on L23's final database. Its
 row gives the released attempt D; attempts A to C2 are in its record

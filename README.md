@@ -41,16 +41,25 @@ which `make rect-layout` rebuilds from a clean clone to the same final DEF
 `4510f92`, on R3's database and with `--record`, gave **SIGNOFF PASS** on
 `signoff/bistre_sc_r.toml` and `signoff/bistre_sc_r_g1125.toml`, three
 modes each, with the derivative's goals, and its own checks pass but for
-the pending item. Release 1.5 is the commit that adds *Release 1.5* in *Bistre-SC runs*
-(the one after `4096fdf`, whose sources and layouts it leaves unchanged):
-release runs with `--release` in clean checkouts of `4096fdf` gave
-**SIGNOFF PASS** on all four configurations, `bistre_sc` and
-`bistre_sc_g1125` on release 1.4's layout and `bistre_sc_r` and
-`bistre_sc_r_g1125` on R3, with the two layouts run side by side in two
-checkouts rather than one after the other in one `make signoff`, which has
-not run to its end. `runs/signoff.csv` holds release 1.4's figures, written
-with `--record` in that clean checkout, and R3's. Figures under *Release
-1.4, the L* belong to release 1.4's layout, those under *Bistre-SC-R* to R3.
+the pending item. Release 1.5 is the commit that adds the serial release
+run to *Release 1.5* in *Bistre-SC runs* (the one after `6329812`). One
+`make signoff SIGNOFF_FLAGS=--release` of all four configurations, in a
+clean checkout of commit `f5dca7a` with an empty environment, rebuilt both
+layouts to their recorded SHA-256 values and gave **SIGNOFF PASS** on
+`bistre_sc` and `bistre_sc_g1125` on release 1.4's layout and on
+`bistre_sc_r` and `bistre_sc_r_g1125` on R3, three modes each, with the
+release bars, in 106 minutes; each layout's own checks passed but for the
+pending item. After it, commits `a3c7641` and `6329812` gave the
+derivative's hand-off LEF the minimum design-rule width on its obstructions
+and added a probe that routes a top level to a LEF (`make top-route`); in
+the same checkout at `6329812` the derivative's views check and the probe
+pass, and release 1.4's LEF, left as released, fails the probe with 4,612
+violations (*Bistre-SC integration notes*, section Hand-off views of the
+derivative). Sign-off reads no LEF view, so the four verdicts stand.
+`runs/signoff.csv` holds release 1.4's figures, written with `--record` in
+a clean checkout of `4096fdf` (the sign-off command refuses `--record` with
+`--release`), and R3's. Figures under *Release 1.4, the L* belong to
+release 1.4's layout, those under *Bistre-SC-R* to R3.
 
 Earlier releases carry no tags; they are named by commit:
 
@@ -138,8 +147,9 @@ Weaknesses that stand, besides the pending item:
   (`make equivalence-eco2-different`). These jobs now run in `make
   signoff`, not in `make check`.
 - Sign-off's DRC deck runs on 58 of the die's 289 windows a draw. On
-  release 1.4's layout it passed on the release run's draw and on two more
-  (`--seed 2` and `--seed 3`); the other windows were not checked by the
+  release 1.4's layout it passed on the release run's draw and on three more
+  (`--seed 2` and `--seed 3` for release 1.4, `--seed 4` for release 1.5);
+  the other windows were not checked by the
   deck. The patch's own vias on pins are held to the deck's V1 spacing by
   the routing stage, and the router checks every other rule on the whole
   layout.
@@ -149,6 +159,13 @@ Weaknesses that stand, besides the pending item:
   *Bistre-SC floorplan*, section Power grid; with the array centred on the
   outline, grade 1125 drops 2.137% on VDD.
 - Each die input still has one delay cell at its port.
+- A router at a top level can't reach release 1.4's hand-off LEF cleanly:
+  `make top-route` gives 4,612 violations, spacing to the obstructions at
+  the pin channels, which it takes for wide metal, and shorts at the
+  notch. The LEF is left as released; the derivative's remedy, the minimum
+  design-rule width on the obstructions, would hide the spacing of the
+  egress FIFO SRAMs 0.032 um below the notch's south edge (*Bistre-SC
+  integration notes*, section Hand-off views of the derivative).
 - The equivalence checks hold `scan_en` at 0, so shift paths are checked by
   the scan shift simulation alone. Capture and at-speed test are not
   checked.
@@ -193,6 +210,7 @@ on the SRAM models.
 | spare cells | about 1% of the placed cells | 378 gates and flops in 54 clusters, 1.0%, all unused | | `make rect-layout-figures` |
 | rate switch on the routed netlist, shortest phase | half the rate A period | 498 ps (open) | 441 ps against 444 ps (open) | `rate-switch-layout` |
 | hand-off timing models against flat timing | within 10 ps | 3.95 ps | 3.95 ps | `make rect-views-check` |
+| hand-off LEF reached by a router at a top level | no violation, no open net | 1,343 signal pins, 0 violations, all routed | | `make rect-top-route` |
 | routed netlist against the patched RTL | equivalent | equivalent | | sign-off equiv and rtl |
 | placed netlist, scan ports included, against the patched RTL | equivalent | equivalent | | `make rect-equivalence` (in `make check`) |
 | line and branch coverage, mutants (all, control) | 90%; 26 of 30, 14 of 20 | 98.2%, 98.7%; 30 of 30, 20 of 20 | | sign-off coverage, mutants |
@@ -222,7 +240,9 @@ Weaknesses of the derivative, besides the pending item:
   (*Bistre-SC integration notes*, section Bistre-SC-R), which differs from
   the L's. At the L's alignment the derivative drops 2.31% on VDD at the
   base grade and 2.45% at grade 1125.
-- Sign-off's DRC deck ran on 45 of the derivative's 221 windows in each run.
+- Sign-off's DRC deck runs on 45 of the derivative's 221 windows a draw; it
+  passed on the release run's draw and on two more (`--seed 2` and
+  `--seed 3`), and the other windows were not checked by the deck.
 - `make check` proves the derivative's placed netlist with its scan ports;
   its routed netlist is compared by sign-off's equiv and rtl checks with
   `scan_en` at 0.
@@ -256,8 +276,9 @@ the floorplan check with its damaged-rectangle input, and the project's own
 checks on the placed layout with a bad input for each. Release 1.4's layout
 is frozen, so its flow checks, the equivalence of its placed netlist and of
 its patch, and their bad inputs run in `make signoff` (*Bistre-SC project
-checks* lists where each check runs). It took 16 minutes on 8 cores from a
-clean checkout of commit `4510f92` (`.ci/run` with an empty environment),
+checks* lists where each check runs). `.ci/run` with an empty environment
+took 9 minutes 26 seconds on 8 cores from a clean checkout of commit
+`6329812` (release 1.5's checks), and 16 minutes on commit `4510f92`,
 against 33 minutes for release 1.4's `make check`.
 
 `make signoff` rebuilds both layouts from a clean checkout and runs, in
@@ -266,8 +287,9 @@ side on release 1.4's layout and its own checks, and then the same on
 Bistre-SC-R's layout (the rate switch with the layout's delays at both
 grades, the views check, the layout figures and the hold slack at the die
 inputs among the own checks). `SIGNOFF_FLAGS=--record` renews
-`runs/signoff.csv`, `--release` applies the release bars. Release 1.4's
-clean run of two configurations took 111 minutes; four take about 3.7 hours.
+`runs/signoff.csv`, `--release` applies the release bars. The clean run
+of all four configurations took 106 minutes on 15 cores (*Release 1.5* in
+*Bistre-SC runs*).
 
 Other targets: `make final` builds layout L23, release 1.3's layout, and its
 GDS. `make eco2` puts the `DROP_PORTS` patch on it and writes release 1.4's
@@ -280,7 +302,8 @@ GDS, `build/rect/rect.def`, `rect.v`, `rect.gds`). `make views` builds the
 hand-off views of both grades from release 1.4's database (GDS, LEF,
 Liberty for each mode at SS, TT and FF, netlists with and without physical
 cells, SPEF, SDC), `make rect-views` those of Bistre-SC-R, and `make
-views-check` and `make rect-views-check` hold them to their layouts. `make
+views-check` and `make rect-views-check` hold them to their layouts; `make
+top-route` routes a top level to a layout's LEF. `make
 path-classes` groups the failing setup endpoints by class at a grade's
 constraints, `make layout-figures` counts the placed cells and their area
 by origin, the utilization, the spare cells used and left by master and
