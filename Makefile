@@ -45,17 +45,12 @@ WEAK_CELLS := *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* INVxp*_ASAP7* MAJIxp*_ASAP7
 DONT_USE := $(WEAK_CELLS) SDF* ICG* DFFHQx4* FAx1*
 SYNTH_DONT_USE := $(DONT_USE) HB* DFFL* DHL* DLL*
 
-# release 1.4 is layout L23 with the DROP_PORTS patch (make eco2), built from
-# the released sources and the patches in eco/; the views, sign-off and the
-# project's own checks take its layout
-ECO2_WORK := $(BUILD)/eco2
-ECO2_SRC := $(ECO2_WORK)/src
-ECO2_RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/eco2
-ECO2_SYNTH := $(ECO2_WORK)/synth/synth/bistre_sc.v
-LAYOUT_DEF := $(BUILD)/eco2.def
-LAYOUT_GDS := $(BUILD)/eco2.gds
-LAYOUT_NETLIST := $(BUILD)/eco2.v
-LAYOUT_RESULTS := $(ECO2_RESULTS)
+# the L's layout is the flow's final database; the views, sign-off and the
+# project's own checks take it
+LAYOUT_DEF := $(BUILD)/final.def
+LAYOUT_GDS := $(BUILD)/final.gds
+LAYOUT_NETLIST := $(BUILD)/final.v
+LAYOUT_RESULTS := $(abspath $(BUILD))/results/asap7/$(DESIGN)/eco
 
 # SHAPE=rect lays out the derivative Bistre-SC-R, a rectangle with the L's
 # west edge, from its own floorplan generator and hooks.
@@ -99,9 +94,9 @@ LAYOUT_IMAGE := doc/images/layout.png
 PLACEMENT_IMAGE := doc/images/placement.png
 SIGNOFF_CONFIGS := signoff/$(DESIGN).toml signoff/$(DESIGN)_g1125.toml
 CHECK_FLOORPLAN := scripts/check_floorplan.py
-SIGNOFF_INPUTS = $(LAYOUT_DEF) $(LAYOUT_GDS) $(ECO2_SYNTH) $(ECO2_SRC)/patched
+SIGNOFF_INPUTS = $(LAYOUT_DEF) $(LAYOUT_GDS) $(BUILD)/synth/bistre_sc.v
 OWN_CHECKS := checks rate-switch-layout-bad check-clocks-spare-bad views-check views-check-bad layout-figures \
-  layout-figures-bad die-input-hold die-input-hold-bad eco2-route-check-bad
+  layout-figures-bad die-input-hold die-input-hold-bad
 POWER_CONFIG := signoff/layout.toml
 BUMP_OFFSET :=
 # views: the L's abstract and frozen outline
@@ -116,7 +111,6 @@ include tools/flow.mk
 include tools/verify.mk
 include tools/checks.mk
 include tools/rate_gate.mk
-include tools/eco2_equivalence.mk
 
 ORFS_WORK := $(abspath $(BUILD))
 RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
@@ -274,105 +268,19 @@ $(BUILD)/rect.gds: $(BUILD)/rect.def
 
 endif
 
-# the signed-off layout of the shape: release 1.4's patched L, or Bistre-SC-R
+# the signed-off layout of the shape: the L, or Bistre-SC-R
 .PHONY: layout
 layout: $(LAYOUT_DEF) $(LAYOUT_GDS) $(LAYOUT_NETLIST)
 
-# release 1.4 sources
-# The released sources stay as they are, so that make rebuilds layout L23. The
-# DROP_PORTS change to the RTL and its tests stands in eco/ as patches, which
-# are applied to a copy of the project. design.json names the copy's files.
-ECO2_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO2_COPIED := Makefile doc rtl tb model models tests tools scripts flow constraints signoff
-ECO2_SOURCES := $(shell find $(ECO2_COPIED) -type f -not -path '*/__pycache__/*' 2>/dev/null)
-
-.PHONY: eco2-sources
-eco2-sources: $(ECO2_SRC)/patched
-
-$(ECO2_SRC)/patched: $(call content,$(ECO2_PATCHES) $(ECO2_SOURCES) design.json)
-	rm -rf $(ECO2_SRC) && mkdir -p $(ECO2_SRC)
-	cp -r $(ECO2_COPIED) $(ECO2_SRC)/
-	sed 's|"$(ECO2_SRC)/|"|' design.json > $(ECO2_SRC)/design.json
-	for patch in $(ECO2_PATCHES); do patch -p1 --quiet --no-backup-if-mismatch -d $(ECO2_SRC) < $$patch || exit 1; done
-	! find $(ECO2_SRC) -name '*.rej' | grep .
-	touch $@
-
-# release 1.4: DROP_PORTS as a metal-only change on layout L23
-# The patch joins spare cells to the released netlist on L23's database. Its
-# nets are routed in a session of their own on M2 to M5, with every other wire
-# held as a fixed special wire, and the routes are spliced into the patched
-# DEF. The flow's final report and GDS stages then run as the variant eco2.
-ECO2_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
-ECO2_ROUTE_ITERATIONS := 20
-
-.PHONY: eco2
-eco2: $(BUILD)/eco2.def $(BUILD)/eco2.gds $(BUILD)/eco2.v
-
-$(ECO2_WORK)/patched.def: $(BUILD)/final.def $(call content,flow/eco2.tcl)
-	@mkdir -p $(ECO2_WORK)
-	DB=$(ECO_RESULTS)/6_final.odb OUT_DEF=$@ ROUTE_LIST=$(ECO2_WORK)/route_list.txt $(PNR_RUN) flow/eco2.tcl \
-	  > $(ECO2_WORK)/patch.log 2>&1 || { tail -20 $(ECO2_WORK)/patch.log; rm -f $@; exit 1; }
-	grep "^eco2:" $(ECO2_WORK)/patch.log
-
-$(ECO2_WORK)/routed.def: $(ECO2_WORK)/patched.def $(call content,flow/eco2_route.tcl)
-	LEFS="$(ECO2_LEFS)" DEF=$< ROUTE_LIST=$(ECO2_WORK)/route_list.txt MIN_LAYER=M2 MAX_LAYER=M5 \
-	  END_ITER=$(ECO2_ROUTE_ITERATIONS) REPAIR_PASSES=6 DRC_REPORT=$(ECO2_WORK)/route_drc.rpt OUT_DEF=$@ \
-	  $(PNR_RUN) flow/eco2_route.tcl \
-	  > $(ECO2_WORK)/route.log 2>&1 || { tail -20 $(ECO2_WORK)/route.log; rm -f $@; exit 1; }
-	grep "^eco2 route:" $(ECO2_WORK)/route.log
-
-$(ECO2_WORK)/spliced.def: $(ECO2_WORK)/routed.def $(call content,scripts/eco2_splice.py)
-	$(PYTHON) scripts/eco2_splice.py --patched $(ECO2_WORK)/patched.def --routed $< \
-	  --route-list $(ECO2_WORK)/route_list.txt --out $@
-
-$(ECO2_RESULTS)/6_1_fill.odb: $(ECO2_WORK)/spliced.def $(call content,flow/eco2_read.tcl)
-	@rm -rf $(ECO2_RESULTS) && mkdir -p $(ECO2_RESULTS)
-	LEFS="$(ECO2_LEFS)" DEF=$< OUT_DB=$@ DRC_REPORT=$(ECO2_WORK)/layout_drc.rpt $(PNR_RUN) flow/eco2_read.tcl \
-	  > $(ECO2_WORK)/read.log 2>&1 || { tail -20 $(ECO2_WORK)/read.log; rm -f $@; exit 1; }
-	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO2_RESULTS)/6_1_fill.sdc
-
-# the same routing without its repair passes leaves faults that the check
-# of the spliced layout must find
-ECO2_BAD := $(ECO2_WORK)/no_repair
-.PHONY: eco2-route-check-bad
-eco2-route-check-bad: $(ECO2_WORK)/patched.def
-	@rm -rf $(ECO2_BAD) && mkdir -p $(ECO2_BAD)
-	LEFS="$(ECO2_LEFS)" DEF=$< ROUTE_LIST=$(ECO2_WORK)/route_list.txt MIN_LAYER=M2 MAX_LAYER=M5 \
-	  END_ITER=$(ECO2_ROUTE_ITERATIONS) REPAIR_PASSES=0 DRC_REPORT=$(ECO2_BAD)/route_drc.rpt OUT_DEF=$(ECO2_BAD)/routed.def \
-	  $(PNR_RUN) flow/eco2_route.tcl > $(ECO2_BAD)/route.log 2>&1 || { tail -20 $(ECO2_BAD)/route.log; exit 1; }
-	$(PYTHON) scripts/eco2_splice.py --patched $< --routed $(ECO2_BAD)/routed.def \
-	  --route-list $(ECO2_WORK)/route_list.txt --out $(ECO2_BAD)/spliced.def
-	LEFS="$(ECO2_LEFS)" DEF=$(ECO2_BAD)/spliced.def OUT_DB=$(ECO2_BAD)/spliced.odb DRC_REPORT=$(ECO2_BAD)/layout_drc.rpt \
-	  $(PNR_RUN) flow/eco2_read.tcl > $(ECO2_BAD)/read.log 2>&1; \
-	  test $$? -ne 0 || { echo "eco2-route-check-bad: the check passed the unrepaired layout"; exit 1; }
-	grep -q "routing faults in the spliced layout" $(ECO2_BAD)/read.log
-	grep -m2 "srcs:" $(ECO2_BAD)/layout_drc.rpt
-	@echo "eco2-route-check-bad: fails as expected"
-
-$(BUILD)/eco2.def: $(ECO2_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco2 do-6_report
-	cp $(ECO2_RESULTS)/6_final.def $@
-	cp $(ECO2_RESULTS)/6_final.v $(BUILD)/eco2.v
-
-$(BUILD)/eco2.v: $(BUILD)/eco2.def
-
-$(BUILD)/eco2.gds: $(BUILD)/eco2.def
-	$(ORFS) FLOW_VARIANT=eco2 do-gds
-	cp $(ECO2_RESULTS)/6_final.gds $@
-
-# Bistre-SC-R, the derivative in a rectangle, from the patched copy's RTL
+# Bistre-SC-R, the derivative in a rectangle
 # Its stages are the L's rules, run in a build folder of its own with SHAPE=rect.
 RECT_BUILD := build/rect
-RECT_MAKE = $(MAKE) --no-print-directory SHAPE=rect BUILD=$(RECT_BUILD) CHECKS=$(RECT_BUILD)/checks RTL_DIR=$(ECO2_SRC)/rtl
+RECT_MAKE = $(MAKE) --no-print-directory SHAPE=rect BUILD=$(RECT_BUILD) CHECKS=$(RECT_BUILD)/checks
 
-rect-%: $(ECO2_SRC)/patched
+rect-%:
 	$(RECT_MAKE) $*
 
 MODES := rate_a rate_b scan_shift
-
-# the patched RTL's netlist, which sign-off compares the layout with
-$(ECO2_SYNTH): $(ECO2_SRC)/patched
-	$(MAKE) --no-print-directory BUILD=$(ECO2_WORK)/synth RTL_DIR=$(ECO2_SRC)/rtl $@
 
 # clock tree as built, rate A at ss and tt, with the routed parasitics
 TT_LIBS := $(subst _SS_,_TT_,$(SS_LIBS))
@@ -568,14 +476,12 @@ signoff-pair: $(SIGNOFF_INPUTS)
 own-checks: $(SIGNOFF_INPUTS)
 	$(MAKE) -k --no-print-directory $(OWN_CHECKS) $(FINAL_CHECK_VARS)
 
-# release 1.4's layout is frozen, so its flow checks and the equivalence of
-# its patch run here rather than in make check
+# make check places the derivative, so the L's flow checks run here
 l-flow-checks:
 	$(MAKE) --no-print-directory ci-flow check-floorplan-fails check-floorplan-name-order ci-checks-fail equivalence-bad
-	$(MAKE) --no-print-directory equivalence-eco2 equivalence-eco2-bad equivalence-eco2-different
 
-# release 1.4's layout and then Bistre-SC-R's, each with its two grades
-signoff: $(ECO2_SRC)/patched
+# the L's layout and then Bistre-SC-R's, each with its two grades
+signoff:
 	status=0; \
 	$(MAKE) -k --no-print-directory l-flow-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-pair || status=1; \
@@ -781,23 +687,19 @@ counter-proof-bad:
 SIGNOFF_OUT := build/signoff_ci
 CI_DEF := $(BUILD)/placed_gp.def
 
-.PHONY: check check-function function-checks check-flow check-own own-placed-checks
+.PHONY: check check-function check-flow check-own own-placed-checks
 
-# the sources' checks run in the patched copy
-check-function: $(ECO2_SRC)/patched
-	$(MAKE) -C $(ECO2_SRC) --no-print-directory function-checks SIGNOFF_OUT=$(abspath $(SIGNOFF_OUT))
-
-function-checks:
+check-function:
 	$(MAKE) --no-print-directory model-tests counter-proof counter-proof-bad
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function -j 4
 	$(MAKE) --no-print-directory unit-benches reset-xcheck reset-xcheck-bad
 	$(MAKE) --no-print-directory random-start random-start-bad bench-mutants latency-figure latency-figure-bad
 
-# The flow checks place Bistre-SC-R, from the patched copy's RTL.
-check-flow: $(ECO2_SRC)/patched
+# The flow checks place Bistre-SC-R.
+check-flow:
 	$(RECT_MAKE) ci-flow ci-checks-fail equivalence-bad check-floorplan-rect-bad
 
-check-own: $(ECO2_SRC)/patched
+check-own:
 	$(RECT_MAKE) own-placed-checks
 
 own-placed-checks: $(CI_DEF)

@@ -1,24 +1,24 @@
 {
   "top": "bistre_sc",
   "files": [
-    "build/flow/eco2/src/rtl/bistre_sc_pkg.sv",
-    "build/flow/eco2/src/rtl/sync_2ff.sv",
-    "build/flow/eco2/src/rtl/reset_sync.sv",
-    "build/flow/eco2/src/rtl/reset_ctrl.sv",
-    "build/flow/eco2/src/rtl/clock_gate.sv",
-    "build/flow/eco2/src/rtl/clock_rate_mux.sv",
-    "build/flow/eco2/src/rtl/rate_sequencer.sv",
-    "build/flow/eco2/src/rtl/record_ram.sv",
-    "build/flow/eco2/src/rtl/dirty_ram.sv",
-    "build/flow/eco2/src/rtl/egress_ram.sv",
-    "build/flow/eco2/src/rtl/die_ingress.sv",
-    "build/flow/eco2/src/rtl/partial_xbar.sv",
-    "build/flow/eco2/src/rtl/dirty_buffer.sv",
-    "build/flow/eco2/src/rtl/record_bank.sv",
-    "build/flow/eco2/src/rtl/egress_arbiter.sv",
-    "build/flow/eco2/src/rtl/egress_fifo.sv",
-    "build/flow/eco2/src/rtl/config_regs.sv",
-    "build/flow/eco2/src/rtl/bistre_sc.sv"
+    "rtl/bistre_sc_pkg.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/reset_sync.sv",
+    "rtl/reset_ctrl.sv",
+    "rtl/clock_gate.sv",
+    "rtl/clock_rate_mux.sv",
+    "rtl/rate_sequencer.sv",
+    "rtl/record_ram.sv",
+    "rtl/dirty_ram.sv",
+    "rtl/egress_ram.sv",
+    "rtl/die_ingress.sv",
+    "rtl/partial_xbar.sv",
+    "rtl/dirty_buffer.sv",
+    "rtl/record_bank.sv",
+    "rtl/egress_arbiter.sv",
+    "rtl/egress_fifo.sv",
+    "rtl/config_regs.sv",
+    "rtl/bistre_sc.sv"
   ],
   "inc": [],
   "clocks": [
@@ -32,12 +32,12 @@
   "bench": {
     "top": "bistre_sc_tb",
     "files": [
-      "build/flow/eco2/src/tb/bistre_sc_tb_pkg.sv",
-      "build/flow/eco2/src/tb/bistre_sc_scoreboard_pkg.sv",
-      "build/flow/eco2/src/tb/die_driver.sv",
-      "build/flow/eco2/src/tb/home_agent.sv",
-      "build/flow/eco2/src/tb/clock_controller.sv",
-      "build/flow/eco2/src/tb/bistre_sc_tb.sv"
+      "tb/bistre_sc_tb_pkg.sv",
+      "tb/bistre_sc_scoreboard_pkg.sv",
+      "tb/die_driver.sv",
+      "tb/home_agent.sv",
+      "tb/clock_controller.sv",
+      "tb/bistre_sc_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -59,7 +59,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "build/flow/eco2/src/model/bistre_sc_model.py",
+  "model": "model/bistre_sc_model.py",
   "macros": ["fakeregfile_128x64", "fakeram_256x64", "fakeregfile_64x64"],
   "platform": "asap7",
   "flow": {"config": "flow/config.mk", "sdc": ["constraints/flow.sdc"]},

@@ -21,6 +21,7 @@ CTRL = 0x00
 SCRATCH = 0x04
 STATUS = 0x08
 DROPPED = 0x0C
+DROP_PORTS = 0x50
 BANK_COUNTERS = ("repeats", "stale", "freed", "protocol")
 
 
@@ -142,6 +143,7 @@ class BistreSC:
     def __init__(self):
         self.rate = 0
         self.egress = []
+        self.early_drops = 0
         self.core_reset()
 
     # resets
@@ -152,6 +154,7 @@ class BistreSC:
         self.scratch = 0
         self.rate = 0
         self.dropped = 0
+        self.drop_ports = 0
         self.counters = [{name: 0 for name in BANK_COUNTERS} for _ in range(BANKS)]
         self.lines_held = 0
         for record in self.egress:
@@ -194,15 +197,39 @@ class BistreSC:
             self._enqueue(port, ("config", flit))
         else:
             self.dropped = (self.dropped + 1) & MASK32
+            if not self.early_drops >> port & 1:
+                self.drop_ports |= 1 << port
+
+    def drops(self, port, flit):
+        """Tells whether the port drops this flit, given the flits that it has accepted."""
+        if self.ports[port].header is not None:
+            return False
+        kind = field_of(flit, 3, 0)
+        if kind == TYPE_PARTIAL and field_of(flit, 50, 48) <= 4:
+            return False
+        return not (kind in (TYPE_CONFIG_WRITE, TYPE_CONFIG_READ) and port == 0)
 
     def run(self, transfers):
         for port, flit in transfers:
             self.accept(port, flit)
 
     def cycle(self, flits):
-        """Takes the flits accepted in one cycle, as a map from port to flit."""
+        """Takes the flits accepted in one cycle, as a map from port to flit.
+
+        The drops of a cycle set their DROP_PORTS bits ahead of the register
+        access that port 0 makes in the same cycle, which therefore reads them
+        and clears them. DROPPED counts them after that access. A drop in the
+        next cycle meets a clearing write in the register block and keeps its
+        bit.
+        """
+        self.early_drops = 0
+        for port, flit in flits.items():
+            if self.drops(port, flit):
+                self.early_drops |= 1 << port
+        self.drop_ports |= self.early_drops
         for port in sorted(flits):
             self.accept(port, flits[port])
+        self.early_drops = 0
 
     def _decode_partial(self, port, header, beats):
         return (
@@ -321,6 +348,8 @@ class BistreSC:
             self.ctrl = value & 1
         elif address == SCRATCH:
             self.scratch = value & MASK32
+        elif address == DROP_PORTS:
+            self.drop_ports &= ~value & ((1 << PORTS) - 1)
 
     def read_register(self, address):
         address &= 0xFC
@@ -332,6 +361,8 @@ class BistreSC:
             return self.rate
         if address == DROPPED:
             return self.dropped
+        if address == DROP_PORTS:
+            return self.drop_ports
         if 0x10 <= address < 0x10 + 0x10 * BANKS:
             bank, offset = divmod(address - 0x10, 0x10)
             return self.counters[bank][BANK_COUNTERS[offset // 4]]

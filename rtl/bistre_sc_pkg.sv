@@ -35,6 +35,7 @@ package bistre_sc_pkg;
   localparam logic [7:0] ADDR_STATUS = 8'h08;
   localparam logic [7:0] ADDR_DROPPED = 8'h0C;
   localparam logic [7:0] ADDR_BANK_BASE = 8'h10;
+  localparam logic [7:0] ADDR_DROP_PORTS = 8'h50;
 
   // partial as it travels from a port head to a bank
   typedef struct packed {

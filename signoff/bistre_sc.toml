@@ -14,21 +14,21 @@ sdc = ["constraints/rate_b.sdc"]
 name = "scan_shift"
 sdc = ["constraints/scan_shift.sdc"]
 
-# release 1.4's own goals, at the base grade
-# The patch adds no cell, so the cell area stays release 1.3's (6,518.0 um2).
-# Wire and power may grow by 1% over release 1.3's 339,967 um and 86.17 mW.
+# the L's goals at the base grade, from release 1.4's figures
+# Cell area, wire and power may exceed release 1.4's 6,518.0 um2, 341,338 um
+# and 86.19 mW by 1%.
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.050
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6518.1
+max = 6583
 
 [[goal]]
 figure = "wire_length_um"
-max = 343367
+max = 344751
 
 [[goal]]
 figure = "power_mw"
-max = 87.03
+max = 87.05

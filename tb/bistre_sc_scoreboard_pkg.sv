@@ -68,6 +68,7 @@ package bistre_sc_scoreboard_pkg;
     int freed[NUM_BANKS];
     int protocol[NUM_BANKS];
     int dropped;
+    int drop_ports;
     int ctrl;
     int scratch;
     int rate_in_effect;
@@ -75,6 +76,13 @@ package bistre_sc_scoreboard_pkg;
     // ingress decode of each port
     int beats_left[NUM_DIES];
     int beat_line[NUM_DIES];
+
+    // transfer times of the last drop and the last clearing write of each DROP_PORTS bit, and the
+    // DROP_PORTS reads transferred in the current cycle
+    realtime drop_time[NUM_DIES];
+    realtime clear_time[NUM_DIES];
+    realtime drop_read_time = -1.0;
+    int drop_read_tags[$];
 
     // lines as the dies sent them
     logic [511:0] line_data[int];
@@ -120,8 +128,12 @@ package bistre_sc_scoreboard_pkg;
       for (int port = 0; port < NUM_DIES; port++) begin
         beats_left[port] = 0;
         beat_line[port] = 0;
+        drop_time[port] = -1.0;
+        clear_time[port] = -1.0;
       end
+      drop_read_tags.delete();
       dropped = 0;
+      drop_ports = 0;
       ctrl = 1;
       scratch = 0;
       rate_in_effect = 0;
@@ -327,6 +339,7 @@ package bistre_sc_scoreboard_pkg;
         'h04: return scratch;
         'h08: return rate_in_effect;
         'h0c: return dropped;
+        'h50: return drop_ports;
         default: ;
       endcase
       if (address < 'h10 || address >= 'h50) begin
@@ -338,6 +351,34 @@ package bistre_sc_scoreboard_pkg;
         'h8: return freed[bank];
         default: return protocol[bank];
       endcase
+    endfunction
+
+    // A drop and a clearing write reach their port heads in the cycle after their transfer, and the
+    // write clears in the cycle after that. The write therefore clears the drops transferred up to its
+    // own cycle, and a drop transferred one cycle later meets the clear and keeps its bit.
+    function void clear_drop_ports(int mask, realtime now);
+      for (int port = 0; port < NUM_DIES; port++) begin
+        if ((mask >> port) & 1) begin
+          drop_ports &= ~(1 << port);
+          clear_time[port] = now;
+        end
+      end
+    endfunction
+
+    // A read sees the drops transferred in its own cycle. The simulator may hand over the read
+    // before such a drop, which then sets its bit in the expected response too.
+    function void note_drop(int port, realtime now);
+      drop_time[port] = now;
+      if (clear_time[port] != now) begin
+        drop_ports |= 1 << port;
+      end
+      if (drop_read_time == now) begin
+        foreach (drop_read_tags[i]) begin
+          if (expected_read.exists(drop_read_tags[i])) begin
+            expected_read[drop_read_tags[i]][32 + port] = 1'b1;
+          end
+        end
+      end
     endfunction
 
     // every flit that a port transfers, in order
@@ -380,6 +421,8 @@ package bistre_sc_scoreboard_pkg;
           ctrl = int'(data[63:32]);
         end else if (address == 'h04) begin
           scratch = int'(data[63:32]);
+        end else if (address == 'h50) begin
+          clear_drop_ports(int'(data[63:32]), now);
         end
       end else if (port == 0 && kind == 3) begin
         logic [255:0] word = '0;
@@ -395,8 +438,16 @@ package bistre_sc_scoreboard_pkg;
         end
         expected_read[tag] = word;
         read_optional[tag] = 0;
+        if ((address & 'hfc) == 'h50) begin
+          if (drop_read_time != now) begin
+            drop_read_tags.delete();
+            drop_read_time = now;
+          end
+          drop_read_tags.push_back(tag);
+        end
       end else begin
         dropped++;
+        note_drop(port, now);
       end
     endfunction
 

@@ -257,9 +257,25 @@ module bistre_sc_tb;
   end
 
   // run control
+  // A run may name several tests, separated by commas, which follow each other in one simulation.
   string test;
+  string tests[$];
+  bit long_run;
   int seed;
   int tag_counter;
+
+  function automatic void split_tests();
+    int start = 0;
+    tests.delete();
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    long_run = 0;
+    foreach (tests[i]) long_run |= tests[i] == "counters";
+  endfunction
 
   task automatic setup();
     home = new();
@@ -268,7 +284,8 @@ module bistre_sc_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if ($value$plusargs("period_ns=%f", half_a)) half_a = half_a / 2.0;
     core_period = 2.0 * half_a;
-    home.seed_random(seed + test.len() * 1000 + int'(test[0]) * 77);
+    split_tests();
+    home.seed_random(seed + tests[0].len() * 1000 + int'(tests[0][0]) * 77);
     scoreboard.reset_model();
     home.reset_home(seed);
     for (int die = 0; die < NUM_DIES; die++) begin
@@ -281,13 +298,14 @@ module bistre_sc_tb;
     core_reset_pending = 0;
     cycle = 0;
     tag_counter = 1;
-    if (test == "rate_b") begin
+    if (tests[0] == "rate_b") begin
       target_rate = 1'b1;
     end
   endtask
 
   initial begin
     #200000.0;
+    if (long_run) #1000000.0;
     bench_error("watchdog: the run did not finish");
     finish_run();
   end
@@ -1504,6 +1522,302 @@ module bistre_sc_tb;
     dropped_line_case();
   endtask
 
+  // DROP_PORTS
+  // A packet that the port drops: a reserved type, a reserved state or, on ports 1 to 7, a
+  // configuration packet. Bit 51 is random, and none of them carries beats.
+  function automatic logic [127:0] drop_header(int port, int variant);
+    logic [127:0] header = home.rand128();
+    int type_code = (variant * 5 + port) % 13;
+    case (variant % 3)
+      0: header[3:0] = 4'(type_code == 0 ? 0 : type_code + 3);
+      1: begin
+        header[3:0] = 4'd1;
+        header[50:48] = 3'(5 + variant % 3);
+      end
+      default: header[3:0] = 4'(port == 0 ? 0 : 2 + variant % 2);
+    endcase
+    return header;
+  endfunction
+
+  function automatic void push_drop(int port, int variant);
+    home.push_flit(port, drop_header(port, variant));
+  endfunction
+
+  function automatic void expect_drop_ports(int value, string what);
+    if (scoreboard.drop_ports != value) begin
+      bench_error($sformatf("drop_ports: after %s the model holds %02h, the case expects %02h", what,
+                            scoreboard.drop_ports, value));
+    end
+  endfunction
+
+  // the drop on a port transferred the given number of cycles after a reference transfer
+  function automatic void expect_drop_cycle(int port, realtime reference, int cycles);
+    realtime offset = scoreboard.drop_time[port] - reference;
+    if (offset < cycles * core_period - 0.001 || offset > cycles * core_period + 0.001) begin
+      bench_error($sformatf("stimulus: the drop on port %0d came %0.3f ns after the reference, not %0d cycles", port,
+                            offset, cycles));
+    end
+  endfunction
+
+  task automatic run_drop_ports();
+    realtime written;
+
+    // what an earlier test left, then every bit cleared
+    barrier();
+    read_register('h50);
+    write_register('h50, 'hffff_ffff);
+    read_register('h50);
+    barrier();
+    expect_drop_ports('h00, "a write of all ones");
+
+    // one port at a time, the bits gathering
+    for (int port = 0; port < NUM_DIES; port++) begin
+      push_drop(port, port);
+      barrier();
+      read_register('h50);
+    end
+    barrier();
+    expect_drop_ports('hff, "a drop on each port in turn");
+
+    // writes that clear nothing, then partial clears with address bits 1:0 set
+    write_register('h50, 'h0);
+    write_register('h50, 'hffff_ff00);
+    write_register('h04, 'hff);
+    write_register('h4c, 'hff);
+    write_register('h54, 'hff);
+    read_register('h50);
+    write_register('h51, 'h5a);
+    read_register('h52);
+    write_register('h50, 'h81);
+    read_register('h53);
+    barrier();
+    expect_drop_ports('h24, "two partial clears");
+
+    // every address, so that DROP_PORTS shows at 0x50 alone
+    for (int address = 'h00; address < 'h100; address += 4) begin
+      read_register(address);
+    end
+    barrier();
+
+    // three ports in one cycle, and a read in that cycle, which already sees them
+    push_drop(1, 9);
+    push_drop(4, 10);
+    push_drop(6, 11);
+    read_register('h50);
+    barrier();
+    expect_drop_cycle(1, scoreboard.drop_read_time, 0);
+    expect_drop_cycle(4, scoreboard.drop_read_time, 0);
+    expect_drop_cycle(6, scoreboard.drop_read_time, 0);
+    expect_drop_ports('h76, "drops on three ports in one cycle");
+
+    // all eight in one cycle
+    for (int port = 0; port < NUM_DIES; port++) begin
+      push_drop(port, 12 + port);
+    end
+    barrier();
+    read_register('h50);
+    barrier();
+    expect_drop_ports('hff, "drops on all ports in one cycle");
+
+    // One write clears every bit while drops come from one cycle before it to two cycles after it.
+    // Port 0 drops in the cycle after its own write.
+    home.push_idle(0, 1);
+    write_register('h50, 'hff);
+    push_drop(0, 20);
+    push_drop(1, 21);
+    for (int port = 2; port <= 4; port++) begin
+      home.push_idle(port, port - 1);
+      push_drop(port, 20 + port);
+    end
+    barrier();
+    written = scoreboard.clear_time[0];
+    expect_drop_cycle(1, written, -1);
+    expect_drop_cycle(2, written, 0);
+    expect_drop_cycle(3, written, 1);
+    expect_drop_cycle(0, written, 1);
+    expect_drop_cycle(4, written, 2);
+    read_register('h50);
+    barrier();
+    expect_drop_ports('h19, "drops around a clearing write");
+
+    // a partial clear that meets a drop on a clear bit, and a drop on a bit that it leaves alone
+    write_register('h50, 'h48);
+    home.push_idle(6, 1);
+    push_drop(6, 26);
+    push_drop(5, 27);
+    barrier();
+    written = scoreboard.clear_time[6];
+    expect_drop_cycle(6, written, 1);
+    expect_drop_cycle(5, written, 0);
+    read_register('h50);
+    barrier();
+    expect_drop_ports('h71, "drops around a partial clear");
+
+    // an egress reset leaves the register alone
+    xs_reset(6.0);
+    settle_egress_reset();
+    read_register('h50);
+    barrier();
+
+    // drops behind partials in mid-traffic
+    fork
+      random_traffic(400, 20, 8, -1, 4);
+      begin
+        wait_cycles(150);
+        push_drop(2, 28);
+        push_drop(7, 29);
+      end
+    join
+    drain(20000);
+    read_register('h50);
+    barrier();
+    expect_drop_ports('hf5, "drops in mid-traffic");
+
+    // a core reset clears it, and a read and a drop in the first cycle after the reset
+    core_reset(4.0, 0);
+    read_register('h50);
+    push_drop(6, 30);
+    barrier();
+    expect_drop_cycle(6, scoreboard.drop_read_time, 0);
+    expect_drop_ports('h40, "a core reset");
+  endtask
+
+  // counters past their byte boundaries
+  // Every bank counter and DROPPED are driven past 0x100, then past 0x1_0000 and 0x1_0100, so that
+  // each byte below bit 24 steps on its carry flag. FREED goes past 0x1_0000 in banks 0 and 3 alone:
+  // the dirty buffer takes two beats a cycle, so every bank's 65,536 lines would take 600,000 cycles.
+  localparam int WIDE_RECORDS = 32;
+  localparam int NARROW_RECORDS = 16;
+
+  int wide_ids[NUM_BANKS][$];
+  int narrow_ids[NUM_BANKS][$];
+
+  // Done records take the events: every die answered a wide record, only die 0 a narrow one. An
+  // older epoch is stale and frees any line, the record's own epoch is a repeat on a wide record and
+  // a protocol error on a narrow one from dies 1 to 7.
+  task automatic open_count_records();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      wide_ids[bank].delete();
+      narrow_ids[bank].delete();
+      for (int i = 0; i < WIDE_RECORDS + NARROW_RECORDS; i++) begin
+        int id = home.pick_free_id(bank);
+        int mask = i < WIDE_RECORDS ? 'hff : 'h01;
+        home.open_snoop(id, mask, home.random_states(mask, -1), -1);
+        home.send_partials(id, mask);
+        if (i < WIDE_RECORDS) wide_ids[bank].push_back(id);
+        else narrow_ids[bank].push_back(id);
+      end
+    end
+    drain(20000);
+  endtask
+
+  // events sent so far, the targets, and each port's place in its sequence
+  int sent_stale[NUM_BANKS];
+  int sent_freed[NUM_BANKS];
+  int sent_repeats[NUM_BANKS];
+  int sent_protocol[NUM_BANKS];
+  int sent_drops;
+  int count_target;
+  int freed_target[NUM_BANKS];
+  int count_step[NUM_DIES];
+
+  // Next event of a port. Ports 0 to 3 send stale partials with lines, ports 4 to 7 the events
+  // without data, so that a port waiting for the dirty buffer holds up no other kind.
+  localparam int LINE_PORTS = 4;
+
+  function automatic void push_stale(int port, int bank, int index, bit line);
+    int id = wide_ids[bank][index % WIDE_RECORDS];
+    sent_stale[bank]++;
+    sent_freed[bank] += line;
+    home.push_partial(port, (home.home_snoop[id].epoch + 8 + index % 8) % 16, id, home.home_snoop[id].requester, 'hff,
+                      STATE_S, line, {home.rand128(), home.rand128(), home.rand128(), home.rand128()});
+  endfunction
+
+  function automatic bit push_count_event(int port);
+    for (int attempt = 0; attempt < 4 * NUM_BANKS; attempt++) begin
+      int step = count_step[port]++;
+      int bank = (step / 4 + port) % NUM_BANKS;
+      int index = step / (4 * NUM_BANKS);
+      int wide = wide_ids[bank][index % WIDE_RECORDS];
+      int narrow = narrow_ids[bank][index % NARROW_RECORDS];
+      if (port < LINE_PORTS) begin
+        if (sent_freed[bank] < freed_target[bank]) begin
+          push_stale(port, bank, index, 1);
+          return 1;
+        end
+      end else begin
+        case (step % 4)
+          0: begin
+            if (sent_stale[bank] < count_target && freed_target[bank] < count_target) begin
+              push_stale(port, bank, index, 0);
+              return 1;
+            end
+          end
+          1: begin
+            if (sent_repeats[bank] < count_target) begin
+              sent_repeats[bank]++;
+              home.push_partial(port, home.home_snoop[wide].epoch, wide, home.home_snoop[wide].requester, 'hff,
+                                STATE_I, 0, '0);
+              return 1;
+            end
+          end
+          2: begin
+            if (sent_protocol[bank] < count_target) begin
+              sent_protocol[bank]++;
+              home.push_partial(port, home.home_snoop[narrow].epoch, narrow, home.home_snoop[narrow].requester,
+                                'h01, STATE_E, 0, '0);
+              return 1;
+            end
+          end
+          default: begin
+            if (sent_drops < count_target) begin
+              sent_drops++;
+              push_drop(port, index);
+              return 1;
+            end
+          end
+        endcase
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic count_traffic();
+    bit busy = 1;
+    while (busy) begin
+      @(negedge fabric_clk);
+      busy = 0;
+      for (int port = 0; port < NUM_DIES; port++) begin
+        while (die_queue[port].size() < 12 && push_count_event(port)) begin
+          busy = 1;
+        end
+        busy |= die_queue[port].size() != 0;
+      end
+    end
+  endtask
+
+  task automatic run_counters();
+    realtime start = $realtime;
+    open_count_records();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      sent_stale[bank] = 0;
+      sent_freed[bank] = 0;
+      sent_repeats[bank] = 0;
+      sent_protocol[bank] = 0;
+      freed_target[bank] = 'h140;
+    end
+    sent_drops = 0;
+    foreach (count_step[port]) count_step[port] = 0;
+    count_target = 'h140;
+    count_traffic();
+    check_registers();
+    count_target = 'h1_0140;
+    freed_target[0] = count_target;
+    freed_target[3] = count_target;
+    count_traffic();
+    $display("counters: %0d cycles from the first event to the last", int'(($realtime - start) / core_period));
+  endtask
+
   // end of run
   task automatic finish_run();
     scoreboard.report(test);
@@ -1523,22 +1837,26 @@ module bistre_sc_tb;
   initial begin
     setup();
     power_on();
-    case (test)
-      "workload": run_workload();
-      "latency": run_latency();
-      "lanes": run_lanes();
-      "banks": run_banks();
-      "retries": run_retries();
-      "pointers": run_pointers();
-      "config": run_config();
-      "credits": run_credits();
-      "resets": run_resets();
-      "rateswitch": run_rateswitch();
-      "rate_b": run_rate_b();
-      "counterexamples": run_counterexamples();
-      default: bench_error($sformatf("no run named %s", test));
-    endcase
-    check_registers();
+    foreach (tests[i]) begin
+      case (tests[i])
+        "workload": run_workload();
+        "latency": run_latency();
+        "lanes": run_lanes();
+        "banks": run_banks();
+        "retries": run_retries();
+        "pointers": run_pointers();
+        "config": run_config();
+        "credits": run_credits();
+        "resets": run_resets();
+        "rateswitch": run_rateswitch();
+        "rate_b": run_rate_b();
+        "counterexamples": run_counterexamples();
+        "drop_ports": run_drop_ports();
+        "counters": run_counters();
+        default: bench_error($sformatf("no run named %s", tests[i]));
+      endcase
+      check_registers();
+    end
     if (home.outstanding_snoops() != 0) begin
       bench_error($sformatf("%0d snoops never completed", home.outstanding_snoops()));
     end

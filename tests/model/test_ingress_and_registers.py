@@ -2,6 +2,7 @@ import pytest
 
 from bistre_sc_model import (
     CTRL,
+    DROP_PORTS,
     DROPPED,
     SCRATCH,
     STATUS,
@@ -159,3 +160,134 @@ def test_core_reset_restarts_beat_count():
     model.accept(6, partial_header(1, 0x003, 0x9, 1 << 6, 1))
     assert len(model.egress) == 1
     assert field_of(model.egress[0].words[0], 51, 48) == 1
+
+
+# DROP_PORTS
+RESERVED_TYPE = 0x7
+RESERVED_STATE = partial_header(1, 0x010, 0x5, 0xFF, 6)
+
+
+def drop_ports(model):
+    return model.read_register(DROP_PORTS)
+
+
+def read_value(model, address):
+    return field_of(read_via_port(model, address), 63, 32)
+
+
+def test_drop_ports_reset_value():
+    assert drop_ports(BistreSC()) == 0
+
+
+@pytest.mark.parametrize("port", range(8))
+@pytest.mark.parametrize("flit", [RESERVED_TYPE | (1 << 51), RESERVED_STATE])
+def test_drop_sets_bit_of_its_port(port, flit):
+    model = BistreSC()
+    model.accept(port, flit)
+    assert drop_ports(model) == 1 << port
+    assert model.read_register(DROPPED) == 1
+
+
+@pytest.mark.parametrize("port", range(1, 8))
+def test_config_on_other_ports_sets_their_bit(port):
+    model = BistreSC()
+    model.accept(port, config_write(SCRATCH, 1))
+    model.accept(port, config_read(SCRATCH, 2))
+    assert drop_ports(model) == 1 << port
+    assert model.read_register(SCRATCH) == 0
+
+
+def test_partials_and_beats_set_nothing():
+    model = BistreSC()
+    model.accept(2, partial_header(1, 0x002, 0x33, 1 << 2, 4, line=True))
+    for _ in range(4):
+        model.accept(2, RESERVED_TYPE)
+    model.accept(5, partial_header(1, 0x006, 0x33, 1 << 5, 1))
+    assert drop_ports(model) == 0
+    assert len(model.egress) == 2
+
+
+def test_bits_gather_and_stay_set():
+    model = BistreSC()
+    for port in (6, 1, 6, 3):
+        model.accept(port, RESERVED_TYPE)
+    model.accept(6, partial_header(1, 0x004, 0x1, 1 << 6, 1))
+    assert drop_ports(model) == 0x4A
+    assert read_value(model, DROP_PORTS | 0x3) == 0x4A
+
+
+def test_drops_on_all_ports_in_one_cycle():
+    model = BistreSC()
+    model.cycle({port: RESERVED_TYPE for port in range(8)})
+    assert drop_ports(model) == 0xFF
+    assert model.read_register(DROPPED) == 8
+
+
+def test_write_one_clears_and_upper_bits_read_zero():
+    model = BistreSC()
+    model.cycle({port: RESERVED_TYPE for port in range(8)})
+    model.accept(0, config_write(DROP_PORTS, 0))
+    model.accept(0, config_write(DROP_PORTS, 0xFFFF_FF00))
+    assert drop_ports(model) == 0xFF
+    model.accept(0, config_write(DROP_PORTS | 0x1, 0x5A))
+    assert drop_ports(model) == 0xA5
+    model.accept(0, config_write(DROP_PORTS, 0xFFFF_FFFF))
+    assert read_value(model, DROP_PORTS) == 0
+
+
+def test_other_writes_leave_it_alone():
+    model = BistreSC()
+    model.accept(4, RESERVED_TYPE)
+    for address in (0x00, SCRATCH, DROPPED, 0x4C, 0x54, 0xFC):
+        model.accept(0, config_write(address, 0xFFFF_FFFF))
+    assert drop_ports(model) == 0x10
+
+
+def test_unmapped_neighbours_still_read_zero():
+    model = BistreSC()
+    model.accept(3, RESERVED_TYPE)
+    for address in range(0x54, 0x100, 4):
+        assert read_value(model, address) == 0
+
+
+def test_read_in_the_cycle_of_a_drop_sees_its_bit_but_not_its_count():
+    model = BistreSC()
+    model.cycle({0: config_read(DROP_PORTS, 1), 3: RESERVED_TYPE})
+    model.cycle({0: config_read(DROPPED, 2), 5: RESERVED_TYPE})
+    words = [field_of(record.words[0], 63, 32) for record in model.egress]
+    assert words == [0x08, 1]
+    assert drop_ports(model) == 0x28
+
+
+def test_clear_and_drop_in_the_same_cycle_at_the_ports():
+    model = BistreSC()
+    model.cycle({0: config_write(DROP_PORTS, 0xFF), 2: RESERVED_TYPE})
+    assert drop_ports(model) == 0
+
+
+def test_drop_meeting_its_clear_keeps_its_bit():
+    model = BistreSC()
+    model.cycle({port: RESERVED_TYPE for port in (1, 4)})
+    model.cycle({0: config_write(DROP_PORTS, 0x12)})
+    model.cycle({4: RESERVED_TYPE})
+    assert drop_ports(model) == 0x10
+
+
+def test_drop_on_port_0_after_its_own_clear_keeps_its_bit():
+    model = BistreSC()
+    model.accept(0, RESERVED_TYPE)
+    model.accept(0, config_write(DROP_PORTS, 0x01))
+    assert drop_ports(model) == 0
+    model.accept(0, RESERVED_TYPE)
+    assert drop_ports(model) == 0x01
+
+
+def test_drop_ports_resets():
+    model = BistreSC()
+    model.accept(7, RESERVED_TYPE)
+    model.egress_reset()
+    assert drop_ports(model) == 0x80
+    model.core_reset()
+    assert drop_ports(model) == 0
+    model.accept(2, RESERVED_TYPE)
+    assert drop_ports(model) == 0x04

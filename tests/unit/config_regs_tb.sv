@@ -46,6 +46,8 @@ module config_regs_tb;
   logic        pending_ctrl;
   logic [31:0] model_scratch;
   logic [31:0] model_dropped;
+  logic [7:0]  model_drop_ports;
+  logic [7:0]  pending_drop_clear;
   logic [31:0] model_bank[NUM_BANKS][4];
   cfg_resp_t   expected[$];
 
@@ -81,6 +83,7 @@ module config_regs_tb;
       1: return model_scratch;
       2: return {31'd0, status_rate};
       3: return model_dropped;
+      20: return {24'd0, model_drop_ports};
       default: begin
         if ((word >= 4) && (word < 4 + 4 * NUM_BANKS)) return model_bank[(word - 4) / 4][word % 4];
         return '0;
@@ -95,6 +98,8 @@ module config_regs_tb;
     pending_ctrl = 1'b0;
     model_scratch = '0;
     model_dropped = '0;
+    model_drop_ports = '0;
+    pending_drop_clear = '0;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       for (int kind = 0; kind < 4; kind++) model_bank[bank][kind] = '0;
     end
@@ -183,6 +188,9 @@ module config_regs_tb;
       // model of this edge
       if (pending_ctrl_write) applied_ctrl = pending_ctrl;
       pending_ctrl_write = 1'b0;
+      // a drop sets its bit at this edge and wins over a clear written one edge earlier
+      model_drop_ports = ev_drop | (model_drop_ports & ~pending_drop_clear);
+      pending_drop_clear = '0;
       accepted = cfg_valid & cfg_ready;
       status_rate = rate_next;
       if (accepted && !cfg_req.write) begin
@@ -196,6 +204,7 @@ module config_regs_tb;
           pending_ctrl = cfg_req.wdata[0];
         end
         if (cfg_req.addr[7:2] == 6'd1) model_scratch = cfg_req.wdata;
+        if (cfg_req.addr[7:2] == 6'd20) pending_drop_clear = cfg_req.wdata[7:0];
       end
       model_dropped = model_dropped + 32'($countones(ev_drop));
       if ($countones(ev_drop) > 1) multi_drops++;
