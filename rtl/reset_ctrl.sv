@@ -18,6 +18,9 @@ module reset_ctrl (
   logic wr_hold_n;
   logic wr_entered;
   logic rd_release_n;
+  logic any_xs_rst_n;
+  logic rd_entered;
+  logic rd_entered_at_core;
 
   // rate mux and core domain
   reset_sync u_sync_a (
@@ -40,7 +43,10 @@ module reset_ctrl (
 
   // egress write side
   // Both resets pass two plain flops after their synchronizers, so the write
-  // side enters reset at a clk_core edge as well as leaving it at one.
+  // side enters reset at a clk_core edge as well as leaving it at one. It is
+  // released only once the read side has been seen in reset at a clk_xs edge
+  // after the release, so that the read pointer it synchronizes is no longer
+  // one from before the reset, even where clk_xs was stopped.
   reset_sync u_sync_xs_core (
     .clk    (clk_core),
     .arst_n (rst_xs_n),
@@ -48,7 +54,7 @@ module reset_ctrl (
   );
 
   always_ff @(posedge clk_core) begin
-    wr_hold_n <= core_rst_n & xs_at_core_rst_n;
+    wr_hold_n <= core_rst_n & xs_at_core_rst_n & rd_entered_at_core;
     egr_wr_rst_n <= wr_hold_n;
   end
 
@@ -78,6 +84,30 @@ module reset_ctrl (
     .clk    (clk_xs),
     .arst_n (rd_release_n),
     .rst_n  (egr_rd_rst_n)
+  );
+
+  // read side seen in reset
+  // The flag clears at once on either reset and is set at a clk_xs edge at
+  // which the read side is in reset, and so has taken its reset. Its rise
+  // reaches clk_core through a reset synchronizer, its fall at once.
+  reset_sync u_sync_any_xs (
+    .clk    (clk_xs),
+    .arst_n (any_rst_n),
+    .rst_n  (any_xs_rst_n)
+  );
+
+  always_ff @(posedge clk_xs or negedge any_xs_rst_n) begin
+    if (!any_xs_rst_n) begin
+      rd_entered <= 1'b0;
+    end else begin
+      rd_entered <= rd_entered | ~egr_rd_rst_n;
+    end
+  end
+
+  reset_sync u_sync_rd_entered (
+    .clk    (clk_core),
+    .arst_n (rd_entered),
+    .rst_n  (rd_entered_at_core)
   );
 
 endmodule

@@ -27,3 +27,8 @@ reason = "rate mux select, taken through two flops of each rate clock, with the 
 scheme = "reset"
 from = ["u_reset_ctrl.rd_release_n"]
 reason = "egress read-side reset request, which is released only after the write side has left reset and passes the clk_xs reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_ctrl.rd_entered"]
+reason = "egress read side seen in reset, which holds the write side's release and passes a clk_core reset synchronizer"
