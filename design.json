@@ -52,7 +52,7 @@
       "+test=pointers",
       "+test=config,drop_ports,counters",
       "+test=credits",
-      "+test=resets",
+      "+test=resets,xs_stop_reset",
       "+test=rateswitch",
       "+test=rate_b",
       "+test=counterexamples"

@@ -109,10 +109,13 @@ package bistre_sc_scoreboard_pkg;
     realtime last_reference = 0.0;
     bit last_with_line = 0;
 
-    // summary headers seen for each snoop and epoch, and the order of matched ones
+    // summary headers seen for each snoop and epoch, the order of matched ones, and while logging the
+    // model's completions with the port of each completing partial
     int arrivals[int];
     bit log_order = 0;
     int arrival_order[$];
+    int completion_order[$];
+    int completion_port[$];
 
     function void reset_model();
       for (int id = 0; id < NUM_IDS; id++) begin
@@ -329,6 +332,10 @@ package bistre_sc_scoreboard_pkg;
         item.optional = 0;
         item.header_time = now;
         expected[summary.id * 16 + summary.epoch].push_back(item);
+        if (log_order) begin
+          completion_order.push_back(summary.id * 16 + summary.epoch);
+          completion_port.push_back(partial.port);
+        end
       end
     endfunction
 

@@ -22,9 +22,15 @@ module bistre_sc_tb;
     forever #0.66665 clk_b = ~clk_b;
   end
 
+  // clk_xs can be stopped low, as the link may stop it
+  bit xs_running = 1;
+
   initial begin
     #0.23;
-    forever #0.44445 clk_xs = ~clk_xs;
+    forever begin
+      #0.44445;
+      clk_xs = ~clk_xs & xs_running;
+    end
   end
 
   initial begin
@@ -1510,6 +1516,186 @@ module bistre_sc_tb;
     end
   endtask
 
+  // egress reset with clk_xs stopped
+  // After a core reset the home takes a set number of words and clk_xs stops low, so the read side holds
+  // its pointer through the rst_xs_n pulse while the egress FIFO fills and the ports back up. Until
+  // clk_xs runs again the write side must stay in reset, so no die port may take a partial.
+  localparam int STOP_QUEUED = 320;
+  localparam int FIFO_DEPTH = 64;
+
+  function automatic bit push_single_die();
+    int port = home.rand_range(0, NUM_DIES - 1);
+    int bank = home.rand_range(0, NUM_BANKS - 1);
+    int id = -1;
+    for (int step = 0; step < NUM_BANKS && id < 0; step++) begin
+      id = home.pick_free_id((bank + step) % NUM_BANKS);
+    end
+    if (id < 0) begin
+      bench_error("xs_stop_reset: no free snoop ID");
+      return 0;
+    end
+    home.open_snoop(id, 1 << port, home.random_states(1 << port, -1), -1);
+    home.send_partials(id, 1 << port);
+    return 1;
+  endfunction
+
+  function automatic bit stop_round_done(int completed);
+    if (queued_flits() > 0) return 0;
+    for (int i = completed; i < scoreboard.completion_order.size(); i++) begin
+      if (scoreboard.arrived(scoreboard.completion_order[i]) == 0) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Each bank is checked port by port, because the partials of one port reach their bank in order but
+  // the allocator's round robin orders the ports. In completion order, the summaries of one bank and
+  // port are received before the reset, then lost, then sent after the restart (outcomes 0, 1 and 2),
+  // each at most once, and only those that completed before the reset may be lost.
+  function automatic void check_stop_round(int words_read, int stall, int received, int completed);
+    int position[int];
+    int furthest[NUM_BANKS][NUM_DIES];
+    int latest[NUM_BANKS][NUM_DIES];
+    int lost = 0;
+    int sent_after = 0;
+    foreach (scoreboard.arrival_order[i]) position[scoreboard.arrival_order[i]] = i;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int port = 0; port < NUM_DIES; port++) begin
+        furthest[bank][port] = 0;
+        latest[bank][port] = -1;
+      end
+    end
+    foreach (scoreboard.completion_order[i]) begin
+      int key = scoreboard.completion_order[i];
+      int bank = (key / 16) % NUM_BANKS;
+      int port = scoreboard.completion_port[i];
+      int outcome;
+      if (scoreboard.arrived(key) > 1) begin
+        bench_error($sformatf("xs_stop_reset: snoop %0d epoch %0d arrived %0d times", key / 16, key % 16,
+                              scoreboard.arrived(key)));
+      end
+      if (scoreboard.arrived(key) == 0) begin
+        outcome = 1;
+        lost++;
+        if (i >= completed) begin
+          bench_error($sformatf("xs_stop_reset: snoop %0d epoch %0d completed after the egress reset and never arrived",
+                                key / 16, key % 16));
+        end
+      end else if (position.exists(key)) begin
+        outcome = position[key] < received ? 0 : 2;
+        sent_after += outcome == 2;
+        if (position[key] < latest[bank][port]) begin
+          bench_error($sformatf("xs_stop_reset: snoop %0d epoch %0d of bank %0d left ahead of an earlier summary of its bank from port %0d",
+                                key / 16, key % 16, bank, port));
+        end
+        latest[bank][port] = position[key];
+      end else begin
+        continue;
+      end
+      if (outcome == 1 && furthest[bank][port] == 2) begin
+        bench_error($sformatf("xs_stop_reset: snoop %0d epoch %0d of bank %0d was lost after a later summary of its bank from port %0d had arrived",
+                              key / 16, key % 16, bank, port));
+      end else if (outcome == 0 && furthest[bank][port] == 1) begin
+        bench_error($sformatf("xs_stop_reset: snoop %0d epoch %0d of bank %0d arrived, but an earlier summary of its bank from port %0d was lost",
+                              key / 16, key % 16, bank, port));
+      end
+      if (outcome > furthest[bank][port]) furthest[bank][port] = outcome;
+    end
+    // With the ports held the FIFO had no room for a record, so it held at least 61 words. Its room flag
+    // is registered and leaves out the word that the arbiter writes next, so dataless summaries fill it
+    // to 62. The arbiter takes no record while the FIFO has no room.
+    if (lost < FIFO_DEPTH - 3) begin
+      bench_error($sformatf("xs_stop_reset: %0d summaries lost, so the egress reset did not empty the FIFO", lost));
+    end else if (lost > FIFO_DEPTH - 2) begin
+      bench_error($sformatf("xs_stop_reset: %0d summaries lost, more than the egress FIFO held", lost));
+    end
+    $display("xs_stop_reset: %0d words read, clk_xs stopped %0d cycles, %0d summaries received, %0d lost, %0d sent after the restart, of %0d",
+             words_read, stall, received, lost, sent_after, scoreboard.completion_order.size());
+  endfunction
+
+  task automatic xs_stop_round(int words_read);
+    int stall = home.rand_range(100, 300);
+    int base;
+    int received;
+    int completed;
+    int taken;
+    int waited = 0;
+
+    // read pointer at words_read after a core reset
+    u_home.hold = 1;
+    core_reset(4.0, 0);
+    scoreboard.arrivals.delete();
+    scoreboard.arrival_order.delete();
+    scoreboard.completion_order.delete();
+    scoreboard.completion_port.delete();
+    scoreboard.log_order = 1;
+    base = u_home.words_seen;
+    u_home.credit_budget = words_read;
+    u_home.hold = 0;
+
+    // The home counts words at the falling edge, so the count is read at the rising edge and the
+    // clock is stopped at the next falling edge, the same in both simulators.
+    while (u_home.words_seen - base < words_read) begin
+      @(posedge clk_xs);
+      while (queued_flits() < STOP_QUEUED) begin
+        if (!push_single_die()) break;
+      end
+    end
+    @(negedge clk_xs);
+    xs_running = 0;
+    received = scoreboard.arrival_order.size();
+
+    // egress FIFO, completion queues and ports fill
+    wait_cycles(stall);
+    if (u_home.words_seen - base != words_read || received != words_read) begin
+      bench_error($sformatf("stimulus: %0d words and %0d summaries before clk_xs stopped, not %0d",
+                            u_home.words_seen - base, received, words_read));
+    end
+    for (int port = 0; port < NUM_DIES; port++) begin
+      if (die_queue[port].size() > 0 && die_ready[port] !== 1'b0) begin
+        bench_error($sformatf("stimulus: port %0d did not back up with clk_xs stopped", port));
+      end
+    end
+
+    // rst_xs_n pulse, more partials, clk_xs still stopped
+    @(posedge fabric_clk);
+    #0.3;
+    rst_xs_n = 1'b0;
+    completed = scoreboard.completion_order.size();
+    #2.0;
+    rst_xs_n = 1'b1;
+    taken = scoreboard.partials_sent;
+    repeat (20) begin
+      if (!push_single_die()) break;
+    end
+    wait_cycles(300);
+    if (scoreboard.partials_sent != taken) begin
+      bench_error($sformatf("xs_stop_reset: the die ports took %0d partials with clk_xs stopped after the egress reset, so the write side left reset before the read side took it",
+                            scoreboard.partials_sent - taken));
+    end
+    if (egr_reset !== 1'b1) begin
+      bench_error("xs_stop_reset: egr_reset fell with clk_xs stopped");
+    end
+
+    // clk_xs restarts and the home returns its credits
+    u_home.credit_budget = -1;
+    xs_running = 1;
+    while (!stop_round_done(completed) && waited < 5000) begin
+      @(negedge fabric_clk);
+      waited++;
+    end
+    wait_cycles(150);
+    check_stop_round(words_read, stall, received, completed);
+    scoreboard.log_order = 0;
+    retry_lost();
+    drain(5000);
+  endtask
+
+  // read pointer 1 to 5 words past a multiple of 128, then at 32
+  task automatic run_xs_stop_reset();
+    int words[6] = '{129, 130, 131, 132, 133, 32};
+    foreach (words[i]) xs_stop_round(words[i]);
+  endtask
+
   task automatic run_counterexamples();
     lost_summary_case(0, 3, -1);
     lost_summary_case(1, 7, -1);
@@ -1853,6 +2039,7 @@ module bistre_sc_tb;
         "counterexamples": run_counterexamples();
         "drop_ports": run_drop_ports();
         "counters": run_counters();
+        "xs_stop_reset": run_xs_stop_reset();
         default: bench_error($sformatf("no run named %s", tests[i]));
       endcase
       check_registers();

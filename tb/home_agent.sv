@@ -11,9 +11,10 @@ module home_agent
   output logic         egr_credit
 );
 
-  // credit return, held or one every trickle cycles
+  // credit return, held or one every trickle cycles, and at most credit_budget credits unless it is negative
   bit hold;
   int trickle;
+  int credit_budget;
 
   bit in_reset;
   int credits;
@@ -33,6 +34,7 @@ module home_agent
     egr_credit = 1'b0;
     hold = 0;
     trickle = 1;
+    credit_budget = -1;
     in_reset = 1;
     credits = 0;
     to_return = 0;
@@ -91,13 +93,14 @@ module home_agent
         bench_error("egr_valid is unknown");
       end
       egr_credit = 1'b0;
-      if (to_return > 0 && !hold) begin
+      if (to_return > 0 && !hold && credit_budget != 0) begin
         trickle_count++;
         if (trickle_count >= trickle) begin
           trickle_count = 0;
           egr_credit = 1'b1;
           to_return--;
           credits++;
+          if (credit_budget > 0) credit_budget--;
         end
       end
     end

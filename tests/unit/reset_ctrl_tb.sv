@@ -14,6 +14,7 @@ module reset_ctrl_tb;
   logic rst_core_n = 1'b1;
   logic rst_xs_n = 1'b1;
   bit   core_running = 1'b1;
+  bit   xs_running = 1'b1;
 
   logic a_rst_n;
   logic b_rst_n;
@@ -43,9 +44,13 @@ module reset_ctrl_tb;
     end
   end
 
+  // clk_xs can be stopped low too, as the link may stop it
   initial begin
     #($urandom_range(1000, 1) * 0.001 * PERIOD_XS);
-    forever #(PERIOD_XS / 2) clk_xs = ~clk_xs;
+    forever begin
+      #(PERIOD_XS / 2);
+      clk_xs = ~clk_xs & xs_running;
+    end
   end
 
   reset_ctrl dut (
@@ -94,6 +99,17 @@ module reset_ctrl_tb;
     if (checking && egr_rd_rst_n && !egr_wr_rst_n) fail("read side out of reset while the write side is in it");
   end
 
+  // The write side is released only after the read side has been in reset at a clk_xs edge since the
+  // last assertion, so that the read pointer it takes over has been reset even where clk_xs stopped.
+  bit rd_reset_taken = 1'b0;
+
+  always @(negedge rst_core_n or negedge rst_xs_n) rd_reset_taken = 1'b0;
+  always @(posedge clk_xs) if (!egr_rd_rst_n) rd_reset_taken = 1'b1;
+
+  always @(posedge egr_wr_rst_n) begin
+    if (checking && !rd_reset_taken) fail("write side released before the read side was in reset at a clk_xs edge");
+  end
+
   // assertion is immediate on every asynchronous output
   always @(negedge rst_core_n) begin
     #0.001;
@@ -111,13 +127,18 @@ module reset_ctrl_tb;
   always @(posedge clk_core) if (!egr_wr_rst_n) wr_reset_edges++;
   always @(posedge clk_xs) if (!egr_rd_rst_n) rd_reset_edges++;
 
-  task automatic pulse(bit core, realtime width, bit stop_core);
+  task automatic pulse(bit core, realtime width, bit stop_core, bit stop_xs = 1'b0);
     realtime started;
     wr_reset_edges = 0;
     rd_reset_edges = 0;
     if (stop_core) begin
       @(negedge clk_core);
       core_running = 1'b0;
+      #3.0;
+    end
+    if (stop_xs) begin
+      @(negedge clk_xs);
+      xs_running = 1'b0;
       #3.0;
     end
     #($urandom_range(1000, 0) * 0.001);
@@ -129,6 +150,10 @@ module reset_ctrl_tb;
     if (stop_core) begin
       #4.0;
       core_running = 1'b1;
+    end
+    if (stop_xs) begin
+      #20.0;
+      xs_running = 1'b1;
     end
     started = $realtime;
     wait (egr_rd_rst_n === 1'b1);
@@ -159,6 +184,8 @@ module reset_ctrl_tb;
       pulse(1'b0, 5.0 + $urandom_range(5000, 0) * 0.001, 1'b0);
       pulse(1'b1, 5.0 + $urandom_range(5000, 0) * 0.001, 1'b0);
       pulse(1'b0, $urandom_range(900, 20) * 0.001, 1'b1);
+      pulse(1'b0, $urandom_range(3000, 20) * 0.001, 1'b0, 1'b1);
+      pulse(1'b1, $urandom_range(3000, 20) * 0.001, 1'b0, 1'b1);
     end
 
     // both resets, released apart
