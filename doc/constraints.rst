@@ -157,10 +157,13 @@ tree.
      - ``clk_scan``
      - ``clk_scan``
 
-In scan shift the rate mux's scan gates have ``scan_en`` on their test
-enable. OpenSTA passes no rising edge through a clock gate whose test enable
-is held at 1, so a plain OpenSTA session on ``scan_shift.sdc`` leaves the
-registers of both trees unclocked. Sign-off times them. The layout flow
+In scan shift the 32 skid-slot clock gates of the die ports
+(``g_port[*].u_ingress.g_slot[*].u_slot_gate``) have ``scan_en`` on their
+test enable, and they clock the 8 x 4 x 130 slot flops. The rate mux's gates
+have their test enable tied low. OpenSTA passes no rising edge through a
+clock gate whose test enable is held at 1 by case analysis, so a plain
+OpenSTA session on ``scan_shift.sdc`` reports no path to the slot flops.
+Sign-off times them. The layout flow
 reads ``flow.sdc``, which leaves ``scan_en`` free for this reason too.
 
 Port budgets
@@ -374,9 +377,5 @@ routed database. The same early run on a placed layout from the flow also
 passed, taps included. Synthesis and the router read ``flow.sdc`` without
 warnings.
 
-The sign-off crossing check, run on the same netlist, accepts every entry of
-``signoff/timing.toml`` but one. The reset entry fails at
-``u_reset_ctrl.wr_entered``, which both resets clear asynchronously and
-which feeds itself and ``u_reset_ctrl.rd_release_n``. Its release is not
-synchronized to ``clk_core``, so the finding belongs to the RTL, and no
-constraint or crossing entry covers it.
+The sign-off crossing check accepts every entry of ``signoff/timing.toml``
+and passes on the routed netlists of both layouts.

@@ -357,8 +357,8 @@ a transfer.
      - rise again as the queues drain
    * - ``die_reset``
      - high at once
-     - falls after the records are written idle, about 130 ``clk_a``
-       cycles after the release
+     - falls after the records are written idle (*Bistre-SC interface*,
+       section Resets)
      - unchanged (low)
      - unchanged
    * - ``ccu_rate_ack``
@@ -377,9 +377,11 @@ a transfer.
      - low at once
      - as after a core reset
    * - ``egr_data``
-     - holds its last word
+     - takes at most one more word, at the first ``clk_xs`` edge, then holds
+       it
      - valid only with ``egr_valid``
-     - holds its last word
+     - takes at most one more word, at the first ``clk_xs`` edge, then holds
+       it
      - valid only with ``egr_valid``
    * - ``egr_credit``
      - ignored
@@ -391,11 +393,10 @@ A core reset empties the records (over 128 cycles after the release), the
 skid buffers, the line free list, the completion queues, the counters and
 the egress FIFO on both sides, and sets the registers to their reset values.
 Nothing sent before it arrives at the egress after ``egr_reset`` has fallen.
-An egress reset alone empties the FIFO on both sides and clears the credit
-counter. The egress arbiter drops the record in hand and frees its line,
-which ``FREED`` does not count, and summaries still in the completion queues
-are sent after the release. With both resets asserted the block behaves as
-in a core reset, and the egress leaves reset after the later release.
+What an egress reset alone empties and sends after its release is given in
+*Bistre-SC interface*, section Resets. With both resets asserted the block
+behaves as in a core reset, and the egress leaves reset after the later
+release.
 
 A die treats ``die_reset`` high as a restart of its port. It abandons any
 flit sequence that it had started, and its first flit after ready rises is a
@@ -1073,6 +1074,11 @@ the driving cell ``BUFx4_ASAP7_75t_R`` on every input, 5 fF on every output,
 the derates, the case analysis, the exceptions, and the port delays with the
 reference pins that the clock arrival procedure chose at ss. The procedures
 are resolved, so the file needs no other file.
+
+The scan shift constraints hold ``scan_en`` at 1 by case analysis, so a plain
+OpenSTA session leaves the die ports' slot flops unclocked behind their clock
+gates (*Bistre-SC timing constraints*, section Modes). A top that times scan
+shift so must leave the test enable of those gates out of the case analysis.
 
 Check of the views
 ~~~~~~~~~~~~~~~~~~

@@ -138,10 +138,11 @@ A flit is transferred at a rising edge of ``clk_core`` at which both
 ``dieN_valid`` and ``dieN_ready`` are high. Ready is a register output, and
 the block accepts every flit that is sent while ready is high, so a die may
 keep ``dieN_valid`` high for back-to-back transfers. Valid may fall between
-any two flits, including between a header and its data beats.
+any two flits, including between a header and its data beats. A die may also
+lower valid before its flit is transferred.
 
-A flit is either a header or a data beat. A header with its line flag set is
-followed on the same port by exactly four data beats, which carry bytes 0 to
+A flit is either a header or a data beat. A partial response header with its
+line flag set is followed on the same port by exactly four data beats, which carry bytes 0 to
 15, 16 to 31, 32 to 47 and 48 to 63 of the line in bits 127:0. Every other
 flit on the port is a header. Nothing in a data beat marks it as data, so the
 block counts beats from the header.
@@ -289,10 +290,9 @@ record epoch) mod 16 lies in 1 to 7, and older when it lies in 8 to 15.
 The mask checked is the partial's own when it opens or reopens the record,
 and the record's otherwise. The epoch is compared first, so an older partial
 is stale whatever its die. A partial is counted once in ``PROTOCOL``, however
-many of these faults it has. A partial that merges (opening, reopening or same
-epoch) and carries a line
-while the record already holds one, or whose expected mask differs from the
-record's, is counted in ``PROTOCOL``. It still merges, and the record keeps
+many of these faults it has. A partial that joins an open record in the
+same epoch and carries a line while the record already holds one, or whose
+expected mask differs from the record's, is counted in ``PROTOCOL``. It still merges, and the record keeps
 its first line and mask. Every line that a partial brings and the record does
 not keep is freed and counted in ``FREED``. A line that the egress drops at an
 egress reset is freed but not counted.
@@ -310,7 +310,8 @@ bank are taken one a cycle in round-robin order, so their order at a record
 is free. The outcome of one epoch's partials does not depend on their order,
 except that the first line to arrive is kept when two dies send one. Summaries
 of one bank leave in the order in which their records completed. Summaries of
-different banks and read responses leave in a free order. A configuration read
+different banks and read responses leave in a free order. Read responses
+leave in the order of their reads. A configuration read
 that follows a write on port 0 returns the written value.
 
 Latency and throughput
@@ -396,6 +397,9 @@ at the head of port 0 and the register block takes it. A write is taken in
 its first cycle there, and a read waits while two read responses are queued
 for the egress. The access follows in the next cycle. A write takes effect
 at the end of that cycle, and a read takes the register values in it.
+Without contention a bank counts the event of a partial without a line at the
+sixth ``clk_core`` edge after the edge that transfers its header. Otherwise
+the order of an event and a read is free.
 
 ``DROP_PORTS`` is new in release 1.4. Bit p is set by every packet that
 port p drops, the events that ``DROPPED`` counts, and stays set until a core
@@ -466,13 +470,17 @@ it drives is low, so no port accepts a transfer.
      - The block returns to rate A. Records, skid buffers, the line free list,
        the completion queues, the counters and the registers are reset, and the
        egress FIFO is emptied on both sides. ``die_reset`` is high until all
-       128 records of each bank have been written idle, which takes about 130
-       cycles after the release. The readies rise after ``die_reset`` falls.
+       128 records of each bank have been written idle, and falls at the
+       131st ``clk_a`` edge after the release (the 132nd where a synchronizer
+       resolves late). The readies rise after ``die_reset`` falls.
    * - ``rst_xs_n``
-     - The egress FIFO is emptied on both sides and the credit counter is
-       cleared. The record that the egress arbiter holds is dropped and its
-       line is freed. Records still in the completion queues are sent after
-       the release.
+     - The write side enters the reset at the second ``clk_core`` edge after
+       the assertion (the third where its synchronizer resolves late). The
+       FIFO is then emptied on both sides, with every record and read response
+       that the egress arbiter has taken, and their lines are freed without
+       being counted. Records in the completion queues and read responses
+       queued in the register block are sent after the release. The credit
+       counter is cleared.
 
 ``egr_reset`` is high from the assertion of either reset until both egress
 sides have left reset.

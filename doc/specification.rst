@@ -496,11 +496,11 @@ Scan
 
 Functional flops are muxed-D scan flops (SDFH) on 16 chains, each within one
 clock tree, so no chain needs a lockup latch: 15 on the core tree and one on
-the ``clk_xs`` tree. Clock gates take ``scan_en`` on their test enable. The
-rate mux flops, the reset synchronizers and the data synchronizers are left
-off the chains, and no chain ends on a synchronizer's first stage. Each flop
-is swapped for its scan twin in place after the floorplan, and the chains
-are stitched once global placement has given the cells their places. The
+the ``clk_xs`` tree. The die ports' clock gates take ``scan_en`` on their
+test enable, and the rate mux's gates have it tied low. The rate mux flops,
+the reset synchronizers and the data synchronizers are left off the chains,
+and no chain ends on a synchronizer's first stage. Each flop is swapped for
+its scan twin in place after the floorplan, and the chains are stitched once global placement has given the cells their places. The
 stitch sorts each tree's flops into a serpentine over 6 um bands and cuts
 the core tree's flops into 15 chains of equal length.
 
