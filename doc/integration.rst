@@ -148,8 +148,8 @@ Clocks
    * - ``clk_xs``
      - 0.8889
      - inter-socket link flit clock, asynchronous to both
-     - while egress words are to move, and for ``egr_reset`` to fall after a
-       reset
+     - while egress words are to move, and after a reset for the egress
+       write side to leave reset and ``egr_reset`` to fall
      - at any time, which holds the egress
    * - ``clk_scan``
      - 10.0
@@ -405,23 +405,37 @@ header.
 Egress reset
 ~~~~~~~~~~~~
 
-Each side of the egress FIFO is reset by both resets, and the read side is
-released only after the write side has been reset and released again.
-Counted from the release of the later reset, the write side leaves reset at
-the fourth rising ``clk_core`` edge and the read side's release is
-registered at the fifth. ``egr_reset`` falls at the second rising ``clk_xs``
-edge after that, or one ``clk_xs`` cycle later where a synchronizer resolves
-late. After a core reset ``clk_core`` runs on ``clk_a``, so these are
-``clk_a`` edges. The rule that the design needs is that ``egr_reset`` falls
-only after the fifth rising ``clk_core`` edge after the later release, once
-the write side is out of reset, because a read side released earlier would
-run while the write side still holds its reset. The top-level testbench
-checks this bound at every release at which the rate is settled, and counts
-an edge in the same time step as the release as the first.
+Each side of the egress FIFO is reset by both resets. The write side is
+released only after the read side has been seen in reset at a ``clk_xs``
+edge, and the read side only after the write side has been reset and
+released again. Counted from the release of the later reset, the read side
+is seen in reset at the third rising ``clk_xs`` edge, the write side leaves
+reset at the fourth rising ``clk_core`` edge after that, and the read side's
+release is registered at the fifth. ``egr_reset`` falls at the second rising
+``clk_xs`` edge after that, or one cycle later for each synchronizer that
+resolves late. After a core reset ``clk_core`` runs on ``clk_a``, so these
+are ``clk_a`` edges.
+
+The design needs two bounds. The write side must leave reset only after a
+``clk_xs`` edge at which the read side is in reset, because the read side's
+pointers take their reset at such an edge, and a write side released earlier
+would count its room against a read pointer from before the reset and
+overwrite words not yet read. ``egr_reset`` must fall only after the fifth
+rising ``clk_core`` edge after the later release, once the write side is out
+of reset, because a read side released earlier would run while the write
+side still holds its reset. The reset control's unit testbench checks the
+first bound at every pulse, and the top-level testbench's ``xs_stop_reset``
+run checks it at the ports with ``clk_xs`` stopped. The top-level testbench
+checks the second bound at every release at which the rate is settled, and
+counts an edge in the same time step as the release as the first.
+
 Where ``rst_xs_n`` is pulsed while ``clk_core`` is stopped for a rate
 switch, the write side enters its reset only when ``clk_core`` restarts, and
-the count starts there. ``egr_reset`` rises at the assertion of either
-reset, without a clock, and stays high until the read side is released.
+the count starts there. Where ``clk_xs`` is stopped at the release, the
+write side stays in reset until ``clk_xs`` has run three edges, so the
+completion queues fill and the ports back up meanwhile. ``egr_reset`` rises
+at the assertion of either reset, without a clock, and stays high until the
+read side is released.
 
 The home must:
 

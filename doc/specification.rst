@@ -478,12 +478,17 @@ assertion of ``rst_xs_n`` reaches it through a reset synchronizer followed
 by two plain flops, so the arbiter, the free list and the write pointer see
 the assertion in the same cycle, and a pulse shorter than a cycle is still
 caught. The read side (``clk_xs``) is reset by either reset and held until
-the write side has been reset and released. A reset of either domain
+the write side has been reset and released. The write side is in turn held
+until the read side has been seen in reset at a ``clk_xs`` edge after the
+release, because the read side's registers take their reset only at a
+``clk_xs`` edge and ``clk_xs`` may be stopped. A reset of either domain
 therefore empties the FIFO on both sides, and neither side moves until both
 are out of reset.
 
-Counted from the release of the later reset, the write side leaves reset at
-the fourth ``clk_core`` edge. The read side's release is registered at the
+Counted from the release of the later reset, a ``clk_xs`` flag records the
+read side in reset at the third ``clk_xs`` edge and passes a ``clk_core``
+reset synchronizer. The write side leaves reset at the fourth ``clk_core``
+edge after the flag is set. The read side's release is registered at the
 fifth, and passes its synchronizer at the second ``clk_xs`` edge after that,
 where ``egr_reset`` falls. A synchronizer that resolves late adds a cycle, so
 these are the earliest edges. From the first cycle after the write side's
