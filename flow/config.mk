@@ -34,7 +34,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
-export PLACE_DENSITY = 0.62
+# The cells fill about 45% of the rows. A target of 0.62 spread them further
+# than routing needs, with 2 to 3% more wire than 0.68 on both layouts.
+export PLACE_DENSITY = 0.68
 # The pins are placed with the floorplan, so the flow skips its placement
 # without pins. Chains are stitched and spare cells added once the cells have
 # their places.
