@@ -52,11 +52,11 @@ bad-input targets. Two more targets hold the placed layout to the
 floorplan (section Floorplan and chain order), and one counts the cells and
 scan wire of the routed layout (section Layout figures).
 
-Two layouts are checked: release 1.4's patched L and the derivative
-Bistre-SC-R (*Bistre-SC floorplan*, section Bistre-SC-R). Release 1.4's
-layout is frozen, so ``make check`` places only the derivative, and the
-L's flow checks run in ``make signoff``. ``make rect-TARGET`` runs any
-target below on the derivative, in ``build/rect``.
+Two layouts are checked: the L, layout L25, and the derivative
+Bistre-SC-R, layout R5 (*Bistre-SC floorplan*, section Bistre-SC-R). To
+keep CI short, ``make check`` places only the derivative, and the L's flow
+checks run in ``make signoff``. ``make rect-TARGET`` runs any target below
+on the derivative, in ``build/rect``.
 
 ``make check`` runs three groups through ``scripts/run_checks.sh``:
 
@@ -66,15 +66,15 @@ target below on the derivative, in ``build/rect``.
    * - group
      - runs
    * - ``check-function``
-     - in the patched copy of the sources: the protocol model tests,
-       ``counter-proof`` and ``counter-proof-bad``, the sign-off command's
-       lock, design, bench, coverage and mutants checks, the unit benches,
-       the reset X-checks, and the simulation checks below
+     - on the sources: the protocol model tests, ``counter-proof`` and
+       ``counter-proof-bad``, the sign-off command's lock, design, bench,
+       coverage and mutants checks, the unit benches, the reset X-checks,
+       and the simulation checks below
    * - ``check-flow``
      - the derivative through global placement with its gate checks, the
        equivalence of its placed netlist with the scan ports against the
-       patched RTL, the sign-off command's early check of
-       ``bistre_sc_r`` and its floorplan check (``ci-flow``), then
+       RTL, the sign-off command's early check of ``bistre_sc_r`` and its
+       floorplan check (``ci-flow``), then
        ``ci-checks-fail``, ``equivalence-bad`` and
        ``check-floorplan-rect-bad`` on the derivative
    * - ``check-own``
@@ -83,26 +83,23 @@ target below on the derivative, in ``build/rect``.
        ``rate-switch-bad``, ``check-clocks-ideal``, ``scan-shift`` and
        ``scan-shift-broken``
 
-``make signoff`` first runs release 1.4's flow checks (``l-flow-checks``):
-the L's flow through global placement with its gate checks, the
-equivalence of its placed netlist against the released RTL, its early
-check and floorplan check, ``check-floorplan-fails``,
-``check-floorplan-name-order``, ``ci-checks-fail``, ``equivalence-bad``,
-and the equivalence of the release 1.4 patch with its two bad inputs
-(``equivalence-eco2-bad`` and ``equivalence-eco2-different``). It then
-signs off each layout in turn (``signoff-pair``): the sign-off command on
-the layout's two configurations side by side, then the layout's own checks
+``make signoff`` first runs the L's flow checks (``l-flow-checks``): the
+L's flow through global placement with its gate checks, the equivalence of
+its placed netlist against the RTL, its early check and floorplan check,
+``check-floorplan-fails``, ``check-floorplan-name-order``,
+``ci-checks-fail`` and ``equivalence-bad``. It then signs off each layout
+in turn (``signoff-pair``): the sign-off command on the layout's two
+configurations side by side, then the layout's own checks
 (``own-checks``): ``make checks``, ``rate-switch-layout-bad``,
 ``views-check``, ``views-check-bad``, ``layout-figures``,
 ``layout-figures-bad``, ``die-input-hold`` and ``die-input-hold-bad``, for
-the L also ``check-clocks-spare-bad`` and ``eco2-route-check-bad``, and for
-the derivative also ``top-route`` and ``top-route-bad``, a router at a top
-level that must reach every signal pin of the hand-off LEF with no
-violation and no open net, and fail on the LEF without its obstructions'
-design-rule width (*Bistre-SC integration notes*, section Hand-off views of
-the derivative).
+the L also ``check-clocks-spare-bad``, and for the derivative also
+``top-route`` and ``top-route-bad``, a router at a top level that must
+reach every signal pin of the hand-off LEF with no violation and no open
+net, and fail on the LEF without its obstructions' design-rule width
+(*Bistre-SC integration notes*, section Hand-off views of the derivative).
 The own checks read the layout's final DEF, its extraction and its chain
-list after the tree (``build/flow/eco2.def`` with
+list after the tree (``build/flow/final.def`` with
 ``build/flow/scan_chains_cts.txt`` for the L, ``build/rect/rect.def`` with
 ``build/rect/scan_chains_cts.txt`` for the derivative). Every target runs
 even after a failure, and the run fails if any failed.
@@ -111,29 +108,24 @@ even after a failure, and the run fails if any failed.
    :header-rows: 1
 
    * - check
-     - up to release 1.4
-     - now
+     - run by
    * - L's flow to global placement, gate checks, early check, floorplan
        check and its bad inputs
-     - ``make check``
      - ``make signoff`` (``l-flow-checks``)
-   * - equivalence of the L's placed netlist against the released RTL, and
+   * - equivalence of the L's placed netlist against the RTL, and
        ``equivalence-bad``
-     - ``make check``
-     - ``make signoff`` (``l-flow-checks``)
-   * - equivalence of the release 1.4 patch and its bad inputs
-     - ``make check``
      - ``make signoff`` (``l-flow-checks``)
    * - SLVT share, ideal-clock check and scan shift on a placed DEF
-     - ``make check``, on the L
      - ``make check``, on the derivative; on both final layouts in
        ``make signoff``
-   * - function checks in the patched copy
-     - ``make check``
+   * - function checks on the sources
      - ``make check``
    * - sign-off of both grades and the own checks on the final layout
-     - ``make signoff``
      - ``make signoff``, each layout in turn
+
+The equivalence and routing checks of release 1.4's metal-only patch
+(``make equivalence-eco2`` and ``make eco2-route-check-bad``) run at commit
+``9cd784e``, which builds that layout.
 
 Equivalence of the placed netlist
 ---------------------------------
@@ -177,61 +169,11 @@ takes about a minute.
 
 ``make rect-equivalence`` and ``make rect-equivalence-bad``, which
 ``make check`` runs, do the same for Bistre-SC-R: its placed netlist with
-the scan ports, stitched by its own chain list, against the patched RTL,
-with the derivative's synthesis as hints. Both took 3.6 minutes together on
-four threads beside a sign-off run. The proof was EQUIVALENT, and the bad
-input ended NOT-EQUIVALENT with its difference at ``scan_out[3]``.
-
-Equivalence of the release 1.4 patch
-------------------------------------
-
-``make equivalence-eco2`` proves the placed netlist with the ``DROP_PORTS``
-patch and its scan ports equal to the patched RTL (the sources of
-``make eco2-sources``). ``flow/eco2.tcl`` puts the patch that ``make eco2``
-puts on L23 onto the placed database, where the flag flops are clocked from
-the drop counter's clock net because no tree is built yet. The written
-netlist names each flag flop after its register
-(``u_regs.drop_ports[N]``), because the checker pairs registers by name and
-finds no relation for the spare flops under their own names. The reference
-is built from the patched RTL as in ``make equivalence``, with the chain
-list of the placed database, and the patched RTL's synthesis serves as
-hints. The job takes about 30 s on eight threads.
-
-``make equivalence-eco2-bad`` runs the same job on a copy in which bit 3's
-hold gate has its clear input on the cluster's tie high, so that the bit is
-never cleared. The checker then finds no relation between the registers and
-ends without a proof (exit 2) once its 300 s are spent, rather than with a
-difference, so the target passes on exit 1 or 2 and fails on a proof. The
-routed netlist of release 1.4 is compared with the patched RTL by sign-off's
-equiv and rtl checks.
-
-``make equivalence-eco2-different`` runs the same job on a copy in which bit
-5's read gate has its select input on the cluster's tie high, so that the
-flag is returned in bit 5 of every register read, not only at 0x50. The
-checker proves this copy different (exit 1) in about 2 minutes on four
-threads, with the difference at bit 37 of the first egress FIFO SRAM's write
-data (``u_fifo.g_ram[0].u_ram.u_macro.wdata_in[37]``), which carries bit 5 of
-the read data. The target passes only on that verdict at that point, and a
-run past 300 s fails it. A fault of a flag's next state, such as bit 3 never
-cleared or the drops of ports 3 and 4 crossed at their hold gates, shows at a
-port only in a read of 0x50 that follows the right drops and writes. The
-checker's runs reached no such sequence within 300 s (for bit 3 also with the
-reset named), and a read of bit 0 with the wrong polarity was left undecided
-too. A decode that answers at 0x60 instead of 0x50 was proved different.
-
-Routing of the release 1.4 patch
---------------------------------
-
-``make eco2`` routes the patch's nets in a session of their own, which holds
-every other wire. Two checks guard the result. Each via that a joined net's
-branch puts on a pin must keep the drawn V1 spacing to the net's old vias on
-M1 (18 nm side by side, 30 nm corner to corner), which the router takes for
-its own net's and does not check. A branch that breaks it, or that is in a
-router fault, is routed again from its next nearest old pin, and the stage
-fails if a crowded via is left after six passes. The spliced layout must
-then pass the router's own check (``detailed_route -check_only``) with no
-marker, as L23 does. ``make eco2-route-check-bad`` routes without the
-repair passes, and the check must fail on that layout.
+the scan ports, stitched by its own chain list, against the RTL, with the
+derivative's synthesis as hints. On layout R3's placement both took 3.6
+minutes together on four threads beside a sign-off run, the proof was
+EQUIVALENT, and the bad input ended NOT-EQUIVALENT with its difference at
+``scan_out[3]``. They were not run on R5's placement.
 
 Counter proof
 -------------
@@ -246,15 +188,14 @@ one, and the byte steps only on its flag, so that no path ripples through all
 plain count, its value in the last cycle plus its event or, for ``dropped``,
 plus the drop count (``counter_step``, ``dropped_step``).
 
-``make counter-proof`` proves these 67 assertions on the register block alone
-by k-induction at depth 5 (``tests/counter_proof/config_regs.sby``, SymbiYosys
-with the yices solver). The induction covers every value of every counter,
-including the carries into the upper bytes. The testbench of release 1.3
-never counts past 255. Release 1.4's ``counters`` test carries every counter
-past 0x1_0000 except ``FREED`` of banks 1 and 2, but no counter reaches bit
-24. The
-script fails when fewer or more than 67 assertions remain after elaboration,
-so an assertion that elaboration drops is not lost silently.
+``make counter-proof`` proves these 67 assertions on the register block
+alone by k-induction at depth 5 (``tests/counter_proof/config_regs.sby``,
+SymbiYosys with the yices solver). The induction covers every value of every
+counter, including the carries into the upper bytes. The testbench's
+``counters`` test carries every counter past 0x1_0000 except ``FREED`` of
+banks 1 and 2, but no counter reaches bit 24. The script fails when fewer or
+more than 67 assertions remain after elaboration, so an assertion that
+elaboration drops is not lost silently.
 
 The proof deletes the two assertions of the response queue,
 ``response_room`` and ``pop_only_valid``, because both rest on the
@@ -339,176 +280,164 @@ or cannot be parsed. It is a measurement with no limit.
 The target reads ``build/flow/final.def`` and writes
 ``build/flow/reports/layout_figures.txt`` and a JSON copy. Note that most
 nets on SI pins are also a flop's functional output net, so their routed
-length is not scan wire alone (10,160 of 10,349 in L20, 10,214 of 10,399 in
-L23).
+length is not scan wire alone (10,261 of 10,407 in L25, 10,085 of 10,407 in
+R5).
 
-.. list-table:: Layout figures of release 1.1 (ECO1), run L20 and run L23
+.. list-table:: Layout figures of L25 and R5
    :header-rows: 1
 
    * - figure
-     - release 1.1 (ECO1)
-     - L20
-     - L23
+     - L25
+     - R5
    * - placed standard cells
-     - 40,599
-     - 37,448
-     - 38,320
+     - 37,980
+     - 38,505
+   * - logic from synthesis
+     - 31,406
+     - 31,296
    * - hold buffers
-     - 4,507
-     - 1,949
-     - 2,320
+     - 2,033
+     - 2,002
+   * - timing repair
+     - 3,448
+     - 4,098
    * - clock tree buffers
-     - 473
-     - 475
-     - 565
+     - 492
+     - 517
    * - tie cells
-     - 615
-     - 88
-     - 88
+     - 90
+     - 90
    * - scan output buffers
-     - 0
      - 16
      - 16
    * - spare cells and their tie cells
-     - 0
-     - 0
      - 495 (385 and 110), no output wired
+     - 486 (378 and 108), no output wired
+   * - cell area (um2)
+     - 6,505.2
+     - 6,520.9
+   * - utilization of the rows
+     - 44.9%
+     - 45.5%
    * - scan-in wire, routed (um)
-     - 78,279
-     - 60,494
-     - 59,465
+     - 61,001
+     - 62,047
    * - chain links, Manhattan (um)
-     - 31,261
-     - 22,071
-     - 22,514
+     - 21,997
+     - 22,741
+   * - longest chain, Manhattan (um)
+     - 1,559 (chain 10)
+     - 1,862 (chain 10)
 
 Results
 -------
 
-Of the checks that ``make signoff`` runs on the routed layout, those in the
-table below ran on L23's final DEF and extraction, the layout of release
-1.3, with the variables that ``make signoff`` passes. The views checks ran
-on the views written from L23's final database. This document gives no
-figures of the RTL rate switch or of ``make check`` on the sources of
-release 1.3. The counter proof ran on the RTL of release 1.3.
+The checks in the table below ran in ``make own-checks`` on L25's final DEF
+and extraction and in ``make rect-own-checks`` on R5's, with the variables
+that ``make signoff`` passes, and the views checks on the views written from
+each layout's final database. The sign-off command's whole runs gave SIGNOFF
+PASS in all four configurations, 28 checks passed in each (*L25* and *R5* in
+*Bistre-SC runs*).
 
-.. list-table:: Checks of release 1.3, layout L23
+.. list-table:: Checks of L25 and R5
    :header-rows: 1
 
    * - check
-     - result
+     - L25
+     - R5
    * - ``check-slvt``
-     - 1,508 SLVT of 38,320 standard cells (3.9%), 3,074 LVT, 33,738 RVT,
+     - 860 SLVT of 37,980 standard cells (2.3%), 2,937 LVT, 34,183 RVT,
        pass
+     - 2,115 SLVT of 38,505 (5.5%), 2,903 LVT, 33,487 RVT, pass
    * - ``check-clocks``
-     - skew at most 40.5 ps (``clk_core`` in rates A and B), 20.2 ps
-       (``clk_xs``) and 48.5 ps (``clk_scan`` over both trees), latest
-       arrivals of 321.1 ps (rate A), 334.0 ps (rate B) and 343.2 ps (scan
-       shift) at SS and 196.6 ps at FF, 55 spare flops set aside in every
-       mode and corner, pass (*Bistre-SC clock tree*, section Release 1.3)
+     - skew at most 28.5 ps (``clk_core`` in rates A and B), 16.7 ps
+       (``clk_xs``) and 42.2 ps (``clk_scan`` over both trees), latest
+       arrivals of 314.4 ps (rate A), 328.3 ps (rate B) and 341.0 ps (scan
+       shift) at SS and 194.2 ps at FF, 55 spare flops set aside in every
+       mode and corner, pass (*Bistre-SC clock tree*, section Layout L25)
+     - skew at most 26.3 ps, 11.6 ps and 29.6 ps, latest arrivals of 308.0
+       ps, 321.8 ps and 323.4 ps at SS and 188.2 ps at FF, 54 spare flops
+       set aside, pass (*Bistre-SC clock tree*, section Bistre-SC-R)
    * - ``check-clocks-spare-bad``
      - fails as expected on the renamed flop, with ``FAIL rate_a SS: 1
        sink(s) with no clock arrival``
+     - not run on the derivative
    * - ``scan-shift``
-     - 16 chains, 10,399 flops, 129 to 525 bits checked a chain, 0
+     - 16 chains, 10,407 flops, 129 to 526 bits checked a chain, 0
        mismatches, pass
-   * - ``scan-shift-broken``
-     - trace and simulation fail as expected (chain 5 differs from the
-       list at position 99)
+     - the same
+   * - ``rate-switch`` (RTL)
+     - plain run: 16 switches, 7,742 summaries (4,058 on ``clk_a``, 3,684
+       on ``clk_b``), none lost; with core resets in the switch: 84 resets,
+       12 at each step, 672 flits taken in the first ready cycle, 128
+       switches, 12,760 summaries, none lost; with scan mode changes: eight
+       entries and exits, 53 ``clk_core`` edges in the clocked scan windows,
+       64 flits taken in the first ready cycle, 2,287 summaries, none lost;
+       shortest ``clk_core`` phase 500 ps and ``clk_xs_tree`` phase 443 ps
+       in every run, pass
+     - the same figures
    * - ``rate-switch-layout``
      - fails at every step of both corners at both grades on the low phase
-       in steady rate A, 498 ps at the mux output against 500 ps at the
-       base grade and 442 ps against 444 ps at grade 1125, with no switch
-       pulse and no other error (section Rate switch on the routed layout)
+       in steady rate A, 496 ps (SS) and 497 ps (FF) at the mux output
+       against 500 ps at the base grade and 440 ps (SS) and 441 ps (FF)
+       against 444 ps at grade 1125, with no switch pulse and no other
+       error (section Rate switch on the routed layout)
+     - fails in the same way, 497 ps at both corners at the base grade and
+       441 ps at grade 1125
    * - ``rate-switch-layout-bad``
      - fails as expected at both grades, with switch pulses at both
-       corners, down to 30 ps at the base grade and 20 ps at grade 1125
+       corners, down to 31 ps at the base grade and 19 ps at grade 1125
+     - fails as expected, down to 31 ps and 19 ps
    * - ``views-check``
      - every arc of the eighteen views of both grades within the tolerance,
-       worst +4.94 ps in each grade (``die0_valid``, ``clk_scan`` setup,
+       worst +3.89 ps in each grade (``die2_valid``, ``clk_scan`` setup,
        scan shift at ss), abstract as laid out, pass (*Bistre-SC
        integration notes*, section Hand-off views)
+     - worst +4.94 ps in each grade (``die7_ready``, ``clk_scan`` late
+       fall, scan shift at ff), abstract as laid out, pass
    * - ``views-check-bad``
      - fails as expected with all three reasons
-   * - ``counter-proof``
-     - proof by k-induction passes
-   * - ``counter-proof-bad``
-     - fails at ``counter_step`` as expected
+     - fails as expected with all four reasons, the outline among them
+   * - ``top-route``, ``top-route-bad``
+     - not among the L's own checks; ``make top-route`` on L25's LEF gave
+       4,612 violations, fails
+     - 1,343 signal pins, 0 violations, every net routed, pass; 4,591
+       violations without the design-rule width, fails as expected
    * - ``layout-figures``
-     - 38,320 placed standard cells, of which 495 are spare cells and
-       their tie cells, none with its output wired (section Layout figures)
+     - 37,980 placed standard cells, of which 495 are spare cells and their
+       tie cells, none with its output wired (section Layout figures)
+     - 38,505, of which 486 are spare cells and their tie cells, none wired
+   * - ``die-input-hold``
+     - hold slack at FF over the 1,032 die inputs at least 16.7 ps in rate
+       A, 15.3 ps in rate B and 14.2 ps in scan shift, none below 0
+     - at least 10.8, 9.4 and 9.3 ps, none below 0
+   * - ``layout-figures-bad``, ``die-input-hold-bad``
+     - fail as expected
+     - fail as expected
 
-On L22 the clock check failed in every mode and at both corners on 55 sinks
-with no clock arrival, the spare flops, with the same figures for the other
-sinks. The check has set aside the spare flops since then (section Clock
-skew and insertion delay). The sign-off command's whole runs on L23 gave
-SIGNOFF PASS at both grades (*L23* in *Bistre-SC runs*).
+The rate switch on the routed layout is a listed miss in ``signoff/pending``
+(key ``rate_switch_layout``).
 
-The checks of the routed layout ran on L20's final database, in the working
-copy of release 1.2, with the variables that ``make signoff`` passes
-(*L20* in *Bistre-SC runs*). The scan shift checks ran on L20's second
-build, whose scan output nets are named after their ports and which is
-otherwise the same layout (the same final DEF but for those 16 net names).
-The RTL rate switch ran once the cell models of the wrapper's SLVT ORs were
-in the testbench's file list. The clean ``make signoff`` of the release
-commit ``2e6acf8`` (*Release 1.2* in *Bistre-SC runs*) ran the checks of
-this table on its own rebuild of L20, but for ``check-clocks-tiny`` and
-the floorplan checks, which ``make check`` ran in a clean checkout of the
-same commit, and gave the same figures.
+The checks of the two tables below were not run again on L25 or R5. They run
+in ``make check`` or in the L's flow checks, and the tables give the figures
+of the last runs that recorded them. ``check-clocks-tiny`` ran in the
+working copy of release 1.2, and the floorplan checks on L20's placement
+(*L20* in *Bistre-SC runs*).
 
 .. list-table:: Checks of release 1.2, layout L20
    :header-rows: 1
 
    * - check
      - result
-   * - ``check-slvt``
-     - 1,237 SLVT of 37,448 standard cells (3.3%), 2,290 LVT, 33,921 RVT,
-       pass
-   * - ``check-clocks``
-     - skew at most 27.6 ps (``clk_core`` in rates A and B), 10.6 ps
-       (``clk_xs``) and 36.7 ps (``clk_scan`` over both trees), latest
-       arrival 320.0 ps (rate A), 332.4 ps (rate B) and 339.8 ps (scan
-       shift) at SS and 195.6 ps at FF, pass. The rate B and scan shift
-       rows note the insertion over the plan's 320 ps
-   * - ``scan-shift``
-     - 16 chains, 10,349 flops, 129 to 522 bits checked a chain, 0
-       mismatches, pass
-   * - ``scan-shift-broken``
-     - trace and simulation fail as expected (chain 5: 67 mismatches)
-   * - ``rate-switch``
-     - plain run: 16 switches, 7,742 summaries, none lost, shortest
-       ``clk_core`` phase 500 ps, shortest ``clk_xs_tree`` phase 443 ps,
-       pass in the simulator and in Verilator, with reset and scan mode
-       changes in the switch too
-   * - ``rate-switch-bad``
-     - the three bad runs fail as expected in both simulators
    * - ``check-clocks-tiny``
      - with the tree: skew 10.6 ps and insertion 166.8 ps at SS, pass;
        without it and with one flop delayed: fails as expected
-   * - ``rate-switch-layout``
-     - fails at every step of both corners on the low phase in steady rate
-       A, 498 ps at SS and 499 ps at FF at the mux output (490 ps and
-       495 ps at the leaf). High phases 501 ps and 500 ps (508 ps and
-       504 ps at the leaf), no switch pulse, 571 to 580 summaries a run,
-       no other error (section Rate switch on the routed layout)
-   * - ``rate-switch-layout-bad``
-     - fails as expected at both corners, with low phases down to 53 ps at
-       SS (96 ps at the leaf) and 33 ps at FF (29 ps at the leaf), and
-       switch pulses at 10 of the 20 steps at each corner
-   * - ``views-check``
-     - every arc of the nine mode and corner views within 4.60 ps of flat
-       timing, abstract as laid out, pass (*Bistre-SC integration notes*,
-       section Hand-off views)
    * - ``check-floorplan``
      - on the DEF after global placement, longest chain 2.10 times its
        estimate (chain 11), pass
    * - ``check-floorplan-name-order``
      - all 16 chains in name order fail on order alone, up to 8.05 times
        their estimate, as expected
-
-The rate switch on the routed layout is a listed miss in ``signoff/pending``
-(key ``rate_switch_layout``). The sign-off command's whole run on L20 gave
-SIGNOFF PASS (*L20* in *Bistre-SC runs*).
 
 Release 1.0's checks come from ``make check`` on the sources of commit
 ``1be0c4f``, which runs the flow to global placement (*L13* in *Bistre-SC
@@ -525,23 +454,8 @@ runs*).
      - fails as expected on the placed database: no tree on ``clk_core``
        (10,114 sinks, latest SS arrival 24.9 ns) or ``clk_xs`` (301 sinks),
        and none on ``clk_scan`` in scan shift
-   * - ``check-clocks-tiny``
-     - with the tree: skew 10.5 ps and insertion 167.5 ps at SS, pass;
-       without it: fails as expected; with one flop delayed: skew 208.9 ps at
-       SS, fails as expected
    * - ``scan-shift-broken``
      - trace and simulation fail as expected (chain 5: 67 mismatches)
-   * - ``rate-switch``
-     - plain run: 16 switches, 7,742 summaries (4,058 on ``clk_a``, 3,684 on
-       ``clk_b``), none lost, shortest ``clk_core`` phase 500 ps;
-       ``+reset_in_switch``: 84 core resets, 12 at each step, 672 flits taken
-       in the first ready cycle (every port after every reset), 128 switches,
-       12,760 summaries, none lost, shortest phase 500 ps;
-       ``+scan_mode_change``: eight scan entries and exits, 53 ``clk_core``
-       edges in the four clocked scan windows and none in the others, 64 flits
-       taken in the first ready cycle, 2,287 summaries, none lost, shortest
-       phase 500 ps; shortest ``clk_xs_tree`` phase 443 ps in every run; pass
-       in both simulators (figures from the simulator)
    * - ``rate-switch-bad``
      - all six runs fail as expected: the mutant gives phases down to 186 ps
        in the simulator and 192 ps in Verilator, the early fabric move
@@ -666,86 +580,19 @@ mutant. It passes only if every run ends with a verdict and, at each grade,
 each corner has a step that fails with a switch pulse under the grade's
 shortest phase.
 
-On L23 (release 1.3) no run at either grade showed a switch pulse, and every
-summary was delivered, 571 to 580 a run at the base grade and 570 to 580 at
-grade 1125, with no other error. The check fails at every step of both
-corners and both grades on the low phase in steady rate A, as on L20. At the
-base grade the mux output's low phase is 498 ps at SS and at FF against
-500 ps, and at grade 1125 it is 442 ps at both corners against 444 ps. The
-leaf's low phase is 495 ps at both corners at the base grade, and 439 ps at
-SS and 440 ps at FF at grade 1125. With the interlock removed, L23's netlist
-fails as expected at both grades, with a switch pulse at both corners. At
-SS one run of the base grade and two of grade 1125 also gave other errors
-(3 to 11 a run).
-
-.. list-table:: Rate switch on L23's routed netlist at both speed grades
-   :header-rows: 1
-
-   * - netlist, grade
-     - corner
-     - mux output high / low (ps)
-     - leaf high / low (ps)
-     - switch pulse
-     - steps failing
-   * - L23, base (limit 500 ps)
-     - SS
-     - 501 / 498
-     - 504 / 495
-     - none
-     - 20 of 20
-   * - L23, base
-     - FF
-     - 501 / 498
-     - 503 / 495
-     - none
-     - 20 of 20
-   * - L23, 1125 (limit 444 ps)
-     - SS
-     - 444 / 442
-     - 447 / 439
-     - none
-     - 20 of 20
-   * - L23, 1125
-     - FF
-     - 444 / 442
-     - 447 / 440
-     - none
-     - 20 of 20
-   * - interlock removed, base
-     - SS
-     - 501 / 53
-     - 504 / 100
-     - at 8 of 20 steps, down to 53 ps
-     - 20 of 20
-   * - interlock removed, base
-     - FF
-     - 501 / 33
-     - 503 / 30
-     - at 9 of 20 steps, down to 30 ps
-     - 20 of 20
-   * - interlock removed, 1125
-     - SS
-     - 444 / 57
-     - 447 / 54
-     - at 17 of 20 steps, down to 54 ps
-     - 20 of 20
-   * - interlock removed, 1125
-     - FF
-     - 444 / 20
-     - 447 / 61
-     - at 20 of 20 steps, down to 20 ps
-     - 20 of 20
-
-On L20 (release 1.2) no run at either grade showed a switch pulse, and every
-summary was delivered, 570 to 580 a run, with no other error. The check still
+On L25 and R5 no run at either grade showed a switch pulse, and every
+summary was delivered, 570 to 580 a run, with no other error. The check
 fails at every step of both corners and both grades on the low phase in
-steady rate A. At the base grade the mux output's low phase is 498 ps at SS
-and 499 ps at FF against 500 ps. At grade 1125 it is 441 ps at SS and 442 ps
-at FF against 444 ps, so the rate mux takes 2 to 3 ps from the shortest
-``clk_a`` phase at both grades. The leaf loses a further 7 ps at SS and 4 ps
-at FF. The table gives the shortest figures over the 20 steps.
+steady rate A. On L25 the mux output's low phase is 496 ps at SS and 497 ps
+at FF against 500 ps at the base grade, and 440 ps at SS and 441 ps at FF
+against 444 ps at grade 1125, and the leaf loses a further 6 to 7 ps at SS
+and 2 to 3 ps at FF. R5's mux output is 1 ps closer at SS (497 and 441 ps),
+and its leaf loses 3 ps at SS. With the interlock removed, both netlists
+fail as expected at both grades, with a switch pulse at both corners. At SS
+at grade 1125 four runs on L25 and three on R5 also gave other errors (2 to
+15 a run). The table gives the shortest figures over the 20 steps.
 
-.. list-table:: Rate switch on L20's routed netlist at both speed grades
+.. list-table:: Rate switch on the routed netlists of L25 and R5
    :header-rows: 1
 
    * - netlist, grade
@@ -754,59 +601,102 @@ at FF. The table gives the shortest figures over the 20 steps.
      - leaf high / low (ps)
      - switch pulse
      - steps failing
-   * - L20, base (limit 500 ps)
+   * - L25, base (limit 500 ps)
      - SS
-     - 501 / 498
-     - 508 / 490
+     - 502 / 496
+     - 510 / 489
      - none
      - 20 of 20
-   * - L20, base
+   * - L25, base
      - FF
-     - 500 / 499
+     - 502 / 497
      - 504 / 495
      - none
      - 20 of 20
-   * - L20, 1125 (limit 444 ps)
+   * - L25, 1125 (limit 444 ps)
      - SS
-     - 445 / 441
-     - 452 / 434
+     - 446 / 440
+     - 453 / 434
      - none
      - 20 of 20
-   * - L20, 1125
+   * - L25, 1125
      - FF
-     - 444 / 442
+     - 445 / 441
      - 448 / 438
      - none
      - 20 of 20
-   * - interlock removed, base
+   * - R5, base
      - SS
-     - 501 / 53
-     - 508 / 96
-     - at 10 of 20 steps, down to 53 ps
+     - 501 / 497
+     - 504 / 494
+     - none
      - 20 of 20
-   * - interlock removed, base
+   * - R5, base
      - FF
-     - 500 / 33
-     - 504 / 29
-     - at 10 of 20 steps, down to 29 ps
+     - 502 / 497
+     - 504 / 495
+     - none
      - 20 of 20
-   * - interlock removed, 1125
+   * - R5, 1125
      - SS
-     - 445 / 56
-     - 452 / 49
-     - at 20 of 20 steps, down to 49 ps
+     - 445 / 441
+     - 448 / 438
+     - none
      - 20 of 20
-   * - interlock removed, 1125
+   * - R5, 1125
      - FF
-     - 444 / 20
+     - 445 / 441
+     - 449 / 438
+     - none
+     - 20 of 20
+   * - L25, interlock removed, base
+     - SS
+     - 502 / 50
+     - 510 / 93
+     - at 9 of 20 steps, down to 50 ps
+     - 20 of 20
+   * - L25, interlock removed, base
+     - FF
+     - 502 / 34
+     - 504 / 31
+     - at 10 of 20 steps, down to 31 ps
+     - 20 of 20
+   * - L25, interlock removed, 1125
+     - SS
+     - 446 / 23
+     - 453 / 61
+     - at 18 of 20 steps, down to 23 ps
+     - 20 of 20
+   * - L25, interlock removed, 1125
+     - FF
+     - 445 / 19
      - 448 / 60
-     - at 20 of 20 steps, down to 20 ps
+     - at 20 of 20 steps, down to 19 ps
      - 20 of 20
-
-With the interlock removed, L20's netlist fails as expected at both grades.
-At grade 1125 every step gives a switch pulse, a phase of 20 to 405 ps in
-the exchange, where the base grade has one at half the steps. At SS five of
-the grade's runs also lost or corrupted summaries (423 to 575 a run).
+   * - R5, interlock removed, base
+     - SS
+     - 501 / 50
+     - 504 / 97
+     - at 10 of 20 steps, down to 50 ps
+     - 20 of 20
+   * - R5, interlock removed, base
+     - FF
+     - 502 / 34
+     - 504 / 31
+     - at 11 of 20 steps, down to 31 ps
+     - 20 of 20
+   * - R5, interlock removed, 1125
+     - SS
+     - 445 / 54
+     - 448 / 51
+     - at 20 of 20 steps, down to 51 ps
+     - 20 of 20
+   * - R5, interlock removed, 1125
+     - FF
+     - 445 / 19
+     - 449 / 60
+     - at 20 of 20 steps, down to 19 ps
+     - 20 of 20
 
 In release 1.0 the rate mux's OR3x4 fell about 31 ps slower than it rose at
 SS, because its falling output passes a three-high PMOS stack, and so
@@ -894,48 +784,14 @@ drives the 40 um wire to the root buffer weakly. OR2 forms of every size
 and flavour left the high phase 1 to 2 ps long at FF.
 
 The limit lies in the testbench's clock and the library. ``clk_a`` has
-exactly 500 ps phases, so both phases at the mux output are at least
-500 ps only if every delay from the ``clk_a`` port to the mux output has
-equal rise and fall values after the simulator's rounding to 1 ps, at both
-corners. No pair of library cells matched that at both corners. The tree
-below the mux lengthens the high phase by a further 5 to 7 ps at SS and
-4 ps at FF by the leaf, because its BUFx16f, BUFx12 and BUFx8 cells fall
-slower than they rise, and no change at the mux can undo that for both
-points at once. The check is left as it is, and the row stays in ``signoff/pending``.
-
-On layout L13 the same run showed no switch pulse, and every summary was
-delivered. The same run on L12 is recorded in *Rate switch on layout L12
-with the layout's delays*, and L13's figures differ from it by 2 ps or
-less.
-
-.. list-table:: Shortest phases over the 20 steps, release 1.0 (layout L13)
-   :header-rows: 1
-
-   * - netlist and corner
-     - mux output high / low (ps)
-     - leaf high / low (ps)
-     - switch pulse (ps)
-     - result
-   * - routed, SS
-     - 533 / 466
-     - 542 / 457
-     - none
-     - fail, 20 of 20 steps
-   * - routed, FF
-     - 515 / 483
-     - 520 / 478
-     - none
-     - fail, 20 of 20 steps
-   * - interlock removed, SS
-     - 533 / 40
-     - 542 / 81
-     - down to 40, at 9 steps
-     - fails as expected
-   * - interlock removed, FF
-     - 515 / 29
-     - 520 / 24
-     - down to 24, at 10 steps
-     - fails as expected
+exactly 500 ps phases, so both phases at the mux output are at least 500 ps
+only if every delay from the ``clk_a`` port to the mux output has equal rise
+and fall values after the simulator's rounding to 1 ps, at both corners. No
+pair of library cells matched that at both corners. The tree below the mux
+lengthens the high phase by a further 7 to 8 ps at SS and 2 to 3 ps at FF by
+the leaf on L25, because its BUFx16f, BUFx12 and BUFx8 cells fall slower
+than they rise, and no change at the mux can undo that for both points at
+once. The check is left as it is, and the row stays in ``signoff/pending``.
 
 Metastability, clock jitter and source duty-cycle error, supply noise, resets
 and scan mode during a switch, and other leaves are not covered. The delays

@@ -9,29 +9,86 @@ the same in both rates. The ``clk_xs`` tree hangs below the rate mux's
 clock tree step with LVT buffers only, and every SRAM clock pin hangs on the
 register tree.
 
-Release 1.4 is L23 with the ``DROP_PORTS`` patch, whose clock changes are
-given in the section Release 1.4, and the trees of the derivative
-Bistre-SC-R in the section Bistre-SC-R. Release 1.3 is layout L23, and its clock
-figures are given in the section Release 1.3. The figures in the sections after it are from run L20 (*L20* in
-*Bistre-SC runs*), the routed layout of release 1.2, with the flow's own
-extraction of it. They are for rate A at the ss corner unless a table or
-sentence says otherwise. Figures of release 1.1 (*ECO1* in *Bistre-SC runs*)
-are named as such. Paths to and from the SRAMs rest on the abstract SRAM
-timing views, so every arrival and transition at an SRAM clock pin is an
-estimate.
+The trees as built are those of layout L25, given in the section Layout
+L25, and of the derivative Bistre-SC-R's layout R5, given in the section
+Bistre-SC-R. The figures in the sections after those are from run L20 (*L20*
+in *Bistre-SC runs*), the routed layout of release 1.2, with the flow's own
+extraction of it, and were not measured again on L25, which was built by
+the same scripts and builder options. They are for rate A at the ss corner
+unless a table or sentence says otherwise. Figures of release 1.1 (*ECO1*
+in *Bistre-SC runs*) are named as such. Paths to and from the SRAMs rest on
+the abstract SRAM timing views, so every arrival and transition at an SRAM
+clock pin is an estimate.
 
-Release 1.4
------------
+Layout L25
+----------
 
-The patch adds no clock cell and moves none (*ECO2* in *Bistre-SC runs*).
-Its eight flag flops are clocked from the nearest sink of eight ungated
-``clk_core`` leaves, the tree that clocks the drop counter, 0.7 to 2.4 um
-from that sink, so each of those leaves gains one sink and a short branch
-of wire. The clock check ran on release 1.4's final DEF and extraction in
-the clean run of commit ``c613e35``: ``clk_core`` has 10,172 sinks in rate
-A (10,164 on L23), 47 spare flops with a tied clock are set aside (55 on
-L23), and every row of the table in the section Release 1.3 is the same to
-0.1 ps. Sign-off gives a clock skew of 42.0 ps at both grades, as on L23.
+L25's trees were built by the same scripts and builder options as in L20,
+from L25's own placement at a target density of 0.68 (*L25* in *Bistre-SC
+runs*). The flow's constraints name speed grade 1125, so synthesis, the
+tree stage and every repair step see ``clk_a`` and ``clk_core`` at
+888.9 ps in rate A. The 55 spare flops (*Bistre-SC floorplan*, section
+Spare cells) have their clock pins tied low and are sinks of neither tree,
+and the routed round (``flow/eco.tcl``) times rate A at grade 1125 as well
+as the base grade's three modes, so its hold repair sees both periods.
+
+The clock check ran on L25's final DEF and extraction with the base grade's
+constraints (``make own-checks`` on L25). The tree and its delays are the
+same at both grades, because the period does not enter the arrivals.
+
+.. list-table:: Insertion delay from the clock port and skew, L25
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - sinks
+     - ss earliest (ps)
+     - ss latest (ps)
+     - ss skew (ps)
+     - ff latest (ps)
+     - ff skew (ps)
+   * - rate_a
+     - ``clk_core`` from ``clk_a``
+     - 10,174
+     - 242.4
+     - 314.4
+     - 28.5
+     - 184.8
+     - 21.5
+   * - rate_a, rate_b
+     - ``clk_xs``
+     - 304
+     - 145.0
+     - 185.7
+     - 16.7
+     - 105.9
+     - 9.2
+   * - rate_b
+     - ``clk_core`` from ``clk_b``
+     - 10,174
+     - 254.2
+     - 328.3
+     - 28.5
+     - 193.7
+     - 21.5
+   * - scan_shift
+     - ``clk_scan``, both trees
+     - 10,478
+     - 252.5
+     - 341.0
+     - 42.2
+     - 194.2
+     - 22.8
+
+Every row is within the limits of 350 ps and 80 ps. The check sets aside the
+55 spare flops, whose clock pins are tied, in every mode and at both
+corners. The clock network holds 492 buffers, and hold repair placed 2,033
+buffers in all (``make layout-figures`` on L25). The die inputs' hold slack
+at FF in rate A is 16.7 ps at least and 26.8 ps in the median over the 1,032
+die inputs (``make die-input-hold`` on L25). The mean insertion below the OR
+cells after the tree stage was 189.2 ps on ``clk_core`` and 89.0 ps on
+``clk_xs``. L25's sign-off runs give a clock skew of 34.3 ps at both grades
+and a clock slew of 36.4 ps at most.
 
 Bistre-SC-R
 -----------
@@ -41,10 +98,10 @@ built by the same scripts and builder options as the L's, from its own
 placement, with the rate mux region at the centroid of the clock sinks
 (41.9, 83.4 um). The SRAM clock pins hang on the register tree next to them
 as on the L, and the 54 spare flops have their clock pins tied low. The
-clock check ran on run R3's final DEF and extraction with the base grade's
-constraints (*R3* in *Bistre-SC runs*).
+clock check ran on R5's final DEF and extraction with the base grade's
+constraints (``make rect-own-checks`` on R5, *R5* in *Bistre-SC runs*).
 
-.. list-table:: Insertion delay from the clock port and skew, run R3
+.. list-table:: Insertion delay from the clock port and skew, R5
    :header-rows: 1
 
    * - mode
@@ -57,148 +114,48 @@ constraints (*R3* in *Bistre-SC runs*).
      - ff skew (ps)
    * - rate_a
      - ``clk_core`` from ``clk_a``
-     - 10,172
-     - 236.3
-     - 296.6
-     - 16.3
-     - 172.2
-     - 13.0
+     - 10,174
+     - 237.3
+     - 308.0
+     - 26.3
+     - 179.4
+     - 25.3
    * - rate_a, rate_b
      - ``clk_xs``
-     - 301
-     - 183.6
-     - 228.2
-     - 12.4
-     - 130.6
-     - 8.7
-   * - rate_b
-     - ``clk_core`` from ``clk_b``
-     - 10,172
-     - 248.5
-     - 311.0
-     - 16.3
-     - 181.4
-     - 13.0
-   * - scan_shift
-     - ``clk_scan``, both trees
-     - 10,473
-     - 246.8
-     - 327.0
-     - 33.2
-     - 189.2
-     - 21.6
-
-Every row is within the limits of 350 ps and 80 ps. Against L23 the core
-tree arrives 24.5 ps earlier at its latest sink in rate A and its skew is
-16.3 ps against 40.5 ps. The rectangle has no inner corner for the banks'
-and egress paths to turn, but the causes within the tree builder were not
-analysed. The
-``clk_xs`` tree starts at the rate mux region, 85 um from the ``clk_xs``
-pin on the east edge, so it arrives 34.7 ps later than the L's (228.2
-against 193.5 ps), which the skew over both trees in scan shift (33.2 ps
-against 48.5 ps) still allows. The mean insertion below the OR cells after
-the tree stage was 175.3 ps on ``clk_core`` and 102.7 ps on ``clk_xs``.
-The clock network holds 505 buffers (565 on L23). Sign-off gives a clock
-skew of 32.4 ps at both grades and a clock slew of 38.9 ps at most. The
-tree report (``make rect-clock-tree-report``) was not run.
-
-Release 1.3
------------
-
-L23 is L22 with the routed hold round's mode list corrected (*L23* in
-*Bistre-SC runs*). Everything up to the routed database is L22's, which was
-built again from the RTL, and both trees were built by the same scripts and
-with the same builder options as in L20. Three changes reach the clocks:
-
-* The flow's constraints name speed grade 1125, so synthesis, the tree
-  stage and every repair step see ``clk_a`` and ``clk_core`` at 888.9 ps in
-  rate A (*L21* in *Bistre-SC runs*).
-* The 55 spare flops (*Bistre-SC floorplan*, section Spare cells) have their
-  clock pins tied low and are sinks of neither tree.
-* The routed round (``flow/eco.tcl``) times rate A at grade 1125 as well as
-  the base grade's three modes, so its hold repair sees both periods. On L22
-  the round read rate A at grade 1125 alone and missed a hold path of scan
-  shift (*L22* in *Bistre-SC runs*). On L23 it added 32 hold buffers, where
-  L22's round added 26.
-
-The clock check ran on L23's final DEF and extraction with the base grade's
-constraints. The tree and its delays are the same at both grades, because
-the period does not enter the arrivals.
-
-.. list-table:: Insertion delay from the clock port and skew, run L23
-   :header-rows: 1
-
-   * - mode
-     - clock
-     - sinks
-     - ss earliest (ps)
-     - ss latest (ps)
-     - ss skew (ps)
-     - ff latest (ps)
-     - ff skew (ps)
-   * - rate_a
-     - ``clk_core`` from ``clk_a``
-     - 10,164
-     - 238.2
-     - 321.1
-     - 40.5
-     - 177.7
-     - 23.0
-   * - rate_a, rate_b
-     - ``clk_xs``
-     - 301
-     - 152.3
-     - 193.5
-     - 20.2
-     - 110.8
+     - 304
+     - 183.3
+     - 227.3
      - 11.6
+     - 130.5
+     - 8.5
    * - rate_b
      - ``clk_core`` from ``clk_b``
-     - 10,164
-     - 249.2
-     - 334.0
-     - 40.5
-     - 185.9
-     - 23.1
+     - 10,174
+     - 249.0
+     - 321.8
+     - 26.3
+     - 188.2
+     - 25.4
    * - scan_shift
      - ``clk_scan``, both trees
-     - 10,465
-     - 249.3
-     - 343.2
-     - 48.5
-     - 196.6
-     - 33.4
+     - 10,478
+     - 246.6
+     - 323.4
+     - 29.6
+     - 187.7
+     - 26.1
 
-Every row is within the limits of 350 ps and 80 ps. Against L20, the latest
-arrival at SS rose by 1.1 ps in rate A, 1.6 ps in rate B and 3.4 ps in scan
-shift, and the skew at SS rose from 27.6 to 40.5 ps on ``clk_core``, from
-10.6 to 20.2 ps on ``clk_xs`` and from 36.7 to 48.5 ps over both trees in
-scan shift. The clock network holds 565 buffers (``make layout-figures`` on
-L23's final DEF), against 475 in L20, and hold repair placed 2,320 buffers
-in all, against 1,949. The die inputs' hold slack at FF in rate A is
-8.8 ps at least and 26.9 ps in the median over the 1,032 die inputs (the
-die input hold report on L23). The sign-off runs of L23 give a clock skew of
-42.0 ps at both grades.
-
-The 101 clock buffers that L22 and L23 have beyond L21b are the tree
-builder's own (*CB1* in *Bistre-SC runs*). For the same sinks and options it
-built the core tree one level shallower, with no BUFx16f below the OR cell,
-which drives the trunk itself, and cut the same flops into 439 smaller
-leaves where L21b had 331, for 2% more buffer area. The spare cells were the
-only change between the two builds, but on L21a's netlist the same clusters
-left the count as it was, so they set the change off without costing the
-buffers themselves. The other differences against L20 were not analysed.
-
-On L23 the clock check passes in every mode and at both corners. On L22 it
-failed in all of them on 55 flop clock pins with no clock arrival, the spare
-flops, because it took every flop clock pin as a sink. The check now sets
-aside a spare flop whose clock pin is driven by a tie cell, counts it, and
-still fails on any other sink without an arrival (*Bistre-SC project
-checks*, section Clock skew and insertion delay). The figures of the table
-are the same on L22 and L23.
-
-The tables in the sections below remain L20's and were not measured again on
-L23. Only the figures of this section were measured on L23.
+Every row is within the limits of 350 ps and 80 ps. Against L25 the core
+tree arrives 6.4 ps earlier at its latest sink in rate A (308.0 against
+314.4 ps), with 26.3 ps of skew against 28.5 ps. The ``clk_xs`` tree starts
+at the rate mux region, 85 um from the ``clk_xs`` pin on the east edge, so
+it arrives 41.6 ps later than the L's (227.3 against 185.7 ps), and the skew
+over both trees in scan shift is 29.6 ps against the L's 42.2 ps. The mean
+insertion below the OR cells after the tree stage was 174.0 ps on
+``clk_core`` and 103.8 ps on ``clk_xs``. The clock network holds 517 buffers
+(``make rect-layout-figures`` on R5). R5's sign-off runs give a clock skew
+of 28.4 ps at both grades and a clock slew of 37.6 ps at most. The tree
+report (``make rect-clock-tree-report``) was not run.
 
 Structure
 ---------

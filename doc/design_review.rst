@@ -59,7 +59,7 @@ argument.
      - The rate sequencer lowers every ready, waits for the flits in flight
        and only then changes the select.
      - ``rateswitch``; rate mux unit bench (no pulse under 500 ps); rate
-       switch on the routed layout (L20: no switch pulse, every summary
+       switch on the routed layout (L25: no switch pulse, every summary
        delivered)
    * - DR-6
      - All 128 lines are held by open records while a stale line header at a
@@ -99,8 +99,8 @@ argument.
        test mux stage remains, and an insertion target of 320 ps. Since
        release 1.2 the ``clk_scan`` gate joins the ``clk_b`` gate in an OR
        ahead of the output OR (DR-21).
-     - insertion and skew script, both rates (L20: insertion at most
-       339.8 ps and skew at most 36.7 ps, at SS)
+     - insertion and skew script, both rates (L25: insertion at most
+       341.0 ps and skew at most 42.2 ps, at SS)
    * - DR-11
      - In scan shift the core tree and the ``clk_xs`` tree differ by about
        120 ps of insertion, over the 80 ps skew limit.
@@ -201,9 +201,9 @@ argument.
        and an OR2x2 SLVT joins the ``clk_b`` and ``clk_scan`` gates ahead of
        it. Release 1.1 made the change as an ECO on L13 (*ECO1* in
        *Bistre-SC runs*), and the RTL holds it since release 1.2, a change
-       after RTL freeze. The low phase at the mux output is still 2 ps short
-       at SS, so the miss stays open.
-     - rate switch on the routed layout (L20: 498 ps at SS, 499 ps at FF,
+       after RTL freeze. The low phase at the mux output is still 4 ps short
+       at SS on L25, so the miss stays open.
+     - rate switch on the routed layout (L25: 496 ps at SS, 497 ps at FF,
        fails)
    * - DR-22
      - ``FAx1``'s carry to sum arc starts at an output pin, which the timing
@@ -215,8 +215,8 @@ argument.
        netlist holds no such arc. Trial L14 lost 58 ps of setup with the
        adders barred, in the setup repair after global routing, so that
        repair now aims at +60 ps.
-     - views check (L20: passes, worst difference 4.60 ps, in scan shift);
-       sign-off slack on L20
+     - views check (L25: passes, worst difference 3.89 ps, in scan
+       shift); sign-off slack on L25
    * - DR-23
      - Firmware reads ``DROP_PORTS``, finds bit p set and writes 1 to clear
        it. If port p drops again in the cycle in which that write clears, a
@@ -245,11 +245,11 @@ argument.
 Release 1.4 testbench
 ---------------------
 
-The change to release 1.4 is made on the released layout, so the testbench
-and the reference model of release 1.3 stay as they are and their change
-stands in a patch that make applies to a copy of the project. The patch adds
-the tests ``drop_ports`` and ``counters`` and changes an expected value only
-where ``DROP_PORTS`` changes it. Sign-off takes at most twelve runs, so the
+Release 1.4's change to the testbench and the reference model adds the
+tests ``drop_ports`` and ``counters`` and changes an expected value only
+where ``DROP_PORTS`` changes it. The sources hold it, and the patches in
+``eco/`` that carried it on release 1.3's sources serve the build of release
+1.4 at commit ``9cd784e``. Sign-off takes at most twelve runs, so the
 ``config`` run of ``design.json`` became ``+test=config,drop_ports,counters``.
 Its ``config`` part draws the same stimulus as in release 1.3.
 
@@ -311,10 +311,9 @@ was fixed in the plan.
        synthesis, placement, early run and equivalence with its bad input
        would add to that.
      - serious
-     - The L's flow checks, the patch equivalence and its bad input run in
-       ``make signoff`` (``l-flow-checks``), where sign-off's equiv check
-       also compares the L's routed netlist. ``make check`` places the
-       derivative only.
+     - The L's flow checks run in ``make signoff`` (``l-flow-checks``),
+       where sign-off's equiv check also compares the L's routed netlist.
+       ``make check`` places the derivative only.
      - CI's measured time in the run records and the README
    * - RD-2
      - The L's generator sets the notch from the width and every hook
@@ -324,7 +323,7 @@ was fixed in the plan.
      - Every script that builds L23 stays as it is. The derivative's
        generator and hooks are new files in ``flow/rect/``, chosen by
        ``SHAPE=rect``, which import or source the L's unchanged scripts.
-     - L23's and the patched DEF's SHA-256 in the clean run
+     - L23's and the patched DEF's SHA-256 in release 1.5's clean run
    * - RD-3
      - Goals at release 1.4's own power and wire (86.19 and 93.65 mW,
        341,338 um) fail on build-to-build spread (L21b drew 86.28 and
@@ -334,7 +333,7 @@ was fixed in the plan.
      - Goals at release 1.4's figures plus 1% (87.05 and 94.59 mW,
        344,751 um, 6,583 um2). Hold's 5 ps is an aim of the flow, reached
        by the routed round or with the endpoints named, not a goal.
-     - sign-off goals of ``bistre_sc_r`` and ``bistre_sc_r_g1125``; *R2*
+     - sign-off goals of all four configurations, the L's included; *R2*
    * - RD-4
      - Two sign-off pairs (about 130 minutes), two sets of own checks (80)
        and two layouts make about 3.7 hours a clean run, and with closure
@@ -351,5 +350,5 @@ was fixed in the plan.
        release 1.4's +82.6 ps.
      - serious
      - Setup at least +50 ps at both grades.
-     - sign-off goals of both derivative configurations
+     - sign-off goals of all four configurations
 

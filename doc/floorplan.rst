@@ -15,13 +15,12 @@ of the notch toward the link controller.
    :width: 300
 
 The first picture is the placement density of run P3, drawn from its placed
-DEF by ``flow/image.tcl``. The second is the routed layout of release 1.2
-(*L20* in *Bistre-SC runs*, from the clean build of commit ``2e6acf8``),
-drawn from the final DEF by
-``scripts/layout_picture.py`` (``make routed-image``). Each standard cell
-takes the colour of its unit (ingress blue, crossbar orange, record banks
-green, dirty buffer purple, egress red, registers yellow, clocks and resets
-teal), the SRAMs are dark grey and the signal wires light grey. Synthesis flattens the logic, so a
+DEF by ``flow/image.tcl``. The second is the routed layout L25 (*L25* in
+*Bistre-SC runs*), drawn from its final DEF by ``scripts/layout_picture.py``
+(``make routed-image``). Each standard cell takes the colour of its unit
+(ingress blue, crossbar orange, record banks green, dirty buffer purple,
+egress red, registers yellow, clocks and resets teal), the SRAMs are dark
+grey and the signal wires light grey. Synthesis flattens the logic, so a
 cell without a unit's name takes the unit of the named registers nearest to
 it.
 
@@ -424,7 +423,7 @@ the cells, the flops are sorted into a serpentine over 6 um bands, the
 its clock pin back through clock gates to the OR cell of its tree.
 ``build/flow/scan_chains.txt`` lists every chain in this order.
 
-.. list-table:: Chains of L20
+.. list-table:: Chains of L25
    :header-rows: 1
 
    * - chains
@@ -432,7 +431,7 @@ its clock pin back through clock gates to the OR cell of its tree.
      - flops each
    * - 0 to 14
      - ``clk_core``
-     - 672 (chain 14: 662)
+     - 676 (chain 14: 664)
    * - 15
      - ``clk_xs``
      - 279
@@ -454,25 +453,21 @@ which pulled each chain's flops together, so they came to only 1.28 to
 2.25 times a nearest-neighbour tour of their flops. The stitch now follows
 global placement itself (*L15* in *Bistre-SC runs*).
 
-.. list-table:: Scan-in wire, from the routed DEF (``make layout-figures``)
+.. list-table:: Scan-in wire of L25 (``make layout-figures``)
    :header-rows: 1
 
    * - figure
-     - release 1.1 (ECO1)
-     - L20
+     - L25
    * - routed length of all nets on SI pins (um)
-     - 78,279
-     - 60,494
+     - 61,001
    * - Manhattan length of the chain links, flop to flop (um)
-     - 31,261
-     - 22,071
+     - 21,997
    * - longest chain, Manhattan (um)
-     - 2,864 (chain 3)
-     - 1,611 (chain 11)
+     - 1,559 (chain 10)
 
 The routed figure counts whole nets, and most SI nets are a flop's own QN
-net with functional loads (10,045 of 10,349 in release 1.1, 10,160 in L20),
-so the Manhattan length of the links is the measure of the chain order.
+net with functional loads (10,261 of 10,407), so the Manhattan length of the
+links is the measure of the chain order.
 
 Tie cells
 ---------
@@ -483,39 +478,39 @@ the joined nets are kept from later repair, which would split them again.
 The totals and the pins that the ties serve are given in *Bistre-SC
 specification*, section Timing repair.
 
-.. list-table:: Tie cells by pins driven, from the routed DEF
+.. list-table:: Tie cells of L25 by pins driven (``make layout-figures``)
    :header-rows: 1
 
    * - pins driven
-     - release 1.1 (ECO1)
-     - L20
-   * - 0
-     - 16
-     - 0
+     - tie cells
    * - 1
-     - 594
      - 7
-   * - 2 to 7
-     - 5
-     - 12
+   * - 3
+     - 9
+   * - 5 and 6
+     - 56
+   * - 7
+     - 59
    * - 8
-     - 0
      - 69
+
+The table counts the spare clusters' 110 tie cells too, which drive five to
+seven pins each.
 
 Spare cells
 -----------
 
 The block carries 385 spare gates and flops for a later metal-only change,
-1.0% of the 38,320 placed cells of release 1.3's routed layout (L23). They are added after
-global placement by ``flow/spare_cells.tcl``, in 55 clusters on a square
-grid over the standard-cell rows. A grid point is dropped where its cluster
-would come within 6 um of an SRAM, which keeps the pin channels and the
-channels between the SRAMs clear, or within 2 um of the notch's placement
-blockage or the rate mux region. The pitch is the largest, in steps of
-0.1 um, that leaves room for 54 clusters, and comes to 14.4 um. Each
-cluster takes two adjacent rows about 2.3 um long. Legalization moves no
-spare by more than 1.8 um, and the clusters stay whole among the logic.
-The spares and their tie cells take 48.1 um2, 0.7% of the cell area.
+1.0% of the 37,980 placed cells of L25. They are added after global
+placement by ``flow/spare_cells.tcl``, in 55 clusters on a square grid over
+the standard-cell rows. A grid point is dropped where its cluster would come
+within 6 um of an SRAM, which keeps the pin channels and the channels
+between the SRAMs clear, or within 2 um of the notch's placement blockage or
+the rate mux region. The pitch is the largest, in steps of 0.1 um, that
+leaves room for 54 clusters, and comes to 14.4 um. Each cluster takes two
+adjacent rows about 2.3 um long. Legalization moves no spare by more than
+1.8 um, and the clusters stay whole among the logic. The spares and their
+tie cells take 48.1 um2, 0.7% of the cell area.
 
 .. list-table:: Spare cells, the gates and tie cells LVT and the flops RVT
    :header-rows: 1
@@ -566,9 +561,9 @@ tied. The cells are named ``spare_<cluster>_<kind>`` (``spare_12_nand2``,
 their tie cells as an origin of their own and lists them by master, with the
 number whose output is wired. The clock check sets aside a spare flop
 whose clock pin is on a tie cell, and fails on any other flop without a
-clock (*Bistre-SC project checks*). With the spares in, release 1.3's
-layout (L23) passed sign-off's placement, routing, DRC, LVS, equivalence
-and drop checks at both speed grades.
+clock (*Bistre-SC project checks*). With the spares in, L25 passed
+sign-off's placement, routing, DRC, LVS, equivalence and drop checks at
+both speed grades.
 
 The flops were placed as LVT cells and leave the flow as RVT, like the
 block's other flops.
@@ -581,56 +576,10 @@ change does not use can stay on the tie high, and an unused NOR input on the
 tie low. A spare flop that is put to use needs its clock pin on a leaf net
 of its domain's tree, and the skew at that leaf must then be checked again.
 
-Release 1.4 builds ``DROP_PORTS`` this way on L23 (``make eco2``,
-``flow/eco2.tcl``). It takes 74 spares in 16 clusters near the register
-block and the port heads, and leaves 311 for later changes. Each of the
-eight flags uses one cluster for its flop, the flop's inverter, the write
-data inverter, the clear NAND, the hold AOI and the reset NOR. An AOI and an
-inverter in another cluster put the flag on the read data net of its bit,
-and the address, write and reset decode takes the clusters' remaining gates.
-The cells are those that give the least wire to the nets that they join, the
-drop nets counted six times over, because the drop counter's paths run
-through them. Each flag flop is clocked from the nearest sink of an ungated
-``clk_core`` leaf, the tree that clocks the drop counter, 0.7 to 2.4 um
-away.
-
-.. list-table:: Spare cells taken by release 1.4 (``make layout-figures``)
-   :header-rows: 1
-
-   * - cell
-     - in the block
-     - used
-     - left
-   * - INVx2
-     - 110
-     - 27
-     - 83
-   * - NAND2x1
-     - 55
-     - 12
-     - 43
-   * - NOR2x1
-     - 55
-     - 11
-     - 44
-   * - AOI21x1 and AOI22x1
-     - 55
-     - 16 (7 and 9)
-     - 39
-   * - DFFHQNx1
-     - 55
-     - 8
-     - 47
-   * - BUFx2
-     - 55
-     - 0
-     - 55
-
-Clusters 7, 8, 9, 11, 12, 13, 14, 16, 17, 18, 19, 23, 24, 25, 30 and 31 are
-used. An AOI22 that serves as an AOI21 keeps its B2 input on the tie high.
-The nets of the patch are routed on M2 to M5 alone, every other wire held
-where it is, so M6 to M9 and the vias from V5 up are release 1.3's (*ECO2* in
-*Bistre-SC runs*).
+No spare is used in L25 (``make layout-figures`` finds no spare output
+wired). Release 1.4's ``DROP_PORTS`` was made this way on L23 (*ECO2* in
+*Bistre-SC runs*), a layout that builds at commit ``9cd784e``. The sources
+hold the register, and its flags are scan flops on the chains.
 
 Cell count by unit
 ------------------
@@ -825,27 +774,28 @@ Open items
   their tour). It catches a wrong order where the chains are stitched after
   placement, as the present flow stitches them.
 - Every die data input still carries one hold cell after its delay cell
-  (about 1,250 in L19), because the input's hold check pays the derate of
-  both clock paths (*Bistre-SC timing constraints*, section Port budgets).
+  (1,239 on the worst hold paths of the die inputs in L25), because the
+  input's hold check pays the derate of both clock paths (*Bistre-SC timing
+  constraints*, section Port budgets).
 
 Bistre-SC-R
 -----------
 
 Bistre-SC-R is the derivative for an I/O die floorplan that places the
 inter-socket link controller away from the home slices and gives each slice
-a rectangle. Its function is release 1.4's, and the function, testbench and
-constraints are shared with the L. Only the outline, floorplan, pins, grid
-placement, clock trees and closure are its own. ``make SHAPE=rect`` selects
-its floorplan generator, ``flow/rect/floorplan.py``, and its hooks in
-``flow/rect/``, and ``make rect-TARGET`` runs any stage of the flow for it
-in ``build/rect``. The generator imports the L's generator for its
-constants, LEF and netlist readers and grid rounding, and the hooks source
-the L's unchanged pin, floorplan and scan scripts and then change only what
-the rectangle changes. The L's scripts read a notch, so the rectangle's
-settings give them an empty one at the northeast corner. The L's pin script
-then puts the egress pins on that corner, and the rectangle's pin hook
-places them again on the east edge. The L's floorplan hook draws a keep-out
-of no area there, which the rectangle's hook removes again.
+a rectangle. It is layout R5 (*R5* in *Bistre-SC runs*), and its function,
+testbench and constraints are shared with the L. Only the outline,
+floorplan, pins, grid placement, clock trees and closure are its own. ``make
+SHAPE=rect`` selects its floorplan generator, ``flow/rect/floorplan.py``,
+and its hooks in ``flow/rect/``, and ``make rect-TARGET`` runs any stage of
+the flow for it in ``build/rect``. The generator imports the L's generator
+for its constants, LEF and netlist readers and grid rounding, and the hooks
+source the L's unchanged pin, floorplan and scan scripts and then change
+only what the rectangle changes. The L's scripts read a notch, so the
+rectangle's settings give them an empty one at the northeast corner. The L's
+pin script then puts the egress pins on that corner, and the rectangle's pin
+hook places them again on the east edge. The L's floorplan hook draws a
+keep-out of no area there, which the rectangle's hook removes again.
 
 .. image:: images/placement_rect.png
    :width: 300
@@ -853,8 +803,9 @@ of no area there, which the rectangle's hook removes again.
 .. image:: images/layout_rect.png
    :width: 300
 
-The first picture is the placement density of run R3, the second its
-routed layout in the colours of the L's picture (*R3* in *Bistre-SC runs*).
+The first picture is the placement density of run R3 (*R3* in *Bistre-SC
+runs*), which was not drawn again for R5. The second is R5's routed layout
+in the colours of the L's picture.
 
 Outline
 ~~~~~~~
@@ -865,19 +816,19 @@ the grid of two sites at which the core, 1.08 um inside the die as in the
 L, holds the placed area at 52% or less. The placed area is counted as for
 the L, with every flop at its scan size.
 
-.. list-table:: Outline from the derivative's synthesis
+.. list-table:: Outline from the derivative's synthesis, R5
    :header-rows: 1
 
    * - quantity
      - value
    * - standard cells after synthesis
-     - 31,937 cells, 5,170.0 um2
+     - 31,935 cells, 5,168.3 um2
    * - DFFHQN flops to be swapped to SDFH
      - 10,443, adding 761.3 um2
    * - twelve SRAMs
      - 4,868.9 um2
    * - area to place
-     - 10,800.1 um2
+     - 10,798.4 um2
    * - die
      - 127.116 x 168.480 um, 21,416.5 um2
    * - core (1.08 um margin)
@@ -923,7 +874,7 @@ west of the dirty buffer's pin channel, which holds the egress arbiter.
 
 Other units are not fenced. The floorplan check reports the local
 utilization of each region, here from run R3's placement (``make
-rect-place``).
+rect-place``), which was not run again for R5.
 
 .. list-table:: Regions of Bistre-SC-R
    :header-rows: 1
@@ -959,8 +910,8 @@ rect-place``).
      - 20.9%
 
 The register block lies south of the banks (x 36 to 82, y 16 to 53) in no
-region of the table. Over the whole core, cells and SRAMs fill 53.4% after
-placement and repair.
+region of the table. Over the whole core, cells and SRAMs filled 53.4%
+after placement and repair in R3.
 
 The bank columns start on the M4 pitch below the middle of the core and
 step down that pitch until both edges of the SRAM grid's 2 um halo lie
@@ -1020,7 +971,7 @@ with 16 on ``VDD`` and 12 on ``VSS`` (``make rect-power-sources``,
 not at the L's alignment, so that four ``VDD`` columns span the block and
 the FIFO's read side at the east edge has a column 2.4 um from its clock
 buffers. At the L's alignment the east 26 um had no ``VDD`` column and the
-drop reached 2.31% there (*R3* in *Bistre-SC runs*).
+drop reached 2.31% there on R3 (*R3* in *Bistre-SC runs*).
 
 .. list-table:: Supply sources of Bistre-SC-R (M9 strap and height, um)
    :header-rows: 1
@@ -1039,8 +990,8 @@ Spare cells
 ~~~~~~~~~~~
 
 The L's script places 54 clusters of the L's kinds at a 14.6 um pitch (the
-L: 55 at 14.4 um), 378 gates and flops, 1.0% of the 38,467 placed cells of
-run R3. All are unused.
+L: 55 at 14.4 um), 378 gates and flops, 1.0% of the 38,505 placed cells of
+R5. All are unused (``make rect-layout-figures``).
 
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -8,23 +8,22 @@ core runs on ``clk_core``, which the block's own glitch-free mux takes from
 750 MHz) as the chip clock controller requests, and its egress read side
 runs on ``clk_xs`` (1.125 GHz). The ports and protocol are specified in *Bistre-SC interface*,
 the design behind them in *Bistre-SC specification*, and the layout in
-*Bistre-SC floorplan*. Release 1.3 is layout L23 (*L23* in *Bistre-SC
-runs*), and release 1.4 adds the register ``DROP_PORTS`` to it as a
-metal-only change (section Release 1.4). L23 is L22 with a routed hold
-round that times every mode, where L22's round timed rate A at grade 1125
-alone, and L22 is L21 with the spare cells and the supply bumps offset by
-5 um, built again from the RTL. The one
-layout is signed off at two speed grades, the base grade with rate A at
-1.0 GHz and grade 1125 with rate A at 1.125 GHz (*Bistre-SC specification*,
-section Clocking), and the flow closes grade 1125. Release 1.2 was layout
-L20 (*L20* in *Bistre-SC runs*), which builds from commit ``2e6acf8``.
-Release 1.0 was layout L13 (*L13* in *Bistre-SC runs*), and release 1.1 an ECO on L13's routed database that
-replaced the 50 full adders and the rate mux's output OR cell (*ECO1* in
-*Bistre-SC runs*), which builds from commit ``bf8dc9e``. The pins,
-keep-outs and grid given below for run L13 were not measured again on L20
-or L23, which were made by the same floorplan, pin and grid scripts.
-Sign-off times the block at SS (0.63 V, 100 C) with 5% OCV for setup and
-hold, and at FF for hold.
+*Bistre-SC floorplan*. The block is layout L25 (*L25* in *Bistre-SC runs*),
+synthesized and laid out from the sources, which hold the register
+``DROP_PORTS``. The one layout is signed off at two speed grades, the base
+grade with rate A at 1.0 GHz and grade 1125 with rate A at 1.125 GHz
+(*Bistre-SC specification*, section Clocking), and the flow closes grade
+1125. Sign-off times the block at SS (0.63 V, 100 C) with 5% OCV for setup
+and hold, and at FF for hold.
+
+Earlier releases build from their own commits. Release 1.4's layout, L23
+with the metal-only ``DROP_PORTS`` patch, and release 1.5's pair of it and
+Bistre-SC-R's layout R3 build at commit ``9cd784e`` (``make eco2`` and
+``make rect-layout`` there), and release 1.3's L23 at the same commit
+(``make final``). Release 1.2's L20 builds at ``2e6acf8``, release 1.1, an
+ECO on release 1.0's L13, at ``bf8dc9e``, and release 1.0 at ``3d119c5``.
+The pins, keep-outs and grid given below for run L13 were not measured
+again on L25, which was made by the same floorplan, pin and grid scripts.
 
 Port budgets
 ------------
@@ -168,20 +167,21 @@ clock gates, for ``clk_a``, ``clk_b`` and ``clk_scan``. The ``clk_a`` gate
 drives one input of an OR2x6 SLVT cell (``u_rate_mux.u_or``), whose other
 input is an OR2x2 SLVT cell that joins the ``clk_b`` and ``clk_scan`` gates,
 and one clock tree below the OR2x6 serves every core register and core SRAM
-clock pin in both rates. Each rate gate's enable passes two flops of its
-own clock, and a side opens only after it has seen the other side's enable
-low, so ``clk_core`` stays low between the last pulse of one clock and the
-first of the other and every pulse is a whole high phase of its source. The
+clock pin in both rates. Each rate gate's enable passes two flops of its own
+clock, and a side opens only after it has seen the other side's enable low,
+so ``clk_core`` stays low between the last pulse of one clock and the first
+of the other and every pulse is a whole high phase of its source. The
 ``clk_xs`` tree hangs below one OR cell of a ``clk_xs`` gate and a
 ``clk_scan`` gate. ``clk_core`` has no edges for about two cycles of each
-clock during a rate switch. In steady rate A the routed layout of release
-1.3 (run L23) gives ``clk_core`` a low phase of 498 ps at the mux output at
-SS and at FF for the 500 ps phases of ``clk_a`` at the base grade, and of
-442 ps at both corners for the 444 and 445 ps phases at grade 1125, because
-rise and fall delays differ on the clock path (*Bistre-SC project checks*,
-section Rate switch on the routed layout). The rate mux resets to
-``clk_a``, and the core flops take their reset synchronously, so a core
-reset without ``clk_a`` leaves the block in an unknown state.
+clock during a rate switch. In steady rate A the routed layout (``make
+own-checks`` on L25) gives ``clk_core`` a low phase at the mux output of
+496 ps at SS and 497 ps at FF for the 500 ps phases of ``clk_a`` at the base
+grade, and of 440 ps at SS and 441 ps at FF for the 444 and 445 ps phases at
+grade 1125, because rise and fall delays differ on the clock path
+(*Bistre-SC project checks*, section Rate switch on the routed layout). The
+rate mux resets to ``clk_a``, and the core flops take their reset
+synchronously, so a core reset without ``clk_a`` leaves the block in an
+unknown state.
 
 Insertion delay and skew as built are given in *Bistre-SC clock tree*. The
 timing models carry the insertion of each clock, so a top that times the
@@ -295,10 +295,10 @@ A die port drops a header with a reserved type, a partial with a reserved
 state code and a configuration packet on ports 1 to 7 (*Bistre-SC
 interface*, section Die ports). A dropped partial leaves its record open,
 and the snoop does not complete until the home retries it. ``DROPPED``
-counts the drops of the whole block. In release 1.4 ``DROP_PORTS`` (0x50)
-also flags each port that has dropped a packet since its bit was last
-cleared. Release 1.3 has no ``DROP_PORTS``, and there ``DROPPED`` shows
-only that some port has dropped a packet.
+counts the drops of the whole block, and ``DROP_PORTS`` (0x50) flags each
+port that has dropped a packet since its bit was last cleared. Releases up
+to 1.3 have no ``DROP_PORTS``, and there ``DROPPED`` shows only that some
+port has dropped a packet.
 
 Firmware finds a die that sends reserved packets by configuration packets
 on port 0:
@@ -474,7 +474,7 @@ inversion. The flops of the rate mux, the reset synchronizers and the data
 synchronizers are left off the chains. In functional operation ``scan_mode`` and
 ``scan_en`` must be held low.
 
-.. list-table:: Chains of release 1.3 (run L23)
+.. list-table:: Chains of L25
    :header-rows: 1
 
    * - chains
@@ -484,12 +484,12 @@ synchronizers are left off the chains. In functional operation ``scan_mode`` and
      - ``scan_out`` against ``scan_in``
    * - 0 to 13
      - core
-     - 675
+     - 676
      - ``scan_in[k]``, ``scan_out[k]``
-     - inverted
+     - true
    * - 14
      - core
-     - 670
+     - 664
      - ``scan_in[14]``, ``scan_out[14]``
      - true
    * - 15
@@ -498,24 +498,22 @@ synchronizers are left off the chains. In functional operation ``scan_mode`` and
      - ``scan_in[15]``, ``scan_out[15]``
      - inverted
 
-The chains hold 10,399 flops. Each scan flop drives the next one from its
-inverting output, repair has put buffers and inverters on the chains, and
-each ``scan_out`` port is driven by a buffer of its own
-(``scan_out_buffer_N``, BUFx4) beside the chain's last flop. The last
-column counts every inversion from ``scan_in`` to ``scan_out``, as the
-gate-level scan shift bench traced it in the routed netlist of L23
-(*Bistre-SC project checks*, section Scan shift). The polarity follows the
-chain length and the inverters on it, so a test program must take it from
-each release. In release 1.2 (run L20) chains 0 to 13 held 672 flops each
-and chain 14 662, 10,349 in all, and chains 0 to 14 were true. The spare
-flops are on no chain.
-The chains are stitched after global placement and ordered again after the
-clock tree, so that a shift path mostly joins flops of one clock leaf and
-the chain's ends lie nearest its scan ports. The final order of the flops
-is listed in ``build/flow/scan_chains_cts.txt`` of the build. The shift runs at the
-100 MHz of ``clk_scan`` with the budgets of ``scan_shift`` above. Only
-shift is covered by the block's checks (*Bistre-SC project checks*, section
-Scan shift). Capture and at-speed test are not.
+The chains hold 10,407 flops, the eight ``DROP_PORTS`` flags among them.
+Each scan flop drives the next one from its inverting output, repair has put
+buffers and inverters on the chains, and each ``scan_out`` port is driven by
+a buffer of its own (``scan_out_buffer_N``, BUFx4) beside the chain's last
+flop. The last column counts every inversion from ``scan_in`` to
+``scan_out``, as the gate-level scan shift bench traced it in the routed
+netlist of L25 (*Bistre-SC project checks*, section Scan shift). The
+polarity follows the chain length and the inverters on it, so a test program
+must take it from each release. The chains are stitched after global
+placement and ordered again after the clock tree, so that a shift path
+mostly joins flops of one clock leaf and the chain's ends lie nearest its
+scan ports. The final order of the flops is listed in
+``build/flow/scan_chains_cts.txt`` of the build. The shift runs at the
+100 MHz of ``clk_scan`` with the budgets of ``scan_shift`` above. Only shift
+is covered by the block's checks (*Bistre-SC project checks*, section Scan
+shift). Capture and at-speed test are not.
 
 .. list-table::
    :header-rows: 1
@@ -541,21 +539,13 @@ Scan shift). Capture and at-speed test are not.
 gate's latch, up to 5 ns, and can meet the first ``clk_a`` or ``clk_xs``
 pulse and leave a short phase on either tree.
 
-Release 1.4 puts eight spare flops (DFFHQNx1, without scan) to use as the
-``DROP_PORTS`` flags, and they stay off the chains. This is a weakness for
-test. Scan can neither load nor observe the flags, so faults in them and in
-the gates that set and clear them are left to a functional test over port 0
-(a drop on each port, a read and a clear). A test program must treat the
-flags as unknown in capture. The routed netlist of L23 holds 10,510 flops
-(cells whose master starts with DFF or SDF):
+The final DEF of L25 holds 10,523 flops (cells whose master starts with
+DFF or SDF):
 
-* 10,399 scan flops on the 16 chains,
-* 56 flops of the rate mux, the reset controller and the synchronizers,
+* 10,407 scan flops on the 16 chains,
+* 61 flops of the rate mux, the reset controller and the synchronizers,
   which are off the chains by design,
-* the 55 spare flops.
-
-The eight flags are 0.08% of these flops. With them, 64 of the 10,463 flops
-in use in release 1.4 (0.6%) are off the chains.
+* the 55 spare flops, whose clocks are tied, on no chain.
 
 Outline and notch
 -----------------
@@ -676,13 +666,13 @@ straps, which stand for the I/O die's bumps above the block. The bumps lie
 on a checkerboard of 20 um tiles. Each rail has a bump every 40 um in x and
 y, the ``VSS`` bumps 20 um east and 20 um north of the ``VDD`` bumps, and
 each bump feeds the nearest strap of its rail. Bumps over the notch are left
-out. Up to release 1.2 the checkerboard was centred on the outline. In
-release 1.3 it stands 5 um east and 5 um north of that position, which
-brings the ``VDD`` bumps nearer the notch's edges, where the drop gathers
-(*Bistre-SC floorplan*, section Power grid). ``scripts/power_sources.py``
-writes the points from the routed DEF into the sign-off configuration.
+out. The checkerboard stands 5 um east and 5 um north of the position
+centred on the outline, which brings the ``VDD`` bumps nearer the notch's
+edges, where the drop gathers (*Bistre-SC floorplan*, section Power grid).
+``scripts/power_sources.py`` writes the points from the routed DEF into the
+sign-off configuration.
 
-.. list-table:: Feed points of release 1.3 (um)
+.. list-table:: Feed points of L25's sign-off runs (um)
    :header-rows: 1
 
    * - rail
@@ -704,23 +694,23 @@ writes the points from the routed DEF into the sign-off configuration.
 Power and drop
 ~~~~~~~~~~~~~~
 
-The chip's bump map must give the block the alignment of release 1.3, with
-the ``VDD`` bumps centred at x = 19.02 + 40i um and y = 19.24 + 40j um in
-the block's coordinates and the ``VSS`` bumps 20 um east and 20 um north of
-them, none over the notch (*Bistre-SC floorplan*, section Power grid). The
-drop below holds only for that alignment. With the checkerboard centred on
-the outline, run L21 reached 2.137% on ``VDD`` at grade 1125, over the
-limit (*L21* in *Bistre-SC runs*).
+The chip's bump map must give the block this alignment, with the ``VDD``
+bumps centred at x = 19.02 + 40i um and y = 19.24 + 40j um in the block's
+coordinates and the ``VSS`` bumps 20 um east and 20 um north of them, none
+over the notch (*Bistre-SC floorplan*, section Power grid). The drop below
+holds only for that alignment. With the checkerboard centred on the outline,
+run L21 reached 2.137% on ``VDD`` at grade 1125, over the limit (*L21* in
+*Bistre-SC runs*).
 
 For the drop, sign-off adds the specification's 3 mW to the power that the
 Liberty view of each 256x64 RAM states, and takes the register files at
 their views' own power, which is above their specified 2 mW (128x64) and
 1.5 mW (64x64). Every SRAM is thus taken at its specified power or above.
 
-The sign-off runs of L23 at both grades gave the figures below, all of
-them estimates (*L23* in *Bistre-SC runs*).
+L25's sign-off runs at both grades gave the figures below, all of them
+estimates (*L25* in *Bistre-SC runs*).
 
-.. list-table:: Power and static drop of release 1.3, L23's sign-off runs, estimates
+.. list-table:: Power and static drop, L25's sign-off runs, estimates
    :header-rows: 1
 
    * - figure
@@ -728,44 +718,30 @@ them estimates (*L23* in *Bistre-SC runs*).
      - grade 1125
      - limit
    * - power
-     - 86.17 mW
-     - 93.63 mW
+     - 86.21 mW
+     - 93.68 mW
      -
    * - of which the SRAMs
      - 68.7 mW
      - 74.2 mW
      -
    * - static drop, ``VDD``
-     - 1.45%
+     - 1.46%
      - 1.63%
      - 2%
    * - static drop, ``VSS``
      - 1.54%
-     - 1.64%
+     - 1.63%
      - 2%
+
+At both grades the worst ``VDD`` point lies at the record bank SRAM of
+``g_bank[2]`` beside the notch's west edge, at (79.8, 150.7) um, and the
+worst ``VSS`` point at the egress FIFO SRAM ``u_fifo.g_ram[1]`` under its
+south edge, at (101.6, 70.1) um.
 
 The drop is given against the 0.7 V supply. The limit of 2% applies to the
 block alone. The chip's grid and bumps add their own drop to the block's,
-so the chip's budget must allow for the block's own. Release 1.2 (run L20)
-drew 86.03 mW at the base grade, with 1.965% on ``VDD`` and 1.09% on
-``VSS`` at the centred bumps.
-
-Release 1.4
------------
-
-Release 1.4 adds ``DROP_PORTS`` (*Bistre-SC interface*, section Registers)
-as a metal-only change on L23. Every cell stays where L23 placed it, and
-the new logic is made of 74 of the 385 spare gates and flops that L23
-carries, in 16 of its 55 clusters (*Bistre-SC floorplan*, section Spare
-cells). Only the masks of
-M1 to M5 and V1 to V4 are made again. For the chip, the block's change
-therefore lies below M6, and its base layers and every layer from V5 up,
-M6 to M9 included, are those of release 1.3. The ports are those of release
-1.3.
-
-The sources as released still build L23. The changes to the RTL and the
-tests stand as patches in ``eco/``, which ``make eco2-sources`` applies to
-a copy of the project in ``build/flow/eco2/src``.
+so the chip's budget must allow for the block's own.
 
 Bistre-SC-R
 -----------
@@ -773,12 +749,12 @@ Bistre-SC-R
 Bistre-SC-R is the derivative for an I/O die floorplan that gives each home
 slice a rectangle and places the inter-socket link controller away from the
 slices. Its function, ports, registers, protocol limits, clocks, resets,
-scan and port budgets are release 1.4's, and the notes above apply to it
-unless this section says otherwise. It is a layout of its own, built from
-the patched sources (*Bistre-SC floorplan*, section Bistre-SC-R), and is
-signed off at both grades with ``signoff/bistre_sc_r.toml`` and
-``signoff/bistre_sc_r_g1125.toml``. Its figures are from run R3 (*R3* in
-*Bistre-SC runs*).
+scan and port budgets are the L's, and the notes above apply to it unless
+this section says otherwise. It is layout R5, a layout of its own built from
+the same sources (*Bistre-SC floorplan*, section Bistre-SC-R), and is signed
+off at both grades with ``signoff/bistre_sc_r.toml`` and
+``signoff/bistre_sc_r_g1125.toml``. Its figures are from R5's sign-off runs
+and ``make rect-own-checks`` on R5 (*R5* in *Bistre-SC runs*).
 
 Outline
 ~~~~~~~
@@ -796,7 +772,7 @@ Pins against the L
    :header-rows: 1
 
    * - ports
-     - release 1.4 (L)
+     - the L
      - Bistre-SC-R
    * - ``dieN_valid``, ``dieN_data``, ``dieN_ready``, ``die_reset``
      - west edge, M4 and M6 in turn, die0 at the north
@@ -838,10 +814,10 @@ the rows at y 19.24 to 139.24 um (``VDD``) and 39.24 to 159.24 um
 floorplan*, section Bistre-SC-R). The east ``VDD`` column stands 3 um west
 of its bumps, which lie at the block's east edge. At the L's alignment the
 rectangle has no ``VDD`` column within 26 um of the FIFO's read side, and
-sign-off read 2.31% on ``VDD`` at the base grade and 2.45% at grade 1125
-(*R3* in *Bistre-SC runs*).
+sign-off read 2.31% on ``VDD`` at the base grade and 2.45% at grade 1125 on
+layout R3 (*R3* in *Bistre-SC runs*), which was not run again on R5.
 
-.. list-table:: Power and static drop of Bistre-SC-R, R3's sign-off runs, estimates
+.. list-table:: Power and static drop of Bistre-SC-R, R5's sign-off runs, estimates
    :header-rows: 1
 
    * - figure
@@ -849,11 +825,11 @@ sign-off read 2.31% on ``VDD`` at the base grade and 2.45% at grade 1125
      - grade 1125
      - limit
    * - power
-     - 86.27 mW
-     - 93.74 mW
+     - 86.41 mW
+     - 93.90 mW
      -
    * - of which the SRAMs
-     - 68.7 mW
+     - 68.8 mW
      - 74.2 mW
      -
    * - static drop, ``VDD``
@@ -865,11 +841,12 @@ sign-off read 2.31% on ``VDD`` at the base grade and 2.45% at grade 1125
      - 1.76%
      - 2%
 
-The worst points of both rails lie at the FIFO SRAMs' read and write clock
-buffers in the channel east of the FIFO, at (123.4, 79.7) um. The drop is
-given against the 0.7 V supply, and sign-off takes the SRAMs at the same
-power as for the L. The limit of 2% applies to the block
-alone, and the chip's own drop adds to it.
+The worst points lie at the clock buffers of one FIFO SRAM in the channel
+east of the FIFO, at both grades: its read clock buffer on ``VDD``, at
+(123.4, 79.7) um, and its write clock buffer on ``VSS``, at (123.6, 79.4)
+um. The drop is given against the 0.7 V supply, and sign-off takes the SRAMs
+at the same power as for the L. The limit of 2% applies to the block alone,
+and the chip's own drop adds to it.
 
 Hand-off views of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -883,38 +860,39 @@ with the rectangle as its outline.
 The abstract's obstructions on M1 to M8 carry each layer's minimum width as
 their design-rule width (``DESIGNRULEWIDTH``), so a router at the top spaces
 its wires to them as to minimum-width metal. Without it the router takes
-them as wide metal and keeps the kit's wide-metal spacing of 0.072 um,
-which the channels (one pitch wider than a pin on each side) do not leave.
-The minimum width is true at the edges: the abstract script stops if a
-supply shape wider than its layer's minimum stands within 0.5 um of the
-outline, and on R3 the nearest stands about 1 um inside (the end of an M5
-strap at the south edge); the block's signal wires are of minimum width.
-``make rect-top-route`` routes a top level to the LEF: the block alone,
-8.64 um inside a die of its own (a common multiple of the kit's track
-pitches, so the pins stay on the top's tracks), with one top port for each
-of its 1,343 signal pins, routed on M2 to M7. On R3's LEF the router left no
-violation and no open net; the same LEF without the design-rule width gave
-4,591 violations at the block's edge, wide-metal and end-of-line spacing to
-the obstructions (``make rect-top-route-bad``). The supply pins are not
-routed by this probe.
+them as wide metal and keeps the kit's wide-metal spacing of 0.072 um, which
+the channels (one pitch wider than a pin on each side) do not leave. The
+minimum width is true at the edges: the abstract script stops if a supply
+shape wider than its layer's minimum stands within 0.5 um of the outline.
+The script passed on R5. On R3 the nearest such shape stood about 1 um
+inside (the end of an M5 strap at the south edge), which was not measured
+again on R5. The block's signal wires are of minimum width. ``make
+rect-top-route`` routes a top level to the LEF: the block alone, 8.64 um
+inside a die of its own (a common multiple of the kit's track pitches, so
+the pins stay on the top's tracks), with one top port for each of its 1,343
+signal pins, routed on M2 to M7. On R5's LEF the router left no violation
+and no open net, and the same LEF without the design-rule width gave 4,591
+violations at the block's edge, wide-metal and end-of-line spacing to the
+obstructions (``make rect-top-route-bad``). The supply pins are not routed
+by this probe.
 
-Release 1.4's LEF, as written by ``make views``, fails the same probe
-(``make top-route``, not among the L's own checks): 4,612 violations, wide-metal
-and end-of-line spacing to the obstructions at the west edge's channels and
-shorts at the notch on M6 and M7, with every net routed. It is left as
-released. The derivative's remedy can't be taken over as it is, because the
-egress FIFO SRAMs end 0.032 um below the notch's south edge, so a minimum
-design-rule width over the whole L would hide the SRAMs' own spacing there.
-A chip that routes to the L's pins must keep the wide-metal spacing to its
-obstructions, or take a LEF with design-rule widths set away from the SRAMs.
+The L's LEF, as written by ``make views``, fails the same probe. On L25's
+LEF ``make top-route``, which is not among the L's own checks, gave 4,612
+violations, wide-metal and end-of-line spacing to the obstructions at the
+west edge's channels and shorts on M6 and M7, with every net routed. The
+derivative's remedy can't be taken over as it is, because the egress FIFO
+SRAMs end 0.032 um below the notch's south edge, so a minimum design-rule
+width over the whole L would hide the SRAMs' own spacing there. A chip that
+routes to the L's pins must keep the wide-metal spacing to its obstructions,
+or take a LEF with design-rule widths set away from the SRAMs.
 
 Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into
-``build/flow/views`` from the final database of release 1.4
-(``build/flow/results/asap7/bistre_sc/eco2/6_final.odb``, L23 with the
-``DROP_PORTS`` patch, whose DEF is ``build/flow/eco2.def``). Each timing view is
+``build/flow/views`` from the final database of L25
+(``build/flow/results/asap7/bistre_sc/eco/6_final.odb``, whose DEF is
+``build/flow/final.def``). Each timing view is
 written in a session that has only its own corner's Liberty loaded, because
 with several corners loaded every view takes the slow clock-to-output. The
 SRAMs have a typical view only, which every corner uses, so the timing of
@@ -940,8 +918,8 @@ paths through them is an estimate.
      - ``flow/write_views.tcl``
      -
    * - ``bistre_sc_physical.v``
-     - routed netlist with the fill, tap and decap cells (57,469 in run
-       L23) and the supply connections
+     - routed netlist with the fill, tap and decap cells (55,144 in L25)
+       and the supply connections
      - ``flow/write_views.tcl``
      -
    * - ``bistre_sc_CORNER.spef``
@@ -970,22 +948,21 @@ The same layout is handed off at both speed grades. The GDS, LEF, netlists
 and SPEF serve both. Grade 1125 has constraints and timing models of its
 own, named after the base grade's mode with ``_g1125`` added
 (``bistre_sc_rate_a_g1125.sdc`` and ``bistre_sc_rate_a_g1125_ss.lib``, for
-example), so the views hold six constraint files and 18 models.
-The grade's constraints differ from the base grade's in the period and setup
-uncertainty of ``clk_a`` (26.7 ps). In rate A the setup uncertainty of
-``clk_core`` and the port delays that are fractions of the period change with
-them (400.005 ps on the die ports, 444.45 ps on the clock-controller handshake
-and 355.56 ps on the core scan ports). The port arcs do not depend on the period, so the grade's
-models carry the base grade's arcs, and the minimum period of ``clk_a`` is
-3.3 ps shorter, by the smaller uncertainty. ``make views-check`` checks
-both grades at ss, tt and ff, and holds ``clk_a`` at each grade's period in
-the handed-off constraints and in the flat timing. On release 1.3 (run L23)
-the worst difference was +4.94 ps in both grades, at the falling setup arc
-of ``die0_valid`` on ``clk_scan`` in scan shift at ss, and on release 1.2 it
-was +4.60 ps, at the rising setup arc of ``die3_valid``.
-``make views-check-bad``
-also hands off the base grade's rate A constraints under the grade's name,
-and the check must fail on the period of ``clk_a``.
+example), so the views hold six constraint files and 18 models. The grade's
+constraints differ from the base grade's in the period and setup uncertainty
+of ``clk_a`` (26.7 ps). In rate A the setup uncertainty of ``clk_core`` and
+the port delays that are fractions of the period change with them
+(400.005 ps on the die ports, 444.45 ps on the clock-controller handshake
+and 355.56 ps on the core scan ports). The port arcs do not depend on the
+period, so the grade's models carry the base grade's arcs, and the minimum
+period of ``clk_a`` is 3.3 ps shorter, by the smaller uncertainty. ``make
+views-check`` checks both grades at ss, tt and ff, and holds ``clk_a`` at
+each grade's period in the handed-off constraints and in the flat timing. On
+L25 the worst difference was +3.89 ps in both grades, at the falling setup
+arc of ``die2_valid`` on ``clk_scan`` in scan shift at ss (section Check of
+the views). ``make views-check-bad`` also hands off the base grade's rate A
+constraints under the grade's name, and the check must fail on the period of
+``clk_a``.
 
 GDS
 ~~~
@@ -997,11 +974,11 @@ subcell, because the PDK gives these memories as LEF views only. The chip's
 GDS merge must put the memories' layouts in place of these three cells by
 name.
 
-The GDS and both netlists also contain the block's spare gates and flops
-and their 110 tie cells. Release 1.4 uses 74 of the 385 spares. The other
-311 have every input tied and every output open, for a later metal-only
-change (*Bistre-SC floorplan*, section Spare cells), and drive nothing, so
-no arc of the timing models passes through them.
+The GDS and both netlists also contain the block's 385 spare gates and flops
+and their 110 tie cells. None is used. Every spare has each input tied and
+its output open, for a later metal-only change (*Bistre-SC floorplan*,
+section Spare cells), and drives nothing, so no arc of the timing models
+passes through them.
 
 Abstract
 ~~~~~~~~
@@ -1018,12 +995,13 @@ that follows an undefined layer within the same ``OBS``, so the polygon
 stands last. A reader without the layer sees the bounding box as the size
 and the L in the obstructions, which leave the notch free on every layer.
 OpenROAD read the abstract of run L13 with all 1,345 pins and the
-obstructions of M1 to M8, and dropped the polygon alone.
+obstructions of M1 to M8, and dropped the polygon alone. The views check
+read L25's abstract in the same way.
 
 Every signal pin keeps the layer and rectangle of the routed DEF, on the
-edge given in *Bistre-SC floorplan*: 523 pins on M4, 300 on M5 and 520 on
-M6. ``VDD`` and ``VSS`` are pins on the block's M9 straps, 27 straps for
-``VDD`` and 28 for ``VSS``.
+edge given in *Bistre-SC floorplan*: 523 pins on M4, 300 on M5 and 520 on M6
+in L25's abstract. ``VDD`` and ``VSS`` are pins on the block's M9 straps, 27
+straps for ``VDD`` and 28 for ``VSS``.
 
 .. list-table::
    :header-rows: 1
@@ -1055,8 +1033,8 @@ rate A (the rate mux's ``clk_core`` included), ``clk_b`` in rate B,
 ``clk_xs``, and ``clk_scan``. Each output has two ``rising_edge`` groups for
 a clock. The group with ``sdf_cond`` holds the early times and the other the
 late ones, as the comment at the head of each file says. The load index of
-an output table starts at the model's own pin capacitance (7.736 fF on ``die0_ready`` in the models of run L13, not read again on
-L20), to which the top's load is added.
+an output table starts at the model's own pin capacitance (11.761 fF on
+``die0_ready`` in the models of L25), to which the top's load is added.
 
 The clock-to-output arcs hold nominal delays, without the block's derates,
 so the top must derate them as it derates its own cells (5% early and late).
@@ -1130,14 +1108,14 @@ The tolerance is 10 ps, 1% of the ``clk_a`` period and a third of its setup
 uncertainty, because the model tabulates each arc over slew and load and
 merges all paths of a port and clock into one value.
 
-On the views of L23 the abstract passed, with all 1,345 pins and the
-outline of 168.048 x 168.48 um less the notch (x 84.024 to 168.048, y 84.24
-to 168.48), and every arc lies within the tolerance in all eighteen views,
-the three modes of each grade at ss, tt and ff. Each grade's nine views gave
-the same worst differences, because the port arcs do not depend on the
-period. The views of L20 passed too.
+On the views of L25 the abstract passed, with all 1,345 pins (1,343 signals)
+and the outline of 168.048 x 168.48 um less the notch (x 84.024 to 168.048,
+y 84.24 to 168.48), and every arc lies within the tolerance in all eighteen
+views, the three modes of each grade at ss, tt and ff. Each grade's nine
+views gave the same worst differences, because the port arcs do not depend
+on the period.
 
-.. list-table:: Views of release 1.3 (run L23), both grades
+.. list-table:: Views of L25, both grades
    :header-rows: 1
 
    * - mode
@@ -1146,40 +1124,40 @@ period. The views of L20 passed too.
      - worst difference, Liberty less flat (ps)
    * - rate_a, rate_a_g1125
      - ss
-     - 5,343
-     - -0.77 (``scan_out[8]``, ``clk_a`` early fall)
+     - 5,345
+     - +0.76 (``die0_data[3]``, ``clk_a`` setup, rise)
    * - rate_a, rate_a_g1125
      - tt
-     - 5,343
-     - +0.59 (``die_reset``, ``clk_a`` late rise)
+     - 5,345
+     - +0.66 (``die_reset``, ``clk_a`` late fall)
    * - rate_a, rate_a_g1125
      - ff
-     - 5,343
-     - +0.46 (``die0_data[3]``, ``clk_a`` setup, rise)
+     - 5,345
+     - +0.54 (``die1_ready``, ``clk_a`` late rise)
    * - rate_b, rate_b_g1125
      - ss
-     - 5,343
-     - +0.76 (``die0_data[3]``, ``clk_b`` setup, rise)
+     - 5,345
+     - -0.86 (``scan_out[8]``, ``clk_b`` early rise)
    * - rate_b, rate_b_g1125
      - tt
-     - 5,343
-     - +0.66 (``die_reset``, ``clk_b`` late rise)
+     - 5,345
+     - +0.66 (``die_reset``, ``clk_b`` late fall)
    * - rate_b, rate_b_g1125
      - ff
-     - 5,343
-     - +0.47 (``die5_ready``, ``clk_b`` late rise)
+     - 5,345
+     - +0.55 (``die1_ready``, ``clk_b`` late rise)
    * - scan_shift, scan_shift_g1125
      - ss
      - 5,344
-     - +4.94 (``die0_valid``, ``clk_scan`` setup, fall)
+     - +3.89 (``die2_valid``, ``clk_scan`` setup, fall)
    * - scan_shift, scan_shift_g1125
      - tt
      - 5,344
-     - +3.22 (``die0_valid`` setup, fall)
+     - +2.60 (``die2_valid`` setup, rise)
    * - scan_shift, scan_shift_g1125
      - ff
      - 5,344
-     - +2.55 (``die0_valid`` hold, rise)
+     - +2.03 (``die2_valid`` setup, fall)
 
 The tables are checked only at the slew and load that the block was closed
 with. The flat timing uses the same timer as the models.
@@ -1192,10 +1170,10 @@ It expects the check to fail with all three reasons, the third as::
 
     FAIL clock rate_a_g1125: clk_a has a period of 1000.0 ps in bistre_sc_rate_a_g1125.sdc, not the grade's 888.9
 
-On the views of L23 the first two read::
+On the views of L25 the first two read::
 
     FAIL pin die0_valid: the LEF has M6 at the west 0.000 166.368 0.084 166.392, the DEF M4 at the west 0.000 166.368 0.084 166.392
-    FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 464.53 ps, flat 405.00 ps, off by +59.53 ps
+    FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 531.81 ps, flat 472.14 ps, off by +59.67 ps
 
 Full adders
 ~~~~~~~~~~~
@@ -1258,12 +1236,12 @@ and rate switch behaviour was not simulated again for these notes, and the
 order of events rests on the RTL and on the testbench runs described in
 *Bistre-SC project checks*.
 
-The section Dropped packets rests on the change to the RTL and on
-*Bistre-SC interface*, section Registers. The flop counts of section Scan
-were read from the routed netlist of L23.
+The section Dropped packets rests on the RTL and on *Bistre-SC interface*,
+section Registers. The flop counts of section Scan were counted in the
+final DEF of L25.
 
 The following were measured on the L13 database and hold for release 1.1,
-whose ECO kept them. They were not measured again on L20 or L23:
+whose ECO kept them. They were not measured again on L25:
 
 * ``scan_en`` on every scan enable, traced in the routed netlist,
 * the grid widths and pitches, from the special nets of the final DEF,
@@ -1275,12 +1253,11 @@ whose ECO kept them. They were not measured again on L20 or L23:
   abstract, which OpenROAD also read,
 * the empty SRAM cells of the GDS and the equal SPEF files of the views.
 
-On L23, the layout of release 1.3, the sign-off command's whole runs of
-the working copy gave SIGNOFF PASS at both grades, with 28 checks passed in
-each (*L23* in *Bistre-SC runs*). Slack on paths to and from the SRAMs is
-an estimate.
+On L25 the sign-off command's whole runs gave SIGNOFF PASS at both grades,
+with 28 checks passed in each (*L25* in
+*Bistre-SC runs*). Slack on paths to and from the SRAMs is an estimate.
 
-.. list-table:: Sign-off of release 1.3, L23's sign-off runs
+.. list-table:: Sign-off of L25, L25's sign-off runs
    :header-rows: 1
 
    * - figure
@@ -1290,44 +1267,24 @@ an estimate.
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - worst setup slack, SS
-     - +82.9 ps (``egr_credit`` to ``u_fifo.credits[2]``, ``clk_xs``)
-     - +82.9 ps, the same path
-   * - worst setup slack of ``clk_core`` paths in rate A, SS
-     - +170.0 ps
-     - +83.3 ps
+     - +100.0 ps (``egr_credit`` to ``u_fifo.credits[1]``, ``clk_xs``)
+     - +78.3 ps (``clk_core``, between the skid counts of die ports 2 and 5)
    * - worst hold slack, FF
-     - +3.9 ps (scan shift)
-     - +3.9 ps (scan shift)
+     - +6.2 ps (scan shift, ``scan_in[8]`` to a bank queue flop)
+     - +6.2 ps, the same path
    * - worst hold slack in rate A and rate B, FF
-     - +8.3 ps
-     - +8.3 ps
+     - +7.8 ps
+     - +7.8 ps
    * - clock skew, sign-off
-     - 42.0 ps
-     - 42.0 ps
-
-The whole runs on L22 were stopped after the slack check had failed in both
-on hold in scan shift, from ``egr_credit`` to ``u_fifo.credits[5]``, by
-3.0 ps at FF and 0.6 ps at TT. L22's routed hold round had timed rate A at
-grade 1125 alone and did not see that path. L23's round times every mode at
-SS and FF, and it added 32 hold buffers where L22's added 26 (*L22* and
-*L23* in *Bistre-SC runs*).
+     - 34.3 ps
+     - 34.3 ps
 
 The clock check, the SLVT share, the trace and gate-level shift simulation
 of all 16 chains, the die inputs' hold report, the routed rate switch at
-both grades and its bad netlist ran on L23's final DEF and extraction
-(*Bistre-SC project checks*, section Results), and the cell counts, spare
-cells and chain lengths were read from its final DEF
+both grades and its bad netlist ran on L25's final DEF and extraction in
+``make own-checks`` (*Bistre-SC project checks*, section Results), and the
+cell counts, spare cells and chain lengths were read from its final DEF
 (``scripts/layout_figures.py``). The views check and ``views-check-bad``
-ran on the views of L23's final database (section Check of the views).
-
-On L20 the chain lengths were read from the final DEF, and the views check
-above ran on the views of L20's final database with the abstract's pins and
-outline. In release 1.1's whole sign-off run, in the clean ``make signoff`` of commit
-``f1fec4d`` (*ECO1* in *Bistre-SC runs*), the workload gave 87.09 mW and a
-static drop of 1.93% on VDD and 1.10% on VSS at the same feed points as L13
-(87.06 mW, 1.93% and 1.10%). The sign-off command's whole run on L20 gave
-86.03 mW, 1.965% on VDD and 1.09% on VSS at those feed points (*L20* in
-*Bistre-SC runs*); all of these are estimates. The gate-level shift
-simulation passed on all 16 chains of L20 and traced the chains' polarity
-(*Bistre-SC project checks*, section Scan shift). Capture and at-speed
-test, and the chip-level drop with the chip's own bumps, are not checked.
+ran on the views of L25's final database (section Check of the views).
+Capture and at-speed test, and the chip-level drop with the chip's own
+bumps, are not checked.

@@ -249,21 +249,13 @@ before it is counted, and ``DROPPED`` adds the drops of all eight ports in
 one cycle. The registers are given in *Bistre-SC interface*, section
 Registers.
 
-``DROP_PORTS`` (0x50) is release 1.4's register. Its eight flags take the
+``DROP_PORTS`` (0x50) was added in release 1.4. Its eight flags take the
 ports' drop signals without the event register, and a flag is therefore set
 one cycle before ``DROPPED`` counts the drop. A write clears the flags of its
 set bits at the end of its access cycle, and a drop in that cycle keeps its
-flag set. Release 1.3 has no register at 0x50. The address reads as zero
-there and ignores writes, as every unmapped address does.
-
-Release 1.4 is a metal-only change on release 1.3's layout L23
-(*Bistre-SC integration notes*, section Release 1.4). The flags are eight
-of L23's spare flops, and the gates that set, clear and read them are its
-spare gates. No cell is added or moved. The spare flops have no scan, and
-the flags are therefore on no chain. The sources of release 1.3 stay as
-released, which lets the build still make L23. The change to the RTL is a
-patch in ``eco/`` that ``make eco2-sources`` applies to a copy of the
-project.
+flag set. The flags are scan flops on the chains like every other
+functional flop. Release 1.3 has no register at 0x50. The address reads as
+zero there and ignores writes, as every unmapped address does.
 
 Clocking
 --------
@@ -359,14 +351,13 @@ a ``clk_core`` low phase of 466 ps at SS and 483 ps at FF at the mux output
 (release 1.0, layout L13). Release 1.1 replaced that OR by the present two
 cells as an ECO on L13's database (*ECO1* in *Bistre-SC runs*), and since
 release 1.2 the RTL holds them. This is a change to the RTL after its
-freeze, made because the layout showed the rate mux to miss its pulse
-limit. On layout L23 (release 1.3) the low phase at the mux output is
-498 ps at SS and FF at the base grade, against 500 ps, and 442 ps at both
-corners at grade 1125, against 444 ps, and 495 ps and 439 ps at the leaf
-at SS (L20: 498 ps and 499 ps at the mux output at the base grade). The
-rate switch on the routed layout therefore still fails, although no switch
-shortens a phase (*Bistre-SC project checks*, section Rate switch on the
-routed layout).
+freeze, made because the layout showed the rate mux to miss its pulse limit.
+On layout L25 the low phase at the mux output is 496 ps at SS and 497 ps at
+FF at the base grade, against 500 ps, and 440 ps at SS and 441 ps at FF at
+grade 1125, against 444 ps, and 489 ps and 434 ps at the leaf at SS (``make
+own-checks`` on L25). The rate switch on the routed layout therefore still
+fails, although no switch shortens a phase (*Bistre-SC project checks*,
+section Rate switch on the routed layout).
 
 One clock tree is built below each output OR gate. Both rates share every
 buffer of the core tree, so its skew is the same in both rates, and only the
@@ -559,13 +550,15 @@ counter-proof``).
 
 Hold is repaired after the tree with a margin of 5 ps, the margin of the
 routed round, which repairs hold on the extracted layout in every mode at SS
-and FF, and also rate A at grade 1125. On L23 the round found nine hold
-misses in scan shift at FF, the worst -7.1 ps at the egress credit
-registers, added 32 hold buffers and routed 66 nets again. Sign-off then
-gave +82.9 ps of setup at both grades (the egress credit input on
-``clk_xs``), +83.3 ps on ``clk_core`` at grade 1125 and +170.0 ps at the
-base grade, and +3.9 ps of hold. These are estimates, since paths to and
-from the SRAMs rest on their abstract typical views.
+and FF, and also rate A at grade 1125. On L25 the round found no hold miss
+under its margin (the worst +6.5 ps, at a scan input of a bank queue flop),
+added 23 hold buffers at endpoints that met hold narrowly, and routed 48
+nets again (``build/flow/reports/eco.log``). L25's sign-off runs then gave
++100.0 ps of setup at the base grade (the egress credit input on
+``clk_xs``), +78.3 ps at grade 1125 (``clk_core``, between the skid counts
+of die ports 2 and 5), and +6.2 ps of hold (scan shift at FF). These are
+estimates, since paths to and from the SRAMs rest on their abstract typical
+views.
 
 Each die data input (``dieN_data``, 1,024 pins) is buffered after the tree
 by an HB4xp67 RVT delay cell, which is kept from later repair. The input's
@@ -573,17 +566,19 @@ hold check at FF needs about 39.5 ps between the port and the register
 (*Bistre-SC timing constraints*, section Port budgets), and the delay cell
 gives about 23 ps more at FF than the BUFx2 that it replaces, so one hold
 cell an input remains. In release 1.1 (ECO1) the input analysed
-(``die3_data[17]``) had three. In layout L19, the last run before L20 with
-the same scheme, about 1,250 hold cells sat at the die data inputs, one an
-input, and about 500 after flops. By their load they ended on flop D pins
-(1,213, mostly the die input registers), on SRAM pins (525), on SI pins
-(182) and elsewhere (62).
+(``die3_data[17]``) had three. On L25 the worst hold paths of the 1,032 die
+inputs pass 1,239 hold cells (``make die-input-hold``). In layout L19, the
+last run before L20 with the same scheme, about 1,250 hold cells sat at the
+die data inputs, one an input, and about 500 after flops. By their load they
+ended on flop D pins (1,213, mostly the die input registers), on SRAM pins
+(525), on SI pins (182) and elsewhere (62).
 
 Constant pins are driven by tie cells. After the floorplan, ties of one kind
 whose single load is on the same SRAM or in the same module are joined, up
-to eight pins a cell, and the joined nets are kept whole, because placement's
-repair would give each pin its own tie again. L20 has 88 tie cells, 69 of
-which drive eight pins. Release 1.1 (ECO1) had 615: 512 TIEHI cells on the
+to eight pins a cell, and the joined nets are kept whole, because
+placement's repair would give each pin its own tie again. L25 has 90 tie
+cells outside the spare clusters, 69 of which drive eight pins (``make
+layout-figures``). Release 1.1 (ECO1) had 615: 512 TIEHI cells on the
 register files' write-mask pins, one a pin, 60 TIELO cells on constant
 ``b2_record`` bits, and 16 that drove nothing.
 
@@ -597,22 +592,22 @@ and M9 carry the block's mesh, with its pins on M9. In ASAP7 both M6 and M8
 run east to west, so via stacks alone join the lower and upper grids only
 where their straps happen to cross. M7 therefore carries one strap for each
 rail every 5 um, and signals route on M1 to M7 in the remaining 78% of the
-M7 tracks outside the SRAMs. Over each SRAM a macro grid of close M5, M6
-and M7 straps joins the SRAM's supply bars to the M8 mesh, since the
-platform's M5 straps meet the bars at only one or two places a rail. The
-static drop is at most 2% on each rail. The SRAMs are taken at 3 mW for
-each 256x64, 2 mW for each 128x64 and 1.5 mW for each 64x64 macro, 26 mW
-together. Sign-off takes each register file at the power that its timing
-view states, which is above these figures, and each 256x64 RAM at its view's
-power with the 3 mW added. The grid is judged with feed points 40 um apart on each rail's
-M9 straps, which stand for the I/O die's bumps above the block. No bump
-stands over the notch, so the drop gathers along its edges, and the bump
-array stands 5 um east and 5 um north of the checkerboard centred on the
-outline, which puts the nearest bumps of each rail 5 to 25 um from those
-edges. The chip's bump map must give the block that alignment. On layout
-L23 the workload draws 86.17 mW at the base grade and 93.63 mW at grade
-1125, and the worst drop is 1.45% on VDD and 1.54% on VSS at the base grade
-and 1.63% and 1.64% at grade 1125 (estimates, on the abstract SRAM models).
+M7 tracks outside the SRAMs. Over each SRAM a macro grid of close M5, M6 and
+M7 straps joins the SRAM's supply bars to the M8 mesh, since the platform's
+M5 straps meet the bars at only one or two places a rail. The static drop is
+at most 2% on each rail. The SRAMs are taken at 3 mW for each 256x64, 2 mW
+for each 128x64 and 1.5 mW for each 64x64 macro, 26 mW together. Sign-off
+takes each register file at the power that its timing view states, which is
+above these figures, and each 256x64 RAM at its view's power with the 3 mW
+added. The grid is judged with feed points 40 um apart on each rail's M9
+straps, which stand for the I/O die's bumps above the block. No bump stands
+over the notch, so the drop gathers along its edges, and the bump array
+stands 5 um east and 5 um north of the checkerboard centred on the outline,
+which puts the nearest bumps of each rail 5 to 25 um from those edges. The
+chip's bump map must give the block that alignment. In L25's sign-off runs
+the workload draws 86.21 mW at the base grade and 93.68 mW at grade 1125,
+and the worst drop is 1.46% on VDD and 1.54% on VSS at the base grade and
+1.63% on both rails at grade 1125 (estimates, on the abstract SRAM models).
 The floorplan, grid pitches, supply sources and the placement of each unit
 are given in *Bistre-SC floorplan*.
 
@@ -630,63 +625,38 @@ The plan estimated 48,000 placed cells, of which 33,100 would come from
 synthesis and 14,900 from scan, timing repair and the clock trees. At the
 skid depth of 4, the largest of the accepted range, synthesis gives 32,485
 cells with the units kept apart for the count by unit, within 2% of its
-estimate. The flat netlist that layout L23 starts from holds 31,688
-standard cells and the 12 SRAMs (L20: 31,833). Layout adds far fewer cells
-than planned, because each flop is swapped for its scan twin in place and
-scan adds only the 16 port buffers, and because the delay cells at the die
-inputs and the chain order after the tree leave few hold cells. Layout L23,
-release 1.3's, places 38,320 standard cells and the 12 SRAMs, of which 495
-are spare cells and their tie cells.
+estimate. The flat netlist that layout L25 starts from holds 31,935 standard
+cells and the 12 SRAMs. Layout adds far fewer cells than planned, because
+each flop is swapped for its scan twin in place and scan adds only the 16
+port buffers, and because the delay cells at the die inputs and the chain
+order after the tree leave few hold cells. Layout L25 places 37,980 standard
+cells and the 12 SRAMs, of which 495 are spare cells and their tie cells.
 
-.. list-table:: Placed cells by origin
+.. list-table:: Placed cells by origin, L25
    :header-rows: 1
 
    * - origin
-     - L23
-     - L20
-     - release 1.1 (ECO1)
+     - cells
    * - logic from synthesis, after repair removed or merged some
-     - 31,057
-     - 31,735
-     - 31,203
+     - 31,406
    * - tie cells
-     - 88
-     - 88
-     - 615
+     - 90
    * - hold buffers
-     - 2,320
-     - 1,949
-     - 4,507
+     - 2,033
    * - timing repair (buffers on long nets and at the ports, remapped cells)
-     - 3,779
-     - 3,185
-     - 3,651
+     - 3,448
    * - clock tree buffers and SRAM clock buffers
-     - 565
-     - 475
-     - 473
-   * - cells of the 50 full adders that the ECO split
-     - 0
-     - 0
-     - 150
+     - 492
    * - scan output buffers
      - 16
-     - 16
-     - 0
    * - spare cells and their tie cells
      - 495
-     - 0
-     - 0
    * - placed in all, without tap, fill and decap cells
-     - 38,320
-     - 37,448
-     - 40,599
+     - 37,980
    * - cell area (um2)
-     - 6,518.0
-     - 6,408.5
-     -
+     - 6,505.2
 
 Nothing is padded to reach the estimate, and no function is left out. The
-figures are counted from each layout's routed DEF by
-``scripts/layout_figures.py`` (``make layout-figures``), *L23*, *L20* and
-*ECO1* in *Bistre-SC runs*.
+cells are counted from L25's routed DEF by ``scripts/layout_figures.py``
+(``make layout-figures`` in ``make own-checks``), and the cell area is that
+of L25's sign-off runs (*L25* in *Bistre-SC runs*).
