@@ -45,7 +45,7 @@ BENCH_SIM = $(SIM) sim --timescale 1ns/1ps --top bistre_sc_tb --seed 1 --threads
 BENCH_VERILATE = $(SIM) verilate --binary --timing -j $(SIM_THREADS) --timescale 1ns/1ps --top-module bistre_sc_tb -Wno-fatal
 RANDOM_START_WORK := $(VERIFY_DIR)/random_start
 RANDOM_START_TEST ?= resets
-RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8
+RANDOM_START_SEEDS ?= 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16
 
 .PHONY: random-start random-start-bad bench-mutants
 
