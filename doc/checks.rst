@@ -464,10 +464,10 @@ runs*).
        both
    * - ``random-start``
      - ``+test=resets`` passes from an X start and from two-state random
-       starts 1 to 8
+       starts 1 to 16
    * - ``random-start-bad``
-     - the unqualified overflow check fires at 2.6 ns from start 3 and the
-       other starts pass, fails as expected
+     - the unqualified overflow check fires at 1.037 ns from start 10 and at
+       0.600 ns from start 15, and the other starts pass, fails as expected
    * - ``bench-mutants``
      - the read pointer mutant fails ``+test=banks`` in both simulators (no
        partial in the fourth cycle after the ports resume), and the early read
