@@ -439,6 +439,13 @@ working copy of release 1.2, and the floorplan checks on L20's placement
      - all 16 chains in name order fail on order alone, up to 8.05 times
        their estimate, as expected
 
+The random-start checks ran on the sources of this release (``make
+random-start random-start-bad``, which ``make check`` runs): ``+test=resets``
+passes from an X start and from two-state random starts 1 to 16, and the
+unqualified overflow check fires at 1.037 ns from start 10 and at 0.600 ns
+from start 15, and passes from the other starts, so the bad input fails as
+expected.
+
 Release 1.0's checks come from ``make check`` on the sources of commit
 ``1be0c4f``, which runs the flow to global placement (*L13* in *Bistre-SC
 runs*).
@@ -462,12 +469,6 @@ runs*).
        corrupts a line in both, and the clocked scan exit leaves a 128 ps low
        phase on ``clk_xs_tree`` and a 270 ps low phase on ``clk_core`` in
        both
-   * - ``random-start``
-     - ``+test=resets`` passes from an X start and from two-state random
-       starts 1 to 16
-   * - ``random-start-bad``
-     - the unqualified overflow check fires at 1.037 ns from start 10 and at
-       0.600 ns from start 15, and the other starts pass, fails as expected
    * - ``bench-mutants``
      - the read pointer mutant fails ``+test=banks`` in both simulators (no
        partial in the fourth cycle after the ports resume), and the early read
