@@ -170,10 +170,9 @@ takes about a minute.
 ``make rect-equivalence`` and ``make rect-equivalence-bad``, which
 ``make check`` runs, do the same for Bistre-SC-R: its placed netlist with
 the scan ports, stitched by its own chain list, against the RTL, with the
-derivative's synthesis as hints. On layout R3's placement both took 3.6
-minutes together on four threads beside a sign-off run, the proof was
-EQUIVALENT, and the bad input ended NOT-EQUIVALENT with its difference at
-``scan_out[3]``. They were not run on R5's placement.
+derivative's synthesis as hints. On R5's placement, in ``make check`` of
+commit ``90c4ad4``, the proof was EQUIVALENT, and the bad input ended
+NOT-EQUIVALENT with its difference at ``scan_out[3]``.
 
 Counter proof
 -------------

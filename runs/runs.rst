@@ -7,8 +7,8 @@ its record says. Slacks are in ps. Unless a row names the sign-off run, they
 are the flow's own figures with the flow's constraints (``constraints/flow.sdc``,
 rate A with ``clk_scan`` beside it) at ss, and they rest on the abstract SRAM
 timing views, so they are estimates. Area is that of cells and SRAMs, without
-fill. The layout in ``build/flow`` of a checkout is L20 once ``make final``
-has run. Databases of earlier runs were kept only in the working copies
+fill. The layout in ``build/flow`` of a checkout is L25 once ``make final``
+has run, and that in ``build/rect`` is R5 once ``make rect-layout`` has. Databases of earlier runs were kept only in the working copies
 where they ran.
 
 .. list-table::
@@ -313,6 +313,42 @@ where they ran.
      - 0
      - 11,497 (ECO2), 11,393 (R3)
      - *Release 1.5*
+   * - L24
+     - GDS from the mended sources at placement density 0.62; wire goal missed, not signed off
+     - +81.2 (routed round, every mode)
+     - 0
+     - -8.6 before the round's repair, 53 hold buffers
+     - 26 (M6)
+     - 0
+     -
+     - *L24 and R4: the mended sources at the old placement density*
+   * - R4
+     - GDS of Bistre-SC-R from the mended sources at density 0.62; wire goal missed, not signed off
+     - +74.4 (routed round, every mode)
+     - 0
+     - -4.3 before the round's repair
+     - 0
+     - 0
+     -
+     - *L24 and R4*
+   * - L25
+     - GDS at placement density 0.68; whole sign-off of both grades, SIGNOFF PASS in both (release 1.6)
+     - sign-off +100.0 (base grade, egress credit on ``clk_xs``); +78.3 at grade 1125 (``clk_core``)
+     - 0
+     - sign-off +6.2 (scan shift, ff); 2,033 hold cells
+     - 22 (M6)
+     - 0
+     - 11,374
+     - *L25 and R5: the mended sources at placement density 0.68*
+   * - R5
+     - GDS of Bistre-SC-R at density 0.68; whole sign-off of both grades, SIGNOFF PASS in both (release 1.6)
+     - sign-off +69.8 (both grades, egress credit on ``clk_xs``)
+     - 0
+     - sign-off +3.8 (scan shift, ff); 2,002 hold cells
+     - 48 (46 on M6)
+     - 0
+     - 11,390
+     - *L25 and R5*
    * - CB1
      - no build; the clock trees of L21b and L22 compared from their final DEFs and flow logs
      -
@@ -349,15 +385,20 @@ row gives the released attempt D; attempts A to C2 are in its record
 
 R1 to R3 are the layouts of Bistre-SC-R, the derivative of release 1.4 in a
 rectangle (*Bistre-SC floorplan*, section Bistre-SC-R), built from the
-patched sources with ``make rect-layout``. The L's runs are unaffected by
-them, and a clean build of the L from this work reproduced L23's final DEF
+patched sources with ``make rect-layout``. The L's runs were unaffected by
+them, and a clean build of the L from that work reproduced L23's final DEF
 and the patched DEF with the SHA-256 values of *Release 1.4*.
 
-``runs/signoff.csv`` holds the main figures of release 1.4's layout (L23
-with the patch) under the names ``bistre_sc`` (base grade) and
-``bistre_sc_g1125`` (grade 1125), written with ``--record`` by whole runs in
-a clean checkout of commit ``4096fdf`` (*Release 1.5*), and those of
-Bistre-SC-R's layout R3 under ``bistre_sc_r`` and ``bistre_sc_r_g1125``,
-written by the ``--record`` runs of *R3*. Layout L23's own figures, before
-the patch, are in *L23*; release 1.2's (layout L20) in *Release 1.2*, and
-those of L13 and of the release 1.1 ECO in *L13* and in *Release 1.1*.
+L24, R4, L25 and R5 are the layouts of release 1.6, built from the sources
+that hold ``DROP_PORTS`` and the mended reset control, the L with ``make
+final`` and the derivative with ``make rect-layout``. From L25 and R5 on the
+placement target density is 0.68.
+
+``runs/signoff.csv`` holds the main figures of L25 under the names
+``bistre_sc`` (base grade) and ``bistre_sc_g1125`` (grade 1125), and those
+of R5 under ``bistre_sc_r`` and ``bistre_sc_r_g1125``, written with
+``--record`` by the whole runs of *L25 and R5*. Release 1.4's figures
+(L23 with the patch) are in *Release 1.5*, R3's in *R3*, layout L23's own
+figures, before the patch, in *L23*, release 1.2's (layout L20) in *Release
+1.2*, and those of L13 and of the release 1.1 ECO in *L13* and in *Release
+1.1*.
