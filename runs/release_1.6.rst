@@ -11,9 +11,13 @@ the release bars: ``signoff/bistre_sc.toml`` and
 ``signoff/bistre_sc_g1125.toml`` on L25, and ``signoff/bistre_sc_r.toml``
 and ``signoff/bistre_sc_r_g1125.toml`` on R5. The figures come from one
 ``make signoff`` of all four configurations in a clean checkout of commit
-``ae5b1cf``. The release commit changes nothing that a build or a check
-reads: it adds this record, the run records' last figures, the README and
-the reference documents' figures of the new layouts.
+``ae5b1cf``. The commits after it add this record, the run records' last
+figures, the README, the pending list and the reference documents' figures
+of the new layouts, start the random-start checks from 16 random states
+instead of 8 (``fd3b005``, ``make check`` alone), and move release 1.4's
+patch equivalence jobs out of the included make file (``814cc12``). After
+that move the working copy rebuilt L25 and R5 from the clock tree stage on,
+to the same final DEFs.
 
 The mend
 --------

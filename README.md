@@ -38,10 +38,12 @@ both pending (*Release 1.6* in *Bistre-SC runs*). `runs/signoff.csv` holds L25's
 R5's figures, written with `--record` by whole runs of commit `45755ab`'s
 working copy on the same DEFs (the sign-off command refuses `--record` with
 `--release`). Release 1.6 is the commit that adds that run's record and
-these figures (the one after `90c4ad4`). The commits after `ae5b1cf` change
-the documents, the pending list, the run records and the make include's
-random starts (`fd3b005`), which `make check` alone runs; no script that
-builds a layout changed.
+these figures. The commits after `ae5b1cf` change the documents, the
+pending list, the run records, the make include's random starts
+(`fd3b005`), which `make check` alone runs, and move release 1.4's patch
+equivalence jobs out of the included make file (`814cc12`); rebuilt after
+that move from the clock tree stage on, L25 and R5 gave the same final
+DEFs.
 
 Earlier releases carry no tags; they are named by commit:
 
