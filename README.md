@@ -37,8 +37,8 @@ the routed netlist, and the L's flow checks but for its floorplan check,
 both pending (*Release 1.6* in *Bistre-SC runs*). `runs/signoff.csv` holds L25's and
 R5's figures, written with `--record` by whole runs of commit `45755ab`'s
 working copy on the same DEFs (the sign-off command refuses `--record` with
-`--release`). Release 1.6 is the commit that adds that run's record and
-these figures. The commits after `ae5b1cf` change the documents, the
+`--release`). Release 1.6 is the commit that holds this README, the last
+of those that add that run's record and these figures. The commits after `ae5b1cf` change the documents, the
 pending list, the run records, the make include's random starts
 (`fd3b005`), which `make check` alone runs, and move release 1.4's patch
 equivalence jobs out of the included make file (`814cc12`); rebuilt after
