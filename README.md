@@ -124,11 +124,12 @@ of release 1.5's serial run and L25's runs:
 | die-input hold at FF, least | +7.2 ps | +14.2 ps |
 | `DROP_PORTS` flops | 8 spare flops without scan, on no chain | scan flops on the chains (10,407 flops on 16 chains) |
 
-Weaknesses that stand, besides the pending item:
+Weaknesses that stand, besides the pending items:
 
-- Sign-off's DRC deck runs on 58 of the 289 windows a draw. On L25 it passed on the release run's draw and on one more (`--seed 2`). The
-  other windows were not checked by the deck; the router checks every rule
-  on the whole layout.
+- Sign-off's DRC deck runs on 58 of the 289 windows a draw. On L25 it
+  passed on the release run's draw and on one more (`--seed 2`). The other
+  windows were not checked by the deck; the router checks every rule on the
+  whole layout.
 - Bit 24 and up of the counters is never reached by the testbench; the
   counter proof (`make counter-proof`) covers those bytes.
 - The chip's bump map must give the block the bump alignment of
@@ -203,19 +204,20 @@ Release 1.5's Bistre-SC-R (R3) against R5:
 | sign-off skew, latest insertion (clock check) | 32.4 ps, 327.0 ps | 28.4 ps, 323.4 ps |
 | SLVT share | 2.9% | 5.5% |
 
-Weaknesses of the derivative, besides the pending item:
+Weaknesses of the derivative, besides the pending items:
 
 - Hold at sign-off is +3.8 ps at `scan_in[9]` in scan shift at FF, under
   the 5 ps margin of the routed round and the delay-cell stage
-  (`flow/rect/hold_fix.tcl`), whose sessions read that pin above it. The
-  stage added three delay cells on other SI pins.
+  (`flow/rect/hold_fix.tcl`). The stage's own session of scan shift at FF
+  read that pin above 5 ps and added three delay cells on other SI pins.
 - Setup at both grades is +69.8 ps on the egress credit input, 25.6 ps less
   than R3's, and the egress credit path is the worst at grade 1125 too.
 - The chip's bump map must give the derivative its own bump alignment
   (*Bistre-SC integration notes*, section Bistre-SC-R), which differs from
   the L's. The drop at the L's alignment was not measured on R5.
-- Sign-off's DRC deck runs on 45 of the 221 windows a draw. On R5 it passed on the release run's draw and on one more (`--seed 2`). The
-  other windows were not checked by the deck.
+- Sign-off's DRC deck runs on 45 of the 221 windows a draw. On R5 it
+  passed on the release run's draw and on one more (`--seed 2`). The other
+  windows were not checked by the deck.
 - `make check` proves the derivative's placed netlist with its scan ports;
   its routed netlist is compared by sign-off's equiv and rtl checks with
   `scan_en` at 0.
