@@ -261,8 +261,9 @@ with its damaged-rectangle input, and the project's own checks on the
 placed layout with a bad input for each. The L's flow checks, the
 equivalence of its placed netlist and their bad inputs run in `make
 signoff` (*Bistre-SC project checks* lists where each check runs).
-`.ci/run` with an empty environment took 8 minutes 41 seconds from a clean
-checkout of commit `90c4ad4`, beside the release run on the same 15 cores.
+`.ci/run` with an empty environment took 8 minutes 25 seconds from a clean
+checkout of commit `8404d2a` (8 minutes 41 seconds on `90c4ad4`, beside the
+release run on the same 15 cores).
 
 `make signoff` rebuilds both layouts from a clean checkout and runs, in
 turn, the L's flow checks, the whole sign-off of both grades side by side on
