@@ -233,8 +233,8 @@ Only ``rate-switch-layout`` failed, on both layouts, so each make call
 ended with exit status 2.
 
 Not done on these layouts: the drop at any other bump alignment, and DRC
-windows beyond the sign-off draws (section Further DRC draws, below, where
-run).
+windows beyond the sign-off draw and the draws of ``--seed 2`` and ``--seed
+3`` (*Release 1.6*, section Further DRC draws).
 
 The release run (*Release 1.6*) found one more miss, in the L's flow checks,
 which run only in ``make signoff``: global placement leaves ``egr_credit``'s

@@ -168,9 +168,10 @@ Further DRC draws
 -----------------
 
 Sign-off's DRC deck runs on 58 of the L's 289 windows and 45 of the
-derivative's 221 windows in a draw. Besides the release run's draw, one
-more draw passed on each layout in the working copy (``signoff run ...
---only drc --seed 2``, two threads each)::
+derivative's 221 windows in a draw. Besides the release run's draw, two
+more draws passed on each layout in the working copy (``signoff run ...
+--only drc --seed 2`` on two threads and ``--seed 3`` on three threads
+each)::
 
     PASS  drc          3 of 3 items passed
     SIGNOFF PARTIAL bistre_sc (not signed off): 1 passed; ...
@@ -253,7 +254,7 @@ Release 1.5 against release 1.6
 What was not done
 -----------------
 
-- DRC windows beyond the two draws of each layout.
+- DRC windows beyond the three draws of each layout.
 - The drop at other bump alignments than each layout's own.
 - The clock tree reports (``make clock-tree-report``) and the grid estimate
   on the new layouts.

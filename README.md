@@ -127,7 +127,8 @@ of release 1.5's serial run and L25's runs:
 Weaknesses that stand, besides the pending items:
 
 - Sign-off's DRC deck runs on 58 of the 289 windows a draw. On L25 it
-  passed on the release run's draw and on one more (`--seed 2`). The other
+  passed on the release run's draw and on two more (`--seed 2` and
+  `--seed 3`). The other
   windows were not checked by the deck; the router checks every rule on the
   whole layout.
 - Bit 24 and up of the counters is never reached by the testbench; the
@@ -216,7 +217,8 @@ Weaknesses of the derivative, besides the pending items:
   (*Bistre-SC integration notes*, section Bistre-SC-R), which differs from
   the L's. The drop at the L's alignment was not measured on R5.
 - Sign-off's DRC deck runs on 45 of the 221 windows a draw. On R5 it
-  passed on the release run's draw and on one more (`--seed 2`). The other
+  passed on the release run's draw and on two more (`--seed 2` and
+  `--seed 3`). The other
   windows were not checked by the deck.
 - `make check` proves the derivative's placed netlist with its scan ports;
   its routed netlist is compared by sign-off's equiv and rtl checks with
