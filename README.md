@@ -128,9 +128,8 @@ Weaknesses that stand, besides the pending items:
 
 - Sign-off's DRC deck runs on 58 of the 289 windows a draw. On L25 it
   passed on the release run's draw and on two more (`--seed 2` and
-  `--seed 3`). The other
-  windows were not checked by the deck; the router checks every rule on the
-  whole layout.
+  `--seed 3`). The other windows were not checked by the deck; the router
+  checks every rule on the whole layout.
 - Bit 24 and up of the counters is never reached by the testbench; the
   counter proof (`make counter-proof`) covers those bytes.
 - The chip's bump map must give the block the bump alignment of
@@ -218,8 +217,7 @@ Weaknesses of the derivative, besides the pending items:
   the L's. The drop at the L's alignment was not measured on R5.
 - Sign-off's DRC deck runs on 45 of the 221 windows a draw. On R5 it
   passed on the release run's draw and on two more (`--seed 2` and
-  `--seed 3`). The other
-  windows were not checked by the deck.
+  `--seed 3`). The other windows were not checked by the deck.
 - `make check` proves the derivative's placed netlist with its scan ports;
   its routed netlist is compared by sign-off's equiv and rtl checks with
   `scan_en` at 0.
