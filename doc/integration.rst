@@ -413,8 +413,7 @@ is seen in reset at the third rising ``clk_xs`` edge, the write side leaves
 reset at the fourth rising ``clk_core`` edge after that, and the read side's
 release is registered at the fifth. ``egr_reset`` falls at the second rising
 ``clk_xs`` edge after that, or one cycle later for each synchronizer that
-resolves late. After a core reset ``clk_core`` runs on ``clk_a``, so these
-are ``clk_a`` edges.
+resolves late.
 
 The design needs two bounds. The write side must leave reset only after a
 ``clk_xs`` edge at which the read side is in reset, because the read side's

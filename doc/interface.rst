@@ -471,8 +471,8 @@ it drives is low, so no port accepts a transfer.
        the completion queues, the counters and the registers are reset, and the
        egress FIFO is emptied on both sides. ``die_reset`` is high until all
        128 records of each bank have been written idle, and falls at the
-       131st ``clk_a`` edge after the release (the 132nd where a synchronizer
-       resolves late). The readies rise after ``die_reset`` falls.
+       131st ``clk_core`` edge after the release (the 132nd where a
+       synchronizer resolves late). The readies rise after ``die_reset`` falls.
    * - ``rst_xs_n``
      - The write side enters the reset at the second ``clk_core`` edge after
        the assertion (the third where its synchronizer resolves late). The

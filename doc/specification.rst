@@ -104,11 +104,11 @@ each. Lane 0 (macros 0 and 1) holds beats 0 and 2 of every line and lane 1
 uses one lane, so two beats of different lines can be written in one cycle,
 and an egress read of both lanes at one row gives a 256-bit half line. The
 egress FIFO has 64 words, the depth of the home's buffer. The arbiter starts
-a record only when four words are free, so that a three-word record always
-fits, and the FIFO therefore holds at most 61 words at once. It fills only
-while the home withholds credits. The SRAM views are the platform's abstract
-models with typical timing only, so every figure that depends on them is an
-estimate.
+a record only when four words were free after the previous cycle's write, so
+that a three-word record always fits, and the FIFO can fill all 64 words. It
+fills only while the home withholds credits. The SRAM views are the
+platform's abstract models with typical timing only, so every figure that
+depends on them is an estimate.
 
 Record layout
 -------------

@@ -227,11 +227,6 @@ Weaknesses of the testbench and the documents found in this release:
 - The `xs_stop_reset` run checks the order of a bank's summaries only among
   the snoops of one port, because the allocator's round robin among the
   ports is not visible at the ports.
-- *Bistre-SC specification*, section Memories, says that the egress FIFO holds
-  at most 61 words. The FIFO's room flag is registered, and one-word
-  summaries fill it to 62 words in every round of the `xs_stop_reset` run.
-  The FIFO does not overflow, and the sentence was not changed in this
-  release.
 
 ![routed layout of Bistre-SC-R, R5](doc/images/layout_rect.png)
 
