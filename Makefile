@@ -153,7 +153,8 @@ $(BUILD)/floorplan.def: $(RESULTS)/1_2_yosys.v $(BUILD)/floorplan/floorplan.mk \
 	DB=$(RESULTS)/2_floorplan.odb OUT=$@ $(PNR_RUN) flow/write_def.tcl
 
 # placement
-$(BUILD)/placed_gp.def: $(BUILD)/floorplan.def $(call content,flow/post_global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl)
+$(BUILD)/placed_gp.def: $(BUILD)/floorplan.def $(call content,flow/post_global_place.tcl flow/notch_clear.tcl flow/scan_stitch.tcl \
+  flow/spare_cells.tcl)
 	rm -f $(RESULTS)/3_*
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	DB=$(RESULTS)/3_3_place_gp.odb OUT=$@ VERILOG=$(BUILD)/placed_gp.v $(PNR_RUN) flow/write_def.tcl
