@@ -20,10 +20,14 @@ $(BUILD)/synth/count/bistre_sc.v: $(call content,$(RTL_FILES) $(FLOW_SDC_FILES) 
 	@SYNTH_COUNT=1 $(SYNTH_VARS) $(SYNTHESIS) tools/synth.tcl > $(BUILD)/synth/count/synth.log 2>&1 || (tail -20 $(BUILD)/synth/count/synth.log; exit 1)
 
 # The tree builder's own options replace the flow's CTS_BUF_LIST, whose LVT
-# cells they repeat. Skew is bounded, so that the builder spends none on slack,
+# cells they repeat. The tree is built of the f buffers, whose rise and fall
+# delays lie closer together at SS than those of BUFx12, BUFx8 and BUFx4, so
+# that it keeps clk_core's phases even; the root cells are the RVT BUFx16f,
+# which on clk_a's way to the rate mux falls about 1 ps less behind its rise
+# than the LVT one. Skew is bounded, so that the builder spends none on slack,
 # and clock gates are not copied, so that the rate mux OR cell stays the one
 # root of clk_core.
-PNR_CTS_ARGS = -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_L \
+PNR_CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_R \
   -max_skew 50 -max_slew 55 -max_sink_slew 70 -no_gate_clones -no_inverters
 PNR_VARS = OPENROAD_EXE=$(PNR) CTS_ARGS="$(PNR_CTS_ARGS)"
 PNR_RUN = $(PNR) -no_init -exit -threads $(THREADS)
