@@ -4,6 +4,10 @@
 # closest to equal. clk_xs's OR is taken at its largest LVT size.
 set block [ord::get_db_block]
 [$block findInst u_rate_mux.u_or_xs] swapMaster [[ord::get_db] findMaster OR2x6_ASAP7_75t_L]
+# clk_core's OR falls about 3 ps slower than it rises at SS, and faster edges
+# at its input widen that gap. The clk_a gate is taken in RVT, whose output
+# rises later and more slowly than it falls, which gives back about 1 ps.
+[$block findInst u_rate_mux.u_gate_a] swapMaster [[ord::get_db] findMaster ICGx1_ASAP7_75t_R]
 set_dont_touch [get_cells {u_rate_mux.u_gate_* u_rate_mux.u_or u_rate_mux.u_or_b_scan u_rate_mux.u_or_xs}]
 
 # The platform's clock wire values are those of M2 and M3. The trunks run on M5
