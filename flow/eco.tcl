@@ -2,6 +2,19 @@ read_db $::env(DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set block [ord::get_db_block]
 
+# clk_core's clk_a gate
+# A shape whose tree loads the rate mux OR cell differently names the gate's
+# Vt here (GATE_A_MASTER). Every Vt of the cell has the same footprint and
+# pins, so no wire changes, and the round's repair sees the new delays.
+if {[info exists ::env(GATE_A_MASTER)] && $::env(GATE_A_MASTER) ne ""} {
+  set gate [$block findInst u_rate_mux.u_gate_a]
+  set from [[$gate getMaster] getName]
+  $gate setDoNotTouch 0
+  $gate swapMaster [[ord::get_db] findMaster $::env(GATE_A_MASTER)]
+  $gate setDoNotTouch 1
+  puts "eco: u_rate_mux.u_gate_a $from -> [[$gate getMaster] getName]"
+}
+
 # libraries and parasitics
 read_liberty $::env(SLOW_LIBS)
 read_liberty $::env(FAST_LIBS)
