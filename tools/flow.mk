@@ -22,12 +22,11 @@ $(BUILD)/synth/count/bistre_sc.v: $(call content,$(RTL_FILES) $(FLOW_SDC_FILES) 
 # The tree builder's own options replace the flow's CTS_BUF_LIST, whose LVT
 # cells they repeat. The tree is built of the f buffers, whose rise and fall
 # delays lie closer together at SS than those of BUFx12, BUFx8 and BUFx4, so
-# that it keeps clk_core's phases even; the root cells are the RVT BUFx16f,
-# which on clk_a's way to the rate mux falls about 1 ps less behind its rise
-# than the LVT one. Skew is bounded, so that the builder spends none on slack,
-# and clock gates are not copied, so that the rate mux OR cell stays the one
-# root of clk_core.
-PNR_CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -root_buf BUFx16f_ASAP7_75t_R \
+# that it keeps clk_core's phases even. The roots are SLVT, which keeps scan
+# shift's insertion through two roots under its limit. Skew is bounded, so
+# that the builder spends none on slack, and clock gates are not copied, so
+# that the rate mux OR cell stays the one root of clk_core.
+PNR_CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_SL \
   -max_skew 50 -max_slew 55 -max_sink_slew 70 -no_gate_clones -no_inverters
 PNR_VARS = OPENROAD_EXE=$(PNR) CTS_ARGS="$(PNR_CTS_ARGS)"
 PNR_RUN = $(PNR) -no_init -exit -threads $(THREADS)
