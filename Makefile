@@ -77,11 +77,6 @@ OWN_CHECKS := checks rate-switch-layout-bad views-check views-check-bad top-rout
 # buffers 26 um from the nearest VDD column and dropped 2.31%, run R3).
 POWER_CONFIG := signoff/layout_r.toml
 BUMP_OFFSET := --offset -9.478 5.0
-# clk_core's clk_a gate on the routed database (flow/eco.tcl): the OR cell
-# drives a longer way to the derivative's tree root, which lifts its falling
-# edge, and the RVT gate of the flow then left the high phase at the mux
-# output shorter than the low phase at SS. The LVT gate falls earlier.
-GATE_A_MASTER := ICGx1_ASAP7_75t_L
 # views: the rectangle's abstract, its width from the floorplan settings
 VIEW_ABSTRACT := flow/rect/abstract_lef.tcl
 VIEW_OUTLINE = --shape rect --outline $(shell sed -n 's/^set ::floorplan(width) //p' $(BUILD)/floorplan/floorplan.tcl) \
@@ -212,17 +207,11 @@ ECO_HOLD_MARGIN := 5
 # at grade 1125.
 ECO_MODES = $(MODES) rate_a_g1125
 ECO_VARS = DONT_USE_CELLS="$(DONT_USE)" SLOW_LIBS="$(SS_LIBS) $(MACRO_LIBS)" FAST_LIBS="$(FF_LIBS) $(MACRO_LIBS)" MODES="$(ECO_MODES)" \
-  GATE_A_MASTER="$(GATE_A_MASTER)" \
   SDC_DIR=constraints DB=$(RESULTS)/6_final.odb SPEF=$(RESULTS)/6_final.spef ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
   FILL_CELLS="$(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
   DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))"
 
-# The shape's settings of the round, as a stamp that changes with them.
-$(STAMPS)/eco_settings.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "GATE_A_MASTER=$(GATE_A_MASTER)" > $@.new; if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-$(ECO_RESULTS)/6_1_fill.odb: $(BUILD)/routed_final.def $(call content,flow/eco.tcl) $(STAMPS)/eco_settings.txt
+$(ECO_RESULTS)/6_1_fill.odb: $(BUILD)/routed_final.def $(call content,flow/eco.tcl)
 	@rm -rf $(ECO_RESULTS) && mkdir -p $(ECO_RESULTS) $(BUILD)/reports
 	$(ECO_VARS) OUT_DB=$@ $(PNR_RUN) flow/eco.tcl > $(BUILD)/reports/eco.log 2>&1 || { tail -20 $(BUILD)/reports/eco.log; exit 1; }
 	cp $(RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc

@@ -2,18 +2,16 @@ read_db $::env(DB)
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set block [ord::get_db_block]
 
-# clk_core's clk_a gate
-# A shape whose tree loads the rate mux OR cell differently names the gate's
-# Vt here (GATE_A_MASTER). Every Vt of the cell has the same footprint and
-# pins, so no wire changes, and the round's repair sees the new delays.
-if {[info exists ::env(GATE_A_MASTER)] && $::env(GATE_A_MASTER) ne ""} {
-  set gate [$block findInst u_rate_mux.u_gate_a]
-  set from [[$gate getMaster] getName]
-  $gate setDoNotTouch 0
-  $gate swapMaster [[ord::get_db] findMaster $::env(GATE_A_MASTER)]
-  $gate setDoNotTouch 1
-  puts "eco: u_rate_mux.u_gate_a $from -> [[$gate getMaster] getName]"
-}
+# clk_a's root buffer
+# Its RVT twin falls about 1 ps less behind its rise at SS than the tree's
+# SLVT root, which evens clk_core's phases at the rate mux output. Every Vt of
+# a cell has the same footprint and pins, so no wire changes, and the round's
+# repair sees the new delays. clk_scan's way to the core tree keeps its SLVT
+# roots.
+set root [$block findInst clkbuf_0_clk_a]
+set from [[$root getMaster] getName]
+$root swapMaster [[ord::get_db] findMaster [regsub {_(L|SL)$} $from _R]]
+puts "eco: clkbuf_0_clk_a $from -> [[$root getMaster] getName]"
 
 # libraries and parasitics
 read_liberty $::env(SLOW_LIBS)
