@@ -52,8 +52,8 @@ bad-input targets. Two more targets hold the placed layout to the
 floorplan (section Floorplan and chain order), and one counts the cells and
 scan wire of the routed layout (section Layout figures).
 
-Two layouts are checked: the L, layout L25, and the derivative
-Bistre-SC-R, layout R5 (*Bistre-SC floorplan*, section Bistre-SC-R). To
+Two layouts are checked: the L, layout L27, and the derivative
+Bistre-SC-R, layout R7 (*Bistre-SC floorplan*, section Bistre-SC-R). To
 keep CI short, ``make check`` places only the derivative, and the L's flow
 checks run in ``make signoff``. ``make rect-TARGET`` runs any target below
 on the derivative, in ``build/rect``.
@@ -170,8 +170,8 @@ takes about a minute.
 ``make rect-equivalence`` and ``make rect-equivalence-bad``, which
 ``make check`` runs, do the same for Bistre-SC-R: its placed netlist with
 the scan ports, stitched by its own chain list, against the RTL, with the
-derivative's synthesis as hints. On R5's placement, in ``make check`` of
-commit ``90c4ad4``, the proof was EQUIVALENT, and the bad input ended
+derivative's synthesis as hints. On R7's placement, in ``make check`` of
+commit ``4e8542e``, the proof was EQUIVALENT, and the bad input ended
 NOT-EQUIVALENT with its difference at ``scan_out[3]``.
 
 Counter proof
@@ -224,7 +224,10 @@ Global placement leaves the cells unlegalized, so a movable cell is judged
 by its centre against the notch. A centre that lies within one row
 (0.27 um) of the notch's south or west edge is left to the legalizer, which
 moves such cells out, and a centre further inside fails. A fixed cell fails
-when any part of it overlaps the notch.
+when any part of it overlaps the notch. The flow's own step after global
+placement moves every cell out of the notch's placement blockage
+(*Bistre-SC floorplan*, section Pins), so the check judges that step's
+result.
 
 The chain order check measures each chain's Manhattan length from its
 flops' places, in chain order, and compares it with a greedy
@@ -279,30 +282,30 @@ or cannot be parsed. It is a measurement with no limit.
 The target reads ``build/flow/final.def`` and writes
 ``build/flow/reports/layout_figures.txt`` and a JSON copy. Note that most
 nets on SI pins are also a flop's functional output net, so their routed
-length is not scan wire alone (10,261 of 10,407 in L25, 10,085 of 10,407 in
-R5).
+length is not scan wire alone (10,265 of 10,407 in L27, 10,158 of 10,407 in
+R7).
 
-.. list-table:: Layout figures of L25 and R5
+.. list-table:: Layout figures of L27 and R7
    :header-rows: 1
 
    * - figure
-     - L25
-     - R5
+     - L27
+     - R7
    * - placed standard cells
-     - 37,980
-     - 38,505
+     - 37,972
+     - 37,894
    * - logic from synthesis
-     - 31,406
-     - 31,296
+     - 31,479
+     - 31,671
    * - hold buffers
-     - 2,033
-     - 2,002
+     - 1,925
+     - 1,623
    * - timing repair
-     - 3,448
-     - 4,098
+     - 3,469
+     - 3,505
    * - clock tree buffers
-     - 492
-     - 517
+     - 498
+     - 503
    * - tie cells
      - 90
      - 90
@@ -313,49 +316,49 @@ R5).
      - 495 (385 and 110), no output wired
      - 486 (378 and 108), no output wired
    * - cell area (um2)
-     - 6,505.2
-     - 6,520.9
+     - 6,507.1
+     - 6,501.3
    * - utilization of the rows
      - 44.9%
-     - 45.5%
+     - 45.4%
    * - scan-in wire, routed (um)
-     - 61,001
-     - 62,047
+     - 61,443
+     - 61,842
    * - chain links, Manhattan (um)
-     - 21,997
-     - 22,741
+     - 22,427
+     - 22,857
    * - longest chain, Manhattan (um)
-     - 1,559 (chain 10)
-     - 1,862 (chain 10)
+     - 1,677 (chain 11)
+     - 1,870 (chain 10)
 
 Results
 -------
 
-The checks in the table below ran in ``make own-checks`` on L25's final DEF
-and extraction and in ``make rect-own-checks`` on R5's, with the variables
+The checks in the table below ran in ``make own-checks`` on L27's final DEF
+and extraction and in ``make rect-own-checks`` on R7's, with the variables
 that ``make signoff`` passes, and the views checks on the views written from
 each layout's final database. The sign-off command's whole runs gave SIGNOFF
-PASS in all four configurations, 28 checks passed in each (*L25* and *R5* in
-*Bistre-SC runs*).
+PASS in all four configurations, 28 checks passed in each (*L26, R6, L27
+and R7* in *Bistre-SC runs*).
 
-.. list-table:: Checks of L25 and R5
+.. list-table:: Checks of L27 and R7
    :header-rows: 1
 
    * - check
-     - L25
-     - R5
+     - L27
+     - R7
    * - ``check-slvt``
-     - 860 SLVT of 37,980 standard cells (2.3%), 2,937 LVT, 34,183 RVT,
+     - 972 SLVT of 37,972 standard cells (2.6%), 3,060 LVT, 33,940 RVT,
        pass
-     - 2,115 SLVT of 38,505 (5.5%), 2,903 LVT, 33,487 RVT, pass
+     - 3,531 SLVT of 37,894 (9.3%), 2,915 LVT, 31,448 RVT, pass
    * - ``check-clocks``
-     - skew at most 28.5 ps (``clk_core`` in rates A and B), 16.7 ps
-       (``clk_xs``) and 42.2 ps (``clk_scan`` over both trees), latest
-       arrivals of 314.4 ps (rate A), 328.3 ps (rate B) and 341.0 ps (scan
-       shift) at SS and 194.2 ps at FF, 55 spare flops set aside in every
-       mode and corner, pass (*Bistre-SC clock tree*, section Layout L25)
-     - skew at most 26.3 ps, 11.6 ps and 29.6 ps, latest arrivals of 308.0
-       ps, 321.8 ps and 323.4 ps at SS and 188.2 ps at FF, 54 spare flops
+     - skew at most 31.1 ps (``clk_core`` in rates A and B), 24.6 ps
+       (``clk_xs``) and 47.6 ps (``clk_scan`` over both trees), latest
+       arrivals of 311.7 ps (rate A), 304.3 ps (rate B) and 320.1 ps (scan
+       shift) at SS and 182.6 ps at FF, 55 spare flops set aside in every
+       mode and corner, pass (*Bistre-SC clock tree*, section Layout L27)
+     - skew at most 39.1 ps, 7.2 ps and 39.2 ps, latest arrivals of 321.7
+       ps, 315.7 ps and 311.1 ps at SS and 181.2 ps at FF, 54 spare flops
        set aside, pass (*Bistre-SC clock tree*, section Bistre-SC-R)
    * - ``check-clocks-spare-bad``
      - fails as expected on the renamed flop, with ``FAIL rate_a SS: 1
@@ -376,40 +379,40 @@ PASS in all four configurations, 28 checks passed in each (*L25* and *R5* in
        in every run, pass
      - the same figures
    * - ``rate-switch-layout``
-     - fails at every step of both corners at both grades on the low phase
-       in steady rate A, 496 ps (SS) and 497 ps (FF) at the mux output
-       against 500 ps at the base grade and 440 ps (SS) and 441 ps (FF)
+     - fails at every step of both corners at both grades in steady rate A,
+       shortest phase at the mux output 499 ps (SS) and 498 ps (FF)
+       against 500 ps at the base grade and 443 ps (SS) and 442 ps (FF)
        against 444 ps at grade 1125, with no switch pulse and no other
        error (section Rate switch on the routed layout)
-     - fails in the same way, 497 ps at both corners at the base grade and
-       441 ps at grade 1125
+     - fails in the same way, 499 ps (SS) and 498 ps (FF) at the base
+       grade and 443 ps (SS) and 442 ps (FF) at grade 1125
    * - ``rate-switch-layout-bad``
      - fails as expected at both grades, with switch pulses at both
-       corners, down to 31 ps at the base grade and 19 ps at grade 1125
-     - fails as expected, down to 31 ps and 19 ps
+       corners, down to 27 ps at the base grade and 24 ps at grade 1125
+     - fails as expected, down to 29 ps and 22 ps
    * - ``views-check``
      - every arc of the eighteen views of both grades within the tolerance,
-       worst +3.89 ps in each grade (``die2_valid``, ``clk_scan`` setup,
-       scan shift at ss), abstract as laid out, pass (*Bistre-SC
+       worst +0.86 ps in each grade (``egr_data[248]``, ``clk_scan`` late
+       fall, scan shift at ss), abstract as laid out, pass (*Bistre-SC
        integration notes*, section Hand-off views)
-     - worst +4.94 ps in each grade (``die7_ready``, ``clk_scan`` late
-       fall, scan shift at ff), abstract as laid out, pass
+     - worst +5.84 ps in each grade (``die4_valid``, ``clk_scan`` hold,
+       rise, scan shift at ss), abstract as laid out, pass
    * - ``views-check-bad``
      - fails as expected with all three reasons
      - fails as expected with all four reasons, the outline among them
    * - ``top-route``, ``top-route-bad``
-     - not among the L's own checks; ``make top-route`` on L25's LEF gave
-       4,612 violations, fails
+     - not among the L's own checks, and not run on L27's LEF (4,612
+       violations on L25's)
      - 1,343 signal pins, 0 violations, every net routed, pass; 4,591
        violations without the design-rule width, fails as expected
    * - ``layout-figures``
-     - 37,980 placed standard cells, of which 495 are spare cells and their
+     - 37,972 placed standard cells, of which 495 are spare cells and their
        tie cells, none with its output wired (section Layout figures)
-     - 38,505, of which 486 are spare cells and their tie cells, none wired
+     - 37,894, of which 486 are spare cells and their tie cells, none wired
    * - ``die-input-hold``
-     - hold slack at FF over the 1,032 die inputs at least 16.7 ps in rate
-       A, 15.3 ps in rate B and 14.2 ps in scan shift, none below 0
-     - at least 10.8, 9.4 and 9.3 ps, none below 0
+     - hold slack at FF over the 1,032 die inputs at least 8.1 ps in rate
+       A, 7.9 ps in rate B and 7.7 ps in scan shift, none below 0
+     - at least 8.7, 8.4 and 8.0 ps, none below 0
    * - ``layout-figures-bad``, ``die-input-hold-bad``
      - fail as expected
      - fail as expected
@@ -417,11 +420,13 @@ PASS in all four configurations, 28 checks passed in each (*L25* and *R5* in
 The rate switch on the routed layout is a listed miss in ``signoff/pending``
 (key ``rate_switch_layout``).
 
-The checks of the two tables below were not run again on L25 or R5. They run
-in ``make check`` or in the L's flow checks, and the tables give the figures
-of the last runs that recorded them. ``check-clocks-tiny`` ran in the
-working copy of release 1.2, and the floorplan checks on L20's placement
-(*L20* in *Bistre-SC runs*).
+The tables below give the figures of the last runs that recorded them, for
+checks that run in ``make check`` or in the L's flow checks.
+``check-clocks-tiny`` ran in the working copy of release 1.2, and the
+floorplan figures are from L20's placement (*L20* in *Bistre-SC runs*).
+``check-floorplan`` and ``check-floorplan-name-order`` also pass on L27's
+global placement (*L26, R6, L27 and R7* in *Bistre-SC runs*), where their
+chain figures were not recorded.
 
 .. list-table:: Checks of release 1.2, layout L20
    :header-rows: 1
@@ -580,19 +585,20 @@ mutant. It passes only if every run ends with a verdict and, at each grade,
 each corner has a step that fails with a switch pulse under the grade's
 shortest phase.
 
-On L25 and R5 no run at either grade showed a switch pulse, and every
+On L27 and R7 no run at either grade showed a switch pulse, and every
 summary was delivered, 570 to 580 a run, with no other error. The check
-fails at every step of both corners and both grades on the low phase in
-steady rate A. On L25 the mux output's low phase is 496 ps at SS and 497 ps
-at FF against 500 ps at the base grade, and 440 ps at SS and 441 ps at FF
-against 444 ps at grade 1125, and the leaf loses a further 6 to 7 ps at SS
-and 2 to 3 ps at FF. R5's mux output is 1 ps closer at SS (497 and 441 ps),
-and its leaf loses 3 ps at SS. With the interlock removed, both netlists
-fail as expected at both grades, with a switch pulse at both corners. At SS
-at grade 1125 four runs on L25 and three on R5 also gave other errors (2 to
-15 a run). The table gives the shortest figures over the 20 steps.
+fails at every step of both corners and both grades in steady rate A, on the
+high phase as well as the low one. On L27 the shortest phase at the mux
+output is 499 ps at SS and 498 ps at FF against 500 ps at the base grade,
+and 443 ps at SS and 442 ps at FF against 444 ps at grade 1125, and at the
+leaf 496 and 498 ps and 439 and 441 ps. R7's mux output gives the same
+figures, and its leaf 496 and 498 ps and 440 and 442 ps. With the interlock
+removed, both netlists fail as expected at both grades, with a switch pulse
+at both corners. At grade 1125 four runs on L27 also gave other errors (3 to
+12 a run) and three on R7 (9 to 12 a run). The table gives the shortest
+figures over the 20 steps.
 
-.. list-table:: Rate switch on the routed netlists of L25 and R5
+.. list-table:: Rate switch on the routed netlists of L27 and R7
    :header-rows: 1
 
    * - netlist, grade
@@ -601,101 +607,101 @@ at grade 1125 four runs on L25 and three on R5 also gave other errors (2 to
      - leaf high / low (ps)
      - switch pulse
      - steps failing
-   * - L25, base (limit 500 ps)
+   * - L27, base (limit 500 ps)
      - SS
-     - 502 / 496
-     - 510 / 489
+     - 499 / 500
+     - 496 / 503
      - none
      - 20 of 20
-   * - L25, base
+   * - L27, base
      - FF
-     - 502 / 497
-     - 504 / 495
+     - 501 / 498
+     - 501 / 498
      - none
      - 20 of 20
-   * - L25, 1125 (limit 444 ps)
+   * - L27, 1125 (limit 444 ps)
      - SS
-     - 446 / 440
-     - 453 / 434
+     - 443 / 443
+     - 439 / 447
      - none
      - 20 of 20
-   * - L25, 1125
+   * - L27, 1125
      - FF
+     - 444 / 442
      - 445 / 441
-     - 448 / 438
      - none
      - 20 of 20
-   * - R5, base
+   * - R7, base
      - SS
-     - 501 / 497
-     - 504 / 494
+     - 499 / 500
+     - 496 / 502
      - none
      - 20 of 20
-   * - R5, base
+   * - R7, base
      - FF
-     - 502 / 497
-     - 504 / 495
+     - 500 / 498
+     - 501 / 498
      - none
      - 20 of 20
-   * - R5, 1125
+   * - R7, 1125
      - SS
-     - 445 / 441
-     - 448 / 438
+     - 443 / 444
+     - 440 / 446
      - none
      - 20 of 20
-   * - R5, 1125
+   * - R7, 1125
      - FF
-     - 445 / 441
-     - 449 / 438
+     - 444 / 442
+     - 446 / 442
      - none
      - 20 of 20
-   * - L25, interlock removed, base
+   * - L27, interlock removed, base
      - SS
-     - 502 / 50
-     - 510 / 93
-     - at 9 of 20 steps, down to 50 ps
+     - 499 / 70
+     - 496 / 74
+     - at 10 of 20 steps, down to 70 ps
      - 20 of 20
-   * - L25, interlock removed, base
+   * - L27, interlock removed, base
      - FF
-     - 502 / 34
-     - 504 / 31
-     - at 10 of 20 steps, down to 31 ps
+     - 501 / 28
+     - 501 / 27
+     - at 10 of 20 steps, down to 27 ps
      - 20 of 20
-   * - L25, interlock removed, 1125
+   * - L27, interlock removed, 1125
      - SS
-     - 446 / 23
-     - 453 / 61
-     - at 18 of 20 steps, down to 23 ps
+     - 443 / 29
+     - 439 / 53
+     - at 20 of 20 steps, down to 29 ps
      - 20 of 20
-   * - L25, interlock removed, 1125
+   * - L27, interlock removed, 1125
      - FF
-     - 445 / 19
-     - 448 / 60
-     - at 20 of 20 steps, down to 19 ps
+     - 444 / 25
+     - 445 / 24
+     - at 20 of 20 steps, down to 24 ps
      - 20 of 20
-   * - R5, interlock removed, base
+   * - R7, interlock removed, base
      - SS
-     - 501 / 50
-     - 504 / 97
+     - 499 / 50
+     - 496 / 53
      - at 10 of 20 steps, down to 50 ps
      - 20 of 20
-   * - R5, interlock removed, base
+   * - R7, interlock removed, base
      - FF
-     - 502 / 34
-     - 504 / 31
-     - at 11 of 20 steps, down to 31 ps
+     - 500 / 30
+     - 501 / 29
+     - at 10 of 20 steps, down to 29 ps
      - 20 of 20
-   * - R5, interlock removed, 1125
+   * - R7, interlock removed, 1125
      - SS
-     - 445 / 54
-     - 448 / 51
-     - at 20 of 20 steps, down to 51 ps
+     - 443 / 27
+     - 440 / 55
+     - at 20 of 20 steps, down to 27 ps
      - 20 of 20
-   * - R5, interlock removed, 1125
+   * - R7, interlock removed, 1125
      - FF
-     - 445 / 19
-     - 449 / 60
-     - at 20 of 20 steps, down to 19 ps
+     - 444 / 23
+     - 445 / 22
+     - at 20 of 20 steps, down to 22 ps
      - 20 of 20
 
 In release 1.0 the rate mux's OR3x4 fell about 31 ps slower than it rose at
@@ -704,8 +710,9 @@ turned the 500 ps phases of ``clk_a`` into 533 ps high and 466 ps low
 phases. Since release 1.1 the ``clk_a`` gate passes one two-input OR
 alone, whose falling output passes a two-high stack. Release 1.1 placed
 that stage by an ECO on L13's database, and release 1.2 has it in the RTL
-(*Bistre-SC clock tree*, section Structure). The table gives the three
-structures that were built and simulated on the routed layout, and L20.
+(*Bistre-SC clock tree*, section Structure). The table gives the
+structures that were built and simulated on the routed layout, L20, and
+L27's tree of f buffers with the RVT ``clk_a`` gate and root buffer.
 
 .. list-table:: Shortest phases over the 20 steps at the mux output and the leaf, base grade
    :header-rows: 1
@@ -766,6 +773,19 @@ structures that were built and simulated on the routed layout, and L20.
      - 501 / 497
      - none
      -
+   * - 4, the tree of f buffers below SLVT BUFx12f roots, the ``clk_a``
+       gate and ``clk_a``'s root buffer RVT (release 1.7, L27)
+     - SS
+     - 499 / 500
+     - 496 / 503
+     - none
+     - 311.7
+   * - 4
+     - FF
+     - 501 / 498
+     - 501 / 498
+     - none
+     -
 
 Attempt 3 puts an NMOS stack on the rising edge of ``clk_a`` to cancel the
 OR's PMOS stack on the falling edge. It was built by an ECO on L13 with
@@ -783,15 +803,27 @@ NAND2x2 driving the root wire) turned the error round, to high phases of
 drives the 40 um wire to the root buffer weakly. OR2 forms of every size
 and flavour left the high phase 1 to 2 ps long at FF.
 
+Attempt 4 reads the rise and fall delays of the SDF arc by arc along the
+``clk_a`` path. The low phase less 500 ps is the sum of the rise delays less
+the sum of the fall delays from the port, and the simulated phases lie
+within 2 ps of that sum, because the simulator rounds every arc and the
+edges of ``clk_a`` to 1 ps. On L25 the tree's BUFx16f, BUFx12 and BUFx8
+cells fell later than they rose and added up to 7 ps to the high phase by
+the leaf at SS. The f buffers, the RVT gate and ``clk_a``'s RVT root bring
+both layouts back to release 1.5's figures or above. RVT BUFx16f at every
+root did so as well on layout L26, but raised the scan shift insertion to
+364.6 ps at SS, over the limit, so the other roots are SLVT (*L26, R6, L27
+and R7* in *Bistre-SC runs*).
+
 The limit lies in the testbench's clock and the library. ``clk_a`` has
 exactly 500 ps phases, so both phases at the mux output are at least 500 ps
 only if every delay from the ``clk_a`` port to the mux output has equal rise
-and fall values after the simulator's rounding to 1 ps, at both corners. No
-pair of library cells matched that at both corners. The tree below the mux
-lengthens the high phase by a further 7 to 8 ps at SS and 2 to 3 ps at FF by
-the leaf on L25, because its BUFx16f, BUFx12 and BUFx8 cells fall slower
-than they rise, and no change at the mux can undo that for both points at
-once. The check is left as it is, and the row stays in ``signoff/pending``.
+and fall values after the simulator's rounding to 1 ps, at both corners.
+Every arc on that path has a rise-fall difference of about 1 ps at FF and
+up to 3 ps at SS that changes with load and slew, and the ratio of SS to FF
+differs from arc to arc (about 3.7 on the port wire, 1 to 3 on the cells),
+so no choice of cells makes both corners even to within a picosecond. The
+check is left as it is, and the row stays in ``signoff/pending``.
 
 Metastability, clock jitter and source duty-cycle error, supply noise, resets
 and scan mode during a switch, and other leaves are not covered. The delays

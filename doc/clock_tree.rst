@@ -6,37 +6,39 @@ of the rate mux (``u_rate_mux.u_or/Y``, the source of ``clk_core``), so
 ``clk_a``, ``clk_b`` and ``clk_scan`` share every buffer of it, and skew is
 the same in both rates. The ``clk_xs`` tree hangs below the rate mux's
 ``clk_xs`` OR cell (``u_rate_mux.u_or_xs/Y``). Both are built by the flow's
-clock tree step with LVT buffers only, and every SRAM clock pin hangs on the
-register tree.
+clock tree step of LVT f buffers (BUFx12f, BUFx6f and BUFx4f) below SLVT
+BUFx12f root cells, and every SRAM clock pin hangs on the register tree.
 
-The trees as built are those of layout L25, given in the section Layout
-L25, and of the derivative Bistre-SC-R's layout R5, given in the section
+The trees as built are those of layout L27, given in the section Layout
+L27, and of the derivative Bistre-SC-R's layout R7, given in the section
 Bistre-SC-R. The figures in the sections after those are from run L20 (*L20*
 in *Bistre-SC runs*), the routed layout of release 1.2, with the flow's own
-extraction of it, and were not measured again on L25, which was built by
-the same scripts and builder options. They are for rate A at the ss corner
-unless a table or sentence says otherwise. Figures of release 1.1 (*ECO1*
+extraction of it. L20's tree was built by the same scripts from BUFx12,
+BUFx8 and BUFx4 below LVT BUFx16f roots, so its cells and delays differ
+from L27's, and its tables were not measured again. They are for rate A at the
+ss corner unless a table or sentence says otherwise. Figures of release 1.1 (*ECO1*
 in *Bistre-SC runs*) are named as such. Paths to and from the SRAMs rest on
 the abstract SRAM timing views, so every arrival and transition at an SRAM
 clock pin is an estimate.
 
-Layout L25
+Layout L27
 ----------
 
-L25's trees were built by the same scripts and builder options as in L20,
-from L25's own placement at a target density of 0.68 (*L25* in *Bistre-SC
-runs*). The flow's constraints name speed grade 1125, so synthesis, the
-tree stage and every repair step see ``clk_a`` and ``clk_core`` at
-888.9 ps in rate A. The 55 spare flops (*Bistre-SC floorplan*, section
-Spare cells) have their clock pins tied low and are sinks of neither tree,
-and the routed round (``flow/eco.tcl``) times rate A at grade 1125 as well
-as the base grade's three modes, so its hold repair sees both periods.
+L27's trees were built by the scripts of L20 with the f buffers and SLVT
+root cells of the section Structure, from L27's own placement at a target
+density of 0.68 (*L26, R6, L27 and R7* in *Bistre-SC runs*). The flow's constraints
+name speed grade 1125, so synthesis, the tree stage and every repair step
+see ``clk_a`` and ``clk_core`` at 888.9 ps in rate A. The 55 spare flops
+(*Bistre-SC floorplan*, section Spare cells) have their clock pins tied low
+and are sinks of neither tree, and the routed round (``flow/eco.tcl``)
+times rate A at grade 1125 as well as the base grade's three modes, so its
+hold repair sees both periods.
 
-The clock check ran on L25's final DEF and extraction with the base grade's
-constraints (``make own-checks`` on L25). The tree and its delays are the
+The clock check ran on L27's final DEF and extraction with the base grade's
+constraints (``make own-checks`` on L27). The tree and its delays are the
 same at both grades, because the period does not enter the arrivals.
 
-.. list-table:: Insertion delay from the clock port and skew, L25
+.. list-table:: Insertion delay from the clock port and skew, L27
    :header-rows: 1
 
    * - mode
@@ -50,45 +52,56 @@ same at both grades, because the period does not enter the arrivals.
    * - rate_a
      - ``clk_core`` from ``clk_a``
      - 10,174
-     - 242.4
-     - 314.4
-     - 28.5
-     - 184.8
-     - 21.5
+     - 234.9
+     - 311.7
+     - 31.1
+     - 178.7
+     - 25.5
    * - rate_a, rate_b
      - ``clk_xs``
      - 304
-     - 145.0
-     - 185.7
-     - 16.7
-     - 105.9
-     - 9.2
+     - 137.4
+     - 188.5
+     - 24.6
+     - 108.7
+     - 12.1
    * - rate_b
      - ``clk_core`` from ``clk_b``
      - 10,174
-     - 254.2
-     - 328.3
-     - 28.5
-     - 193.7
-     - 21.5
+     - 229.0
+     - 304.3
+     - 31.1
+     - 180.4
+     - 25.5
    * - scan_shift
      - ``clk_scan``, both trees
      - 10,478
-     - 252.5
-     - 341.0
-     - 42.2
-     - 194.2
-     - 22.8
+     - 227.5
+     - 320.1
+     - 47.6
+     - 182.6
+     - 28.3
 
-Every row is within the limits of 350 ps and 80 ps. The check sets aside the
-55 spare flops, whose clock pins are tied, in every mode and at both
-corners. The clock network holds 492 buffers, and hold repair placed 2,033
-buffers in all (``make layout-figures`` on L25). The die inputs' hold slack
-at FF in rate A is 16.7 ps at least and 26.8 ps in the median over the 1,032
-die inputs (``make die-input-hold`` on L25). The mean insertion below the OR
-cells after the tree stage was 189.2 ps on ``clk_core`` and 89.0 ps on
-``clk_xs``. L25's sign-off runs give a clock skew of 34.3 ps at both grades
-and a clock slew of 36.4 ps at most.
+Every row is within the limits of 350 ps and 80 ps. Scan shift at SS
+reaches its latest sink 0.1 ps over the plan's 320 ps, which the check
+reports and does not count as a miss. Rate B arrives earlier than rate A,
+because ``clk_a``'s root buffer is RVT and the other ports' are SLVT. The
+check sets aside the 55 spare flops, whose clock pins are tied, in every
+mode and at both corners.
+
+The clock network holds 498 buffers: 231 BUFx12f (37 SLVT roots, one RVT
+root and 193 LVT), 170 BUFx6f and 97 BUFx4f, the 20 SRAM clock buffers (18
+BUFx12f and 2 BUFx6f) among them, counted by master in the final DEF. The
+37 SLVT roots are the 34 tree roots below the two OR cells and the 32
+ingress clock gates, and the root buffers of ``clk_b``, ``clk_scan`` and ``clk_xs``. The rate
+mux's ``clk_a`` gate is ICGx1 RVT, and its other gates ICGx1 LVT. Hold
+repair placed 1,925 buffers in all (``make layout-figures`` on L27). The
+die inputs' hold slack at FF in rate A is 8.1 ps at least and
+24.3 ps in the median over the 1,032 die inputs (``make
+die-input-hold`` on L27). The mean insertion below the OR cells after the
+tree stage was 172.3 ps on ``clk_core`` and 89.4 ps on ``clk_xs``. L27's
+sign-off runs give a clock skew of 39.7 ps at both grades and a clock slew
+of 35.9 ps at most.
 
 Bistre-SC-R
 -----------
@@ -98,10 +111,11 @@ built by the same scripts and builder options as the L's, from its own
 placement, with the rate mux region at the centroid of the clock sinks
 (41.9, 83.4 um). The SRAM clock pins hang on the register tree next to them
 as on the L, and the 54 spare flops have their clock pins tied low. The
-clock check ran on R5's final DEF and extraction with the base grade's
-constraints (``make rect-own-checks`` on R5, *R5* in *Bistre-SC runs*).
+clock check ran on R7's final DEF and extraction with the base grade's
+constraints (``make rect-own-checks`` on R7, *L26, R6, L27 and R7* in
+*Bistre-SC runs*).
 
-.. list-table:: Insertion delay from the clock port and skew, R5
+.. list-table:: Insertion delay from the clock port and skew, R7
    :header-rows: 1
 
    * - mode
@@ -115,56 +129,62 @@ constraints (``make rect-own-checks`` on R5, *R5* in *Bistre-SC runs*).
    * - rate_a
      - ``clk_core`` from ``clk_a``
      - 10,174
-     - 237.3
-     - 308.0
-     - 26.3
-     - 179.4
-     - 25.3
+     - 236.5
+     - 321.7
+     - 39.1
+     - 178.3
+     - 24.2
    * - rate_a, rate_b
      - ``clk_xs``
      - 304
-     - 183.3
-     - 227.3
-     - 11.6
-     - 130.5
-     - 8.5
+     - 160.5
+     - 197.7
+     - 7.2
+     - 117.3
+     - 6.9
    * - rate_b
      - ``clk_core`` from ``clk_b``
      - 10,174
-     - 249.0
-     - 321.8
-     - 26.3
-     - 188.2
-     - 25.4
+     - 232.0
+     - 315.7
+     - 39.1
+     - 181.2
+     - 24.3
    * - scan_shift
      - ``clk_scan``, both trees
      - 10,478
-     - 246.6
-     - 323.4
-     - 29.6
-     - 187.7
-     - 26.1
+     - 226.9
+     - 311.1
+     - 39.2
+     - 178.3
+     - 24.2
 
-Every row is within the limits of 350 ps and 80 ps. Against L25 the core
-tree arrives 6.4 ps earlier at its latest sink in rate A (308.0 against
-314.4 ps), with 26.3 ps of skew against 28.5 ps. The ``clk_xs`` tree starts
-at the rate mux region, 85 um from the ``clk_xs`` pin on the east edge, so
-it arrives 41.6 ps later than the L's (227.3 against 185.7 ps), and the skew
-over both trees in scan shift is 29.6 ps against the L's 42.2 ps. The mean
-insertion below the OR cells after the tree stage was 174.0 ps on
-``clk_core`` and 103.8 ps on ``clk_xs``. The clock network holds 517 buffers
-(``make rect-layout-figures`` on R5). R5's sign-off runs give a clock skew
-of 28.4 ps at both grades and a clock slew of 37.6 ps at most. The tree
-report (``make rect-clock-tree-report``) was not run.
+Every row is within the limits of 350 ps and 80 ps. Rate A at SS reaches
+its latest sink 1.7 ps over the plan's 320 ps, which the check reports and
+does not count as a miss. Against L27 the core tree arrives 10.0 ps later
+at its latest sink in rate A (321.7 against 311.7 ps), with 39.1 ps of skew
+against 31.1 ps. The ``clk_xs`` tree starts at the rate mux region, 85 um
+from the ``clk_xs`` pin on the east edge, so it arrives 9.2 ps later than
+the L's (197.7 against 188.5 ps), and the skew over both trees in scan
+shift is 39.2 ps against the L's 47.6 ps. The mean insertion below the OR
+cells after the tree stage was 172.7 ps on ``clk_core`` and 91.4 ps on
+``clk_xs``. The clock network holds 503 buffers: 129 BUFx12f (37 SLVT
+roots, one RVT root and 91 LVT), 284 BUFx6f and 90 BUFx4f, the 20 SRAM
+clock buffers (4 BUFx12f and 16 BUFx6f) among them, counted by master in
+R7's final DEF. R7's sign-off runs give a clock skew of 29.2 ps at both
+grades and a clock slew of 37.1 ps at most. The tree report (``make
+rect-clock-tree-report``) was not run.
 
 Structure
 ---------
 
-Each clock port drives one BUFx16f placed by the tree builder. It feeds the
-port's gate in the rate mux (ICGx1, LVT) and a chain of buffers to the rate
-mux's own flops (see Insertion and skew). The ``clk_a`` gate drives one
-input of an OR2x6 SLVT cell (``u_rate_mux.u_or``), the root of the core
-tree. An OR2x2 SLVT cell (``u_rate_mux.u_or_b_scan``) joins the ``clk_b``
+Each clock port drives one BUFx12f placed by the tree builder as its root,
+SLVT but for ``clk_a``'s, which the routed round takes to RVT (see below).
+It feeds the port's gate in the rate mux (ICGx1) and a chain of buffers to
+the rate mux's own flops (see Insertion and skew). The gates are LVT but
+for the ``clk_a`` gate, which is RVT (see below). The ``clk_a`` gate
+drives one input of an OR2x6 SLVT cell (``u_rate_mux.u_or``),
+the root of the core tree. An OR2x2 SLVT cell (``u_rate_mux.u_or_b_scan``) joins the ``clk_b``
 and ``clk_scan`` gates into its other input. The gates of ``clk_xs`` and
 ``clk_scan`` meet in an OR2x6 LVT cell (``u_rate_mux.u_or_xs``). In rate A
 at ss, ``clk_a`` reaches its gate at 61.1 ps, the OR cell's input at
@@ -214,10 +234,27 @@ on L20's final DEF, against 473 in release 1.1).
 Before the tree is built, ``flow/pre_cts.tcl`` swaps the ``clk_xs`` OR for
 OR2x6 LVT and leaves the two core OR cells as the RTL draws them, because
 these SLVT cells have the closest rise and fall delays of the cells tried
-(*Bistre-SC project checks*, section Rate switch on the routed layout). It marks the rate mux's gates and its three OR cells
-untouchable, so that later sizing keeps them. The builder's options are a
-skew bound of 50 ps, a slew aim of 55 ps, no inverters and no copies of
-clock gates (``tools/flow.mk``).
+(*Bistre-SC project checks*, section Rate switch on the routed layout). It
+also swaps the ``clk_a`` gate (``u_rate_mux.u_gate_a``) for ICGx1 RVT,
+although the RTL instantiates the LVT cell. The OR cell's output falls
+about 3 ps behind its rise at SS, and the RVT gate's output rises later and
+more slowly than it falls, which gives back about 1 ps. The hook marks the rate mux's gates and its three OR cells untouchable, so that
+later sizing keeps them.
+
+The builder's options are a skew bound of 50 ps, a slew aim of 55 ps, no
+inverters, no copies of clock gates, the buffers BUFx12f, BUFx6f and BUFx4f
+(LVT) and the SLVT BUFx12f as root cell (``tools/flow.mk``). The f buffers'
+rise and fall delays lie within 2 ps of each other at SS, where BUFx12,
+BUFx8 and BUFx4 fall 2.4 to 3.4 ps behind their rise (Liberty, 20 ps input
+slew and 12 fF), which lengthened the high phase of ``clk_core`` by up to
+7 ps by the leaf on L25 (*L26, R6, L27 and R7* in *Bistre-SC runs*). The
+SLVT roots keep the insertion under its limit: with RVT BUFx16f roots, layout
+L26 reached 364.6 ps in scan shift at SS. The routed round
+(``flow/eco.tcl``) swaps ``clk_a``'s root buffer (``clkbuf_0_clk_a``) to
+the RVT BUFx12f before it times and repairs. It lies on ``clk_a``'s way to
+the rate mux alone, and at SS it falls about 1 ps less behind its rise than
+the SLVT cell. Every Vt of a cell has the same footprint and pins, so no
+wire changes.
 
 .. list-table:: Core tree by level, rate A, run L20
    :header-rows: 1

@@ -59,8 +59,8 @@ argument.
      - The rate sequencer lowers every ready, waits for the flits in flight
        and only then changes the select.
      - ``rateswitch``; rate mux unit bench (no pulse under 500 ps); rate
-       switch on the routed layout (L25: no switch pulse, every summary
-       delivered)
+       switch on the routed layout (L27 and R7: no switch pulse, every
+       summary delivered)
    * - DR-6
      - All 128 lines are held by open records while a stale line header at a
        port head waits for a pointer, and nothing completes.
@@ -98,9 +98,11 @@ argument.
      - LVT clock gates, ``clk_scan`` gated into the mux's OR stage so no
        test mux stage remains, and an insertion target of 320 ps. Since
        release 1.2 the ``clk_scan`` gate joins the ``clk_b`` gate in an OR
-       ahead of the output OR (DR-21).
-     - insertion and skew script, both rates (L25: insertion at most
-       341.0 ps and skew at most 42.2 ps, at SS)
+       ahead of the output OR (DR-21). Since release 1.7 the tree's root
+       cells are SLVT BUFx12f but for ``clk_a``'s, which is RVT for the
+       rate switch (DR-21).
+     - insertion and skew script (L27: insertion at most 320.1 ps and
+       skew at most 47.6 ps, in scan shift at SS)
    * - DR-11
      - In scan shift the core tree and the ``clk_xs`` tree differ by about
        120 ps of insertion, over the 80 ps skew limit.
@@ -201,9 +203,11 @@ argument.
        and an OR2x2 SLVT joins the ``clk_b`` and ``clk_scan`` gates ahead of
        it. Release 1.1 made the change as an ECO on L13 (*ECO1* in
        *Bistre-SC runs*), and the RTL holds it since release 1.2, a change
-       after RTL freeze. The low phase at the mux output is still 4 ps short
-       at SS on L25, so the miss stays open.
-     - rate switch on the routed layout (L25: 496 ps at SS, 497 ps at FF,
+       after RTL freeze. Since release 1.7 the tree is built of f buffers,
+       and the ``clk_a`` gate and ``clk_a``'s root buffer are RVT. The
+       shortest phase at the mux output is still 1 to 2 ps short on L27 and
+       R7, so the miss stays open.
+     - rate switch on the routed layout (L27: 499 ps at SS, 498 ps at FF,
        fails)
    * - DR-22
      - ``FAx1``'s carry to sum arc starts at an output pin, which the timing
@@ -215,8 +219,8 @@ argument.
        netlist holds no such arc. Trial L14 lost 58 ps of setup with the
        adders barred, in the setup repair after global routing, so that
        repair now aims at +60 ps.
-     - views check (L25: passes, worst difference 3.89 ps, in scan
-       shift); sign-off slack on L25
+     - views check (L27: passes, worst difference 0.86 ps, in scan
+       shift); sign-off slack on L27
    * - DR-23
      - Firmware reads ``DROP_PORTS``, finds bit p set and writes 1 to clear
        it. If port p drops again in the cycle in which that write clears, a

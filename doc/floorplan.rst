@@ -15,8 +15,8 @@ of the notch toward the link controller.
    :width: 300
 
 The first picture is the placement density of run P3, drawn from its placed
-DEF by ``flow/image.tcl``. The second is the routed layout L25 (*L25* in
-*Bistre-SC runs*), drawn from its final DEF by ``scripts/layout_picture.py``
+DEF by ``flow/image.tcl``. The second is the routed layout L27 (*L26, R6,
+L27 and R7* in *Bistre-SC runs*), drawn from its final DEF by ``scripts/layout_picture.py``
 (``make routed-image``). Each standard cell takes the colour of its unit
 (ingress blue, crossbar orange, record banks green, dirty buffer purple,
 egress red, registers yellow, clocks and resets teal), the SRAMs are dark
@@ -212,6 +212,18 @@ blockage, and ``clk_xs`` and ``egr_credit`` end 0.1 um west of it, because a
 wire that ends on a pin touching the blockage breaks the end-of-line rule. Four rows under that edge end at the notch's west edge, because
 the pins above them leave no room for the rails' vias, and the grid
 builder could not join those rails to the straps until the rows were cut.
+
+The notch's keep-out (``flow/post_floorplan.tcl``) is a placement blockage
+over the notch and the 1.08 um pin band under its south edge, and routing
+blockages on M1 to M9 over the notch. Global placement sees the placement
+blockage only as density, so a small cell drawn by a pin on the notch's
+edge can come to rest inside it. ``flow/notch_clear.tcl``, the first step
+after global placement, therefore moves every movable cell whose centre
+lies in the blockage to just outside the nearer of its west and south
+edges, before the chains are stitched and the cells legalized. On L27 it
+moved ``egr_credit``'s input buffer 0.76 um west and 17 output buffers of
+the south edge's pins 0.25 to 0.32 um south (*L26, R6, L27 and R7* in
+*Bistre-SC runs*).
 
 Power grid
 ----------
@@ -423,7 +435,7 @@ the cells, the flops are sorted into a serpentine over 6 um bands, the
 its clock pin back through clock gates to the OR cell of its tree.
 ``build/flow/scan_chains.txt`` lists every chain in this order.
 
-.. list-table:: Chains of L25
+.. list-table:: Chains of L27
    :header-rows: 1
 
    * - chains
@@ -453,20 +465,20 @@ which pulled each chain's flops together, so they came to only 1.28 to
 2.25 times a nearest-neighbour tour of their flops. The stitch now follows
 global placement itself (*L15* in *Bistre-SC runs*).
 
-.. list-table:: Scan-in wire of L25 (``make layout-figures``)
+.. list-table:: Scan-in wire of L27 (``make layout-figures``)
    :header-rows: 1
 
    * - figure
-     - L25
+     - L27
    * - routed length of all nets on SI pins (um)
-     - 61,001
+     - 61,443
    * - Manhattan length of the chain links, flop to flop (um)
-     - 21,997
+     - 22,427
    * - longest chain, Manhattan (um)
-     - 1,559 (chain 10)
+     - 1,677 (chain 11)
 
 The routed figure counts whole nets, and most SI nets are a flop's own QN
-net with functional loads (10,261 of 10,407), so the Manhattan length of the
+net with functional loads (10,265 of 10,407), so the Manhattan length of the
 links is the measure of the chain order.
 
 Tie cells
@@ -478,7 +490,7 @@ the joined nets are kept from later repair, which would split them again.
 The totals and the pins that the ties serve are given in *Bistre-SC
 specification*, section Timing repair.
 
-.. list-table:: Tie cells of L25 by pins driven (``make layout-figures``)
+.. list-table:: Tie cells of L27 by pins driven (``make layout-figures``)
    :header-rows: 1
 
    * - pins driven
@@ -501,7 +513,7 @@ Spare cells
 -----------
 
 The block carries 385 spare gates and flops for a later metal-only change,
-1.0% of the 37,980 placed cells of L25. They are added after global
+1.0% of the 37,972 placed cells of L27. They are added after global
 placement by ``flow/spare_cells.tcl``, in 55 clusters on a square grid over
 the standard-cell rows. A grid point is dropped where its cluster would come
 within 6 um of an SRAM, which keeps the pin channels and the channels
@@ -561,7 +573,7 @@ tied. The cells are named ``spare_<cluster>_<kind>`` (``spare_12_nand2``,
 their tie cells as an origin of their own and lists them by master, with the
 number whose output is wired. The clock check sets aside a spare flop
 whose clock pin is on a tie cell, and fails on any other flop without a
-clock (*Bistre-SC project checks*). With the spares in, L25 passed
+clock (*Bistre-SC project checks*). With the spares in, L27 passed
 sign-off's placement, routing, DRC, LVS, equivalence and drop checks at
 both speed grades.
 
@@ -576,7 +588,7 @@ change does not use can stay on the tie high, and an unused NOR input on the
 tie low. A spare flop that is put to use needs its clock pin on a leaf net
 of its domain's tree, and the skew at that leaf must then be checked again.
 
-No spare is used in L25 (``make layout-figures`` finds no spare output
+No spare is used in L27 (``make layout-figures`` finds no spare output
 wired). Release 1.4's ``DROP_PORTS`` was made this way on L23 (*ECO2* in
 *Bistre-SC runs*), a layout that builds at commit ``9cd784e``. The sources
 hold the register, and its flags are scan flops on the chains.
@@ -774,7 +786,7 @@ Open items
   their tour). It catches a wrong order where the chains are stitched after
   placement, as the present flow stitches them.
 - Every die data input still carries one hold cell after its delay cell
-  (1,239 on the worst hold paths of the die inputs in L25), because the
+  (1,012 on the worst hold paths of the die inputs in L27), because the
   input's hold check pays the derate of both clock paths (*Bistre-SC timing
   constraints*, section Port budgets).
 
@@ -783,8 +795,8 @@ Bistre-SC-R
 
 Bistre-SC-R is the derivative for an I/O die floorplan that places the
 inter-socket link controller away from the home slices and gives each slice
-a rectangle. It is layout R5 (*R5* in *Bistre-SC runs*), and its function,
-testbench and constraints are shared with the L. Only the outline,
+a rectangle. It is layout R7 (*L26, R6, L27 and R7* in *Bistre-SC runs*),
+and its function, testbench and constraints are shared with the L. Only the outline,
 floorplan, pins, grid placement, clock trees and closure are its own. ``make
 SHAPE=rect`` selects its floorplan generator, ``flow/rect/floorplan.py``,
 and its hooks in ``flow/rect/``, and ``make rect-TARGET`` runs any stage of
@@ -804,8 +816,8 @@ keep-out of no area there, which the rectangle's hook removes again.
    :width: 300
 
 The first picture is the placement density of run R3 (*R3* in *Bistre-SC
-runs*), which was not drawn again for R5. The second is R5's routed layout
-in the colours of the L's picture.
+runs*), which was not drawn again for later runs. The second is R7's routed
+layout in the colours of the L's picture (``make rect-routed-image``).
 
 Outline
 ~~~~~~~
@@ -816,7 +828,7 @@ the grid of two sites at which the core, 1.08 um inside the die as in the
 L, holds the placed area at 52% or less. The placed area is counted as for
 the L, with every flop at its scan size.
 
-.. list-table:: Outline from the derivative's synthesis, R5
+.. list-table:: Outline from the derivative's synthesis, R5 to R7
    :header-rows: 1
 
    * - quantity
@@ -874,7 +886,7 @@ west of the dirty buffer's pin channel, which holds the egress arbiter.
 
 Other units are not fenced. The floorplan check reports the local
 utilization of each region, here from run R3's placement (``make
-rect-place``), which was not run again for R5.
+rect-place``), which was not run again for R5 to R7.
 
 .. list-table:: Regions of Bistre-SC-R
    :header-rows: 1
@@ -990,8 +1002,8 @@ Spare cells
 ~~~~~~~~~~~
 
 The L's script places 54 clusters of the L's kinds at a 14.6 um pitch (the
-L: 55 at 14.4 um), 378 gates and flops, 1.0% of the 38,505 placed cells of
-R5. All are unused (``make rect-layout-figures``).
+L: 55 at 14.4 um), 378 gates and flops, 1.0% of the 37,894 placed cells of
+R7. All are unused (``make rect-layout-figures``).
 
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

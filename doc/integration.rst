@@ -8,8 +8,8 @@ core runs on ``clk_core``, which the block's own glitch-free mux takes from
 750 MHz) as the chip clock controller requests, and its egress read side
 runs on ``clk_xs`` (1.125 GHz). The ports and protocol are specified in *Bistre-SC interface*,
 the design behind them in *Bistre-SC specification*, and the layout in
-*Bistre-SC floorplan*. The block is layout L25 (*L25* in *Bistre-SC runs*),
-synthesized and laid out from the sources, which hold the register
+*Bistre-SC floorplan*. The block is layout L27 (*L26, R6, L27 and R7* in
+*Bistre-SC runs*), synthesized and laid out from the sources, which hold the register
 ``DROP_PORTS``. The one layout is signed off at two speed grades, the base
 grade with rate A at 1.0 GHz and grade 1125 with rate A at 1.125 GHz
 (*Bistre-SC specification*, section Clocking), and the flow closes grade
@@ -23,7 +23,7 @@ Bistre-SC-R's layout R3 build at commit ``9cd784e`` (``make eco2`` and
 (``make final``). Release 1.2's L20 builds at ``2e6acf8``, release 1.1, an
 ECO on release 1.0's L13, at ``bf8dc9e``, and release 1.0 at ``3d119c5``.
 The pins, keep-outs and grid given below for run L13 were not measured
-again on L25, which was made by the same floorplan, pin and grid scripts.
+again on L27, which was made by the same floorplan, pin and grid scripts.
 
 Port budgets
 ------------
@@ -162,8 +162,9 @@ grade and 26.7 ps at grade 1125, and 40, 26.7 and 300 ps on ``clk_b``,
 ``clk_xs`` and ``clk_scan``. ``clk_core`` takes the uncertainty of the clock
 it runs on. The hold uncertainty is 8 ps on every clock.
 
-``clk_core`` is not a port. The rate mux (``u_rate_mux``) has three LVT
-clock gates, for ``clk_a``, ``clk_b`` and ``clk_scan``. The ``clk_a`` gate
+``clk_core`` is not a port. The rate mux (``u_rate_mux``) has three clock
+gates, for ``clk_a``, ``clk_b`` and ``clk_scan``, all LVT but the ``clk_a``
+gate, which the layout takes at RVT. The ``clk_a`` gate
 drives one input of an OR2x6 SLVT cell (``u_rate_mux.u_or``), whose other
 input is an OR2x2 SLVT cell that joins the ``clk_b`` and ``clk_scan`` gates,
 and one clock tree below the OR2x6 serves every core register and core SRAM
@@ -174,10 +175,10 @@ of the other and every pulse is a whole high phase of its source. The
 ``clk_xs`` tree hangs below one OR cell of a ``clk_xs`` gate and a
 ``clk_scan`` gate. ``clk_core`` has no edges for about two cycles of each
 clock during a rate switch. In steady rate A the routed layout (``make
-own-checks`` on L25) gives ``clk_core`` a low phase at the mux output of
-496 ps at SS and 497 ps at FF for the 500 ps phases of ``clk_a`` at the base
-grade, and of 440 ps at SS and 441 ps at FF for the 444 and 445 ps phases at
-grade 1125, because rise and fall delays differ on the clock path
+own-checks`` on L27) gives ``clk_core`` a shortest phase at the mux output
+of 499 ps at SS and 498 ps at FF for the 500 ps phases of ``clk_a`` at the
+base grade, and of 443 ps at SS and 442 ps at FF for the 444 and 445 ps
+phases at grade 1125, because rise and fall delays differ on the clock path
 (*Bistre-SC project checks*, section Rate switch on the routed layout). The
 rate mux resets to ``clk_a``, and the core flops take their reset
 synchronously, so a core reset without ``clk_a`` leaves the block in an
@@ -473,7 +474,7 @@ inversion. The flops of the rate mux, the reset synchronizers and the data
 synchronizers are left off the chains. In functional operation ``scan_mode`` and
 ``scan_en`` must be held low.
 
-.. list-table:: Chains of L25
+.. list-table:: Chains of L27
    :header-rows: 1
 
    * - chains
@@ -503,7 +504,7 @@ buffers and inverters on the chains, and each ``scan_out`` port is driven by
 a buffer of its own (``scan_out_buffer_N``, BUFx4) beside the chain's last
 flop. The last column counts every inversion from ``scan_in`` to
 ``scan_out``, as the gate-level scan shift bench traced it in the routed
-netlist of L25 (*Bistre-SC project checks*, section Scan shift). The
+netlist of L27 (*Bistre-SC project checks*, section Scan shift). The
 polarity follows the chain length and the inverters on it, so a test program
 must take it from each release. The chains are stitched after global
 placement and ordered again after the clock tree, so that a shift path
@@ -538,7 +539,7 @@ shift). Capture and at-speed test are not.
 gate's latch, up to 5 ns, and can meet the first ``clk_a`` or ``clk_xs``
 pulse and leave a short phase on either tree.
 
-The final DEF of L25 holds 10,523 flops (cells whose master starts with
+The final DEF of L27 holds 10,523 flops (cells whose master starts with
 DFF or SDF):
 
 * 10,407 scan flops on the 16 chains,
@@ -671,7 +672,7 @@ edges, where the drop gathers (*Bistre-SC floorplan*, section Power grid).
 ``scripts/power_sources.py`` writes the points from the routed DEF into the
 sign-off configuration.
 
-.. list-table:: Feed points of L25's sign-off runs (um)
+.. list-table:: Feed points of L27's sign-off runs (um)
    :header-rows: 1
 
    * - rail
@@ -706,10 +707,10 @@ Liberty view of each 256x64 RAM states, and takes the register files at
 their views' own power, which is above their specified 2 mW (128x64) and
 1.5 mW (64x64). Every SRAM is thus taken at its specified power or above.
 
-L25's sign-off runs at both grades gave the figures below, all of them
-estimates (*L25* in *Bistre-SC runs*).
+L27's sign-off runs at both grades gave the figures below, all of them
+estimates (*L26, R6, L27 and R7* in *Bistre-SC runs*).
 
-.. list-table:: Power and static drop, L25's sign-off runs, estimates
+.. list-table:: Power and static drop, L27's sign-off runs, estimates
    :header-rows: 1
 
    * - figure
@@ -717,26 +718,28 @@ estimates (*L25* in *Bistre-SC runs*).
      - grade 1125
      - limit
    * - power
-     - 86.21 mW
-     - 93.68 mW
+     - 86.65 mW
+     - 94.16 mW
      -
    * - of which the SRAMs
      - 68.7 mW
      - 74.2 mW
      -
    * - static drop, ``VDD``
-     - 1.46%
+     - 1.49%
      - 1.63%
      - 2%
    * - static drop, ``VSS``
      - 1.54%
-     - 1.63%
+     - 1.64%
      - 2%
 
-At both grades the worst ``VDD`` point lies at the record bank SRAM of
-``g_bank[2]`` beside the notch's west edge, at (79.8, 150.7) um, and the
-worst ``VSS`` point at the egress FIFO SRAM ``u_fifo.g_ram[1]`` under its
-south edge, at (101.6, 70.1) um.
+The worst ``VSS`` point lies at the egress FIFO SRAM ``u_fifo.g_ram[1]``
+under the notch's south edge, at (101.6, 70.1) um, at both grades. The worst
+``VDD`` point lies at the read clock buffer of a FIFO SRAM in the same row,
+at (108.4, 82.4) um, at the base grade, and at the record bank SRAM of
+``g_bank[2]`` beside the notch's west edge, at (79.8, 150.7) um, at grade
+1125.
 
 The drop is given against the 0.7 V supply. The limit of 2% applies to the
 block alone. The chip's grid and bumps add their own drop to the block's,
@@ -749,11 +752,12 @@ Bistre-SC-R is the derivative for an I/O die floorplan that gives each home
 slice a rectangle and places the inter-socket link controller away from the
 slices. Its function, ports, registers, protocol limits, clocks, resets,
 scan and port budgets are the L's, and the notes above apply to it unless
-this section says otherwise. It is layout R5, a layout of its own built from
+this section says otherwise. It is layout R7, a layout of its own built from
 the same sources (*Bistre-SC floorplan*, section Bistre-SC-R), and is signed
 off at both grades with ``signoff/bistre_sc_r.toml`` and
-``signoff/bistre_sc_r_g1125.toml``. Its figures are from R5's sign-off runs
-and ``make rect-own-checks`` on R5 (*R5* in *Bistre-SC runs*).
+``signoff/bistre_sc_r_g1125.toml``. Its figures are from R7's sign-off runs
+and ``make rect-own-checks`` on R7 (*L26, R6, L27 and R7* in *Bistre-SC
+runs*).
 
 Outline
 ~~~~~~~
@@ -814,9 +818,9 @@ floorplan*, section Bistre-SC-R). The east ``VDD`` column stands 3 um west
 of its bumps, which lie at the block's east edge. At the L's alignment the
 rectangle has no ``VDD`` column within 26 um of the FIFO's read side, and
 sign-off read 2.31% on ``VDD`` at the base grade and 2.45% at grade 1125 on
-layout R3 (*R3* in *Bistre-SC runs*), which was not run again on R5.
+layout R3 (*R3* in *Bistre-SC runs*), which was not run again on R5 or R7.
 
-.. list-table:: Power and static drop of Bistre-SC-R, R5's sign-off runs, estimates
+.. list-table:: Power and static drop of Bistre-SC-R, R7's sign-off runs, estimates
    :header-rows: 1
 
    * - figure
@@ -824,26 +828,28 @@ layout R3 (*R3* in *Bistre-SC runs*), which was not run again on R5.
      - grade 1125
      - limit
    * - power
-     - 86.41 mW
-     - 93.90 mW
+     - 86.47 mW
+     - 93.96 mW
      -
    * - of which the SRAMs
      - 68.8 mW
      - 74.2 mW
      -
    * - static drop, ``VDD``
-     - 1.50%
-     - 1.59%
+     - 1.58%
+     - 1.67%
      - 2%
    * - static drop, ``VSS``
-     - 1.64%
-     - 1.76%
+     - 1.83%
+     - 1.91%
      - 2%
 
-The worst points lie at the clock buffers of one FIFO SRAM in the channel
-east of the FIFO, at both grades: its read clock buffer on ``VDD``, at
-(123.4, 79.7) um, and its write clock buffer on ``VSS``, at (123.6, 79.4)
-um. The drop is given against the 0.7 V supply, and sign-off takes the SRAMs
+The worst points lie in the channel east of the FIFO, at both grades: the
+write clock buffer of one FIFO SRAM on ``VDD``, at (123.4, 79.7) um, and
+the root buffer of the ``clk_xs`` tree (``clkbuf_0__11236_``, an SLVT
+BUFx12f) on ``VSS``, at (123.6, 82.1) um. On R5, whose tree roots were LVT
+BUFx16f, the worst ``VSS`` point lay at an SRAM clock buffer beside it and
+read 1.64% and 1.76%. The drop is given against the 0.7 V supply, and sign-off takes the SRAMs
 at the same power as for the L. The limit of 2% applies to the block alone,
 and the chip's own drop adds to it.
 
@@ -863,13 +869,13 @@ them as wide metal and keeps the kit's wide-metal spacing of 0.072 um, which
 the channels (one pitch wider than a pin on each side) do not leave. The
 minimum width is true at the edges: the abstract script stops if a supply
 shape wider than its layer's minimum stands within 0.5 um of the outline.
-The script passed on R5. On R3 the nearest such shape stood about 1 um
+The script passed on R7. On R3 the nearest such shape stood about 1 um
 inside (the end of an M5 strap at the south edge), which was not measured
-again on R5. The block's signal wires are of minimum width. ``make
+again on R5 or R7. The block's signal wires are of minimum width. ``make
 rect-top-route`` routes a top level to the LEF: the block alone, 8.64 um
 inside a die of its own (a common multiple of the kit's track pitches, so
 the pins stay on the top's tracks), with one top port for each of its 1,343
-signal pins, routed on M2 to M7. On R5's LEF the router left no violation
+signal pins, routed on M2 to M7. On R7's LEF the router left no violation
 and no open net, and the same LEF without the design-rule width gave 4,591
 violations at the block's edge, wide-metal and end-of-line spacing to the
 obstructions (``make rect-top-route-bad``). The supply pins are not routed
@@ -878,7 +884,9 @@ by this probe.
 The L's LEF, as written by ``make views``, fails the same probe. On L25's
 LEF ``make top-route``, which is not among the L's own checks, gave 4,612
 violations, wide-metal and end-of-line spacing to the obstructions at the
-west edge's channels and shorts on M6 and M7, with every net routed. The
+west edge's channels and shorts on M6 and M7, with every net routed. It was
+not run on L27's LEF, whose pins and obstructions come from the same
+scripts. The
 derivative's remedy can't be taken over as it is, because the egress FIFO
 SRAMs end 0.032 um below the notch's south edge, so a minimum design-rule
 width over the whole L would hide the SRAMs' own spacing there. A chip that
@@ -889,7 +897,7 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of the routed block into
-``build/flow/views`` from the final database of L25
+``build/flow/views`` from the final database of L27
 (``build/flow/results/asap7/bistre_sc/eco/6_final.odb``, whose DEF is
 ``build/flow/final.def``). Each timing view is
 written in a session that has only its own corner's Liberty loaded, because
@@ -917,7 +925,7 @@ paths through them is an estimate.
      - ``flow/write_views.tcl``
      -
    * - ``bistre_sc_physical.v``
-     - routed netlist with the fill, tap and decap cells (55,144 in L25)
+     - routed netlist with the fill, tap and decap cells (54,989 in L27)
        and the supply connections
      - ``flow/write_views.tcl``
      -
@@ -957,8 +965,8 @@ period, so the grade's models carry the base grade's arcs, and the minimum
 period of ``clk_a`` is 3.3 ps shorter, by the smaller uncertainty. ``make
 views-check`` checks both grades at ss, tt and ff, and holds ``clk_a`` at
 each grade's period in the handed-off constraints and in the flat timing. On
-L25 the worst difference was +3.89 ps in both grades, at the falling setup
-arc of ``die2_valid`` on ``clk_scan`` in scan shift at ss (section Check of
+L27 the worst difference was +0.86 ps in both grades, at the late fall arc
+of ``egr_data[248]`` on ``clk_scan`` in scan shift at ss (section Check of
 the views). ``make views-check-bad`` also hands off the base grade's rate A
 constraints under the grade's name, and the check must fail on the period of
 ``clk_a``.
@@ -995,11 +1003,11 @@ stands last. A reader without the layer sees the bounding box as the size
 and the L in the obstructions, which leave the notch free on every layer.
 OpenROAD read the abstract of run L13 with all 1,345 pins and the
 obstructions of M1 to M8, and dropped the polygon alone. The views check
-read L25's abstract in the same way.
+read L27's abstract in the same way.
 
 Every signal pin keeps the layer and rectangle of the routed DEF, on the
 edge given in *Bistre-SC floorplan*: 523 pins on M4, 300 on M5 and 520 on M6
-in L25's abstract. ``VDD`` and ``VSS`` are pins on the block's M9 straps, 27
+in L27's abstract. ``VDD`` and ``VSS`` are pins on the block's M9 straps, 27
 straps for ``VDD`` and 28 for ``VSS``.
 
 .. list-table::
@@ -1032,8 +1040,8 @@ rate A (the rate mux's ``clk_core`` included), ``clk_b`` in rate B,
 ``clk_xs``, and ``clk_scan``. Each output has two ``rising_edge`` groups for
 a clock. The group with ``sdf_cond`` holds the early times and the other the
 late ones, as the comment at the head of each file says. The load index of
-an output table starts at the model's own pin capacitance (11.761 fF on
-``die0_ready`` in the models of L25), to which the top's load is added.
+an output table starts at the model's own pin capacitance (10.371 fF on
+``die0_ready`` in the models of L27), to which the top's load is added.
 
 The clock-to-output arcs hold nominal delays, without the block's derates,
 so the top must derate them as it derates its own cells (5% early and late).
@@ -1107,14 +1115,14 @@ The tolerance is 10 ps, 1% of the ``clk_a`` period and a third of its setup
 uncertainty, because the model tabulates each arc over slew and load and
 merges all paths of a port and clock into one value.
 
-On the views of L25 the abstract passed, with all 1,345 pins (1,343 signals)
+On the views of L27 the abstract passed, with all 1,345 pins (1,343 signals)
 and the outline of 168.048 x 168.48 um less the notch (x 84.024 to 168.048,
 y 84.24 to 168.48), and every arc lies within the tolerance in all eighteen
 views, the three modes of each grade at ss, tt and ff. Each grade's nine
 views gave the same worst differences, because the port arcs do not depend
 on the period.
 
-.. list-table:: Views of L25, both grades
+.. list-table:: Views of L27, both grades
    :header-rows: 1
 
    * - mode
@@ -1128,35 +1136,35 @@ on the period.
    * - rate_a, rate_a_g1125
      - tt
      - 5,345
-     - +0.66 (``die_reset``, ``clk_a`` late fall)
+     - +0.57 (``die2_ready``, ``clk_a`` late fall)
    * - rate_a, rate_a_g1125
      - ff
      - 5,345
-     - +0.54 (``die1_ready``, ``clk_a`` late rise)
+     - +0.50 (``die_reset``, ``clk_a`` late rise)
    * - rate_b, rate_b_g1125
      - ss
      - 5,345
-     - -0.86 (``scan_out[8]``, ``clk_b`` early rise)
+     - +0.78 (``die_reset``, ``clk_b`` late rise)
    * - rate_b, rate_b_g1125
      - tt
      - 5,345
-     - +0.66 (``die_reset``, ``clk_b`` late fall)
+     - +0.62 (``die7_ready``, ``clk_b`` late fall)
    * - rate_b, rate_b_g1125
      - ff
      - 5,345
-     - +0.55 (``die1_ready``, ``clk_b`` late rise)
+     - +0.48 (``die2_ready``, ``clk_b`` late rise)
    * - scan_shift, scan_shift_g1125
      - ss
      - 5,344
-     - +3.89 (``die2_valid``, ``clk_scan`` setup, fall)
+     - +0.86 (``egr_data[248]``, ``clk_scan`` late fall)
    * - scan_shift, scan_shift_g1125
      - tt
      - 5,344
-     - +2.60 (``die2_valid`` setup, rise)
+     - +0.62 (``die2_ready`` late fall)
    * - scan_shift, scan_shift_g1125
      - ff
      - 5,344
-     - +2.03 (``die2_valid`` setup, fall)
+     - +0.48 (``die2_ready`` late rise)
 
 The tables are checked only at the slew and load that the block was closed
 with. The flat timing uses the same timer as the models.
@@ -1169,10 +1177,10 @@ It expects the check to fail with all three reasons, the third as::
 
     FAIL clock rate_a_g1125: clk_a has a period of 1000.0 ps in bistre_sc_rate_a_g1125.sdc, not the grade's 888.9
 
-On the views of L25 the first two read::
+On the views of L27 the first two read::
 
     FAIL pin die0_valid: the LEF has M6 at the west 0.000 166.368 0.084 166.392, the DEF M4 at the west 0.000 166.368 0.084 166.392
-    FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 531.81 ps, flat 472.14 ps, off by +59.67 ps
+    FAIL arc rate_a ss die0_ready clk_a early rise: Liberty 496.50 ps, flat 437.05 ps, off by +59.45 ps
 
 Full adders
 ~~~~~~~~~~~
@@ -1237,10 +1245,10 @@ order of events rests on the RTL and on the testbench runs described in
 
 The section Dropped packets rests on the RTL and on *Bistre-SC interface*,
 section Registers. The flop counts of section Scan were counted in the
-final DEF of L25.
+final DEF of L27.
 
 The following were measured on the L13 database and hold for release 1.1,
-whose ECO kept them. They were not measured again on L25:
+whose ECO kept them. They were not measured again on L27:
 
 * ``scan_en`` on every scan enable, traced in the routed netlist,
 * the grid widths and pitches, from the special nets of the final DEF,
@@ -1252,11 +1260,11 @@ whose ECO kept them. They were not measured again on L25:
   abstract, which OpenROAD also read,
 * the empty SRAM cells of the GDS and the equal SPEF files of the views.
 
-On L25 the sign-off command's whole runs gave SIGNOFF PASS at both grades,
-with 28 checks passed in each (*L25* in
-*Bistre-SC runs*). Slack on paths to and from the SRAMs is an estimate.
+On L27 the sign-off command's whole runs gave SIGNOFF PASS at both grades,
+with 28 checks passed in each (*L26, R6, L27 and R7* in *Bistre-SC runs*).
+Slack on paths to and from the SRAMs is an estimate.
 
-.. list-table:: Sign-off of L25, L25's sign-off runs
+.. list-table:: Sign-off of L27, L27's sign-off runs
    :header-rows: 1
 
    * - figure
@@ -1266,24 +1274,25 @@ with 28 checks passed in each (*L25* in
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - worst setup slack, SS
-     - +100.0 ps (``egr_credit`` to ``u_fifo.credits[1]``, ``clk_xs``)
-     - +78.3 ps (``clk_core``, between the skid counts of die ports 2 and 5)
+     - +117.8 ps (``egr_credit`` to ``u_fifo.credits[1]``, ``clk_xs``)
+     - +82.5 ps (``clk_core``, from a read slot of die port 1 to the
+       crossbar's priority mask of bank 0)
    * - worst hold slack, FF
-     - +6.2 ps (scan shift, ``scan_in[8]`` to a bank queue flop)
-     - +6.2 ps, the same path
-   * - worst hold slack in rate A and rate B, FF
-     - +7.8 ps
-     - +7.8 ps
+     - +7.6 ps in every mode (``g_bank[1].u_bank.init_done`` to the scan
+       input of ``init_index[5]``)
+     - +7.6 ps, the same path
    * - clock skew, sign-off
-     - 34.3 ps
-     - 34.3 ps
+     - 39.7 ps
+     - 39.7 ps
 
 The clock check, the SLVT share, the trace and gate-level shift simulation
 of all 16 chains, the die inputs' hold report, the routed rate switch at
-both grades and its bad netlist ran on L25's final DEF and extraction in
+both grades and its bad netlist ran on L27's final DEF and extraction in
 ``make own-checks`` (*Bistre-SC project checks*, section Results), and the
 cell counts, spare cells and chain lengths were read from its final DEF
-(``scripts/layout_figures.py``). The views check and ``views-check-bad``
-ran on the views of L25's final database (section Check of the views).
+(``scripts/layout_figures.py``). The rate switch with the layout's delays
+fails and stands in ``signoff/pending``. The views check and
+``views-check-bad`` ran on the views of L27's final database (section Check
+of the views).
 Capture and at-speed test, and the chip-level drop with the chip's own
 bumps, are not checked.

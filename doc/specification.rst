@@ -325,9 +325,9 @@ file (``constraints/grade_base.sdc`` or ``grade_1125.sdc``), and the port
 budgets follow as shares of the period. The layout flow closes grade 1125,
 and the base grade has 111 ps more in rate A.
 
-Hold uncertainty is 8 ps on every clock. The rate mux has three LVT clock
-gates (``clk_a``, ``clk_b``, ``clk_scan``) and two SLVT OR cells, all
-instantiated in the wrapper's source. ``u_or_b_scan`` (OR2x2) joins the
+Hold uncertainty is 8 ps on every clock. The rate mux has three clock gates
+(``clk_a``, ``clk_b``, ``clk_scan``) and two SLVT OR cells, all instantiated
+in the wrapper's source, the gates as LVT cells. ``u_or_b_scan`` (OR2x2) joins the
 ``clk_b`` and ``clk_scan`` gates, and the output OR ``u_or`` (OR2x6) takes
 that result on one input and the ``clk_a`` gate alone on the other, and
 drives ``clk_core``. Each rate gate's enable passes two flops of its own
@@ -352,12 +352,18 @@ a ``clk_core`` low phase of 466 ps at SS and 483 ps at FF at the mux output
 cells as an ECO on L13's database (*ECO1* in *Bistre-SC runs*), and since
 release 1.2 the RTL holds them. This is a change to the RTL after its
 freeze, made because the layout showed the rate mux to miss its pulse limit.
-On layout L25 the low phase at the mux output is 496 ps at SS and 497 ps at
-FF at the base grade, against 500 ps, and 440 ps at SS and 441 ps at FF at
-grade 1125, against 444 ps, and 489 ps and 434 ps at the leaf at SS (``make
-own-checks`` on L25). The rate switch on the routed layout therefore still
-fails, although no switch shortens a phase (*Bistre-SC project checks*,
-section Rate switch on the routed layout).
+The layout builds the core tree of f buffers, whose rise and fall delays lie
+closer together at SS than those of the plain buffers. It takes the
+``clk_a`` gate at RVT, whose output rises later than it falls, against the
+OR cell, whose output falls behind its rise, and ``clk_a``'s root buffer at
+RVT, which falls less behind its rise than the SLVT root cells of the other
+clocks (*Bistre-SC clock tree*, section Structure). On layout L27 the
+shortest phase at the mux output is 499 ps at SS and 498 ps at FF at the
+base grade, against 500 ps, and 443 ps at SS and 442 ps at FF at grade 1125,
+against 444 ps, and 496 ps and 439 ps at the leaf at SS (``make
+own-checks`` on L27). The rate switch on the routed layout therefore still
+fails, although no switch shortens a phase
+(*Bistre-SC project checks*, section Rate switch on the routed layout).
 
 One clock tree is built below each output OR gate. Both rates share every
 buffer of the core tree, so its skew is the same in both rates, and only the
@@ -550,15 +556,16 @@ counter-proof``).
 
 Hold is repaired after the tree with a margin of 5 ps, the margin of the
 routed round, which repairs hold on the extracted layout in every mode at SS
-and FF, and also rate A at grade 1125. On L25 the round found no hold miss
-under its margin (the worst +6.5 ps, at a scan input of a bank queue flop),
-added 23 hold buffers at endpoints that met hold narrowly, and routed 48
-nets again (``build/flow/reports/eco.log``). L25's sign-off runs then gave
-+100.0 ps of setup at the base grade (the egress credit input on
-``clk_xs``), +78.3 ps at grade 1125 (``clk_core``, between the skid counts
-of die ports 2 and 5), and +6.2 ps of hold (scan shift at FF). These are
-estimates, since paths to and from the SRAMs rest on their abstract typical
-views.
+and FF, and also rate A at grade 1125. On L27 the round found no hold miss
+under its margin (the worst +6.1 ps, at a die input register), added 38 hold
+buffers at endpoints that met hold narrowly, and routed 80 nets again
+(``build/flow/reports/eco.log``). L27's sign-off runs then gave +117.8 ps
+of setup at the base grade (the egress credit input on ``clk_xs``),
++82.5 ps at grade 1125 (``clk_core``, from a read slot of die port 1 to the
+crossbar's priority mask of bank 0), and +7.6 ps of hold (a scan input of
+bank 1's initialization counter, at FF in every mode).
+These are estimates, since paths to and from the SRAMs rest on their
+abstract typical views.
 
 Each die data input (``dieN_data``, 1,024 pins) is buffered after the tree
 by an HB4xp67 RVT delay cell, which is kept from later repair. The input's
@@ -566,8 +573,8 @@ hold check at FF needs about 39.5 ps between the port and the register
 (*Bistre-SC timing constraints*, section Port budgets), and the delay cell
 gives about 23 ps more at FF than the BUFx2 that it replaces, so one hold
 cell an input remains. In release 1.1 (ECO1) the input analysed
-(``die3_data[17]``) had three. On L25 the worst hold paths of the 1,032 die
-inputs pass 1,239 hold cells (``make die-input-hold``). In layout L19, the
+(``die3_data[17]``) had three. On L27 the worst hold paths of the 1,032 die
+inputs pass 1,012 hold cells (``make die-input-hold``). In layout L19, the
 last run before L20 with the same scheme, about 1,250 hold cells sat at the
 die data inputs, one an input, and about 500 after flops. By their load they
 ended on flop D pins (1,213, mostly the die input registers), on SRAM pins
@@ -576,7 +583,7 @@ ended on flop D pins (1,213, mostly the die input registers), on SRAM pins
 Constant pins are driven by tie cells. After the floorplan, ties of one kind
 whose single load is on the same SRAM or in the same module are joined, up
 to eight pins a cell, and the joined nets are kept whole, because
-placement's repair would give each pin its own tie again. L25 has 90 tie
+placement's repair would give each pin its own tie again. L27 has 90 tie
 cells outside the spare clusters, 69 of which drive eight pins (``make
 layout-figures``). Release 1.1 (ECO1) had 615: 512 TIEHI cells on the
 register files' write-mask pins, one a pin, 60 TIELO cells on constant
@@ -604,10 +611,10 @@ straps, which stand for the I/O die's bumps above the block. No bump stands
 over the notch, so the drop gathers along its edges, and the bump array
 stands 5 um east and 5 um north of the checkerboard centred on the outline,
 which puts the nearest bumps of each rail 5 to 25 um from those edges. The
-chip's bump map must give the block that alignment. In L25's sign-off runs
-the workload draws 86.21 mW at the base grade and 93.68 mW at grade 1125,
-and the worst drop is 1.46% on VDD and 1.54% on VSS at the base grade and
-1.63% on both rails at grade 1125 (estimates, on the abstract SRAM models).
+chip's bump map must give the block that alignment. In L27's sign-off runs
+the workload draws 86.65 mW at the base grade and 94.16 mW at grade 1125,
+and the worst drop is 1.49% on VDD and 1.54% on VSS at the base grade and
+1.63% on VDD and 1.64% on VSS at grade 1125 (estimates, on the abstract SRAM models).
 The floorplan, grid pitches, supply sources and the placement of each unit
 are given in *Bistre-SC floorplan*.
 
@@ -625,38 +632,38 @@ The plan estimated 48,000 placed cells, of which 33,100 would come from
 synthesis and 14,900 from scan, timing repair and the clock trees. At the
 skid depth of 4, the largest of the accepted range, synthesis gives 32,485
 cells with the units kept apart for the count by unit, within 2% of its
-estimate. The flat netlist that layout L25 starts from holds 31,935 standard
+estimate. The flat netlist that layout L27 starts from holds 31,935 standard
 cells and the 12 SRAMs. Layout adds far fewer cells than planned, because
 each flop is swapped for its scan twin in place and scan adds only the 16
 port buffers, and because the delay cells at the die inputs and the chain
-order after the tree leave few hold cells. Layout L25 places 37,980 standard
+order after the tree leave few hold cells. Layout L27 places 37,972 standard
 cells and the 12 SRAMs, of which 495 are spare cells and their tie cells.
 
-.. list-table:: Placed cells by origin, L25
+.. list-table:: Placed cells by origin, L27
    :header-rows: 1
 
    * - origin
      - cells
    * - logic from synthesis, after repair removed or merged some
-     - 31,406
+     - 31,479
    * - tie cells
      - 90
    * - hold buffers
-     - 2,033
+     - 1,925
    * - timing repair (buffers on long nets and at the ports, remapped cells)
-     - 3,448
+     - 3,469
    * - clock tree buffers and SRAM clock buffers
-     - 492
+     - 498
    * - scan output buffers
      - 16
    * - spare cells and their tie cells
      - 495
    * - placed in all, without tap, fill and decap cells
-     - 37,980
+     - 37,972
    * - cell area (um2)
-     - 6,505.2
+     - 6,507.1
 
 Nothing is padded to reach the estimate, and no function is left out. The
-cells are counted from L25's routed DEF by ``scripts/layout_figures.py``
+cells are counted from L27's routed DEF by ``scripts/layout_figures.py``
 (``make layout-figures`` in ``make own-checks``), and the cell area is that
-of L25's sign-off runs (*L25* in *Bistre-SC runs*).
+of L27's sign-off runs (*L26, R6, L27 and R7* in *Bistre-SC runs*).

@@ -7,8 +7,8 @@ its record says. Slacks are in ps. Unless a row names the sign-off run, they
 are the flow's own figures with the flow's constraints (``constraints/flow.sdc``,
 rate A with ``clk_scan`` beside it) at ss, and they rest on the abstract SRAM
 timing views, so they are estimates. Area is that of cells and SRAMs, without
-fill. The layout in ``build/flow`` of a checkout is L25 once ``make final``
-has run, and that in ``build/rect`` is R5 once ``make rect-layout`` has. Databases of earlier runs were kept only in the working copies
+fill. The layout in ``build/flow`` of a checkout is L27 once ``make final``
+has run, and that in ``build/rect`` is R7 once ``make rect-layout`` has. Databases of earlier runs were kept only in the working copies
 where they ran.
 
 .. list-table::
@@ -349,6 +349,42 @@ where they ran.
      - 0
      - 11,390
      - *L25 and R5*
+   * - L26
+     - GDS with the notch step and a tree of f buffers below RVT BUFx16f roots; whole sign-off of both grades, SIGNOFF PASS in both; clock check failed (scan shift insertion 364.6 ps)
+     - sign-off +137.3 (base grade, egress credit on ``clk_xs``); +89.0 at grade 1125 (``clk_core``)
+     - 0
+     - sign-off +5.8 (scan shift, ff); 2,358 hold cells
+     - 26 (M6)
+     - 0
+     - 11,383
+     - *L26, R6, L27 and R7: the notch cleared after global placement, and a clock tree of f buffers*
+   * - R6
+     - GDS of Bistre-SC-R as L26, the ``clk_a`` gate LVT in the routed round; sign-off stopped
+     - +75.9 (routed round, every mode)
+     - 0
+     - +2.0 before the round's repair
+     - 48 (M6)
+     - 0
+     - 11,380
+     - *L26, R6, L27 and R7*
+   * - L27
+     - GDS with the notch step, a tree of f buffers below SLVT BUFx12f roots and ``clk_a``'s root RVT; whole sign-off of both grades, SIGNOFF PASS in both (release 1.7)
+     - sign-off +117.8 (base grade, egress credit on ``clk_xs``); +82.5 at grade 1125 (``clk_core``)
+     - 0
+     - sign-off +7.6 (ff, every mode); 1,925 hold cells
+     - 13 (M6)
+     - 0
+     - 11,376
+     - *L26, R6, L27 and R7*
+   * - R7
+     - GDS of Bistre-SC-R as L27; whole sign-off of both grades, SIGNOFF PASS in both (release 1.7)
+     - sign-off +133.9 (base grade, egress credit on ``clk_xs``); +90.5 at grade 1125 (``clk_core``)
+     - 0
+     - sign-off +4.4 (scan shift, ff); 1,623 hold cells
+     - 19 (M6)
+     - 0
+     - 11,370
+     - *L26, R6, L27 and R7*
    * - CB1
      - no build; the clock trees of L21b and L22 compared from their final DEFs and flow logs
      -
@@ -394,10 +430,15 @@ that hold ``DROP_PORTS`` and the mended reset control, the L with ``make
 final`` and the derivative with ``make rect-layout``. From L25 and R5 on the
 placement target density is 0.68.
 
-``runs/signoff.csv`` holds the main figures of L25 under the names
+L26, R6, L27 and R7 are built from the sources of release 1.6 with the
+notch step after global placement and a clock tree of f buffers; L27 and R7
+are the layouts of release 1.7.
+
+``runs/signoff.csv`` holds the main figures of L27 under the names
 ``bistre_sc`` (base grade) and ``bistre_sc_g1125`` (grade 1125), and those
-of R5 under ``bistre_sc_r`` and ``bistre_sc_r_g1125``, written with
-``--record`` by the whole runs of *L25 and R5*. Release 1.4's figures
+of R7 under ``bistre_sc_r`` and ``bistre_sc_r_g1125``, written with
+``--record`` by the whole runs of *L26, R6, L27 and R7*. L25's and R5's
+figures are in *L25 and R5*. Release 1.4's figures
 (L23 with the patch) are in *Release 1.5*, R3's in *R3*, layout L23's own
 figures, before the patch, in *L23*, release 1.2's (layout L20) in *Release
 1.2*, and those of L13 and of the release 1.1 ECO in *L13* and in *Release
